@@ -1,0 +1,528 @@
+import heapq
+import os
+import sys
+
+from . import units
+from .scrambling import symbol_bits
+from .units import wrap
+
+ALL_ONES_CONFIG = 0xFFFFFFFF
+ALL_ONES_BEAT = (1 << 160) - 1
+ALL_ONES_REPORT = (1 << 72) - 1
+
+GLOBAL_REGISTERS = {0x0001: "n_rb", 0x0002: "sb_size", 0x0004: "cqi_offset"}
+PROCESS_REGISTERS = ["enable", "rs_config", "rs_id", "rs_period", "rs_offset",
+                     "im_config", "im_period", "im_offset", "delay"]
+PROCESS_MASKS = [0x1, 0x7, 0x1FF, 0x7, 0x7F, 0xF, 0x7, 0x7F, 0xFF]
+PROCESS_LIMITS = [1, 4, 503, 4, None, 9, 4, None, 255]
+APERIODIC = 0x0005
+
+
+class RefusedWrite(Exception):
+    pass
+
+
+def default_config():
+    process = dict(enable=0, rs_config=0, rs_id=0, rs_period=1, rs_offset=0,
+                   im_config=0, im_period=1, im_offset=0, delay=4)
+    return dict(n_rb=100, sb_size=8, cqi_offset=176,
+                processes=[dict(process) for _ in range(4)])
+
+
+def num_sb(config):
+    return -(-config["n_rb"] // config["sb_size"])
+
+
+def register_write(config, address, data):
+    """Applies one ring write as the register bank does; raises RefusedWrite."""
+    any_enabled = any(p["enable"] for p in config["processes"])
+    if address in GLOBAL_REGISTERS:
+        name = GLOBAL_REGISTERS[address]
+        if any_enabled:
+            raise RefusedWrite("global register locked while a process is enabled")
+        if name == "cqi_offset":
+            config[name] = data & 0x3FF
+            return
+        value = data & (0x7F if name == "n_rb" else 0xF)
+        trial = dict(config)
+        trial[name] = value
+        if name == "n_rb" and not 6 <= value <= 110:
+            raise RefusedWrite("N_RB out of range")
+        if name == "sb_size" and not 1 <= value <= 8:
+            raise RefusedWrite("SB_SIZE out of range")
+        if num_sb(trial) > 16:
+            raise RefusedWrite("more than 16 subbands")
+        config[name] = value
+        return
+    if address == APERIODIC:
+        return
+    if 0x0010 <= address < 0x0050 and (address & 0xF) < len(PROCESS_REGISTERS):
+        process = config["processes"][(address >> 4) - 1]
+        offset = address & 0xF
+        name = PROCESS_REGISTERS[offset]
+        value = data & PROCESS_MASKS[offset]
+        if offset != 0 and process["enable"]:
+            raise RefusedWrite("process registers locked while enabled")
+        limit = PROCESS_LIMITS[offset]
+        if name.endswith("offset"):
+            limit = units.PERIODS[process[name.replace("offset", "period")]] - 1
+        if value > limit:
+            raise RefusedWrite("%s out of range" % name)
+        if name.endswith("period") and process[name.replace("period", "offset")] >= units.PERIODS[value]:
+            raise RefusedWrite("offset not below the new period")
+        process[name] = value
+        return
+    raise RefusedWrite("read-only or unmapped address 0x%04x" % address)
+
+
+def config_from_writes(writes):
+    config = default_config()
+    for address, data in writes:
+        register_write(config, address, data)
+    return config
+
+
+# element stream
+
+class Beat:
+    __slots__ = ("data", "last", "user", "request", "request_process")
+
+    def __init__(self, data, last=0, user=0, request=0, request_process=0):
+        self.data = data
+        self.last = last
+        self.user = user
+        self.request = request
+        self.request_process = request_process
+
+    def encode(self):
+        return (self.data | (self.last << 128) | (self.user << 129)
+                | (self.request << 144) | (self.request_process << 145))
+
+    @classmethod
+    def decode(cls, value):
+        return cls(value & ((1 << 128) - 1), (value >> 128) & 1, (value >> 129) & 0x7FFF,
+                   (value >> 144) & 1, (value >> 145) & 3)
+
+
+class Subframe:
+    def __init__(self, index, start, count, subframe, sfn):
+        self.index = index
+        self.start = start
+        self.count = count
+        self.subframe = subframe
+        self.sfn = sfn
+        self.symbols = {}
+
+
+def parse_stream(beats):
+    """Subframes as the extractor counts them; symbols[l] = (first beat, tlast beat)."""
+    subframes = []
+    count = 0
+    current = None
+    symbol = 0
+    first = 0
+    for i, beat in enumerate(beats):
+        if beat.user & 1:
+            count = (count + 1) & 0xFFFF
+            current = Subframe(len(subframes), i, count, (beat.user >> 1) & 0xF, beat.user >> 5)
+            subframes.append(current)
+            symbol = 0
+            first = i
+        if current is None:
+            continue
+        if beat.last:
+            if symbol < 14:
+                current.symbols[symbol] = (first, i)
+            symbol += 1
+            first = i + 1
+    return subframes
+
+
+def occasion_marker(subframe, config_code):
+    """Beat of the marker that completes an occasion, None if it never completes."""
+    last_symbol = units.first_symbol(config_code) + 1
+    span = subframe.symbols.get(last_symbol)
+    if span is None or units.first_symbol(config_code) not in subframe.symbols:
+        return None
+    return span[1]
+
+
+def rs_pilots(beats, subframe, process, n_rb):
+    l0 = units.first_symbol(process["rs_config"])
+    positions = units.rs_positions(process["rs_config"])
+    pilots = []
+    for half in range(2):
+        first, last = subframe.symbols[l0 + half]
+        bits = symbol_bits(process["rs_id"], n_rb, subframe.subframe, l0 + half)
+        for i in range(first, last + 1):
+            k = i - first
+            rb = k // 12
+            if rb >= n_rb or k % 12 not in positions:
+                continue
+            c0, c1 = bits[rb]
+            pilots.append((half, rb, positions[k % 12], c0, c1,
+                           units.unpack_element(beats[i].data)))
+    return pilots
+
+
+def im_elements(beats, subframe, process, n_rb):
+    l0 = units.first_symbol(process["im_config"])
+    positions = units.im_positions(process["im_config"])
+    elements = []
+    for half in range(2):
+        first, last = subframe.symbols[l0 + half]
+        for i in range(first, last + 1):
+            k = i - first
+            if k // 12 < n_rb and k % 12 in positions:
+                elements.append((half, k // 12, units.unpack_element(beats[i].data)))
+    return elements
+
+
+# arbiter and occasion scheduling
+
+NOMINAL_TIMING = dict(beat_cycles=1.0, subband_cycles=320, search_tail=150,
+                      complete_latency=20, request_cycles=300, report_cycles=20, start_latency=10)
+
+
+def timing_variants(searches=((200, 80), (240, 100), (320, 150), (480, 300), (560, 800)),
+                    beats=(1.0, 1.4), requests=(60, 900), reports=(10, 1500)):
+    """Timings over which a case must give the same per-process searches."""
+    variants = []
+    for subband_cycles, search_tail in searches:
+        for beat_cycles in beats:
+            for request_cycles in requests:
+                for report_cycles in reports:
+                    variants.append(dict(beat_cycles=beat_cycles, subband_cycles=subband_cycles,
+                                         search_tail=search_tail, complete_latency=40,
+                                         request_cycles=request_cycles,
+                                         report_cycles=report_cycles, start_latency=10))
+    return variants
+
+
+class Search:
+    def __init__(self, process, rs_subframe, im_subframe, count, aperiodic):
+        self.process = process
+        self.rs_subframe = rs_subframe
+        self.im_subframe = im_subframe
+        self.count = count
+        self.aperiodic = aperiodic
+
+    def key(self):
+        return (self.process, self.rs_subframe, self.im_subframe, self.count, self.aperiodic)
+
+
+def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
+    """Occasions taken, searches and aperiodic answers for one timing.
+
+    Returns the searches of each process in order and the overrun counts.
+    """
+    sb_count = num_sb(config)
+    processes = config["processes"]
+    beat_cycles = timing["beat_cycles"]
+    request_cycles = timing["request_cycles"]
+
+    request_beats = [i for i, beat in enumerate(beats) if beat.request]
+    beat_time = []
+    delay = 0
+    next_request = 0
+    for i in range(len(beats)):
+        if next_request < len(request_beats) and request_beats[next_request] == i:
+            delay += request_cycles
+            next_request += 1
+        beat_time.append(i * beat_cycles + delay)
+
+    events = []
+    sequence = [0]
+
+    def post(time, order, kind, payload=None):
+        sequence[0] += 1
+        heapq.heappush(events, (time, order, sequence[0], kind, payload))
+
+    for i in request_beats:
+        post(beat_time[i] - request_cycles / 2, 1, "request", beats[i].request_process)
+    for subframe in subframes:
+        post(beat_time[subframe.start], 2, "start", subframe)
+
+    state = ["collecting"] * 4
+    held = [{"rs": None, "im": None} for _ in range(4)]
+    done = [{"rs": False, "im": False} for _ in range(4)]
+    flag = [False] * 4
+    deadline = [0] * 4
+    next_subband = [0] * 4
+    overruns = [0] * 4
+    searches = [[] for _ in range(4)]
+    count_now = [0]
+    core = {"current": None, "busy_until": 0.0, "decision_pending": False}
+
+    def wake(time):
+        if not core["decision_pending"]:
+            core["decision_pending"] = True
+            post(max(time + timing["start_latency"], core["busy_until"]), 4, "decide")
+
+    def better(q, best):
+        if flag[q] != flag[best]:
+            return flag[q]
+        difference = wrap(deadline[q] - deadline[best], 16)
+        return difference < 0
+
+    def choose(flagged_only):
+        best = None
+        for q in range(4):
+            if state[q] not in ("ready", "suspended"):
+                continue
+            if flagged_only and not flag[q]:
+                continue
+            if best is None or better(q, best):
+                best = q
+        return best
+
+    while events:
+        time, _, _, kind, payload = heapq.heappop(events)
+        if kind == "release":
+            p = payload
+            state[p] = "collecting"
+            held[p] = {"rs": None, "im": None}
+            done[p] = {"rs": False, "im": False}
+            next_subband[p] = 0
+        elif kind == "request":
+            flag[payload] = True
+            if core["current"] is not None or choose(False) is not None:
+                wake(time)
+        elif kind == "start":
+            subframe = payload
+            count_now[0] = subframe.count
+            for p, process in enumerate(processes):
+                if not process["enable"]:
+                    continue
+                for kind_name in ("rs", "im"):
+                    falls = units.occasion_falls(process[kind_name + "_period"],
+                                                 process[kind_name + "_offset"],
+                                                 subframe.subframe, subframe.sfn)
+                    if not falls:
+                        continue
+                    if held[p][kind_name] is not None:
+                        overruns[p] = min(overruns[p] + 1, 0xFFFF)
+                        continue
+                    held[p][kind_name] = subframe.index
+                    marker = occasion_marker(subframe, process[kind_name + "_config"])
+                    if marker is not None:
+                        post(beat_time[marker] + timing["complete_latency"], 3, "complete",
+                             (p, kind_name, subframe.index))
+        elif kind == "complete":
+            p, kind_name, index = payload
+            if held[p][kind_name] != index:
+                continue
+            done[p][kind_name] = True
+            if done[p]["rs"] and done[p]["im"] and state[p] == "collecting":
+                state[p] = "ready"
+                deadline[p] = (count_now[0] + processes[p]["delay"]) & 0xFFFF
+                wake(time)
+        elif kind == "decide":
+            core["decision_pending"] = False
+            current = core["current"]
+            chosen = None
+            if current is not None:
+                chosen = current
+                if not flag[current]:
+                    rival = choose(True)
+                    if rival is not None:
+                        state[current] = "suspended"
+                        chosen = rival
+            else:
+                chosen = choose(False)
+            if chosen is None:
+                continue
+            p = chosen
+            state[p] = "searching"
+            core["current"] = p
+            subband = next_subband[p]
+            next_subband[p] += 1
+            finish = time + timing["subband_cycles"]
+            core["busy_until"] = finish
+            if subband == sb_count - 1:
+                state[p] = "waiting"
+                core["current"] = None
+                post(finish + timing["search_tail"], 0, "result", p)
+            wake(finish - timing["start_latency"])
+        elif kind == "result":
+            p = payload
+            rs_index = held[p]["rs"]
+            im_index = held[p]["im"]
+            count = subframes[max(rs_index, im_index)].count
+            searches[p].append(Search(p, rs_index, im_index, count, flag[p]))
+            words = 2 if flag[p] else 1
+            flag[p] = False
+            state[p] = "reporting"
+            post(time + words * timing["report_cycles"], 0, "release", p)
+    return searches, overruns
+
+
+def robust_schedule(config, beats, subframes, variants):
+    """Schedule at nominal timing and check that no timing variant differs."""
+    searches, overruns = schedule(config, beats, subframes)
+    expected = [[s.key() for s in row] for row in searches]
+    for variant in variants:
+        other, other_overruns = schedule(config, beats, subframes, variant)
+        if [[s.key() for s in row] for row in other] != expected or other_overruns != overruns:
+            raise ValueError("case depends on timing: %r" % (variant,))
+    return searches, overruns
+
+
+# memories and datapath
+
+def est_address(p, sb, a):
+    return (p << 6) | (sb << 2) | a
+
+
+def rpt_address(p, word):
+    return (p << 6) | word
+
+
+class Memories:
+    def __init__(self):
+        self.est_lo = {}
+        self.est_hi = {}
+        self.cov = {}
+        self.rpt = {}
+
+    def read(self, memory, address):
+        if address not in memory:
+            raise ValueError("read of a never-written word at 0x%02x" % address)
+        return memory[address]
+
+
+def write_estimates(memories, p, pilots, sb_size):
+    sums = units.pilot_sums(pilots, sb_size)
+    for (half, sb) in sorted(sums):
+        pairs = sums[(half, sb)]
+        for a in range(4):
+            address = est_address(p, sb, a)
+            if half == 0:
+                memories.est_lo[address] = units.half_sum_word([pairs[q][a] for q in (0, 1)])
+                memories.est_hi[address] = units.half_sum_word([pairs[q][a] for q in (2, 3)])
+                continue
+            ports = []
+            for q in range(4):
+                word = memories.read(memories.est_lo if q < 2 else memories.est_hi, address)
+                first = (units.field(word, 40 * (q % 2), 20), units.field(word, 40 * (q % 2) + 20, 20))
+                ports.extend(units.estimate_ports(first, pairs[q][a]))
+            memories.est_lo[address] = units.estimate_word(ports[0:4])
+            memories.est_hi[address] = units.estimate_word(ports[4:8])
+
+
+def write_covariance(memories, p, elements, sb_size):
+    for half in range(2):
+        part = [(rb, samples) for h, rb, samples in elements if h == half]
+        for (sb, w), word in sorted(units.covariance_words(part, sb_size).items()):
+            address = est_address(p, sb, w)
+            if half == 1:
+                old = memories.read(memories.cov, address)
+                word = sum(units.put(units.field(old, 32 * j, 32, False) + units.field(word, 32 * j, 32, False),
+                                     32 * j, 32) for j in range(4))
+            memories.cov[address] = word
+
+
+def search_report(memories, config, search, gram_log=None):
+    p = search.process
+    sb_count = num_sb(config)
+    per_subband = []
+    for sb in range(sb_count):
+        est_lo = [memories.read(memories.est_lo, est_address(p, sb, a)) for a in range(4)]
+        est_hi = [memories.read(memories.est_hi, est_address(p, sb, a)) for a in range(4)]
+        cov_word0 = memories.read(memories.cov, est_address(p, sb, 0))
+        gram = units.former(est_lo, est_hi, cov_word0)
+        if gram_log is not None:
+            gram_log.append(gram)
+        per_subband.append(units.subband_metrics(gram, config["cqi_offset"]))
+    wideband, sums, subbands = units.select(per_subband)
+    for h in range(units.HYPOTHESES):
+        memories.rpt[rpt_address(p, h)] = units.metric_word(sums[h])
+    for sb, (h, n, subband_cqi, value) in enumerate(subbands):
+        memories.rpt[rpt_address(p, 48 + sb)] = units.subband_word(h, n, subband_cqi, value)
+    word0 = units.report_word0(p, 0, wideband, search.count, sb_count)
+    reports = [(word0, 1)]
+    if search.aperiodic:
+        word1 = units.report_word1(subbands, wideband[3])
+        reports += [(word0 | (1 << 2), 0), (word1, 1)]
+    return reports, wideband, subbands
+
+
+class Result:
+    def __init__(self):
+        self.reports = [[] for _ in range(4)]
+        self.searches = [[] for _ in range(4)]
+        self.overruns = [0] * 4
+        self.memories = Memories()
+        self.details = [[] for _ in range(4)]
+
+
+def run(config, beats, variants=()):
+    """Report words of every process: reports[p] = [(word, tlast), ...]."""
+    subframes = parse_stream(beats)
+    searches, overruns = robust_schedule(config, beats, subframes, variants)
+    result = Result()
+    result.searches = searches
+    result.overruns = overruns
+    n_rb = config["n_rb"]
+    sb_size = config["sb_size"]
+    for p in range(4):
+        process = config["processes"][p]
+        for search in searches[p]:
+            write_estimates(result.memories, p, rs_pilots(beats, subframes[search.rs_subframe], process, n_rb), sb_size)
+            write_covariance(result.memories, p, im_elements(beats, subframes[search.im_subframe], process, n_rb), sb_size)
+            reports, wideband, subbands = search_report(result.memories, config, search)
+            result.reports[p].extend(reports)
+            result.details[p].append((search, wideband, subbands))
+    return result
+
+
+# case files
+
+def read_hex(path, terminator):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if not line:
+                continue
+            value = int(line, 16)
+            if value == terminator:
+                break
+            values.append(value)
+    return values
+
+
+def load_case(folder):
+    writes = [(value >> 16, value & 0xFFFF) for value in read_hex(os.path.join(folder, "config.hex"), ALL_ONES_CONFIG)]
+    beats = [Beat.decode(value) for value in read_hex(os.path.join(folder, "elements.hex"), ALL_ONES_BEAT)]
+    return writes, beats
+
+
+def expected_lines(result):
+    lines = []
+    for p in range(4):
+        for word, last in result.reports[p]:
+            lines.append(word | (last << 64) | (p << 65))
+    return lines
+
+
+def main(arguments):
+    if len(arguments) != 1:
+        print("usage: python3 -m model.chip tests/cases/<case>")
+        return 2
+    writes, beats = load_case(arguments[0])
+    config = config_from_writes(writes)
+    result = run(config, beats)
+    for p in range(4):
+        for search, wideband, subbands in result.details[p]:
+            h, n, rank, wideband_cqi, value = wideband
+            print("process %d  subframe count %d  rank %d  h %d  n %d  cqi %d  metric %d%s"
+                  % (p, search.count, rank, h, n, wideband_cqi, value,
+                     "  aperiodic" if search.aperiodic else ""))
+    for line in expected_lines(result):
+        print("%018x" % line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

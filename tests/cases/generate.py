@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from model import chip, units  # noqa: E402
+from model.scrambling import symbol_bits  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+class Process:
+    def __init__(self, rs_config, rs_id, rs_period, rs_offset, im_config, im_period, im_offset,
+                 delay=4, amplitude=3000, noise=150, interference=(800, 800, 800, 800)):
+        self.registers = dict(enable=1, rs_config=rs_config, rs_id=rs_id, rs_period=rs_period,
+                              rs_offset=rs_offset, im_config=im_config, im_period=im_period,
+                              im_offset=im_offset, delay=delay)
+        self.amplitude = amplitude
+        self.noise = noise
+        self.interference = interference
+
+
+class Case:
+    def __init__(self, name, seed, n_rb, sb_size, cqi_offset, processes, description):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.n_rb = n_rb
+        self.sb_size = sb_size
+        self.cqi_offset = cqi_offset
+        self.processes = processes
+        self.description = description
+        self.beats = []
+        self.sent = []
+        self.variants = chip.timing_variants()
+
+    # configuration
+
+    def writes(self):
+        writes = [(0x0001, self.n_rb), (0x0002, self.sb_size), (0x0004, self.cqi_offset)]
+        default = chip.default_config()["processes"][0]
+        for p, process in enumerate(self.processes):
+            if process is None:
+                continue
+            base = 0x10 * (p + 1)
+            registers = process.registers
+            index = chip.PROCESS_REGISTERS.index
+            for kind in ("rs", "im"):
+                period = (base + index(kind + "_period"), registers[kind + "_period"])
+                offset = (base + index(kind + "_offset"), registers[kind + "_offset"])
+                if registers[kind + "_offset"] < units.PERIODS[default[kind + "_period"]]:
+                    writes += [offset, period]
+                else:
+                    writes += [period, offset]
+            for name in ("rs_config", "rs_id", "im_config", "delay"):
+                writes.append((base + index(name), registers[name]))
+            writes.append((base, 1))
+        return writes
+
+    # element data
+
+    def channel(self):
+        """Two-tap channel per port and antenna over the resource blocks."""
+        rb = np.arange(self.n_rb)
+        taps = (self.rng.normal(size=(2, 8, 4)) + 1j * self.rng.normal(size=(2, 8, 4))) / np.sqrt(2)
+        delay = self.rng.uniform(0.02, 0.2)
+        return taps[0][:, :, None] + 0.6 * taps[1][:, :, None] * np.exp(2j * np.pi * delay * rb)[None, None, :]
+
+    def subframe(self, n, requests=(), symbols=14):
+        """Appends one subframe; requests are (symbol, position, process)."""
+        subframe = n % 10
+        sfn = (n // 10) % 1024
+        width = 12 * self.n_rb
+        grid = np.zeros((14, width, 4), dtype=complex)
+        rb = np.arange(width) // 12
+        kr = np.arange(width) % 12
+        rs_done = set()
+        im_done = set()
+        for p, process in enumerate(self.processes):
+            if process is None:
+                continue
+            registers = process.registers
+            if units.occasion_falls(registers["rs_period"], registers["rs_offset"], subframe, sfn):
+                resource = (registers["rs_config"], registers["rs_id"])
+                if resource not in rs_done:
+                    rs_done.add(resource)
+                    self.add_pilots(grid, process, subframe, rb, kr)
+            if units.occasion_falls(registers["im_period"], registers["im_offset"], subframe, sfn):
+                if registers["im_config"] not in im_done:
+                    im_done.add(registers["im_config"])
+                    self.add_interference(grid, process, kr)
+        background = (self.rng.integers(-400, 401, size=grid.shape)
+                      + 1j * self.rng.integers(-400, 401, size=grid.shape))
+        grid = np.where(grid == 0, background, grid)
+        grid = np.clip(np.rint(grid.real), -32767, 32767) + 1j * np.clip(np.rint(grid.imag), -32767, 32767)
+        marks = {(l, k): q for l, k, q in requests}
+        first = len(self.beats)
+        for l in range(symbols):
+            for k in range(width):
+                samples = [(int(grid[l, k, a].real), int(grid[l, k, a].imag)) for a in range(4)]
+                beat = chip.Beat(units.pack_element(samples), int(k == width - 1))
+                if l == 0 and k == 0:
+                    beat.user = 1 | (subframe << 1) | (sfn << 5)
+                if (l, k) in marks:
+                    beat.request = 1
+                    beat.request_process = marks[(l, k)]
+                self.beats.append(beat)
+        self.sent.append((n, first, [q for _, _, q in requests]))
+
+    def add_pilots(self, grid, process, subframe, rb, kr):
+        registers = process.registers
+        channel = self.channel() * process.amplitude / np.sqrt(2)
+        l0 = units.first_symbol(registers["rs_config"])
+        for pair_kr, pair in units.rs_positions(registers["rs_config"]).items():
+            columns = np.nonzero(kr == pair_kr)[0]
+            for half in range(2):
+                bits = symbol_bits(registers["rs_id"], self.n_rb, subframe, l0 + half)
+                sign = 1 - 2 * half
+                for column in columns:
+                    c0, c1 = bits[rb[column]]
+                    pilot = (1 - 2 * c0) + 1j * (1 - 2 * c1)
+                    block = rb[column]
+                    value = (channel[2 * pair, :, block] + sign * channel[2 * pair + 1, :, block]) * pilot
+                    noise = process.noise * (self.rng.normal(size=4) + 1j * self.rng.normal(size=4))
+                    grid[l0 + half, column, :] += value + noise
+
+    def add_interference(self, grid, process, kr):
+        registers = process.registers
+        l0 = units.first_symbol(registers["im_config"])
+        scale = np.array(process.interference)
+        for position in units.im_positions(registers["im_config"]):
+            for column in np.nonzero(kr == position)[0]:
+                for half in range(2):
+                    grid[l0 + half, column, :] += scale * (self.rng.normal(size=4) + 1j * self.rng.normal(size=4))
+
+    # output
+
+    def write(self):
+        folder = os.path.join(HERE, self.name)
+        os.makedirs(folder, exist_ok=True)
+        writes = self.writes()
+        config = chip.config_from_writes(writes)
+        result = chip.run(config, self.beats, self.variants)
+        with open(os.path.join(folder, "config.hex"), "w") as handle:
+            for address, data in writes:
+                handle.write("%04x%04x\n" % (address, data))
+            handle.write("ffffffff\n")
+        with open(os.path.join(folder, "elements.hex"), "w") as handle:
+            for beat in self.beats:
+                handle.write("%040x\n" % beat.encode())
+            handle.write("f" * 40 + "\n")
+        with open(os.path.join(folder, "expected.hex"), "w") as handle:
+            for line in chip.expected_lines(result):
+                handle.write("%018x\n" % line)
+            handle.write("f" * 18 + "\n")
+        with open(os.path.join(folder, "info.txt"), "w") as handle:
+            handle.write(self.info(config, result))
+        return result
+
+    def info(self, config, result):
+        lines = [self.description, ""]
+        lines.append("N_RB %d, SB_SIZE %d, NUM_SB %d, CQI_OFFSET %d" % (
+            config["n_rb"], config["sb_size"], chip.num_sb(config), config["cqi_offset"]))
+        lines.append("beats %d, subframes sent %d" % (len(self.beats), len(self.sent)))
+        lines.append("")
+        lines.append("sent subframes (n, first beat, aperiodic requests):")
+        for n, first, requests in self.sent:
+            text = "  n %4d  beat %6d" % (n, first)
+            if requests:
+                text += "  requests for process %s" % ", ".join(str(q) for q in requests)
+            lines.append(text)
+        lines.append("")
+        for p, process in enumerate(config["processes"]):
+            if not process["enable"]:
+                lines.append("process %d disabled" % p)
+                continue
+            lines.append("process %d: RS config %d id %d period %d offset %d, IM config %d period %d offset %d, delay %d" % (
+                p, process["rs_config"], process["rs_id"], units.PERIODS[process["rs_period"]],
+                process["rs_offset"], process["im_config"], units.PERIODS[process["im_period"]],
+                process["im_offset"], process["delay"]))
+            for search, wideband, subbands in result.details[p]:
+                h, n, rank, wideband_cqi, value = wideband
+                lines.append("  search: RS from n %d, IM from n %d, count %d, rank %d, h %d, n %d, CQI %d, metric %d%s" % (
+                    self.sent[search.rs_subframe][0], self.sent[search.im_subframe][0], search.count,
+                    rank, h, n, wideband_cqi, value, ", with aperiodic report" if search.aperiodic else ""))
+                lines.append("    subband CQI %s" % " ".join(str(s[2]) for s in subbands))
+            lines.append("  reports %d, words %d, overruns %d" % (
+                sum(last for _, last in result.reports[p]), len(result.reports[p]), result.overruns[p]))
+        return "\n".join(lines) + "\n"
+
+
+def filler(case, n, count):
+    for i in range(count):
+        case.subframe(n + i)
+
+
+def small():
+    case = Case("small", 11, 6, 6, 150, [
+        Process(2, 17, 1, 2, 4, 1, 2, amplitude=2500, noise=120, interference=(700, 900, 600, 1100)),
+        None, None, None],
+        "One process on a 6-block band with one subband, two searches, the second with an aperiodic report.")
+    case.subframe(2)
+    filler(case, 3, 5)
+    case.subframe(12, requests=[(0, 3, 0)])
+    return case
+
+
+def im_after_rs():
+    case = Case("im_after_rs", 23, 8, 2, 170, [
+        Process(1, 101, 0, 1, 9, 1, 8, amplitude=3500, noise=150, interference=(600, 800, 1000, 700)),
+        Process(4, 202, 1, 1, 5, 1, 1, amplitude=2000, noise=100, interference=(1500, 1200, 900, 1800)),
+        Process(2, 303, 2, 6, 7, 2, 1, amplitude=4500, noise=200, interference=(400, 500, 450, 350)),
+        None],
+        "CSI-IM after CSI-RS on the first occasions after reset. Process 0 takes CSI-RS at n 1, skips "
+        "the one at n 6 and takes CSI-IM at n 8. Process 1 has CSI-IM before CSI-RS in one subframe. "
+        "Process 2 takes CSI-IM at n 1 and CSI-RS at n 6.")
+    case.subframe(1)
+    case.subframe(6)
+    case.subframe(8)
+    return case
+
+
+def shared():
+    im = (900, 1300, 700, 1000)
+    case = Case("shared", 37, 8, 4, 185, [
+        Process(1, 11, 1, 0, 0, 0, 0, amplitude=3000, noise=150, interference=im),
+        Process(2, 22, 1, 0, 0, 0, 0, amplitude=1800, noise=150, interference=im),
+        Process(3, 33, 2, 0, 0, 2, 0, delay=6, amplitude=4200, noise=200, interference=im),
+        Process(3, 33, 2, 0, 9, 2, 0, delay=6, amplitude=4200, noise=200, interference=(2500, 400, 1200, 600)),
+    ], "Processes 0, 1 and 2 share one CSI-IM resource at n 0 and processes 2 and 3 one CSI-RS resource. "
+       "At n 5 processes 0 and 1 skip a CSI-IM occasion. At n 30 processes 0 and 1 alone share the CSI-IM resource.")
+    case.subframe(0)
+    case.subframe(5)
+    filler(case, 6, 4)
+    filler(case, 11, 4)
+    case.subframe(30)
+    return case
+
+
+def preempt():
+    case = Case("preempt", 41, 16, 1, 176, [
+        Process(0, 7, 4, 0, 1, 4, 0, amplitude=3500, noise=150, interference=(700, 900, 1100, 800)),
+        Process(4, 8, 4, 0, 6, 4, 0, amplitude=2500, noise=150, interference=(1200, 600, 800, 1000)),
+        None, None],
+        "Process 0 is ready after symbol 10 and process 1 after symbol 13 of n 0. While process 0 is "
+        "searched, an aperiodic request for process 1 preempts it at a subband boundary, and a later "
+        "request for process 0 is answered from the same search as its periodic report.")
+    case.subframe(0)
+    case.subframe(1, requests=[(0, 100, 1), (6, 20, 0)])
+    return case
+
+
+def stall():
+    im = (1000, 700, 1300, 900)
+    case = Case("stall", 53, 6, 3, 172, [
+        Process(3, 61, 4, 1, 6, 4, 1, amplitude=2600, noise=150, interference=im),
+        Process(1, 62, 4, 1, 4, 4, 1, amplitude=3800, noise=150, interference=(500, 600, 700, 800)),
+        Process(1, 62, 4, 1, 6, 4, 1, amplitude=3800, noise=150, interference=im),
+        Process(4, 64, 4, 0, 1, 4, 0, amplitude=3000, noise=150, interference=(1500, 900, 600, 1200)),
+    ], "Processes 0, 1 and 2 select 8 of the 12 subcarriers of symbols 9 and 10 in n 1, with processes 1 and 2 "
+       "on one CSI-RS resource and processes 0 and 2 on one CSI-IM resource, so most entries are served twice. "
+       "Every search ends with an aperiodic report, and every process is searched twice.")
+    case.subframe(0, requests=[(0, 5, 3)])
+    case.subframe(1, requests=[(0, 5, 0), (2, 9, 1), (11, 40, 2)])
+    filler(case, 2, 8)
+    case.subframe(80, requests=[(0, 7, 3), (1, 3, 0)])
+    case.subframe(81, requests=[(0, 2, 1), (0, 9, 2)])
+    return case
+
+
+def workload():
+    processes = [
+        Process(0, 100 + 41 * p, 4, 20 * p, (6, 7, 8, 1)[p], 4, 20 * p,
+                amplitude=(3000, 2200, 4000, 1500)[p], noise=150,
+                interference=[(900, 700, 1100, 800), (600, 600, 900, 1300),
+                              (1500, 1000, 700, 500), (800, 800, 800, 800)][p])
+        for p in range(4)]
+    for p, config in enumerate((0, 1, 2, 3)):
+        processes[p].registers["rs_config"] = config
+    case = Case("workload", 67, 16, 1, 176, processes,
+                "Sustained searches: four processes of 16 subbands, ready one subframe apart, and searched again "
+                "in a second round that is queued before the first ends.")
+    for n in (0, 20, 40, 60, 61, 80, 84, 85, 100, 104, 105, 120, 124, 125):
+        case.subframe(n)
+    case.subframe(140, symbols=11)
+    case.variants = chip.timing_variants(searches=((240, 100), (320, 150), (480, 300), (510, 400)),
+                                         beats=(1.0, 1.4), requests=(60,), reports=(10, 60))
+    return case
+
+
+CASES = [small, im_after_rs, shared, preempt, stall, workload]
+
+
+def main(names):
+    for build in CASES:
+        if names and build.__name__ not in names:
+            continue
+        case = build()
+        result = case.write()
+        reports = [sum(last for _, last in row) for row in result.reports]
+        print("%-12s beats %6d  reports per process %s" % (case.name, len(case.beats), reports))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
