@@ -34,7 +34,7 @@ def num_sb(config):
 
 
 def register_write(config, address, data):
-    """Applies one ring write as the register bank does; raises RefusedWrite."""
+    """Applies one ring write as the register bank does, or raises RefusedWrite."""
     any_enabled = any(p["enable"] for p in config["processes"])
     if address in GLOBAL_REGISTERS:
         name = GLOBAL_REGISTERS[address]
@@ -214,7 +214,8 @@ class Search:
 def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
     """Occasions taken, searches and aperiodic answers for one timing.
 
-    Returns the searches of each process in order and the overrun counts.
+    Returns the searches of each process in order, the overrun counts and a
+    trace of subband commands, suspensions and results.
     """
     sb_count = num_sb(config)
     processes = config["processes"]
@@ -251,6 +252,7 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
     next_subband = [0] * 4
     overruns = [0] * 4
     searches = [[] for _ in range(4)]
+    trace = []
     count_now = [0]
     core = {"current": None, "busy_until": 0.0, "decision_pending": False}
 
@@ -327,12 +329,14 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
                     rival = choose(True)
                     if rival is not None:
                         state[current] = "suspended"
+                        trace.append((time, "suspend", current))
                         chosen = rival
             else:
                 chosen = choose(False)
             if chosen is None:
                 continue
             p = chosen
+            trace.append((time, "issue", p))
             state[p] = "searching"
             core["current"] = p
             subband = next_subband[p]
@@ -350,22 +354,23 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
             im_index = held[p]["im"]
             count = subframes[max(rs_index, im_index)].count
             searches[p].append(Search(p, rs_index, im_index, count, flag[p]))
+            trace.append((time, "result", p))
             words = 2 if flag[p] else 1
             flag[p] = False
             state[p] = "reporting"
             post(time + words * timing["report_cycles"], 0, "release", p)
-    return searches, overruns
+    return searches, overruns, trace
 
 
 def robust_schedule(config, beats, subframes, variants):
     """Schedule at nominal timing and check that no timing variant differs."""
-    searches, overruns = schedule(config, beats, subframes)
+    searches, overruns, trace = schedule(config, beats, subframes)
     expected = [[s.key() for s in row] for row in searches]
     for variant in variants:
-        other, other_overruns = schedule(config, beats, subframes, variant)
+        other, other_overruns, _ = schedule(config, beats, subframes, variant)
         if [[s.key() for s in row] for row in other] != expected or other_overruns != overruns:
             raise ValueError("case depends on timing: %r" % (variant,))
-    return searches, overruns
+    return searches, overruns, trace
 
 
 # memories and datapath
@@ -459,8 +464,9 @@ class Result:
 def run(config, beats, variants=()):
     """Report words of every process: reports[p] = [(word, tlast), ...]."""
     subframes = parse_stream(beats)
-    searches, overruns = robust_schedule(config, beats, subframes, variants)
+    searches, overruns, trace = robust_schedule(config, beats, subframes, variants)
     result = Result()
+    result.trace = trace
     result.searches = searches
     result.overruns = overruns
     n_rb = config["n_rb"]
@@ -506,9 +512,19 @@ def expected_lines(result):
     return lines
 
 
+def print_memories(result):
+    for name in ("cov", "rpt"):
+        memory = getattr(result.memories, name)
+        digits = 32 if name == "cov" else 16
+        for address in sorted(memory):
+            print("%s %02x %0*x" % (name, address, digits, memory[address]))
+
+
 def main(arguments):
+    show_memories = "--memories" in arguments
+    arguments = [a for a in arguments if a != "--memories"]
     if len(arguments) != 1:
-        print("usage: python3 -m model.chip tests/cases/<case>")
+        print("usage: python3 -m model.chip [--memories] tests/cases/<case>")
         return 2
     writes, beats = load_case(arguments[0])
     config = config_from_writes(writes)
@@ -521,6 +537,8 @@ def main(arguments):
                      "  aperiodic" if search.aperiodic else ""))
     for line in expected_lines(result):
         print("%018x" % line)
+    if show_memories:
+        print_memories(result)
     return 0
 
 

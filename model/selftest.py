@@ -1,3 +1,5 @@
+import cmath
+import random
 import sys
 
 from . import chip, scrambling, units
@@ -128,6 +130,53 @@ def test_selector():
     check("word 1", word1, 0 | (1 << 2) | (3 << 4))
 
 
+def test_pilot_path():
+    # x = (a + jb) z on two blocks, so S0 + S1 = 8 z_even and h_even = z_even / 2
+    even = (300, -200)
+    odd = (-120, 60)
+    pilots = []
+    for half in range(2):
+        sign = 1 - 2 * half
+        z = (even[0] + sign * odd[0], even[1] + sign * odd[1])
+        for rb in range(2):
+            c0, c1 = (rb + half) % 2, rb
+            a, b = 1 - 2 * c0, 1 - 2 * c1
+            x = (a * z[0] - b * z[1], a * z[1] + b * z[0])
+            pilots.append((half, rb, 1, c0, c1, [x, (0, 0), (0, 0), (0, 0)]))
+    words = units.estimator_words(pilots, 2)
+    check("estimate pair 1", units.channel_from_words([words[(0, a)][0] for a in range(4)],
+                                                      [words[(0, a)][1] for a in range(4)])[0][2:4],
+          [(150, -100), (-60, 30)])
+
+
+def test_against_float():
+    rng = random.Random(5)
+    for trial in range(20):
+        h = [[complex(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(8)] for _ in range(4)]
+        noise = [rng.randint(1000, 3000000) for _ in range(4)]
+        lo = [units.estimate_word([(int(v.real), int(v.imag)) for v in h[a][0:4]]) for a in range(4)]
+        hi = [units.estimate_word([(int(v.real), int(v.imag)) for v in h[a][4:8]]) for a in range(4)]
+        cov_word0 = sum(units.put(noise[a], 32 * a, 32) for a in range(4))
+        gram = units.former(lo, hi, cov_word0)
+        full = [[0j] * 8 for _ in range(8)]
+        for (i, k), (re, im) in zip(units.ENTRIES, gram):
+            exact = 256 * sum(h[a][i].conjugate() * h[a][k] / noise[a] for a in range(4))
+            if abs(complex(re, im) - exact) > 0.01 * abs(exact) + 8 and max(abs(re), abs(im)) < (1 << 23) - 1:
+                failures.append("gram (%d,%d): %r against %r" % (i, k, (re, im), exact))
+            full[i][k] = complex(re, im)
+            full[k][i] = complex(re, -im)
+        for beam in (0, 3, 17, 30):
+            s, c_re, c_im = units.beam_sums(gram, beam)
+            v = [cmath.exp(2j * cmath.pi * beam * i / 32) for i in range(4)]
+            for n in range(4):
+                w = v + [(1j ** n) * x for x in v]
+                exact = sum((w[i].conjugate() * full[i][k] * w[k]).real for i in range(8) for k in range(8))
+                scale = sum(abs(full[i][k]) for i in range(8) for k in range(8))
+                power = s + 2 * units.cophase_real(c_re, c_im, n)
+                if abs(power - exact) > 0.001 * scale + 40:
+                    failures.append("power beam %d n %d: %d against %.1f" % (beam, n, power, exact))
+
+
 def test_registers():
     config = chip.default_config()
     chip.register_write(config, 0x0001, 16)
@@ -158,8 +207,8 @@ def test_registers():
 
 
 def main():
-    for test in (test_scrambling, test_estimator, test_covariance, test_former, test_lane,
-                 test_selector, test_registers):
+    for test in (test_scrambling, test_estimator, test_pilot_path, test_covariance, test_former,
+                 test_lane, test_against_float, test_selector, test_registers):
         test()
     for failure in failures:
         print("FAIL " + failure)

@@ -172,6 +172,9 @@ class Case:
             if requests:
                 text += "  requests for process %s" % ", ".join(str(q) for q in requests)
             lines.append(text)
+        suspended = [p for _, kind, p in result.trace if kind == "suspend"]
+        if suspended:
+            lines.append("preempted at nominal timing: process %s" % ", ".join(str(p) for p in suspended))
         lines.append("")
         for p, process in enumerate(config["processes"]):
             if not process["enable"]:
@@ -211,7 +214,7 @@ def small():
 def im_after_rs():
     case = Case("im_after_rs", 23, 8, 2, 170, [
         Process(1, 101, 0, 1, 9, 1, 8, amplitude=3500, noise=150, interference=(600, 800, 1000, 700)),
-        Process(4, 202, 1, 1, 5, 1, 1, amplitude=2000, noise=100, interference=(1500, 1200, 900, 1800)),
+        Process(4, 202, 1, 1, 5, 1, 1, amplitude=700, noise=100, interference=(1500, 1200, 900, 1800)),
         Process(2, 303, 2, 6, 7, 2, 1, amplitude=4500, noise=200, interference=(400, 500, 450, 350)),
         None],
         "CSI-IM after CSI-RS on the first occasions after reset. Process 0 takes CSI-RS at n 1, skips "
@@ -227,7 +230,7 @@ def shared():
     im = (900, 1300, 700, 1000)
     case = Case("shared", 37, 8, 4, 185, [
         Process(1, 11, 1, 0, 0, 0, 0, amplitude=3000, noise=150, interference=im),
-        Process(2, 22, 1, 0, 0, 0, 0, amplitude=1800, noise=150, interference=im),
+        Process(2, 22, 1, 0, 0, 0, 0, amplitude=800, noise=150, interference=im),
         Process(3, 33, 2, 0, 0, 2, 0, delay=6, amplitude=4200, noise=200, interference=im),
         Process(3, 33, 2, 0, 9, 2, 0, delay=6, amplitude=4200, noise=200, interference=(2500, 400, 1200, 600)),
     ], "Processes 0, 1 and 2 share one CSI-IM resource at n 0 and processes 2 and 3 one CSI-RS resource. "
@@ -243,7 +246,7 @@ def shared():
 def preempt():
     case = Case("preempt", 41, 16, 1, 176, [
         Process(0, 7, 4, 0, 1, 4, 0, amplitude=3500, noise=150, interference=(700, 900, 1100, 800)),
-        Process(4, 8, 4, 0, 6, 4, 0, amplitude=2500, noise=150, interference=(1200, 600, 800, 1000)),
+        Process(4, 8, 4, 0, 6, 4, 0, amplitude=1200, noise=150, interference=(1500, 1300, 1600, 1400)),
         None, None],
         "Process 0 is ready after symbol 10 and process 1 after symbol 13 of n 0. While process 0 is "
         "searched, an aperiodic request for process 1 preempts it at a subband boundary, and a later "
@@ -274,9 +277,9 @@ def stall():
 def workload():
     processes = [
         Process(0, 100 + 41 * p, 4, 20 * p, (6, 7, 8, 1)[p], 4, 20 * p,
-                amplitude=(3000, 2200, 4000, 1500)[p], noise=150,
+                amplitude=(3000, 2200, 4000, 900)[p], noise=150,
                 interference=[(900, 700, 1100, 800), (600, 600, 900, 1300),
-                              (1500, 1000, 700, 500), (800, 800, 800, 800)][p])
+                              (1500, 1000, 700, 500), (1200, 1000, 1400, 1100)][p])
         for p in range(4)]
     for p, config in enumerate((0, 1, 2, 3)):
         processes[p].registers["rs_config"] = config
