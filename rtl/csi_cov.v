@@ -1,0 +1,467 @@
+module csi_cov (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         run,
+    // the wrapper drops the memory access in a stalled cycle, and run holds every register here
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         stall,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         scan_en,
+
+    input  wire         head_valid,
+    input  wire [127:0] head_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [3:0]   head_rs_mask,
+    input  wire [7:0]   head_pair,
+    input  wire [3:0]   head_c0,
+    input  wire [3:0]   head_c1,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [3:0]   head_im_mask,
+    input  wire [3:0]   head_half,
+    input  wire [3:0]   head_sb,
+    input  wire         head_marker,
+    input  wire         head_pop,
+    output wire         cov_head_done,
+
+    output wire         cov_req,
+    output wire         cov_we,
+    output wire [7:0]   cov_addr,
+    output wire [127:0] cov_wdata,
+    input  wire         cov_gnt,
+    input  wire [127:0] cov_rdata,
+
+    output reg  [3:0]   im_complete
+);
+
+    localparam CHECK   = 4'd0;
+    localparam PRODUCT = 4'd1;
+    localparam SERVE   = 4'd2;
+    localparam START   = 4'd3;
+    localparam LOAD    = 4'd4;
+    localparam READ    = 4'd5;
+    localparam COMBINE = 4'd6;
+    localparam WRITE   = 4'd7;
+    localparam DONE    = 4'd8;
+
+    function [3:0] lowest;
+        input [3:0] mask;
+        begin
+            lowest = mask & ~(mask - 4'd1);
+        end
+    endfunction
+
+    function [1:0] index_of;
+        input [3:0] one_hot;
+        begin
+            case (one_hot)
+                4'b0001: index_of = 2'd0;
+                4'b0010: index_of = 2'd1;
+                4'b0100: index_of = 2'd2;
+                default: index_of = 2'd3;
+            endcase
+        end
+    endfunction
+
+    // control
+    wire control_clk;
+
+    csi_clock_gate u_gate_control (
+        .clk(clk),
+        .enable(run),
+        .test_enable(scan_en),
+        .gated_clk(control_clk)
+    );
+
+    reg [3:0] state;
+    reg [2:0] round;
+    reg [3:0] pending;
+    reg [3:0] dirty;
+    reg [3:0] sum_valid;
+    reg [3:0] half;
+    reg [3:0] complete_pending;
+    reg [3:0] current_sb;
+    reg [3:0] write_pending;
+    reg [1:0] write_proc;
+    reg [1:0] write_word;
+    reg       at_marker;
+    reg       partial_valid;
+    reg [1:0] partial_round;
+    reg       product_valid;
+    reg [1:0] product_round;
+
+    wire       im_any = |head_im_mask;
+    wire       sums_open = (|dirty) | (|complete_pending);
+    wire       subband_change = (|dirty) & (head_sb != current_sb);
+    wire       fast_done = head_valid & ~im_any & ~(head_marker & sums_open);
+    wire [3:0] serve_one = lowest(pending);
+    wire [1:0] serve_proc = index_of(serve_one);
+    wire       serve_last = (pending & ~serve_one) == 4'd0;
+    wire [3:0] write_one = lowest(write_pending);
+    wire       write_half = half[write_proc];
+    wire       issue = (state == PRODUCT) & ~round[2];
+
+    assign cov_head_done = (state == DONE)
+                         | ((state == CHECK) & fast_done)
+                         | ((state == SERVE) & serve_last & ~head_marker);
+
+    always @(posedge control_clk) begin
+        if (rst) begin
+            state <= CHECK;
+            round <= 3'd0;
+            pending <= 4'd0;
+            dirty <= 4'd0;
+            sum_valid <= 4'd0;
+            half <= 4'd0;
+            complete_pending <= 4'd0;
+            current_sb <= 4'd0;
+            write_pending <= 4'd0;
+            write_proc <= 2'd0;
+            write_word <= 2'd0;
+            at_marker <= 1'b0;
+            partial_valid <= 1'b0;
+            partial_round <= 2'd0;
+            product_valid <= 1'b0;
+            product_round <= 2'd0;
+            im_complete <= 4'd0;
+        end else begin
+            partial_valid <= issue;
+            partial_round <= round[1:0];
+            product_valid <= partial_valid;
+            product_round <= partial_round;
+            im_complete <= 4'd0;
+
+            case (state)
+                CHECK: begin
+                    if (head_valid & im_any & subband_change) begin
+                        write_pending <= dirty;
+                        at_marker <= 1'b0;
+                        state <= START;
+                    end else if (head_valid & im_any) begin
+                        round <= 3'd0;
+                        state <= PRODUCT;
+                    end else if (head_valid & head_marker & sums_open) begin
+                        write_pending <= dirty;
+                        at_marker <= 1'b1;
+                        state <= START;
+                    end
+                end
+
+                // four rounds, and two more cycles for the last one to reach the terms
+                PRODUCT: begin
+                    round <= round + 3'd1;
+                    if (round == 3'd5) begin
+                        pending <= head_im_mask;
+                        state <= SERVE;
+                    end
+                end
+
+                SERVE: begin
+                    dirty <= dirty | serve_one;
+                    sum_valid <= sum_valid | serve_one;
+                    current_sb <= head_sb;
+                    pending <= pending & ~serve_one;
+                    half[serve_proc] <= head_half[serve_proc];
+                    if (head_half[serve_proc]) begin
+                        complete_pending <= complete_pending | serve_one;
+                    end
+                    if (serve_last & head_marker) begin
+                        write_pending <= dirty | serve_one;
+                        at_marker <= 1'b1;
+                        state <= START;
+                    end else if (serve_last & head_pop) begin
+                        state <= CHECK;
+                    end else if (serve_last) begin
+                        state <= DONE;
+                    end
+                end
+
+                START: begin
+                    if (write_pending != 4'd0) begin
+                        write_proc <= index_of(write_one);
+                        write_word <= 2'd0;
+                        state <= LOAD;
+                    end else if (at_marker) begin
+                        im_complete <= complete_pending;
+                        complete_pending <= 4'd0;
+                        state <= DONE;
+                    end else begin
+                        state <= CHECK;
+                    end
+                end
+
+                LOAD: begin
+                    if (write_half) begin
+                        state <= READ;
+                    end else begin
+                        state <= WRITE;
+                    end
+                end
+
+                READ: begin
+                    if (cov_gnt) begin
+                        state <= COMBINE;
+                    end
+                end
+
+                COMBINE: begin
+                    state <= WRITE;
+                end
+
+                WRITE: begin
+                    if (cov_gnt & (write_word == 2'd3)) begin
+                        write_pending[write_proc] <= 1'b0;
+                        dirty[write_proc] <= 1'b0;
+                        sum_valid[write_proc] <= 1'b0;
+                        state <= START;
+                    end else if (cov_gnt) begin
+                        write_word <= write_word + 2'd1;
+                        state <= LOAD;
+                    end
+                end
+
+                default: begin
+                    if (head_pop) begin
+                        state <= CHECK;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // operand fields, 2a for the real and 2a + 1 for the imaginary sample of antenna a
+    function integer x_field;
+        input integer multiplier;
+        input integer round_index;
+        integer first;
+        integer field;
+        begin
+            if (round_index == 0) begin
+                field = multiplier;
+            end else begin
+                first = (round_index == 3) ? 1 + multiplier / 4 : (multiplier < 4 || round_index == 1) ? 0 : 1;
+                field = 2 * first + ((multiplier % 4 == 1 || multiplier % 4 == 2) ? 1 : 0);
+            end
+            x_field = field;
+        end
+    endfunction
+
+    function integer y_field;
+        input integer multiplier;
+        input integer round_index;
+        integer second;
+        integer field;
+        begin
+            if (round_index == 0) begin
+                field = multiplier;
+            end else begin
+                case (2 * round_index + multiplier / 4)
+                    2: second = 1;
+                    3: second = 2;
+                    4: second = 3;
+                    5: second = 2;
+                    default: second = 3;
+                endcase
+                field = 2 * second + ((multiplier % 4 == 1 || multiplier % 4 == 3) ? 1 : 0);
+            end
+            y_field = field;
+        end
+    endfunction
+
+    function [15:0] by_round;
+        input [63:0] choices;
+        input [1:0]  round_index;
+        begin
+            case (round_index)
+                2'd0: by_round = choices[15:0];
+                2'd1: by_round = choices[31:16];
+                2'd2: by_round = choices[47:32];
+                default: by_round = choices[63:48];
+            endcase
+        end
+    endfunction
+
+    // 16x16 products in two stages: four byte products, then their sum
+    wire [255:0] full_products;
+    wire [255:0] products;
+
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : g_multiplier
+            localparam integer X0 = x_field(m, 0);
+            localparam integer X1 = x_field(m, 1);
+            localparam integer X2 = x_field(m, 2);
+            localparam integer X3 = x_field(m, 3);
+            localparam integer Y0 = y_field(m, 0);
+            localparam integer Y1 = y_field(m, 1);
+            localparam integer Y2 = y_field(m, 2);
+            localparam integer Y3 = y_field(m, 3);
+            wire [15:0] x = by_round({head_data[16*X3 +: 16], head_data[16*X2 +: 16], head_data[16*X1 +: 16], head_data[16*X0 +: 16]}, round[1:0]);
+            wire [15:0] y = by_round({head_data[16*Y3 +: 16], head_data[16*Y2 +: 16], head_data[16*Y1 +: 16], head_data[16*Y0 +: 16]}, round[1:0]);
+            wire        high_clk;
+            wire        low_clk;
+            reg  [15:0] high_high;
+            reg  [16:0] high_low;
+            reg  [16:0] low_high;
+            reg  [15:0] low_low;
+
+            csi_clock_gate u_gate_high (
+                .clk(clk),
+                .enable(run & (issue | rst)),
+                .test_enable(scan_en),
+                .gated_clk(high_clk)
+            );
+
+            csi_clock_gate u_gate_low (
+                .clk(clk),
+                .enable(run & (issue | rst)),
+                .test_enable(scan_en),
+                .gated_clk(low_clk)
+            );
+
+            always @(posedge high_clk) begin
+                high_high <= $signed(x[15:8]) * $signed(y[15:8]);
+                high_low <= $signed({x[15], x[15:8]}) * $signed({1'b0, y[7:0]});
+            end
+
+            always @(posedge low_clk) begin
+                low_high <= $signed({1'b0, x[7:0]}) * $signed({y[15], y[15:8]});
+                low_low <= x[7:0] * y[7:0];
+            end
+
+            assign full_products[32*m +: 32] = {high_high, 16'd0}
+                                             + {{7{high_low[16]}}, high_low, 8'd0}
+                                             + {{7{low_high[16]}}, low_high, 8'd0}
+                                             + {16'd0, low_low};
+        end
+
+        for (m = 0; m < 4; m = m + 1) begin : g_product
+            wire        product_clk;
+            reg  [63:0] value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run & (partial_valid | rst)),
+                .test_enable(scan_en),
+                .gated_clk(product_clk)
+            );
+
+            always @(posedge product_clk) begin
+                value <= full_products[64*m +: 64];
+            end
+
+            assign products[64*m +: 64] = value;
+        end
+    endgenerate
+
+    // terms, (p0 + p1) >> 6 or (p2 - p3) >> 6, one word of four per round
+    wire [431:0] terms;
+
+    genvar w;
+    genvar s;
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : g_term_word
+            for (s = 0; s < 4; s = s + 2) begin : g_term_half
+                wire        term_clk;
+                reg  [53:0] value;
+                // the rescale drops the six low bits of each sum
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [32:0] first_sum = {products[64*s + 31], products[64*s +: 32]}
+                                      + {products[64*s + 63], products[64*s + 32 +: 32]};
+                wire [32:0] second_sum = (product_round == 2'd0)
+                                       ? {products[64*s + 95], products[64*s + 64 +: 32]} + {products[64*s + 127], products[64*s + 96 +: 32]}
+                                       : {products[64*s + 95], products[64*s + 64 +: 32]} - {products[64*s + 127], products[64*s + 96 +: 32]};
+                /* verilator lint_on UNUSEDSIGNAL */
+
+                csi_clock_gate u_gate (
+                    .clk(clk),
+                    .enable(run & ((product_valid & (product_round == w)) | rst)),
+                    .test_enable(scan_en),
+                    .gated_clk(term_clk)
+                );
+
+                always @(posedge term_clk) begin
+                    value <= {second_sum[32:6], first_sum[32:6]};
+                end
+
+                assign terms[108*w + 27*s +: 54] = value;
+            end
+        end
+    endgenerate
+
+    // sums per process, 16 words of 32 bits
+    wire [2047:0] sums;
+    wire [511:0]  serve_sums = serve_proc[1] ? (serve_proc[0] ? sums[2047:1536] : sums[1535:1024])
+                                             : (serve_proc[0] ? sums[1023:512] : sums[511:0]);
+    wire [511:0]  serve_old = sum_valid[serve_proc] ? serve_sums : 512'd0;
+    wire [511:0]  serve_new;
+
+    genvar k;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : g_add
+            wire [26:0] term = terms[27*k +: 27];
+            assign serve_new[32*k +: 32] = serve_old[32*k +: 32] + {{5{term[26]}}, term};
+        end
+    endgenerate
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_proc
+            for (k = 0; k < 8; k = k + 1) begin : g_part
+                wire        sum_clk;
+                reg  [63:0] value;
+
+                csi_clock_gate u_gate (
+                    .clk(clk),
+                    .enable(run & (((state == SERVE) & (serve_proc == p)) | rst)),
+                    .test_enable(scan_en),
+                    .gated_clk(sum_clk)
+                );
+
+                always @(posedge sum_clk) begin
+                    value <= serve_new[64*k +: 64];
+                end
+
+                assign sums[512*p + 64*k +: 64] = value;
+            end
+        end
+    endgenerate
+
+    // write-out word, read back and added in symbol half 1
+    wire [127:0] word;
+    wire [511:0] write_sums = write_proc[1] ? (write_proc[0] ? sums[2047:1536] : sums[1535:1024])
+                                            : (write_proc[0] ? sums[1023:512] : sums[511:0]);
+    wire [255:0] write_half_sums = write_word[1] ? write_sums[511:256] : write_sums[255:0];
+    wire [127:0] write_quarter = write_word[0] ? write_half_sums[255:128] : write_half_sums[127:0];
+    wire [127:0] chosen = sum_valid[write_proc] ? write_quarter : 128'd0;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : g_word
+            wire        word_clk;
+            reg  [63:0] value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run & ((state == LOAD) | (state == COMBINE) | rst)),
+                .test_enable(scan_en),
+                .gated_clk(word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                if (state == LOAD) begin
+                    value <= chosen[64*k +: 64];
+                end else begin
+                    value[31:0] <= value[31:0] + cov_rdata[64*k +: 32];
+                    value[63:32] <= value[63:32] + cov_rdata[64*k + 32 +: 32];
+                end
+            end
+
+            assign word[64*k +: 64] = value;
+        end
+    endgenerate
+
+    assign cov_req = (state == READ) | (state == WRITE);
+    assign cov_we = state == WRITE;
+    assign cov_addr = {write_proc, current_sb, write_word};
+    assign cov_wdata = word;
+
+endmodule
