@@ -73,7 +73,7 @@ module csi_cov (
     );
 
     reg [3:0] state;
-    reg [2:0] round;
+    reg [3:0] round;
     reg [3:0] pending;
     reg [3:0] dirty;
     reg [3:0] sum_valid;
@@ -85,9 +85,9 @@ module csi_cov (
     reg [1:0] write_word;
     reg       at_marker;
     reg       partial_valid;
-    reg [1:0] partial_round;
+    reg [2:0] partial_round;
     reg       product_valid;
-    reg [1:0] product_round;
+    reg [2:0] product_round;
 
     wire       im_any = |head_im_mask;
     wire       sums_open = (|dirty) | (|complete_pending);
@@ -98,7 +98,7 @@ module csi_cov (
     wire       serve_last = (pending & ~serve_one) == 4'd0;
     wire [3:0] write_one = lowest(write_pending);
     wire       write_half = half[write_proc];
-    wire       issue = (state == PRODUCT) & ~round[2];
+    wire       issue = (state == PRODUCT) & ~round[3];
 
     assign cov_head_done = (state == DONE)
                          | ((state == CHECK) & fast_done)
@@ -107,7 +107,7 @@ module csi_cov (
     always @(posedge control_clk) begin
         if (rst) begin
             state <= CHECK;
-            round <= 3'd0;
+            round <= 4'd0;
             pending <= 4'd0;
             dirty <= 4'd0;
             sum_valid <= 4'd0;
@@ -119,13 +119,13 @@ module csi_cov (
             write_word <= 2'd0;
             at_marker <= 1'b0;
             partial_valid <= 1'b0;
-            partial_round <= 2'd0;
+            partial_round <= 3'd0;
             product_valid <= 1'b0;
-            product_round <= 2'd0;
+            product_round <= 3'd0;
             im_complete <= 4'd0;
         end else begin
             partial_valid <= issue;
-            partial_round <= round[1:0];
+            partial_round <= round[2:0];
             product_valid <= partial_valid;
             product_round <= partial_round;
             im_complete <= 4'd0;
@@ -137,7 +137,7 @@ module csi_cov (
                         at_marker <= 1'b0;
                         state <= START;
                     end else if (head_valid & im_any) begin
-                        round <= 3'd0;
+                        round <= 4'd0;
                         state <= PRODUCT;
                     end else if (head_valid & head_marker & sums_open) begin
                         write_pending <= dirty;
@@ -146,10 +146,10 @@ module csi_cov (
                     end
                 end
 
-                // four rounds, and two more cycles for the last one to reach the terms
+                // eight rounds, and two more cycles for the last one to reach the terms
                 PRODUCT: begin
-                    round <= round + 3'd1;
-                    if (round == 3'd5) begin
+                    round <= round + 4'd1;
+                    if (round == 4'd9) begin
                         pending <= head_im_mask;
                         state <= SERVE;
                     end
@@ -229,74 +229,92 @@ module csi_cov (
     end
 
     // operand fields, 2a for the real and 2a + 1 for the imaginary sample of antenna a
+    function integer first_antenna;
+        input integer round_index;
+        begin
+            case (round_index)
+                0: first_antenna = 0;
+                1: first_antenna = 2;
+                2: first_antenna = 0;
+                3: first_antenna = 0;
+                4: first_antenna = 0;
+                5: first_antenna = 1;
+                6: first_antenna = 1;
+                default: first_antenna = 2;
+            endcase
+        end
+    endfunction
+
+    function integer second_antenna;
+        input integer round_index;
+        begin
+            case (round_index)
+                2: second_antenna = 1;
+                3: second_antenna = 2;
+                4: second_antenna = 3;
+                5: second_antenna = 2;
+                default: second_antenna = 3;
+            endcase
+        end
+    endfunction
+
+    // squares of two antennas in rounds 0 and 1, one antenna pair in each later round
     function integer x_field;
         input integer multiplier;
         input integer round_index;
-        integer first;
-        integer field;
         begin
-            if (round_index == 0) begin
-                field = multiplier;
+            if (round_index < 2) begin
+                x_field = 2 * first_antenna(round_index) + multiplier;
             end else begin
-                first = (round_index == 3) ? 1 + multiplier / 4 : (multiplier < 4 || round_index == 1) ? 0 : 1;
-                field = 2 * first + ((multiplier % 4 == 1 || multiplier % 4 == 2) ? 1 : 0);
+                x_field = 2 * first_antenna(round_index) + ((multiplier == 1 || multiplier == 2) ? 1 : 0);
             end
-            x_field = field;
         end
     endfunction
 
     function integer y_field;
         input integer multiplier;
         input integer round_index;
-        integer second;
-        integer field;
         begin
-            if (round_index == 0) begin
-                field = multiplier;
+            if (round_index < 2) begin
+                y_field = 2 * first_antenna(round_index) + multiplier;
             end else begin
-                case (2 * round_index + multiplier / 4)
-                    2: second = 1;
-                    3: second = 2;
-                    4: second = 3;
-                    5: second = 2;
-                    default: second = 3;
-                endcase
-                field = 2 * second + ((multiplier % 4 == 1 || multiplier % 4 == 3) ? 1 : 0);
+                y_field = 2 * second_antenna(round_index) + ((multiplier == 1 || multiplier == 3) ? 1 : 0);
             end
-            y_field = field;
         end
     endfunction
 
     function [15:0] by_round;
-        input [63:0] choices;
-        input [1:0]  round_index;
+        input [127:0] choices;
+        input [2:0]   round_index;
+        reg   [63:0]  halves;
+        reg   [31:0]  quarters;
         begin
-            case (round_index)
-                2'd0: by_round = choices[15:0];
-                2'd1: by_round = choices[31:16];
-                2'd2: by_round = choices[47:32];
-                default: by_round = choices[63:48];
-            endcase
+            halves = round_index[2] ? choices[127:64] : choices[63:0];
+            quarters = round_index[1] ? halves[63:32] : halves[31:0];
+            by_round = round_index[0] ? quarters[31:16] : quarters[15:0];
         end
     endfunction
 
     // 16x16 products in two stages: four byte products, then their sum
-    wire [255:0] full_products;
-    wire [255:0] products;
+    wire [127:0] full_products;
+    wire [127:0] products;
 
     genvar m;
+    genvar r;
     generate
-        for (m = 0; m < 8; m = m + 1) begin : g_multiplier
-            localparam integer X0 = x_field(m, 0);
-            localparam integer X1 = x_field(m, 1);
-            localparam integer X2 = x_field(m, 2);
-            localparam integer X3 = x_field(m, 3);
-            localparam integer Y0 = y_field(m, 0);
-            localparam integer Y1 = y_field(m, 1);
-            localparam integer Y2 = y_field(m, 2);
-            localparam integer Y3 = y_field(m, 3);
-            wire [15:0] x = by_round({head_data[16*X3 +: 16], head_data[16*X2 +: 16], head_data[16*X1 +: 16], head_data[16*X0 +: 16]}, round[1:0]);
-            wire [15:0] y = by_round({head_data[16*Y3 +: 16], head_data[16*Y2 +: 16], head_data[16*Y1 +: 16], head_data[16*Y0 +: 16]}, round[1:0]);
+        for (m = 0; m < 4; m = m + 1) begin : g_multiplier
+            wire [127:0] x_choices;
+            wire [127:0] y_choices;
+
+            for (r = 0; r < 8; r = r + 1) begin : g_round
+                localparam integer X = x_field(m, r);
+                localparam integer Y = y_field(m, r);
+                assign x_choices[16*r +: 16] = head_data[16*X +: 16];
+                assign y_choices[16*r +: 16] = head_data[16*Y +: 16];
+            end
+
+            wire [15:0] x = by_round(x_choices, round[2:0]);
+            wire [15:0] y = by_round(y_choices, round[2:0]);
             wire        high_clk;
             wire        low_clk;
             reg  [15:0] high_high;
@@ -334,7 +352,7 @@ module csi_cov (
                                              + {16'd0, low_low};
         end
 
-        for (m = 0; m < 4; m = m + 1) begin : g_product
+        for (m = 0; m < 2; m = m + 1) begin : g_product
             wire        product_clk;
             reg  [63:0] value;
 
@@ -353,38 +371,34 @@ module csi_cov (
         end
     endgenerate
 
-    // terms, (p0 + p1) >> 6 or (p2 - p3) >> 6, one word of four per round
+    // terms (p0 + p1) >> 6 and (p2 - p3) >> 6, two slots of a word per round
     wire [431:0] terms;
 
-    genvar w;
-    genvar s;
+    // the rescale drops the six low bits of each sum
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] first_sum = {products[31], products[31:0]} + {products[63], products[63:32]};
+    wire [32:0] second_sum = (product_round[2:1] == 2'd0)
+                           ? {products[95], products[95:64]} + {products[127], products[127:96]}
+                           : {products[95], products[95:64]} - {products[127], products[127:96]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     generate
-        for (w = 0; w < 4; w = w + 1) begin : g_term_word
-            for (s = 0; s < 4; s = s + 2) begin : g_term_half
-                wire        term_clk;
-                reg  [53:0] value;
-                // the rescale drops the six low bits of each sum
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire [32:0] first_sum = {products[64*s + 31], products[64*s +: 32]}
-                                      + {products[64*s + 63], products[64*s + 32 +: 32]};
-                wire [32:0] second_sum = (product_round == 2'd0)
-                                       ? {products[64*s + 95], products[64*s + 64 +: 32]} + {products[64*s + 127], products[64*s + 96 +: 32]}
-                                       : {products[64*s + 95], products[64*s + 64 +: 32]} - {products[64*s + 127], products[64*s + 96 +: 32]};
-                /* verilator lint_on UNUSEDSIGNAL */
+        for (r = 0; r < 8; r = r + 1) begin : g_term
+            wire        term_clk;
+            reg  [53:0] value;
 
-                csi_clock_gate u_gate (
-                    .clk(clk),
-                    .enable(run & ((product_valid & (product_round == w)) | rst)),
-                    .test_enable(scan_en),
-                    .gated_clk(term_clk)
-                );
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run & ((product_valid & (product_round == r)) | rst)),
+                .test_enable(scan_en),
+                .gated_clk(term_clk)
+            );
 
-                always @(posedge term_clk) begin
-                    value <= {second_sum[32:6], first_sum[32:6]};
-                end
-
-                assign terms[108*w + 27*s +: 54] = value;
+            always @(posedge term_clk) begin
+                value <= {second_sum[32:6], first_sum[32:6]};
             end
+
+            assign terms[54*r +: 54] = value;
         end
     endgenerate
 

@@ -186,9 +186,9 @@ module csi_extract (
     wire [3:0] start_subframe = in_user[4:1];
     wire [6:0] phase_5 = (start_subframe >= 4'd5) ? {3'd0, start_subframe - 4'd5} : {3'd0, start_subframe};
     wire [6:0] phase_10 = {3'd0, start_subframe};
-    wire [6:0] phase_20 = {2'd0, sfn[0], 4'd0} + {4'd0, sfn[0], 2'd0} + {3'd0, start_subframe};
-    wire [6:0] phase_40 = {1'd0, sfn[1:0], 4'd0} + {3'd0, sfn[1:0], 2'd0} + {3'd0, start_subframe};
-    wire [6:0] phase_80 = {sfn[2:0], 4'd0} + {2'd0, sfn[2:0], 2'd0} + {3'd0, start_subframe};
+    wire [6:0] phase_20 = {3'd0, sfn[0], 3'd0} + {5'd0, sfn[0], 1'd0} + {3'd0, start_subframe};
+    wire [6:0] phase_40 = {2'd0, sfn[1:0], 3'd0} + {4'd0, sfn[1:0], 1'd0} + {3'd0, start_subframe};
+    wire [6:0] phase_80 = {1'd0, sfn[2:0], 3'd0} + {3'd0, sfn[2:0], 1'd0} + {3'd0, start_subframe};
 
     function falls;
         input [2:0] period_code;
