@@ -156,6 +156,7 @@ module csi_chest (
     reg [3:0]  write_pending;
     reg [1:0]  write_proc;
     reg [1:0]  write_antenna;
+    reg [1:0]  load_pair;
     reg        at_marker;
     reg        pilot_valid;
     reg [1:0]  pilot_proc;
@@ -187,6 +188,7 @@ module csi_chest (
             write_pending <= 4'd0;
             write_proc <= 2'd0;
             write_antenna <= 2'd0;
+            load_pair <= 2'd0;
             at_marker <= 1'b0;
             pilot_valid <= 1'b0;
             pilot_proc <= 2'd0;
@@ -253,9 +255,10 @@ module csi_chest (
                 end
 
                 LOAD: begin
-                    if (write_half) begin
+                    load_pair <= load_pair + 2'd1;
+                    if ((load_pair == 2'd3) & write_half) begin
                         state <= READ;
-                    end else begin
+                    end else if (load_pair == 2'd3) begin
                         state <= WRITE;
                     end
                 end
@@ -320,9 +323,10 @@ module csi_chest (
     // pilot sums, slot 4p + q holds four antennas of 40 bits
     wire [2559:0] sums;
     wire [2559:0] by_antenna;
-    wire [2559:0] by_pair;
+    wire [159:0]  antenna_picks;
     wire [3:0]    pilot_slot = {pilot_proc, pilot_pair};
-    wire [3:0]    write_slot = {write_proc, write_antenna};
+    wire [3:0]    load_slot = {write_proc, load_pair};
+    wire [3:0]    pick_slot = (state == LOAD) ? load_slot : pilot_slot;
     wire          pilot_open = pair_valid[pilot_slot];
 
     genvar i;
@@ -330,16 +334,18 @@ module csi_chest (
         for (i = 0; i < 16; i = i + 1) begin : g_gather
             for (a = 0; a < 4; a = a + 1) begin : g_antenna
                 assign by_antenna[640*a + 40*i +: 40] = sums[160*i + 40*a +: 40];
-                assign by_pair[640*(i % 4) + 40*(4*(i / 4) + a) +: 40] = sums[160*i + 40*a +: 40];
             end
         end
 
         for (a = 0; a < 4; a = a + 1) begin : g_accumulate
-            wire [39:0] old = pilot_open ? pick(by_antenna[640*a +: 640], pilot_slot) : 40'd0;
+            wire [39:0] picked = pick(by_antenna[640*a +: 640], pick_slot);
+            wire [39:0] old = pilot_open ? picked : 40'd0;
             wire [16:0] add_re = pilot[34*a +: 17];
             wire [16:0] add_im = pilot[34*a + 17 +: 17];
             wire [19:0] new_re = old[19:0] + {{3{add_re[16]}}, add_re};
             wire [19:0] new_im = old[39:20] + {{3{add_im[16]}}, add_im};
+
+            assign antenna_picks[40*a +: 40] = picked;
 
             for (i = 0; i < 16; i = i + 1) begin : g_slot
                 wire       sum_clk;
@@ -361,43 +367,58 @@ module csi_chest (
         end
     endgenerate
 
-    // write-out word, S0 packing or the port estimates
-    wire [159:0] pair_sums;
-
-    generate
-        for (q = 0; q < 4; q = q + 1) begin : g_select
-            wire pair_open = pair_valid[4*write_proc + q];
-            assign pair_sums[40*q +: 40] = pair_open ? pick(by_pair[640*q +: 640], write_slot) : 40'd0;
-        end
-    endgenerate
-
+    // write-out word, S0 packing one pair per cycle, or the port estimates
+    wire [79:0]  antenna_half = write_antenna[1] ? antenna_picks[159:80] : antenna_picks[79:0];
+    wire [39:0]  antenna_pick = write_antenna[0] ? antenna_half[79:40] : antenna_half[39:0];
+    wire [39:0]  load_sums = pair_valid[load_slot] ? antenna_pick : 40'd0;
     wire [255:0] word;
-
-    wire         word_load = (state == LOAD) | (state == COMBINE);
-    wire [255:0] loaded = {48'd0, pair_sums[159:80], 48'd0, pair_sums[79:0]};
     wire [255:0] combined = {combine(est_rdata_hi, word[255:128]), combine(est_rdata_lo, word[127:0])};
+    wire         combining = state == COMBINE;
 
     generate
-        for (a = 0; a < 4; a = a + 1) begin : g_word
-            wire word_clk;
-            reg [63:0] value;
+        for (q = 0; q < 4; q = q + 1) begin : g_word_pair
+            localparam BASE = 128*(q / 2) + 40*(q % 2);
+            wire       word_clk;
+            reg [39:0] value;
 
             csi_clock_gate u_gate (
                 .clk(clk),
-                .enable(run & (word_load | rst)),
+                .enable(run & (((state == LOAD) & (load_pair == q)) | combining | rst)),
                 .test_enable(scan_en),
                 .gated_clk(word_clk)
             );
 
             always @(posedge word_clk) begin
-                if (state == LOAD) begin
-                    value <= loaded[64*a +: 64];
+                if (combining) begin
+                    value <= combined[BASE +: 40];
                 end else begin
-                    value <= combined[64*a +: 64];
+                    value <= load_sums;
                 end
             end
 
-            assign word[64*a +: 64] = value;
+            assign word[BASE +: 40] = value;
+        end
+
+        for (q = 0; q < 2; q = q + 1) begin : g_word_rest
+            wire       word_clk;
+            reg [47:0] value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run & (((state == LOAD) & (load_pair == 2'd0)) | combining | rst)),
+                .test_enable(scan_en),
+                .gated_clk(word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                if (combining) begin
+                    value <= combined[128*q + 80 +: 48];
+                end else begin
+                    value <= 48'd0;
+                end
+            end
+
+            assign word[128*q + 80 +: 48] = value;
         end
     endgenerate
 
