@@ -308,6 +308,8 @@ module csi_extract (
     end
 
     // scrambling state preparation
+    // The next symbol's state is ready at most 58 cycles after a symbol starts, which any
+    // symbol of 72 or more beats covers. A shorter symbol before a pilot symbol gets wrong bits.
     reg        prepare_go;
     reg [3:0]  prepare_stage;
     reg [6:0]  prepare_steps;
@@ -453,6 +455,7 @@ module csi_extract (
 
     reg symbol_selected;
 
+    // a selected last beat carries the marker in its own entry, so a beat never needs two entries
     wire selected = |{rs_select, im_select};
     wire marker_now = symbol_end & (symbol_selected | selected);
 
