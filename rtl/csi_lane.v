@@ -94,8 +94,9 @@ module csi_lane #(
     end
 
     wire [11:0] weight_re_next;
-    wire [11:0] weight_im_next;
-    csi_weight_rom u_weight (.angle(angle), .conjugate(entry_negative), .cosine(weight_re_next), .sine(weight_im_next));
+    wire [12:0] weight_difference_next;
+    wire [12:0] weight_total_next;
+    csi_weight_rom u_weight (.angle(angle), .conjugate(entry_negative), .cosine(weight_re_next), .difference(weight_difference_next), .total(weight_total_next));
 
     // pipeline tags, every stage
     reg       weight_valid;
@@ -110,12 +111,12 @@ module csi_lane #(
     reg       product_first;
     reg       product_last;
     reg       product_rank2;
-    reg       full_valid;
-    reg [1:0] full_kind;
-    reg [1:0] full_quarter;
-    reg       full_first;
-    reg       full_last;
-    reg       full_rank2;
+    reg       partial_valid;
+    reg [1:0] partial_kind;
+    reg [1:0] partial_quarter;
+    reg       partial_first;
+    reg       partial_last;
+    reg       partial_rank2;
     reg       complex_valid;
     reg [1:0] complex_kind;
     reg [1:0] complex_quarter;
@@ -135,14 +136,14 @@ module csi_lane #(
         if (rst) begin
             weight_valid <= 1'b0;
             product_valid <= 1'b0;
-            full_valid <= 1'b0;
+            partial_valid <= 1'b0;
             complex_valid <= 1'b0;
             rotate_valid <= 1'b0;
         end else begin
             weight_valid <= input_valid;
             product_valid <= weight_valid;
-            full_valid <= product_valid;
-            complex_valid <= full_valid;
+            partial_valid <= product_valid;
+            complex_valid <= partial_valid;
             rotate_valid <= complex_valid;
         end
         weight_kind <= entry_kind;
@@ -155,16 +156,16 @@ module csi_lane #(
         product_first <= weight_first;
         product_last <= weight_last;
         product_rank2 <= weight_rank2;
-        full_kind <= product_kind;
-        full_quarter <= product_quarter;
-        full_first <= product_first;
-        full_last <= product_last;
-        full_rank2 <= product_rank2;
-        complex_kind <= full_kind;
-        complex_quarter <= full_quarter;
-        complex_first <= full_first;
-        complex_last <= full_last;
-        complex_rank2 <= full_rank2;
+        partial_kind <= product_kind;
+        partial_quarter <= product_quarter;
+        partial_first <= product_first;
+        partial_last <= product_last;
+        partial_rank2 <= product_rank2;
+        complex_kind <= partial_kind;
+        complex_quarter <= partial_quarter;
+        complex_first <= partial_first;
+        complex_last <= partial_last;
+        complex_rank2 <= partial_rank2;
         rotate_kind <= complex_kind;
         rotate_first <= complex_first;
         rotate_last <= complex_last;
@@ -188,17 +189,22 @@ module csi_lane #(
     end
 
     // weight and matrix entry
+    // G u takes three products: k1 = u_re (G_re + G_im), k2 = G_re (u_im - u_re),
+    // k3 = G_im (u_re + u_im), then re = k1 - k3 and im = k1 + k2
     reg [11:0] weight_re;
-    reg [11:0] weight_im;
+    reg [12:0] weight_difference;
+    reg [12:0] weight_total;
     reg [23:0] entry_re;
     reg [23:0] entry_im;
+    reg [24:0] entry_total;
 
     wire clk_weight;
     csi_clock_gate u_gate_weight (.clk(clk), .enable(run & (input_valid | rst)), .test_enable(scan_en), .gated_clk(clk_weight));
 
     always @(posedge clk_weight) begin
         weight_re <= weight_re_next;
-        weight_im <= weight_im_next;
+        weight_difference <= weight_difference_next;
+        weight_total <= weight_total_next;
         entry_re <= input_data[23:0];
     end
 
@@ -207,98 +213,81 @@ module csi_lane #(
 
     always @(posedge clk_entry) begin
         entry_im <= input_data[47:24];
+        entry_total <= {input_data[23], input_data[23:0]} + {input_data[47], input_data[47:24]};
     end
 
-    // half products, entry split at bit 12
-    wire signed [23:0] weight_re_wide = {{12{weight_re[11]}}, weight_re};
-    wire signed [23:0] weight_im_wide = {{12{weight_im[11]}}, weight_im};
-    wire signed [23:0] re_low = {12'd0, entry_re[11:0]};
-    wire signed [23:0] re_high = {{12{entry_re[23]}}, entry_re[23:12]};
-    wire signed [23:0] im_low = {12'd0, entry_im[11:0]};
-    wire signed [23:0] im_high = {{12{entry_im[23]}}, entry_im[23:12]};
+    // half products, entry parts split at bit 12
+    wire signed [24:0] weight_re_wide = {{13{weight_re[11]}}, weight_re};
+    wire signed [24:0] weight_difference_wide = {{12{weight_difference[12]}}, weight_difference};
+    wire signed [24:0] weight_total_wide = {{12{weight_total[12]}}, weight_total};
+    wire signed [24:0] total_low = {13'd0, entry_total[11:0]};
+    wire signed [24:0] total_high = {{12{entry_total[24]}}, entry_total[24:12]};
+    wire signed [24:0] re_low = {13'd0, entry_re[11:0]};
+    wire signed [24:0] re_high = {{13{entry_re[23]}}, entry_re[23:12]};
+    wire signed [24:0] im_low = {13'd0, entry_im[11:0]};
+    wire signed [24:0] im_high = {{13{entry_im[23]}}, entry_im[23:12]};
 
-    reg signed [23:0] product_rr_low;
-    reg signed [23:0] product_rr_high;
-    reg signed [23:0] product_ri_low;
-    reg signed [23:0] product_ri_high;
-    reg signed [23:0] product_ir_low;
-    reg signed [23:0] product_ir_high;
-    reg signed [23:0] product_ii_low;
-    reg signed [23:0] product_ii_high;
+    reg [24:0] product1_low;
+    reg [24:0] product1_high;
+    reg [24:0] product2_low;
+    reg [24:0] product2_high;
+    reg [24:0] product3_low;
+    reg [24:0] product3_high;
 
     wire product_enable = run & (weight_valid | rst);
 
-    wire clk_product_rr;
-    csi_clock_gate u_gate_product_rr (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product_rr));
+    wire clk_product1;
+    csi_clock_gate u_gate_product1 (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product1));
 
-    always @(posedge clk_product_rr) begin
-        product_rr_low <= re_low * weight_re_wide;
-        product_rr_high <= re_high * weight_re_wide;
+    always @(posedge clk_product1) begin
+        product1_low <= total_low * weight_re_wide;
+        product1_high <= total_high * weight_re_wide;
     end
 
-    wire clk_product_ri;
-    csi_clock_gate u_gate_product_ri (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product_ri));
+    wire clk_product2;
+    csi_clock_gate u_gate_product2 (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product2));
 
-    always @(posedge clk_product_ri) begin
-        product_ri_low <= re_low * weight_im_wide;
-        product_ri_high <= re_high * weight_im_wide;
+    always @(posedge clk_product2) begin
+        product2_low <= re_low * weight_difference_wide;
+        product2_high <= re_high * weight_difference_wide;
     end
 
-    wire clk_product_ir;
-    csi_clock_gate u_gate_product_ir (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product_ir));
+    wire clk_product3;
+    csi_clock_gate u_gate_product3 (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product3));
 
-    always @(posedge clk_product_ir) begin
-        product_ir_low <= im_low * weight_re_wide;
-        product_ir_high <= im_high * weight_re_wide;
+    always @(posedge clk_product3) begin
+        product3_low <= im_low * weight_total_wide;
+        product3_high <= im_high * weight_total_wide;
     end
 
-    wire clk_product_ii;
-    csi_clock_gate u_gate_product_ii (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product_ii));
+    // real and imaginary halves
+    reg [25:0] partial_re_low;
+    reg [25:0] partial_re_high;
+    reg [25:0] partial_im_low;
+    reg [25:0] partial_im_high;
 
-    always @(posedge clk_product_ii) begin
-        product_ii_low <= im_low * weight_im_wide;
-        product_ii_high <= im_high * weight_im_wide;
+    wire partial_enable = run & (product_valid | rst);
+
+    wire clk_partial_re;
+    csi_clock_gate u_gate_partial_re (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_re));
+
+    always @(posedge clk_partial_re) begin
+        partial_re_low <= {product1_low[24], product1_low} - {product3_low[24], product3_low};
+        partial_re_high <= {product1_high[24], product1_high} - {product3_high[24], product3_high};
     end
 
-    // full products
-    reg signed [35:0] full_rr;
-    reg signed [35:0] full_ri;
-    reg signed [35:0] full_ir;
-    reg signed [35:0] full_ii;
+    wire clk_partial_im;
+    csi_clock_gate u_gate_partial_im (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_im));
 
-    wire full_enable = run & (product_valid | rst);
-
-    wire clk_full_rr;
-    csi_clock_gate u_gate_full_rr (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_rr));
-
-    always @(posedge clk_full_rr) begin
-        full_rr <= {product_rr_high, 12'd0} + {{12{product_rr_low[23]}}, product_rr_low};
+    always @(posedge clk_partial_im) begin
+        partial_im_low <= {product1_low[24], product1_low} + {product2_low[24], product2_low};
+        partial_im_high <= {product1_high[24], product1_high} + {product2_high[24], product2_high};
     end
 
-    wire clk_full_ri;
-    csi_clock_gate u_gate_full_ri (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_ri));
-
-    always @(posedge clk_full_ri) begin
-        full_ri <= {product_ri_high, 12'd0} + {{12{product_ri_low[23]}}, product_ri_low};
-    end
-
-    wire clk_full_ir;
-    csi_clock_gate u_gate_full_ir (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_ir));
-
-    always @(posedge clk_full_ir) begin
-        full_ir <= {product_ir_high, 12'd0} + {{12{product_ir_low[23]}}, product_ir_low};
-    end
-
-    wire clk_full_ii;
-    csi_clock_gate u_gate_full_ii (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_ii));
-
-    always @(posedge clk_full_ii) begin
-        full_ii <= {product_ii_high, 12'd0} + {{12{product_ii_low[23]}}, product_ii_low};
-    end
-
-    // complex product, dropping 11 bits
-    wire [35:0] complex_re_next = full_rr - full_ii;
-    wire [35:0] complex_im_next = full_ri + full_ir;
+    // complex product dropping 11 bits, high * 2^12 + low shifts to high * 2 + (low >> 11)
+    wire [24:0] complex_re_next = {partial_re_high[23:0], 1'b0} + {{10{partial_re_low[25]}}, partial_re_low[25:11]};
+    wire [24:0] complex_im_next = {partial_im_high[23:0], 1'b0} + {{10{partial_im_low[25]}}, partial_im_low[25:11]};
+    wire [3:0]  unused_partial_sign = {partial_re_high[25:24], partial_im_high[25:24]};
 
     reg [24:0] complex_re;
     reg [24:0] complex_im;
@@ -306,13 +295,13 @@ module csi_lane #(
     reg        complex_im_exact;
 
     wire clk_complex;
-    csi_clock_gate u_gate_complex (.clk(clk), .enable(run & (full_valid | rst)), .test_enable(scan_en), .gated_clk(clk_complex));
+    csi_clock_gate u_gate_complex (.clk(clk), .enable(run & (partial_valid | rst)), .test_enable(scan_en), .gated_clk(clk_complex));
 
     always @(posedge clk_complex) begin
-        complex_re <= complex_re_next[35:11];
-        complex_im <= complex_im_next[35:11];
-        complex_re_exact <= complex_re_next[10:0] == 11'd0;
-        complex_im_exact <= complex_im_next[10:0] == 11'd0;
+        complex_re <= complex_re_next;
+        complex_im <= complex_im_next;
+        complex_re_exact <= partial_re_low[10:0] == 11'd0;
+        complex_im_exact <= partial_im_low[10:0] == 11'd0;
     end
 
     // beam m accumulators

@@ -47,16 +47,26 @@ def reciprocal_table():
 
 
 def weight_table():
+    # the lanes take the weight as u_re, u_im - u_re and u_re + u_im for a
+    # three-product complex multiply, u_im negated for the conjugate
     weights = [(round_half_up(2047 * math.cos(2 * math.pi * t / 32)),
                 round_half_up(2047 * math.sin(2 * math.pi * t / 32))) for t in range(32)]
     cosine = [(t, 5, weights[t][0]) for t in range(32)]
-    sine = [(t, 6, weights[t][1]) for t in range(32)]
-    sine += [(32 + t, 6, -weights[t][1]) for t in range(32)]
+    difference = []
+    total = []
+    for conjugate in range(2):
+        for t in range(32):
+            u_re, u_im = weights[t]
+            if conjugate:
+                u_im = -u_im
+            difference.append((32 * conjugate + t, 6, u_im - u_re))
+            total.append((32 * conjugate + t, 6, u_re + u_im))
     write("csi_weight_rom",
           ["input  wire [4:0]  angle", "input  wire        conjugate",
-           "output reg  [11:0] cosine", "output reg  [11:0] sine"],
+           "output reg  [11:0] cosine", "output reg  [12:0] difference", "output reg  [12:0] total"],
           [case_body("angle", cosine, "cosine", 12, 0),
-           case_body("{conjugate, angle}", sine, "sine", 12, 0)])
+           case_body("{conjugate, angle}", difference, "difference", 13, 0),
+           case_body("{conjugate, angle}", total, "total", 13, 0)])
 
 
 def entry_table():
