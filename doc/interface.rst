@@ -74,7 +74,7 @@ Bits       Content
 ``[9:4]``  Wideband hypothesis (0 to 47)
 ``[11:10]`` Wideband co-phase (0 to 3 for rank 1, 0 or 1 for rank 2)
 ``[15:12]`` Wideband CQI (0 to 15)
-``[31:16]`` Subframe count at which the process became ready
+``[31:16]`` ``SUBFRAME`` value of the subframe start at which the later of the two measured occasions was taken
 ``[47:32]`` Wideband metric of the chosen hypothesis, signed
 ``[52:48]`` Number of subbands searched
 ``[63:53]`` Zero
@@ -160,7 +160,7 @@ Offset   Name               Type  Reset  Content
 0xA      ``OVERRUNS``       RO    0      ``[15:0]`` occasions not measured because the process was busy, saturating
 =======  =================  ====  =====  ==============================================
 
-Registers 0x1 to 0x8 of a process are locked while its ``ENABLE`` is 1. A write of a period code makes the offset check use the new period, so the offset must be written first when the period shrinks.
+Registers 0x1 to 0x8 of a process are locked while its ``ENABLE`` is 1. A write of a period code is refused when the offset is not below the new period, so the offset is written first when the period shrinks.
 
 Memory windows, read only:
 

@@ -44,7 +44,7 @@ The lane count is the top-level parameter ``LANES``, which takes 4, 6 or 8 so th
 Number formats
 --------------
 
-All arithmetic is two's complement. A rescale drops low bits, which is a floor for signed values (an arithmetic shift right), everywhere except at the estimator output, which rounds half up and saturates. Widths are chosen so that no sum can overflow, except where this manual gives a clamp.
+All arithmetic is two's complement. A rescale drops low bits, which is a floor for signed values (an arithmetic shift right), everywhere except at the estimator output, which rounds half up and saturates. Widths are chosen so that no sum overflows in normal use. Where a value can still leave its width, this manual gives a clamp, or the value wraps as a register of that width does (the descrambled pilot of the input pair -32768, -32768, and the wideband sums in ``u_rpt`` for rank 2 at a very large ``CQI_OFFSET``).
 
 ===============================  ==============  ================================================
 Quantity                         Format          Where
@@ -94,7 +94,7 @@ A CSI-RS occasion of process p falls in subframe n when ``(n - RS_OFFSET) mod T 
 Taking occasions
 ----------------
 
-At each subframe start the extractor decides, for each enabled process, whether it takes that subframe's CSI-RS occasion and its CSI-IM occasion. It takes an occasion when one falls in the subframe and the process holds no occasion of that kind. It then holds it until the arbiter releases the process after its report. An occasion that falls while the process holds one is skipped and counted in ``OVERRUNS``. A process therefore has at most one CSI-RS and one CSI-IM occasion in hand, and its memory words are never written while it is searched. The CSI-IM occasion may come before or after the CSI-RS occasion, in the same or a later subframe. The search uses the first complete occasion of each kind taken since the process was last released.
+At each subframe start the extractor decides, for each enabled process, whether it takes that subframe's CSI-RS occasion and its CSI-IM occasion. It takes an occasion when one falls in the subframe and the process holds no occasion of that kind. It then holds it until the arbiter releases the process after its report. A release that comes with a subframe start acts first, so that subframe's occasion can be taken. An occasion that falls while the process holds one is skipped and counted in ``OVERRUNS``, once for each kind. An occasion is complete at the marker of its second symbol, and only a process that had elements in that symbol completes there. A symbol after the fourteenth of a subframe is never selected. A process therefore has at most one CSI-RS and one CSI-IM occasion in hand, and its memory words are never written while it is searched. The CSI-IM occasion may come before or after the CSI-RS occasion, in the same or a later subframe. The search uses the first complete occasion of each kind taken since the process was last released.
 
 Scrambling
 ----------
@@ -105,18 +105,18 @@ The pilot sequence is that of 3GPP TS 36.211, section 6.10.5.1. In symbol l of s
 
 taken modulo 2^31, with the usual generators ``x1(i+31) = x1(i+3) + x1(i)`` and ``x2(i+31) = x2(i+3) + x2(i+2) + x2(i+1) + x2(i)`` modulo 2, ``x1`` starting at 1 followed by 30 zeros, ``x2`` at ``c_init``, and ``c(i) = x1(i + 1600) + x2(i + 1600)``. Resource block rb of the band uses the bits ``c0 = c(2m)`` and ``c1 = c(2m+1)`` with ``m = rb + (110 - N_RB) / 2`` (integer division). All ports of the process use the same pair in that block.
 
-The extractor prepares the generator state for each pilot symbol of each process during the previous symbol: it loads ``x2`` advanced by 1600 steps with a constant matrix applied to ``c_init``, the matching constant for ``x1``, and then advances both by ``2 * (110 - N_RB) / 2`` steps. During the symbol it advances both by two steps at the start of every resource block after the first. The pilot symbols are never the first symbol of a subframe, so the previous symbol always exists.
+The extractor prepares the generator state for each pilot symbol of each process during the previous symbol: it loads ``x2`` advanced by 1600 steps with a constant matrix applied to ``c_init``, the matching constant for ``x1``, and then advances both by ``2 * (110 - N_RB) / 2`` steps. During the symbol it advances both by two steps at the start of every resource block after the first. The pilot symbols are never the first symbol of a subframe, so the previous symbol always exists. The preparation takes at most 58 cycles, which a symbol of at least six resource blocks always gives.
 
 The descrambled pilot of one antenna is ``y = x * (a - j b)`` with ``a = 1 - 2 c0`` and ``b = 1 - 2 c1``, that is
 
 ``y_re = a * x_re + b * x_im`` and ``y_im = a * x_im - b * x_re``,
 
-without the factor of 1/sqrt(2), as a 17-bit value.
+without the factor of 1/sqrt(2), as a 17-bit value. The one input pair that gives +65536 wraps.
 
 Selected-element FIFO
 ---------------------
 
-The extractor writes one entry per selected beat, whatever the number of processes that select it, and one marker entry at the ``elem_tlast`` of a symbol in which any process selected an element. An entry holds:
+The extractor writes one entry per selected beat, whatever the number of processes that select it, and one marker entry at the ``elem_tlast`` of a symbol in which any process selected an element. When the last beat of the symbol is itself selected, its entry also carries the marker, so a beat never needs two entries. An entry holds:
 
 - the four-antenna element (128 bits),
 - a CSI-RS mask and a CSI-IM mask, one bit per process,
@@ -124,7 +124,7 @@ The extractor writes one entry per selected beat, whatever the number of process
 - the subband,
 - the marker flag.
 
-The FIFO has eight entries. The head entry stays until the estimator has served every process of its CSI-RS mask and the covariance accumulator every process of its CSI-IM mask. Each serves one process per cycle, lowest index first. Both see the marker entries.
+The FIFO has eight entries. The head entry stays until the estimator has served every process of its CSI-RS mask and the covariance accumulator every process of its CSI-IM mask, lowest index first. The estimator takes about two cycles per process and the covariance accumulator, which shares four multipliers over eight rounds, about eleven. At the input's real rate of about one beat in 66 cycles the FIFO stays nearly empty. Beats that arrive back to back are held back by ``elem_tready``. Both units see the marker entries.
 
 ``elem_tready`` is a register. The input register and the selection stage hold up to two beats that are past the port and not yet in the FIFO, so ``elem_tready`` is cleared for the next cycle when the free entries, counted after this cycle's write and read, are three or fewer. No accepted beat is lost, because at most two more beats arrive after ``elem_tready`` falls.
 
@@ -166,7 +166,7 @@ At the marker of symbol l0+1 the CSI-IM occasion is complete and is signalled on
 Former
 ------
 
-The former takes a command ``(p, sb, first, last)`` from the arbiter. It reads the four words ``{p, sb, a}`` of both estimate memories, giving h(a, i) for antenna a and port i = 0 to 7 (ports 15 to 22), and word ``{p, sb, 0}`` of ``u_cov``, giving the noise power ``s_a = Raa``.
+The former takes a command ``(p, sb, first, last)`` from the arbiter when it is idle and a Gram half is free. It reads the four words ``{p, sb, a}`` of both estimate memories, giving h(a, i) for antenna a and port i = 0 to 7 (ports 15 to 22), and word ``{p, sb, 0}`` of ``u_cov``, once for each antenna, giving the noise power ``s_a = Raa``.
 
 Each ``s_a`` is normalized: ``e_a`` is the position of its leading one (``s_a = 0`` counts as 1), and ``m_a`` is the 8-bit value ``s_a >> (e_a - 7)`` for ``e_a >= 7`` or ``s_a << (7 - e_a)`` below. The reciprocal table gives ``r_a = floor((2^19 - 1) / m_a)``, a 12-bit value for m from 128 to 255, so that ``r_a * 2^-(e_a + 12)`` is close to ``1 / s_a``.
 
@@ -191,7 +191,7 @@ With the Gram matrix split into 4x4 blocks ``[[A, B], [B^H, D]]``, beam m gives 
 Lane
 ----
 
-Lane l evaluates hypothesis ``h = pass * LANES + l`` in each pass. It has two weight paths, one for beam m and one for beam m' (used by rank 2 only; its registers are gated off in rank-1 passes).
+Lane l evaluates hypothesis ``h = pass * LANES + l`` in each pass. It has two weight paths, one for beam m and one for beam m' (rank 2 only). Because ``m' = m + 8``, the weight of the second path is the first path's turned by ``j^d`` with ``d = (k mod 4) - (i mod 4)``, exactly in the rounded table too, so the second path takes the first path's product, turns it by quarters and keeps its own accumulators. These are gated off in rank-1 passes. The complex product uses three real 24x12 multiplies, each split over two register stages.
 
 For entry (i, k) the weight is ``u = w(t)`` with ``t = m * ((k mod 4) - (i mod 4)) mod 32``, from the table ``w(t) = (round(2047 cos(2 pi t / 32)), round(2047 sin(2 pi t / 32)))`` of 12-bit values. The product ``p = (G * u) >> 11`` (complex product, each part shifted) is added into one of two 36-bit accumulators:
 
@@ -215,7 +215,7 @@ On the last subband it keeps, in the same way, the best wideband sum W over the 
 
 ``T = -36, -25, -12, 1, 13, 23, 31, 43, 55, 62, 75, 87, 99, 112, 121``
 
-which are 16 log2 of the usual signal-to-interference ratios at which CQI 1 to 15 reach a 10% block error rate. The result ``(p, h, n, rank, CQI, W)`` goes to the arbiter.
+which are 16 log2 of the usual signal-to-interference ratios at which CQI 1 to 15 reach a 10% block error rate. The result ``(p, h, n, rank, CQI, W)`` goes to the arbiter, as a level held until taken. A further result waits until the previous one has been taken. The CQIs take one threshold per cycle. The co-phases 2 and 3 of a rank-2 hypothesis are added as zero, so those fields of its sums stay zero.
 
 Arbiter
 -------
@@ -233,7 +233,7 @@ waiting         all subbands issued, result not yet received
 reporting       result received, reports being composed
 ==============  ===============================================================
 
-When the second of the two occasions completes, the process becomes ready with the deadline ``SUBFRAME + DELAY`` (16 bits, compared as the sign of the difference). Its aperiodic flag is set by a request to ``APERIODIC``.
+The arbiter records the subframe count at each occasion taken by the process, the later one overriding. When the second of the two occasions completes, the process becomes ready with the deadline ``recorded count + DELAY`` (16 bits, compared as the sign of the difference). The recorded count also goes into word 0 of its reports. Its aperiodic flag is set by a request to ``APERIODIC``.
 
 The arbiter issues one subband command at a time to the former. For each command it chooses the process:
 

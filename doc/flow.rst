@@ -1,0 +1,144 @@
+Implementation flow
+===================
+
+``sanok_csi`` is built by OpenROAD-flow-scripts (ORFS) on the ASAP7 platform,
+driven from the top-level Makefile. The block's own settings and scripts live in
+``flow/`` and the constraints in ``constraints/``. ORFS runs underneath with
+``flow/config.mk`` as its design configuration, and every stage writes its
+database under ``build/sanok_csi/results/asap7/sanok_csi/base/``
+(``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_place.odb``).
+
+Targets
+-------
+
+======================= =====================================================
+Target                  Result
+======================= =====================================================
+``make synth``          netlist at the SS corner, cell count in ``build/sanok_csi/synth_cells.txt``
+``make floorplan``      outline, pins, scan swap, memories, fences, power grid
+``make place``          global and detailed placement, then the flow checks
+``make flow-ci``        through global placement, then the flow checks, the
+                        floorplan check and ``signoff run --early``
+``make early``          ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
+``make check-floorplan`` floorplan targets on ``PLACED``
+``make check-floorplan-fails`` the floorplan check on a rotated memory, which must fail
+``make image``          placement picture of ``PLACED``
+======================= =====================================================
+
+The RTL file list comes from ``design.json`` when it exists and otherwise from
+``rtl/*.v``. It can be given as ``RTL_FILES``, and ``BUILD_DIR`` moves the build.
+Each run uses ``NUM_CORES`` threads (4 by default). The memory models under
+``sim/macros/`` are never synthesized, because the memories are black boxes
+taken from the platform's LEF and Liberty views.
+
+Synthesis
+---------
+
+Synthesis maps to the SS corner (``CORNER = WC``) with LVT cells first and SLVT
+allowed. The adder map is empty and Yosys runs with ``-noabc`` ahead of the ORFS
+ABC pass. ``DFFHQx4`` is barred on make's command line, because the platform
+sets ``DONT_USE_CELLS`` itself and ``DFFHQx4`` has no scan twin.
+
+Synthesis is hierarchical (``SYNTH_HIERARCHICAL = 1`` with a minimum keep size of
+0). Every wrapper, synchronizer and region keeps its module, so Yosys can't merge
+the stall copies that each region decodes for itself, and flop instance names
+keep their module path (for example ``u_llr/stage1_data[0]``).
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle sized for 52% utilization of the synthesized cell
+area plus the memory area. For a core area *A* the core is sqrt(2\ *A*) wide and
+half that tall. At the planned 9,100 um2 of cells and 5,200 um2 of memories,
+*A* is 27,500 um2 and the core 235 by 117 um. The core margin is 2.16 um at the
+north and south edges and 4.32 um at the east and west edges, so the die is 2:1
+as well and the core edge lies on both the row grid and the M4 track grid.
+
+================================ =========================================
+Item                             Size
+================================ =========================================
+front end, west of the wall      20% of the core width
+pin channel                      10 um at every memory pin edge
+memory wall                      3 x (10 + 16.72) = 80.2 um wide, 84 um tall
+north band above the wall        core height less 84 um (33 um at 117 um)
+LLR corridor                     40 um, centred on the core height
+LLR fences                       15 um deep at the west and east edges
+================================ =========================================
+
+The memories are found by the wrapper instance names ``u_est_lo``,
+``u_est_hi``, ``u_cov``, ``u_gram`` and ``u_rpt``. The wall of the three
+256x128 memories starts one pin channel east of the front end, flush with the
+south edge of the core and with its pins facing west to the estimator,
+accumulator and former. ``u_gram`` stands one halo east of ``u_cov``, centred
+on the core height in MY, so its pins face the lane field to the east and its
+pin register sits in the corridor's rows. ``u_rpt`` stands in the south-east
+corner with its pins facing west to the selector and report unit. Each pin edge
+has a hard placement blockage 10 um deep, and the rows are cut 10 um beside every
+memory.
+
+The LLR stage registers are found by name (``u_llr.stage1_*`` and
+``u_llr.stage2_*``) and placed in two exclusive regions. The first spans the
+corridor within 15 um of the west edge. The second spans the same rows within
+15 um of the east edge, above ``u_rpt`` and its halo. No other cell may enter
+them, while the broadcast registers may sit anywhere in the corridor's rows.
+
+Pins
+----
+
+Every pin is placed by ``flow/pins.tcl`` in name order, evenly spread and on a
+routing track, on M4 for the west and east edges and M5 for the north and south
+edges.
+
+========== ============================================== ==========================================
+Edge       Ports                                          Span
+========== ============================================== ==========================================
+west       ``llr_in_*``                                   the corridor, 1 um in from each side
+west       ``elem_*``                                     from 4 um above the core's south edge to 3 um below the corridor
+east       ``llr_out_*``                                  the corridor, bit for bit level with ``llr_in_*``
+south      ``rpt_*``                                      24 um ending 2 um west of ``u_rpt``'s pin channel
+north      ``scan_*``                                     5% to 12% of the core width
+north      ``clk``, ``rst_n``                             the middle of the edge
+north      ``ring_*``                                     30 um over the west end of the memory wall
+========== ============================================== ==========================================
+
+Scan
+----
+
+``flow/scan.tcl`` runs after the floorplan is initialized and replaces every
+``DFFHQN`` and ``DFFLQN`` flip-flop by the ``SDFH`` or ``SDFL`` flip-flop of the
+same drive and threshold voltage. The instance keeps its name, and ``SE`` is tied
+to ``scan_en``. Both kinds drive ``QN`` only, so the chains will invert. Until
+the chains are stitched, ``SI`` shares the ``D`` net, which keeps the function
+unchanged in either value of ``scan_en``. Any other register without a scan twin
+stops the flow.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds M1 and M2 followpins, M5 straps (0.12 um, pitch 5.4 um)
+over the whole core including the memories, whose M4 supply bars they meet, and
+an M8 and M9 mesh (1.6 um straps, pitch 21.6 um) joined to M5 by stacked vias.
+The supply pins of the block are the M9 straps. The stacked vias use a cut pitch
+of 0.078 um and the M8 to M9 vias 0.114 um, to keep V6 and V8 spacing.
+
+Checks
+------
+
+``flow/checks.tcl`` reads a placed database with each mode's constraints. It
+fails when a query in either SDC matches nothing, when ``check_setup`` is not
+clean in the functional mode, when a memory is not fixed, not in R0 or MY, outside
+the core or overlapping another, when a supply pin is not on a net of its kind,
+when ``check_power_grid`` fails on VDD or VSS, and after detailed placement when
+``check_placement`` fails. ``scripts/check_floorplan.py`` holds the database and
+``flow/config.mk`` to the floorplan targets: 52% utilization set, 2:1 die and
+core, signals on M1 to M7 and supply pins on M9, the pin edges above, the memory
+orientations, the south-edge flush of the 256x128 memories and ``u_rpt``, a clear
+10 um channel at every pin edge, and every flip-flop a scan flip-flop.
+
+Constraints
+-----------
+
+``constraints/sanok_csi_func.sdc`` and ``constraints/sanok_csi_shift.sdc`` are
+in ps and fF. They are written for both the flow and sign-off, so port delays
+count from ``at_mean_arrival`` of the signoff helper. Before the clock tree that
+is the clock itself.
