@@ -1,0 +1,1911 @@
+`timescale 1ns/1ps
+
+module sanok_csi_tb;
+
+  localparam ELEM_DEPTH = 65536;
+  localparam CONFIG_DEPTH = 256;
+  localparam EXPECT_DEPTH = 1024;
+  localparam PROCESS_SLOTS = 256;
+  localparam TX_DEPTH = 256;
+  localparam FRAME_SLOTS = 256;
+  localparam FORWARD_FRAMES = 4096;
+  localparam FORWARD_WORDS = 16384;
+  localparam RESPONSE_DEPTH = 64;
+
+  localparam [15:0] ADDR_ID = 16'h0000;
+  localparam [15:0] ADDR_N_RB = 16'h0001;
+  localparam [15:0] ADDR_SB_SIZE = 16'h0002;
+  localparam [15:0] ADDR_NUM_SB = 16'h0003;
+  localparam [15:0] ADDR_CQI_OFFSET = 16'h0004;
+  localparam [15:0] ADDR_APERIODIC = 16'h0005;
+  localparam [15:0] ADDR_STATUS = 16'h0006;
+  localparam [15:0] ADDR_SUBFRAME = 16'h0007;
+
+  localparam OFFSET_ENABLE = 0;
+  localparam OFFSET_RS_CONFIG = 1;
+  localparam OFFSET_RS_ID = 2;
+  localparam OFFSET_RS_PERIOD = 3;
+  localparam OFFSET_RS_OFFSET = 4;
+  localparam OFFSET_IM_CONFIG = 5;
+  localparam OFFSET_IM_PERIOD = 6;
+  localparam OFFSET_IM_OFFSET = 7;
+  localparam OFFSET_DELAY = 8;
+  localparam OFFSET_STATE = 9;
+  localparam OFFSET_OVERRUNS = 10;
+
+  localparam [1:0] OP_READ = 2'd0;
+  localparam [1:0] OP_WRITE = 2'd1;
+  localparam [1:0] OP_RESPONSE = 2'd2;
+  localparam [1:0] OP_ERROR = 2'd3;
+
+  // response codes: 0 is a normal response, else the error code
+  localparam [1:0] CODE_OK = 2'd0;
+  localparam [1:0] CODE_BUSY = 2'd1;
+  localparam [1:0] CODE_RESET = 2'd2;
+  localparam [1:0] CODE_REFUSED = 2'd3;
+
+  localparam READY_ALWAYS = 0;
+  localparam READY_MOSTLY = 1;
+  localparam READY_RANDOM = 2;
+  localparam READY_HOLD_SECOND = 3;
+  localparam READY_LOW = 4;
+
+  localparam RING_TIMEOUT = 400;
+  localparam QUIET_LATENCY = 12;
+  localparam ACCESS_SPACING = 16;
+
+  // ports
+  reg clk;
+  reg rst_n;
+  reg ring_clk;
+  reg ring_rst_n;
+  reg [127:0] elem_tdata;
+  reg elem_tvalid;
+  reg elem_tlast;
+  reg [14:0] elem_tuser;
+  wire elem_tready;
+  reg [255:0] llr_in_data;
+  reg llr_in_valid;
+  wire [255:0] llr_out_data;
+  wire llr_out_valid;
+  wire [63:0] rpt_tdata;
+  wire rpt_tvalid;
+  wire rpt_tlast;
+  reg rpt_tready;
+  reg [15:0] ring_in_data;
+  reg ring_in_valid;
+  wire [15:0] ring_out_data;
+  wire ring_out_valid;
+  reg scan_en;
+  reg [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  sanok_csi dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .elem_tdata(elem_tdata),
+    .elem_tvalid(elem_tvalid),
+    .elem_tlast(elem_tlast),
+    .elem_tuser(elem_tuser),
+    .elem_tready(elem_tready),
+    .llr_in_data(llr_in_data),
+    .llr_in_valid(llr_in_valid),
+    .llr_out_data(llr_out_data),
+    .llr_out_valid(llr_out_valid),
+    .rpt_tdata(rpt_tdata),
+    .rpt_tvalid(rpt_tvalid),
+    .rpt_tlast(rpt_tlast),
+    .rpt_tready(rpt_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  reg [8*16-1:0] test_name;
+  integer seed;
+  integer failures;
+  real watchdog_ns;
+  reg [8*96-1:0] path;
+  reg [8*16-1:0] case_name;
+
+  // clocks
+  real clk_period;
+  real clk_half;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.90422;
+    clk_half = clk_period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // ring_clk starts off the clk grid so that edges rarely meet
+  initial begin
+    ring_clk = 1'b0;
+    #(1.7);
+    forever #(4.069) ring_clk = ~ring_clk;
+  end
+
+  integer clk_cycle;
+  integer ring_cycle;
+
+  function [31:0] shuffle(input [31:0] value);
+    reg [31:0] x;
+    begin
+      x = value;
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      shuffle = x;
+    end
+  endfunction
+
+  function [15:0] header(input [5:0] destination, input [1:0] operation, input [5:0] source);
+    header = {destination, operation, source, 2'b00};
+  endfunction
+
+  function [15:0] process_address(input integer p, input integer offset);
+    process_address = 16'h0010 + 16'h0010 * p + offset;
+  endfunction
+
+  task stop_run;
+    begin
+      failures = failures + 1;
+      $display("BENCH FAIL test %0s after %0d clk cycles", test_name, clk_cycle);
+      $finish;
+    end
+  endtask
+
+  // reset bookkeeping
+  integer reset_assert_cycle;
+  integer reset_release_cycle;
+  integer ring_assert_cycle;
+  integer ring_release_cycle;
+  reg in_clk_reset;
+  reg clk_reset_window;
+  reg allow_reset_error;
+
+  // LLR pass-through
+  reg [31:0] llr_random;
+  reg [256:0] llr_sent1;
+  reg [256:0] llr_sent2;
+  integer llr_driven;
+  integer llr_index;
+
+  always @(negedge clk) begin
+    clk_cycle = clk_cycle + 1;
+    in_clk_reset = (rst_n === 1'b0) && (clk_cycle >= reset_assert_cycle + 4);
+    clk_reset_window = (rst_n === 1'b0) || (clk_cycle < reset_release_cycle + 4);
+
+    if (llr_driven >= 2 && {llr_out_valid, llr_out_data} !== llr_sent2) begin
+      $display("BENCH FAIL %0.3f ns: LLR output %h/%b, expected %h/%b from two cycles before", $realtime,
+               llr_out_data, llr_out_valid, llr_sent2[255:0], llr_sent2[256]);
+      stop_run;
+    end
+    llr_sent2 = llr_sent1;
+    for (llr_index = 0; llr_index < 8; llr_index = llr_index + 1) begin
+      llr_random = shuffle(llr_random);
+      llr_in_data[32 * llr_index +: 32] = llr_random;
+    end
+    llr_random = shuffle(llr_random);
+    llr_in_valid = llr_random[9];
+    llr_sent1 = {llr_in_valid, llr_in_data};
+    llr_driven = llr_driven + 1;
+  end
+
+  // expected reports
+  reg [31:0] config_lines [0:CONFIG_DEPTH-1];
+  reg [159:0] elem_lines [0:ELEM_DEPTH-1];
+  reg [71:0] expect_lines [0:EXPECT_DEPTH-1];
+  reg [64:0] expect_list [0:4*PROCESS_SLOTS-1];
+  integer expect_count [0:3];
+  integer taken_count [0:3];
+  integer config_total;
+  integer elem_total;
+
+  // report stream
+  integer ready_mode;
+  integer ready_left;
+  reg ready_level;
+  reg [31:0] ready_random;
+  reg ready_next;
+  reg report_check;
+  reg report_block;
+  reg report_hold;
+  reg [63:0] hold_data;
+  reg hold_last;
+  reg report_open;
+  integer open_process;
+  integer words_taken;
+  integer long_low_cycles;
+  reg stall_poll_request;
+  integer periodic_last_cycle;
+  integer periodic_min_interval;
+  integer periodic_intervals;
+
+  task take_word(input [63:0] word, input last);
+    integer p;
+    reg [64:0] expected;
+    begin
+      if (report_open)
+        p = open_process;
+      else
+        p = word[1:0];
+      if (report_block && !report_open) begin
+        $display("BENCH FAIL %0.3f ns: report word %h taken while no report may leave", $realtime, word);
+        stop_run;
+      end
+      if (taken_count[p] >= expect_count[p]) begin
+        $display("BENCH FAIL %0.3f ns: extra report word %h last %b for process %0d (%0d expected)", $realtime,
+                 word, last, p, expect_count[p]);
+        stop_run;
+      end
+      expected = expect_list[p * PROCESS_SLOTS + taken_count[p]];
+      if ({last, word} !== expected) begin
+        $display("BENCH FAIL %0.3f ns: process %0d report word %0d is %h last %b, expected %h last %b", $realtime,
+                 p, taken_count[p], word, last, expected[63:0], expected[64]);
+        stop_run;
+      end
+      taken_count[p] = taken_count[p] + 1;
+      words_taken = words_taken + 1;
+      report_open = !last;
+      open_process = p;
+    end
+  endtask
+
+  task choose_ready;
+    begin
+      ready_random = shuffle(ready_random);
+      case (ready_mode)
+        READY_ALWAYS: ready_next = 1'b1;
+        READY_MOSTLY: ready_next = ready_random[2:0] != 3'd0;
+        READY_HOLD_SECOND: ready_next = !report_open;
+        READY_LOW: ready_next = 1'b0;
+        default: begin
+          // random stretches, a long low one now and then, and always a
+          // recovery afterwards so that no word waits much over 1500 cycles
+          if (ready_left <= 0) begin
+            if (!ready_level) begin
+              ready_level = 1'b1;
+              if (long_low_cycles > 300)
+                ready_left = 100 + ready_random[7:0];
+              else
+                ready_left = 1 + ready_random[6:0];
+              long_low_cycles = 0;
+            end else begin
+              ready_level = 1'b0;
+              if (ready_random[11:8] < 4'd2)
+                ready_left = 600 + ready_random[20:12] + ready_random[28:21];
+              else if (ready_random[11:8] < 4'd6)
+                ready_left = 20 + ready_random[18:12];
+              else
+                ready_left = 1 + ready_random[14:12];
+            end
+          end
+          ready_left = ready_left - 1;
+          if (!ready_level) begin
+            long_low_cycles = long_low_cycles + 1;
+            if (long_low_cycles == 450)
+              stall_poll_request = 1'b1;
+          end
+          ready_next = ready_level;
+        end
+      endcase
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (report_check) begin
+      if (rpt_tvalid !== 1'b0 && rpt_tvalid !== 1'b1) begin
+        $display("BENCH FAIL %0.3f ns: rpt_tvalid is unknown", $realtime);
+        stop_run;
+      end
+      if (report_hold && (report_open || !clk_reset_window)) begin
+        if (rpt_tvalid !== 1'b1 || rpt_tdata !== hold_data || rpt_tlast !== hold_last) begin
+          $display("BENCH FAIL %0.3f ns: report word %h last %b changed to %h last %b valid %b before it was taken",
+                   $realtime, hold_data, hold_last, rpt_tdata, rpt_tlast, rpt_tvalid);
+          stop_run;
+        end
+      end
+      if (in_clk_reset && report_open && rpt_tvalid !== 1'b1) begin
+        $display("BENCH FAIL %0.3f ns: second word of a started report withdrawn during the clk reset", $realtime);
+        stop_run;
+      end
+      if (in_clk_reset && !report_open && rpt_tvalid !== 1'b0) begin
+        $display("BENCH FAIL %0.3f ns: rpt_tvalid high during the clk reset with no report started", $realtime);
+        stop_run;
+      end
+    end
+
+    choose_ready;
+    rpt_tready = ready_next;
+
+    if (report_check && rpt_tvalid === 1'b1) begin
+      // a new periodic report on offer marks the end of its search
+      if (!report_hold && !report_open && rpt_tdata[2] == 1'b0) begin
+        if (periodic_last_cycle >= 0) begin
+          periodic_intervals = periodic_intervals + 1;
+          if (periodic_min_interval < 0 || clk_cycle - periodic_last_cycle < periodic_min_interval)
+            periodic_min_interval = clk_cycle - periodic_last_cycle;
+        end
+        periodic_last_cycle = clk_cycle;
+      end
+      if (ready_next) begin
+        take_word(rpt_tdata, rpt_tlast);
+        report_hold = 1'b0;
+      end else begin
+        report_hold = 1'b1;
+        hold_data = rpt_tdata;
+        hold_last = rpt_tlast;
+      end
+    end else begin
+      report_hold = 1'b0;
+    end
+  end
+
+  // element input
+  reg elem_run;
+  reg elem_check;
+  integer elem_index;
+  reg elem_taken;
+  integer elem_gap_percent;
+  reg elem_random_user;
+  reg [31:0] elem_random;
+  reg [159:0] beat;
+  integer elem_backpressure;
+  integer subframe_starts;
+  reg aperiodic_pending;
+  integer aperiodic_process;
+  integer aperiodic_index;
+  integer aperiodic_done_index;
+
+  always @(negedge clk) begin
+    if (elem_taken) begin
+      if (elem_tuser[0])
+        subframe_starts = subframe_starts + 1;
+      elem_index = elem_index + 1;
+    end
+
+    if (elem_check && elem_tready !== 1'b0 && elem_tready !== 1'b1) begin
+      $display("BENCH FAIL %0.3f ns: elem_tready is unknown", $realtime);
+      stop_run;
+    end
+    if (elem_check && in_clk_reset && elem_tready !== 1'b0) begin
+      $display("BENCH FAIL %0.3f ns: elem_tready high during the clk reset", $realtime);
+      stop_run;
+    end
+
+    elem_random = shuffle(elem_random);
+    if (elem_run && elem_tvalid && !elem_taken) begin
+      // hold the beat on offer until it is taken
+    end else if (elem_run && elem_index < elem_total) begin
+      beat = elem_lines[elem_index];
+      if (beat[144] && aperiodic_done_index != elem_index) begin
+        if (!aperiodic_pending) begin
+          aperiodic_pending = 1'b1;
+          aperiodic_process = beat[146:145];
+          aperiodic_index = elem_index;
+        end
+        elem_tvalid = 1'b0;
+      end else if (elem_random[6:0] < elem_gap_percent) begin
+        elem_tvalid = 1'b0;
+      end else begin
+        elem_tvalid = 1'b1;
+        elem_tdata = beat[127:0];
+        elem_tlast = beat[128];
+        elem_tuser = beat[143:129];
+        if (elem_random_user && !beat[129])
+          elem_tuser[14:1] = elem_random[30:17];
+      end
+    end else begin
+      elem_tvalid = 1'b0;
+    end
+    if (!elem_tvalid) begin
+      elem_tdata = {4{elem_random}};
+      elem_tlast = elem_random[7];
+      elem_tuser = elem_random[22:8];
+    end
+
+    elem_taken = elem_tvalid && elem_tready === 1'b1;
+    if (elem_check && elem_tvalid && elem_tready === 1'b0 && !clk_reset_window)
+      elem_backpressure = elem_backpressure + 1;
+  end
+
+  // ring master: transmit queue
+  reg [15:0] tx_word [0:TX_DEPTH-1];
+  reg tx_first [0:TX_DEPTH-1];
+  reg tx_end [0:TX_DEPTH-1];
+  integer tx_gap [0:TX_DEPTH-1];
+  integer tx_write;
+  integer tx_read;
+  integer tx_gap_left;
+  integer frames_pushed;
+  integer frames_sent;
+  integer words_sent;
+  integer frame_last_cycle [0:FRAME_SLOTS-1];
+  reg background;
+  integer background_gap;
+  reg [31:0] ring_random;
+  integer background_length;
+  integer background_index;
+  reg [15:0] background_header;
+  reg cut_window;
+  reg sending_forward;
+
+  // frames for other nodes, in the order sent
+  reg [15:0] forward_word [0:FORWARD_WORDS-1];
+  integer forward_start [0:FORWARD_FRAMES-1];
+  integer forward_length [0:FORWARD_FRAMES-1];
+  reg forward_cut [0:FORWARD_FRAMES-1];
+  integer forward_frames;
+  integer forward_words;
+  integer forward_matched;
+
+  task push_word(input [15:0] word, input first, input last, input integer gap);
+    begin
+      tx_word[tx_write % TX_DEPTH] = word;
+      tx_first[tx_write % TX_DEPTH] = first;
+      tx_end[tx_write % TX_DEPTH] = last;
+      tx_gap[tx_write % TX_DEPTH] = gap;
+      tx_write = tx_write + 1;
+      if (last)
+        frames_pushed = frames_pushed + 1;
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    ring_monitor_step;
+    ring_random = shuffle(ring_random);
+    if (tx_gap_left > 0) begin
+      ring_in_valid = 1'b0;
+      tx_gap_left = tx_gap_left - 1;
+    end else if (tx_read != tx_write) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = tx_word[tx_read % TX_DEPTH];
+      if (tx_first[tx_read % TX_DEPTH]) begin
+        sending_forward = ring_in_data[15:10] != 6'd1;
+        if (sending_forward) begin
+          forward_start[forward_frames % FORWARD_FRAMES] = forward_words;
+          forward_length[forward_frames % FORWARD_FRAMES] = 0;
+          forward_cut[forward_frames % FORWARD_FRAMES] = 1'b0;
+          forward_frames = forward_frames + 1;
+        end
+      end
+      if (sending_forward) begin
+        forward_word[forward_words % FORWARD_WORDS] = ring_in_data;
+        forward_words = forward_words + 1;
+        forward_length[(forward_frames - 1) % FORWARD_FRAMES] = forward_length[(forward_frames - 1) % FORWARD_FRAMES] + 1;
+        if (cut_window)
+          forward_cut[(forward_frames - 1) % FORWARD_FRAMES] = 1'b1;
+      end
+      words_sent = words_sent + 1;
+      if (tx_end[tx_read % TX_DEPTH]) begin
+        tx_gap_left = tx_gap[tx_read % TX_DEPTH];
+        frame_last_cycle[frames_sent % FRAME_SLOTS] = ring_cycle;
+        frames_sent = frames_sent + 1;
+      end
+      tx_read = tx_read + 1;
+    end else begin
+      ring_in_valid = 1'b0;
+      if (background) begin
+        background_length = 1 + ring_random[1:0];
+        background_header = {6'd2 + {1'b0, ring_random[6:2]} + {5'd0, ring_random[7]}, ring_random[9:8],
+                             6'd2 + {1'b0, ring_random[14:10]}, ring_random[16:15]};
+        ring_random = shuffle(ring_random);
+        for (background_index = 0; background_index < background_length; background_index = background_index + 1) begin
+          ring_random = shuffle(ring_random);
+          push_word(background_index == 0 ? background_header : ring_random[15:0], background_index == 0,
+                    background_index == background_length - 1, 1 + (ring_random[23:16] % background_gap));
+        end
+      end
+    end
+    if (!ring_in_valid)
+      ring_in_data = ring_random[31:16];
+  end
+
+  // ring monitor
+  reg ring_monitor;
+  reg [15:0] frame_word [0:63];
+  integer frame_length;
+  reg [15:0] response_header [0:RESPONSE_DEPTH-1];
+  reg [15:0] response_address [0:RESPONSE_DEPTH-1];
+  reg [15:0] response_data [0:RESPONSE_DEPTH-1];
+  integer response_first_cycle [0:RESPONSE_DEPTH-1];
+  integer responses_in;
+  integer responses_out;
+  integer quiet_after;
+  integer match_index;
+  integer match_word;
+  reg match_found;
+  reg match_equal;
+
+  task check_forwarded;
+    integer slot;
+    integer length;
+    begin
+      match_found = 1'b0;
+      while (!match_found) begin
+        if (forward_matched >= forward_frames) begin
+          $display("BENCH FAIL %0.3f ns: frame %h of %0d words left the ring that was never sent", $realtime,
+                   frame_word[0], frame_length);
+          stop_run;
+        end
+        slot = forward_matched % FORWARD_FRAMES;
+        length = forward_length[slot];
+        match_equal = frame_length <= length && (frame_length == length || forward_cut[slot]);
+        for (match_word = 0; match_word < frame_length && match_word < length; match_word = match_word + 1)
+          if (frame_word[match_word] !== forward_word[(forward_start[slot] + match_word) % FORWARD_WORDS])
+            match_equal = 1'b0;
+        forward_matched = forward_matched + 1;
+        if (match_equal) begin
+          match_found = 1'b1;
+        end else if (!forward_cut[slot]) begin
+          $display("BENCH FAIL %0.3f ns: forwarded frame %0d came out as %h... of %0d words, sent as %h... of %0d words",
+                   $realtime, forward_matched - 1, frame_word[0], frame_length,
+                   forward_word[forward_start[slot] % FORWARD_WORDS], length);
+          stop_run;
+        end
+      end
+    end
+  endtask
+
+  task frame_done;
+    begin
+      if (frame_word[0][9:8] >= OP_RESPONSE && frame_word[0][7:2] == 6'd1) begin
+        if (frame_length == 3) begin
+          response_header[responses_in % RESPONSE_DEPTH] = frame_word[0];
+          response_address[responses_in % RESPONSE_DEPTH] = frame_word[1];
+          response_data[responses_in % RESPONSE_DEPTH] = frame_word[2];
+          response_first_cycle[responses_in % RESPONSE_DEPTH] = ring_cycle - 3;
+          responses_in = responses_in + 1;
+          quiet_after = ring_cycle + ACCESS_SPACING;
+        end else if (!cut_window) begin
+          $display("BENCH FAIL %0.3f ns: response frame %h of %0d words", $realtime, frame_word[0], frame_length);
+          stop_run;
+        end
+      end else if (frame_word[0][15:10] == 6'd1 && !cut_window) begin
+        $display("BENCH FAIL %0.3f ns: frame %h for this node left the ring", $realtime, frame_word[0]);
+        stop_run;
+      end else begin
+        check_forwarded;
+      end
+    end
+  endtask
+
+  task ring_monitor_step;
+    begin
+    if (ring_monitor) begin
+      if (ring_out_valid === 1'b1) begin
+        if (frame_length < 64)
+          frame_word[frame_length] = ring_out_data;
+        frame_length = frame_length + 1;
+      end else if (ring_out_valid === 1'b0) begin
+        if (frame_length > 0)
+          frame_done;
+        frame_length = 0;
+      end else begin
+        $display("BENCH FAIL %0.3f ns: ring_out_valid is unknown", $realtime);
+        stop_run;
+      end
+      if (ring_rst_n === 1'b0 && ring_cycle >= ring_assert_cycle + 3 && ring_out_valid !== 1'b0) begin
+        $display("BENCH FAIL %0.3f ns: ring_out_valid high during the ring reset", $realtime);
+        stop_run;
+      end
+    end
+    if (ring_cycle > 0 && $realtime > watchdog_ns) begin
+      $display("BENCH FAIL %0.3f ns: watchdog, test %0s did not finish", $realtime, test_name);
+      stop_run;
+    end
+    end
+  endtask
+
+  // ring accesses
+  reg ring_lock;
+  integer latency_max;
+
+  task ring_acquire;
+    begin
+      while (ring_lock)
+        @(negedge ring_clk);
+      ring_lock = 1'b1;
+    end
+  endtask
+
+  task ring_release;
+    begin
+      ring_lock = 1'b0;
+    end
+  endtask
+
+  task automatic wait_ring(input integer cycles);
+    integer limit;
+    begin
+      limit = ring_cycle + cycles;
+      while (ring_cycle < limit)
+        @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic wait_spacing;
+    begin
+      while (ring_cycle < quiet_after)
+        @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic push_request(input [5:0] source, input [1:0] operation, input [15:0] address, input [15:0] data,
+                              input integer words, output integer frame_number);
+    begin
+      frame_number = frames_pushed;
+      push_word(header(6'd1, operation, source), 1'b1, words == 1, 1);
+      if (words > 1)
+        push_word(address, 1'b0, words == 2, 1);
+      if (words > 2)
+        push_word(data, 1'b0, words == 3, 1);
+      if (words > 3)
+        push_word(~data, 1'b0, 1'b1, 1);
+    end
+  endtask
+
+  task automatic wait_response(input integer timeout, output got, output [15:0] head, output [15:0] address,
+                               output [15:0] data, output integer first_cycle);
+    integer limit;
+    begin
+      limit = ring_cycle + timeout;
+      got = 1'b0;
+      while (responses_out == responses_in && ring_cycle < limit)
+        @(negedge ring_clk);
+      if (responses_out != responses_in) begin
+        got = 1'b1;
+        head = response_header[responses_out % RESPONSE_DEPTH];
+        address = response_address[responses_out % RESPONSE_DEPTH];
+        data = response_data[responses_out % RESPONSE_DEPTH];
+        first_cycle = response_first_cycle[responses_out % RESPONSE_DEPTH];
+        responses_out = responses_out + 1;
+      end
+    end
+  endtask
+
+  // one access with its response, checked for form; code 0 is a normal response
+  task automatic ring_access(input [5:0] source, input we, input [15:0] address, input [15:0] wdata,
+                             input integer words, input integer timeout, output got, output [1:0] code,
+                             output [15:0] data);
+    integer frame_number;
+    integer last_cycle;
+    integer first_cycle;
+    reg quiet;
+    reg [15:0] head;
+    reg [15:0] answer_address;
+    begin
+      ring_acquire;
+      wait_spacing;
+      quiet = !background && tx_read == tx_write && tx_gap_left <= 1;
+      push_request(source, we ? OP_WRITE : OP_READ, address, wdata, words, frame_number);
+      while (frames_sent <= frame_number)
+        @(negedge ring_clk);
+      last_cycle = frame_last_cycle[frame_number % FRAME_SLOTS];
+      wait_response(timeout, got, head, answer_address, data, first_cycle);
+      code = CODE_OK;
+      if (got) begin
+        if (head[15:10] != source || head[7:2] != 6'd1 || answer_address !== address) begin
+          $display("BENCH FAIL %0.3f ns: response %h %h %h to the %s of %h from node %0d", $realtime,
+                   head, answer_address, data, we ? "write" : "read", address, source);
+          stop_run;
+        end
+        if (head[9:8] == OP_ERROR) begin
+          code = head[1:0];
+          if (code == CODE_OK || data !== 16'h0000) begin
+            $display("BENCH FAIL %0.3f ns: error response %h %h %h to the access of %h", $realtime, head,
+                     answer_address, data, address);
+            stop_run;
+          end
+        end else if (head[1:0] != 2'b00) begin
+          $display("BENCH FAIL %0.3f ns: normal response %h with an error code", $realtime, head);
+          stop_run;
+        end
+        if (first_cycle - last_cycle > latency_max)
+          latency_max = first_cycle - last_cycle;
+        if (quiet && words == (we ? 3 : 2) && address < 16'h1000 && first_cycle - last_cycle > QUIET_LATENCY) begin
+          $display("BENCH FAIL %0.3f ns: response to the access of %h came %0d ring cycles after the request",
+                   $realtime, address, first_cycle - last_cycle);
+          stop_run;
+        end
+      end else begin
+        quiet_after = ring_cycle + ACCESS_SPACING;
+      end
+      wait_spacing;
+      ring_release;
+      wait_ring(2);
+    end
+  endtask
+
+  // register access that must be answered; a reset error is retried while allowed
+  task automatic reg_access(input we, input [15:0] address, input [15:0] wdata, input integer timeout,
+                            output [1:0] code, output [15:0] data);
+    reg got;
+    integer tries;
+    begin
+      tries = 0;
+      code = CODE_RESET;
+      while (code == CODE_RESET && tries < 8) begin
+        ring_access(6'd0, we, address, wdata, we ? 3 : 2, timeout, got, code, data);
+        if (!got) begin
+          $display("BENCH FAIL %0.3f ns: no response to the %s of %h", $realtime, we ? "write" : "read", address);
+          stop_run;
+        end
+        if (code == CODE_RESET && !allow_reset_error) begin
+          $display("BENCH FAIL %0.3f ns: reset error to the %s of %h long after the reset", $realtime,
+                   we ? "write" : "read", address);
+          stop_run;
+        end
+        if (code != CODE_RESET)
+          allow_reset_error = 1'b0;
+        tries = tries + 1;
+      end
+      if (code == CODE_RESET) begin
+        $display("BENCH FAIL %0.3f ns: reset errors do not end after the reset", $realtime);
+        stop_run;
+      end
+      if (we && code == CODE_OK && data !== wdata) begin
+        $display("BENCH FAIL %0.3f ns: write response data %h, written %h at %h", $realtime, data, wdata, address);
+        stop_run;
+      end
+    end
+  endtask
+
+  task automatic write_expect(input [15:0] address, input [15:0] data, input [1:0] expected);
+    reg [1:0] code;
+    reg [15:0] answer;
+    begin
+      reg_access(1'b1, address, data, RING_TIMEOUT, code, answer);
+      if (code != expected) begin
+        $display("BENCH FAIL %0.3f ns: write of %h to %h answered with code %0d, expected %0d", $realtime, data,
+                 address, code, expected);
+        stop_run;
+      end
+    end
+  endtask
+
+  task automatic read_value(input [15:0] address, output [15:0] data);
+    reg [1:0] code;
+    begin
+      reg_access(1'b0, address, 16'h0000, RING_TIMEOUT, code, data);
+      if (code != CODE_OK) begin
+        $display("BENCH FAIL %0.3f ns: read of %h answered with error %0d", $realtime, address, code);
+        stop_run;
+      end
+    end
+  endtask
+
+  task automatic read_expect(input [15:0] address, input [15:0] expected);
+    reg [15:0] data;
+    begin
+      read_value(address, data);
+      if (data !== expected) begin
+        $display("BENCH FAIL %0.3f ns: register %h reads %h, expected %h", $realtime, address, data, expected);
+        stop_run;
+      end
+    end
+  endtask
+
+  task automatic read_refused(input [15:0] address);
+    reg [1:0] code;
+    reg [15:0] data;
+    begin
+      reg_access(1'b0, address, 16'h0000, RING_TIMEOUT, code, data);
+      if (code != CODE_REFUSED) begin
+        $display("BENCH FAIL %0.3f ns: read of unmapped %h answered with code %0d", $realtime, address, code);
+        stop_run;
+      end
+    end
+  endtask
+
+  // refused write, then the register must still read as before
+  task automatic write_refused(input [15:0] address, input [15:0] data, input [15:0] unchanged);
+    begin
+      write_expect(address, data, CODE_REFUSED);
+      read_expect(address, unchanged);
+    end
+  endtask
+
+  // aperiodic requests of the element stream
+  initial begin
+    #(0.5);
+    forever begin
+      wait (aperiodic_pending === 1'b1);
+      write_expect(ADDR_APERIODIC, 16'h8000 | aperiodic_process, CODE_OK);
+      aperiodic_done_index = aperiodic_index;
+      aperiodic_pending = 1'b0;
+    end
+  end
+
+  // stall status, read during long backpressure
+  integer stall_seen;
+  integer stall_polls;
+  reg window_during_stall;
+
+  initial begin : stall_poll
+    reg [15:0] status;
+    reg [15:0] data;
+    reg [1:0] code;
+    integer request_ring_cycle;
+    #(0.5);
+    forever begin
+      wait (stall_poll_request === 1'b1);
+      read_value(ADDR_STATUS, status);
+      stall_polls = stall_polls + 1;
+      if (status[15:13] != 3'd0) begin
+        $display("BENCH FAIL %0.3f ns: STATUS reads %h with unused bits set", $realtime, status);
+        stop_run;
+      end
+      if (status[12] && !rpt_tready) begin
+        stall_seen = stall_seen + 1;
+        // the u_rpt window must wait for the end of the stall
+        if (window_during_stall) begin
+          request_ring_cycle = ring_cycle;
+          reg_access(1'b0, 16'h2000 + {open_process[1:0], 8'h00}, 16'h0000, 2000, code, data);
+          if (code != CODE_OK) begin
+            $display("BENCH FAIL %0.3f ns: window read refused with code %0d", $realtime, code);
+            stop_run;
+          end
+          if (long_low_cycles > 0) begin
+            $display("BENCH FAIL %0.3f ns: window read answered during the stall, %0d cycles into the backpressure",
+                     $realtime, long_low_cycles);
+            stop_run;
+          end
+        end
+      end
+      stall_poll_request = 1'b0;
+    end
+  end
+
+  // process states, polled to see the preemption
+  reg state_poll;
+  integer suspended_seen;
+
+  initial begin : state_poller
+    reg [15:0] state;
+    integer p;
+    #(0.5);
+    forever begin
+      wait (state_poll === 1'b1);
+      for (p = 0; p < 4; p = p + 1) begin
+        read_value(process_address(p, OFFSET_STATE), state);
+        if (state > 16'd5) begin
+          $display("BENCH FAIL %0.3f ns: STATE of process %0d reads %h", $realtime, p, state);
+          stop_run;
+        end
+        if (state == 16'd3)
+          suspended_seen = suspended_seen + 1;
+      end
+    end
+  end
+
+  // cases
+  task load_case(input [8*16-1:0] name);
+    integer i;
+    integer p;
+    reg [71:0] line;
+    begin
+      case_name = name;
+      $sformat(path, "tests/cases/%0s/config.hex", name);
+      $readmemh(path, config_lines);
+      $sformat(path, "tests/cases/%0s/elements.hex", name);
+      $readmemh(path, elem_lines);
+      $sformat(path, "tests/cases/%0s/expected.hex", name);
+      $readmemh(path, expect_lines);
+
+      config_total = -1;
+      for (i = 0; i < CONFIG_DEPTH && config_total < 0; i = i + 1)
+        if (config_lines[i] === 32'hffffffff)
+          config_total = i;
+      elem_total = -1;
+      for (i = 0; i < ELEM_DEPTH && elem_total < 0; i = i + 1)
+        if (elem_lines[i] === {160{1'b1}})
+          elem_total = i;
+      for (p = 0; p < 4; p = p + 1)
+        expect_count[p] = 0;
+      line = 72'h0;
+      for (i = 0; i < EXPECT_DEPTH && line !== {72{1'b1}}; i = i + 1) begin
+        line = expect_lines[i];
+        if (line !== {72{1'b1}}) begin
+          p = line[66:65];
+          expect_list[p * PROCESS_SLOTS + expect_count[p]] = line[64:0];
+          expect_count[p] = expect_count[p] + 1;
+        end
+      end
+      if (config_total < 0 || elem_total < 0 || line !== {72{1'b1}}) begin
+        $display("BENCH FAIL: case %0s is missing or has no end line", name);
+        stop_run;
+      end
+      for (p = 0; p < 4; p = p + 1)
+        taken_count[p] = 0;
+      report_block = 1'b0;
+      $display("case %0s: %0d writes, %0d beats, reports words %0d %0d %0d %0d", name, config_total, elem_total,
+               expect_count[0], expect_count[1], expect_count[2], expect_count[3]);
+    end
+  endtask
+
+  task configure;
+    integer i;
+    begin
+      for (i = 0; i < config_total; i = i + 1)
+        write_expect(config_lines[i][31:16], config_lines[i][15:0], CODE_OK);
+    end
+  endtask
+
+  function all_reports;
+    input dummy;
+    integer p;
+    begin
+      all_reports = 1'b1;
+      for (p = 0; p < 4; p = p + 1)
+        if (taken_count[p] != expect_count[p])
+          all_reports = 1'b0;
+    end
+  endfunction
+
+  task start_elements;
+    begin
+      elem_index = 0;
+      aperiodic_done_index = -1;
+      elem_run = 1'b1;
+    end
+  endtask
+
+  task wait_elements(input integer count, input integer timeout);
+    integer limit;
+    begin
+      limit = clk_cycle + timeout;
+      while (elem_index < count && clk_cycle < limit)
+        @(negedge clk);
+      if (elem_index < count) begin
+        $display("BENCH FAIL %0.3f ns: only %0d of %0d beats taken", $realtime, elem_index, count);
+        stop_run;
+      end
+    end
+  endtask
+
+  task wait_reports(input integer timeout);
+    integer limit;
+    begin
+      limit = clk_cycle + timeout;
+      while (!all_reports(0) && clk_cycle < limit)
+        @(negedge clk);
+      if (!all_reports(0)) begin
+        $display("BENCH FAIL %0.3f ns: case %0s, report words taken %0d %0d %0d %0d of %0d %0d %0d %0d", $realtime,
+                 case_name, taken_count[0], taken_count[1], taken_count[2], taken_count[3], expect_count[0],
+                 expect_count[1], expect_count[2], expect_count[3]);
+        stop_run;
+      end
+    end
+  endtask
+
+  // a finished case leaves every process collecting and nothing searched
+  task finish_case;
+    integer p;
+    reg [15:0] status;
+    begin
+      repeat (1500) @(negedge clk);
+      for (p = 0; p < 4; p = p + 1)
+        read_expect(process_address(p, OFFSET_STATE), 16'h0000);
+      read_value(ADDR_STATUS, status);
+      if (status[15:8] != 8'h00) begin
+        $display("BENCH FAIL %0.3f ns: STATUS reads %h after the case", $realtime, status);
+        stop_run;
+      end
+      read_expect(ADDR_SUBFRAME, subframe_starts[15:0]);
+      $display("case %0s: %0d report words, all as expected", case_name, words_taken);
+    end
+  endtask
+
+  task run_case(input integer timeout);
+    begin
+      start_elements;
+      wait_elements(elem_total, timeout);
+      wait_reports(timeout);
+      elem_run = 1'b0;
+      finish_case;
+    end
+  endtask
+
+  // resets
+  task power_up;
+    begin
+      cut_window = 1'b1;
+      if (ring_monitor)
+        wait_ring(8);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      report_check = 1'b0;
+      ring_monitor = 1'b0;
+      elem_check = 1'b0;
+      elem_run = 1'b0;
+      reset_assert_cycle = clk_cycle;
+      ring_assert_cycle = ring_cycle;
+      repeat (6) @(negedge ring_clk);
+      report_check = 1'b1;
+      ring_monitor = 1'b1;
+      elem_check = 1'b1;
+      frame_length = 0;
+      responses_out = responses_in;
+      report_open = 1'b0;
+      report_hold = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      reset_release_cycle = clk_cycle;
+      subframe_starts = 0;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_release_cycle = ring_cycle;
+      allow_reset_error = 1'b1;
+      wait_ring(8);
+      cut_window = 1'b0;
+    end
+  endtask
+
+  task clk_reset_assert;
+    begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      reset_assert_cycle = clk_cycle;
+    end
+  endtask
+
+  task clk_reset_release;
+    begin
+      rst_n = 1'b1;
+      reset_release_cycle = clk_cycle;
+      subframe_starts = 0;
+      allow_reset_error = 1'b1;
+    end
+  endtask
+
+  task clk_reset_pulse(input integer cycles);
+    begin
+      clk_reset_assert;
+      repeat (cycles) @(negedge clk);
+      clk_reset_release;
+    end
+  endtask
+
+  task open_cut_window;
+    begin
+      cut_window = 1'b1;
+      wait_ring(8);
+    end
+  endtask
+
+  task ring_reset_pulse(input integer cycles);
+    begin
+      ring_rst_n = 1'b0;
+      ring_assert_cycle = ring_cycle;
+      wait_ring(cycles);
+      ring_rst_n = 1'b1;
+      ring_release_cycle = ring_cycle;
+    end
+  endtask
+
+  task close_cut_window;
+    begin
+      wait_ring(8);
+      cut_window = 1'b0;
+    end
+  endtask
+
+  task drain_ring;
+    integer limit;
+    integer slot;
+    begin
+      limit = ring_cycle + 200;
+      while (ring_cycle < limit && (tx_read != tx_write || forward_matched < forward_frames))
+        @(negedge ring_clk);
+      while (forward_matched < forward_frames && forward_cut[forward_matched % FORWARD_FRAMES])
+        forward_matched = forward_matched + 1;
+      if (forward_matched < forward_frames) begin
+        slot = forward_matched % FORWARD_FRAMES;
+        $display("BENCH FAIL %0.3f ns: %0d frames for other nodes did not come back, next %h", $realtime,
+                 forward_frames - forward_matched, forward_word[forward_start[slot] % FORWARD_WORDS]);
+        stop_run;
+      end
+      if (responses_out != responses_in) begin
+        $display("BENCH FAIL %0.3f ns: response %h %h %h that no request asked for", $realtime,
+                 response_header[responses_out % RESPONSE_DEPTH], response_address[responses_out % RESPONSE_DEPTH],
+                 response_data[responses_out % RESPONSE_DEPTH]);
+        stop_run;
+      end
+    end
+  endtask
+
+  task pass;
+    begin
+      background = 1'b0;
+      ring_acquire;
+      drain_ring;
+      if (failures == 0) begin
+        $display("ring: %0d frames forwarded, longest quiet response %0d ring cycles", forward_frames, latency_max);
+        $display("BENCH PASS");
+      end
+      $finish;
+    end
+  endtask
+
+  // workload
+  task test_workload;
+    reg [15:0] id;
+    reg [15:0] num_sb;
+    integer lanes;
+    integer per_subband;
+    begin
+      ready_mode = READY_MOSTLY;
+      read_value(ADDR_ID, id);
+      lanes = id[3:0];
+      if (id[15:8] != 8'hc5 || id[7:4] != 4'h0 || (lanes != 4 && lanes != 6 && lanes != 8)) begin
+        $display("BENCH FAIL %0.3f ns: ID reads %h", $realtime, id);
+        stop_run;
+      end
+      $display("FIGURE search_lanes %0d", lanes);
+      load_case("workload");
+      configure;
+      read_value(ADDR_NUM_SB, num_sb);
+      periodic_last_cycle = -1;
+      periodic_min_interval = -1;
+      periodic_intervals = 0;
+      run_case(400000);
+      // searches of the two rounds are queued back to back, so the shortest
+      // gap between two periodic reports is one whole search
+      if (periodic_intervals < 4 || num_sb == 16'h0000) begin
+        $display("BENCH FAIL %0.3f ns: only %0d report intervals measured", $realtime, periodic_intervals);
+        stop_run;
+      end
+      per_subband = (periodic_min_interval + num_sb / 2) / num_sb;
+      $display("workload: shortest interval between reports %0d cycles over %0d subbands", periodic_min_interval,
+               num_sb);
+      $display("FIGURE subband_search_cycles %0d", per_subband);
+    end
+  endtask
+
+  // random backpressure on the report port and gaps on the element input
+  task test_stall;
+    begin
+      ready_mode = READY_RANDOM;
+      elem_gap_percent = 30;
+      elem_random_user = 1'b1;
+      window_during_stall = 1'b1;
+      if (seed % 2 == 1)
+        load_case("stall");
+      else
+        load_case("preempt");
+      configure;
+      run_case(400000);
+      $display("stall: %0d cycles of elem_tready low with a beat on offer, stall seen in %0d of %0d polls",
+               elem_backpressure, stall_seen, stall_polls);
+      if (elem_backpressure == 0 || stall_seen == 0) begin
+        $display("BENCH FAIL %0.3f ns: the element FIFO never filled or the stall never engaged", $realtime);
+        stop_run;
+      end
+    end
+  endtask
+
+  task test_preempt;
+    begin
+      ready_mode = READY_MOSTLY;
+      load_case("preempt");
+      configure;
+      state_poll = 1'b1;
+      start_elements;
+      wait_elements(elem_total, 200000);
+      wait_reports(200000);
+      state_poll = 1'b0;
+      elem_run = 1'b0;
+      finish_case;
+      $display("preempt: a suspended process seen in %0d polls", suspended_seen);
+      if (suspended_seen == 0) begin
+        $display("BENCH FAIL %0.3f ns: no process was ever seen suspended", $realtime);
+        stop_run;
+      end
+    end
+  endtask
+
+  task test_plain(input [8*16-1:0] name);
+    begin
+      ready_mode = READY_MOSTLY;
+      load_case(name);
+      configure;
+      run_case(300000);
+    end
+  endtask
+
+  // clk reset alone
+  task test_reset_clk;
+    reg got;
+    reg [1:0] code;
+    reg [15:0] data;
+    integer frame_number;
+    integer delay;
+    integer step;
+    integer limit;
+    reg [15:0] value;
+    reg [15:0] head;
+    reg [15:0] answer;
+    integer first_cycle;
+    reg [15:0] status;
+    begin
+      ready_mode = READY_MOSTLY;
+      load_case("small");
+      configure;
+      start_elements;
+      wait_elements(elem_total / 3, 100000);
+
+      // accesses during the reset are refused with the reset code
+      clk_reset_assert;
+      repeat (20) @(negedge clk);
+      ring_access(6'd0, 1'b0, ADDR_N_RB, 16'h0000, 2, RING_TIMEOUT, got, code, data);
+      if (!got || code != CODE_RESET) begin
+        $display("BENCH FAIL %0.3f ns: read during the clk reset answered %b with code %0d", $realtime, got, code);
+        stop_run;
+      end
+      ring_access(6'd0, 1'b1, process_address(0, OFFSET_DELAY), 16'h0033, 3, RING_TIMEOUT, got, code, data);
+      if (!got || code != CODE_RESET) begin
+        $display("BENCH FAIL %0.3f ns: write during the clk reset answered %b with code %0d", $realtime, got, code);
+        stop_run;
+      end
+      elem_run = 1'b0;
+      report_block = 1'b1;
+
+      // an access in the first ring cycle after the reset
+      ring_acquire;
+      wait_spacing;
+      @(negedge ring_clk);
+      clk_reset_release;
+      push_request(6'd0, OP_READ, ADDR_N_RB, 16'h0000, 2, frame_number);
+      wait_response(RING_TIMEOUT, got, head, answer, data, first_cycle);
+      if (!got || answer != ADDR_N_RB || (head[9:8] == OP_ERROR && head[1:0] != CODE_RESET) ||
+          (head[9:8] == OP_RESPONSE && data != 16'd100)) begin
+        $display("BENCH FAIL %0.3f ns: read in the first ring cycle after the clk reset answered %b %h %h %h",
+                 $realtime, got, head, answer, data);
+        stop_run;
+      end
+      if (head[9:8] == OP_RESPONSE)
+        allow_reset_error = 1'b0;
+      wait_spacing;
+      ring_release;
+      read_expect(ADDR_N_RB, 16'd100);
+      read_expect(process_address(0, OFFSET_ENABLE), 16'h0000);
+      read_expect(process_address(0, OFFSET_DELAY), 16'h0004);
+
+      // a short reset at every point of an outstanding write
+      step = 0;
+      for (delay = 0; delay <= 120; delay = delay + 2) begin
+        value = 16'h0040 + step;
+        ring_acquire;
+        wait_spacing;
+        push_request(6'd0, OP_WRITE, process_address(1, OFFSET_DELAY), value, 3, frame_number);
+        while (frames_sent <= frame_number)
+          @(negedge ring_clk);
+        repeat (delay) @(negedge clk);
+        clk_reset_pulse(12);
+        wait_response(RING_TIMEOUT, got, head, answer, data, first_cycle);
+        if (!got || answer != process_address(1, OFFSET_DELAY) ||
+            !(head == header(6'd0, OP_RESPONSE, 6'd1) && data == value) &&
+            !(head == (header(6'd0, OP_ERROR, 6'd1) | CODE_RESET) && data == 16'h0000)) begin
+          $display("BENCH FAIL %0.3f ns: write cut by a clk reset %0d cycles after it was sent answered %b %h %h %h",
+                   $realtime, delay, got, head, answer, data);
+          stop_run;
+        end
+        wait_spacing;
+        ring_release;
+        read_expect(process_address(1, OFFSET_DELAY), 16'h0004);
+        step = step + 1;
+      end
+      $display("reset_clk: %0d writes cut by a clk reset", step);
+
+      // reset between the two words of a report held by backpressure
+      load_case("stall");
+      configure;
+      ready_mode = READY_HOLD_SECOND;
+      start_elements;
+      limit = clk_cycle + 100000;
+      while (!report_open && clk_cycle < limit)
+        @(negedge clk);
+      if (!report_open) begin
+        $display("BENCH FAIL %0.3f ns: no two-word report left", $realtime);
+        stop_run;
+      end
+      repeat (200) @(negedge clk);
+      clk_reset_assert;
+      elem_run = 1'b0;
+      report_block = 1'b1;
+      repeat (30) @(negedge clk);
+      ready_mode = READY_ALWAYS;
+      repeat (10) @(negedge clk);
+      if (report_open) begin
+        $display("BENCH FAIL %0.3f ns: second report word not delivered during the clk reset", $realtime);
+        stop_run;
+      end
+      repeat (60) @(negedge clk);
+      clk_reset_release;
+      repeat (300) @(negedge clk);
+
+      // reset during a stall, with rpt_tready low throughout
+      load_case("stall");
+      configure;
+      ready_mode = READY_HOLD_SECOND;
+      start_elements;
+      limit = clk_cycle + 100000;
+      while (!report_open && clk_cycle < limit)
+        @(negedge clk);
+      if (!report_open) begin
+        $display("BENCH FAIL %0.3f ns: no two-word report left", $realtime);
+        stop_run;
+      end
+      status = 16'h0000;
+      limit = clk_cycle + 60000;
+      while (!status[12] && clk_cycle < limit)
+        read_value(ADDR_STATUS, status);
+      if (!status[12]) begin
+        $display("BENCH FAIL %0.3f ns: the stall never engaged behind the held report", $realtime);
+        stop_run;
+      end
+      clk_reset_assert;
+      elem_run = 1'b0;
+      report_block = 1'b1;
+      repeat (100) @(negedge clk);
+      clk_reset_release;
+      repeat (20) @(negedge clk);
+      ready_mode = READY_MOSTLY;
+      limit = clk_cycle + 1000;
+      while (report_open && clk_cycle < limit)
+        @(negedge clk);
+      if (report_open) begin
+        $display("BENCH FAIL %0.3f ns: second report word not delivered after the clk reset", $realtime);
+        stop_run;
+      end
+      repeat (2000) @(negedge clk);
+
+      // a fresh configuration and case run to the end
+      load_case("small");
+      configure;
+      run_case(200000);
+    end
+  endtask
+
+  // ring reset alone
+  task test_reset_ring;
+    reg got;
+    reg [1:0] code;
+    reg [15:0] data;
+    reg [15:0] head;
+    reg [15:0] answer;
+    integer first_cycle;
+    integer frame_number;
+    integer spare;
+    integer p;
+    integer k;
+    integer index;
+    reg [15:0] spare_delay;
+    reg [15:0] value;
+    reg [15:0] write_header;
+    begin
+      ready_mode = READY_MOSTLY;
+      load_case("small");
+      configure;
+      spare = -1;
+      for (p = 3; p >= 0; p = p - 1) begin
+        read_value(process_address(p, OFFSET_ENABLE), data);
+        if (data == 16'h0000)
+          spare = p;
+      end
+      read_value(process_address(spare, OFFSET_DELAY), spare_delay);
+      start_elements;
+      wait_elements(elem_total / 5, 100000);
+
+      // reset in the middle of a frame whose tail holds writes to this node
+      ring_acquire;
+      wait_spacing;
+      cut_window = 1'b1;
+      write_header = header(6'd1, OP_WRITE, 6'd0);
+      frame_number = frames_pushed;
+      push_word(header(6'd7, OP_WRITE, 6'd9), 1'b1, 1'b0, 1);
+      push_word(16'h1234, 1'b0, 1'b0, 1);
+      push_word(16'h5678, 1'b0, 1'b0, 1);
+      for (index = 0; index < 5; index = index + 1) begin
+        push_word(write_header, 1'b0, 1'b0, 1);
+        push_word(process_address(spare, OFFSET_DELAY), 1'b0, 1'b0, 1);
+        push_word(16'h0077, 1'b0, index == 4, 3);
+      end
+      while (words_sent < tx_write - 14)
+        @(negedge ring_clk);
+      ring_reset_pulse(3);
+      while (frames_sent <= frame_number)
+        @(negedge ring_clk);
+      wait_ring(40);
+      cut_window = 1'b0;
+      if (responses_out != responses_in) begin
+        $display("BENCH FAIL %0.3f ns: the tail of a frame cut by the ring reset was answered", $realtime);
+        stop_run;
+      end
+      quiet_after = ring_cycle;
+      ring_release;
+      read_expect(process_address(spare, OFFSET_DELAY), spare_delay);
+
+      // an access in the first ring cycle after the reset is taken whole or not at all
+      ring_acquire;
+      wait_spacing;
+      open_cut_window;
+      ring_reset_pulse(4);
+      push_request(6'd0, OP_READ, ADDR_N_RB, 16'h0000, 2, frame_number);
+      wait_response(60, got, head, answer, data, first_cycle);
+      if (got && (head != header(6'd0, OP_RESPONSE, 6'd1) || answer != ADDR_N_RB || data != config_n_rb(0))) begin
+        $display("BENCH FAIL %0.3f ns: read in the first cycle after the ring reset answered %h %h %h", $realtime,
+                 head, answer, data);
+        stop_run;
+      end
+      $display("reset_ring: read in the first ring cycle after the reset %s", got ? "answered" : "dropped");
+      close_cut_window;
+      quiet_after = ring_cycle + ACCESS_SPACING;
+      ring_release;
+      read_expect(ADDR_N_RB, config_n_rb(0));
+
+      // a ring reset at every point of an outstanding write
+      for (k = 0; k <= 12; k = k + 1) begin
+        value = 16'h0060 + k;
+        ring_acquire;
+        wait_spacing;
+        open_cut_window;
+        push_request(6'd0, OP_WRITE, process_address(spare, OFFSET_DELAY), value, 3, frame_number);
+        while (frames_sent <= frame_number)
+          @(negedge ring_clk);
+        wait_ring(k);
+        ring_reset_pulse(3);
+        wait_response(60, got, head, answer, data, first_cycle);
+        if (got && (head != header(6'd0, OP_RESPONSE, 6'd1) || data != value)) begin
+          $display("BENCH FAIL %0.3f ns: write cut by the ring reset answered %h %h %h", $realtime, head, answer, data);
+          stop_run;
+        end
+        close_cut_window;
+        quiet_after = ring_cycle + ACCESS_SPACING;
+        ring_release;
+        read_value(process_address(spare, OFFSET_DELAY), data);
+        if (data != value && (got || data != spare_delay)) begin
+          $display("BENCH FAIL %0.3f ns: DELAY reads %h after a write of %h cut by the ring reset (%s)", $realtime,
+                   data, value, got ? "answered" : "not answered");
+          stop_run;
+        end
+        spare_delay = data;
+      end
+
+      // the clk domain kept its configuration and goes on
+      read_expect(ADDR_N_RB, config_n_rb(0));
+      wait_elements(elem_total, 200000);
+      wait_reports(200000);
+      elem_run = 1'b0;
+      finish_case;
+    end
+  endtask
+
+  function [15:0] config_n_rb(input dummy);
+    integer i;
+    begin
+      config_n_rb = 16'd100;
+      for (i = 0; i < config_total; i = i + 1)
+        if (config_lines[i][31:16] == ADDR_N_RB)
+          config_n_rb = config_lines[i][15:0];
+    end
+  endfunction
+
+  // register bank and ring protocol
+  task test_ring;
+    reg [15:0] id;
+    reg got;
+    reg [1:0] code;
+    reg [15:0] data;
+    reg [15:0] head;
+    reg [15:0] answer;
+    integer first_cycle;
+    integer frame_number;
+    integer p;
+    integer index;
+    integer responses;
+    reg [15:0] address_a;
+    begin
+      ready_mode = READY_ALWAYS;
+      background = 1'b0;
+      report_block = 1'b1;
+
+      // reset values
+      read_value(ADDR_ID, id);
+      if (id[15:8] != 8'hc5 || id[7:4] != 4'h0 || (id[3:0] != 4 && id[3:0] != 6 && id[3:0] != 8)) begin
+        $display("BENCH FAIL %0.3f ns: ID reads %h", $realtime, id);
+        stop_run;
+      end
+      read_expect(ADDR_N_RB, 16'd100);
+      read_expect(ADDR_SB_SIZE, 16'd8);
+      read_expect(ADDR_NUM_SB, 16'd13);
+      read_expect(ADDR_CQI_OFFSET, 16'd176);
+      read_expect(ADDR_APERIODIC, 16'd0);
+      read_expect(ADDR_STATUS, 16'd0);
+      read_expect(ADDR_SUBFRAME, 16'd0);
+      for (p = 0; p < 4; p = p + 1) begin
+        read_expect(process_address(p, OFFSET_ENABLE), 16'd0);
+        read_expect(process_address(p, OFFSET_RS_CONFIG), 16'd0);
+        read_expect(process_address(p, OFFSET_RS_ID), 16'd0);
+        read_expect(process_address(p, OFFSET_RS_PERIOD), 16'd1);
+        read_expect(process_address(p, OFFSET_RS_OFFSET), 16'd0);
+        read_expect(process_address(p, OFFSET_IM_CONFIG), 16'd0);
+        read_expect(process_address(p, OFFSET_IM_PERIOD), 16'd1);
+        read_expect(process_address(p, OFFSET_IM_OFFSET), 16'd0);
+        read_expect(process_address(p, OFFSET_DELAY), 16'd4);
+        read_expect(process_address(p, OFFSET_STATE), 16'd0);
+        read_expect(process_address(p, OFFSET_OVERRUNS), 16'd0);
+        read_refused(process_address(p, 11));
+        read_refused(process_address(p, 15));
+      end
+
+      // windows and unmapped reads
+      read_value(16'h1000, data);
+      read_value(16'h17ff, data);
+      read_value(16'h2000, data);
+      read_value(16'h23ff, data);
+      read_refused(16'h0008);
+      read_refused(16'h000f);
+      read_refused(16'h0050);
+      read_refused(16'h0100);
+      read_refused(16'h0fff);
+      read_refused(16'h1800);
+      read_refused(16'h2400);
+      read_refused(16'h8000);
+      read_refused(16'hffff);
+
+      background = 1'b1;
+      background_gap = 6;
+
+      // read-only and unmapped writes
+      write_refused(ADDR_ID, 16'h1234, id);
+      write_refused(ADDR_NUM_SB, 16'h0004, 16'd13);
+      write_refused(ADDR_STATUS, 16'h00ff, 16'd0);
+      write_refused(ADDR_SUBFRAME, 16'h0011, 16'd0);
+      write_refused(process_address(0, OFFSET_STATE), 16'h0002, 16'd0);
+      write_refused(process_address(3, OFFSET_OVERRUNS), 16'h0005, 16'd0);
+      write_expect(16'h0008, 16'h0001, CODE_REFUSED);
+      write_expect(process_address(1, 11), 16'h0001, CODE_REFUSED);
+      write_expect(16'h0050, 16'h0001, CODE_REFUSED);
+      write_expect(16'h1000, 16'h0001, CODE_REFUSED);
+      write_expect(16'h2004, 16'h0001, CODE_REFUSED);
+      write_expect(16'hffff, 16'h0001, CODE_REFUSED);
+
+      // ranges
+      write_refused(ADDR_N_RB, 16'd5, 16'd100);
+      write_refused(ADDR_N_RB, 16'd0, 16'd100);
+      write_refused(ADDR_N_RB, 16'd111, 16'd100);
+      write_refused(ADDR_N_RB, 16'd127, 16'd100);
+      write_refused(ADDR_SB_SIZE, 16'd0, 16'd8);
+      write_refused(ADDR_SB_SIZE, 16'd9, 16'd8);
+      write_refused(ADDR_SB_SIZE, 16'd6, 16'd8);
+      write_expect(ADDR_N_RB, 16'd6, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd1);
+      write_expect(ADDR_SB_SIZE, 16'd1, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd6);
+      write_expect(ADDR_N_RB, 16'd16, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd16);
+      write_refused(ADDR_N_RB, 16'd17, 16'd16);
+      write_expect(ADDR_SB_SIZE, 16'd3, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd6);
+      write_expect(ADDR_N_RB, 16'd48, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd16);
+      write_expect(ADDR_N_RB, 16'd47, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd16);
+      write_refused(ADDR_SB_SIZE, 16'd2, 16'd3);
+      write_expect(ADDR_SB_SIZE, 16'd7, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd7);
+      write_expect(ADDR_N_RB, 16'd110, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd16);
+      write_expect(ADDR_SB_SIZE, 16'd8, CODE_OK);
+      write_expect(ADDR_N_RB, 16'd100, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd13);
+      write_expect(ADDR_CQI_OFFSET, 16'd1023, CODE_OK);
+      read_expect(ADDR_CQI_OFFSET, 16'd1023);
+      write_expect(ADDR_CQI_OFFSET, 16'd176, CODE_OK);
+
+      write_refused(process_address(1, OFFSET_RS_CONFIG), 16'd5, 16'd0);
+      write_expect(process_address(1, OFFSET_RS_CONFIG), 16'd4, CODE_OK);
+      write_refused(process_address(1, OFFSET_RS_ID), 16'd504, 16'd0);
+      write_expect(process_address(1, OFFSET_RS_ID), 16'd503, CODE_OK);
+      write_refused(process_address(1, OFFSET_RS_PERIOD), 16'd5, 16'd1);
+      write_refused(process_address(1, OFFSET_RS_PERIOD), 16'd7, 16'd1);
+      write_refused(process_address(1, OFFSET_RS_OFFSET), 16'd10, 16'd0);
+      write_expect(process_address(1, OFFSET_RS_OFFSET), 16'd3, CODE_OK);
+      write_expect(process_address(1, OFFSET_RS_PERIOD), 16'd0, CODE_OK);
+      write_refused(process_address(1, OFFSET_RS_OFFSET), 16'd5, 16'd3);
+      write_expect(process_address(1, OFFSET_RS_OFFSET), 16'd4, CODE_OK);
+      write_expect(process_address(1, OFFSET_RS_PERIOD), 16'd4, CODE_OK);
+      write_expect(process_address(1, OFFSET_RS_OFFSET), 16'd79, CODE_OK);
+      write_refused(process_address(1, OFFSET_RS_OFFSET), 16'd80, 16'd79);
+      write_refused(process_address(1, OFFSET_RS_PERIOD), 16'd3, 16'd4);
+      write_refused(process_address(2, OFFSET_IM_CONFIG), 16'd10, 16'd0);
+      write_expect(process_address(2, OFFSET_IM_CONFIG), 16'd9, CODE_OK);
+      write_refused(process_address(2, OFFSET_IM_PERIOD), 16'd6, 16'd1);
+      write_refused(process_address(2, OFFSET_IM_OFFSET), 16'd10, 16'd0);
+      write_expect(process_address(2, OFFSET_IM_OFFSET), 16'd9, CODE_OK);
+      write_expect(process_address(2, OFFSET_IM_PERIOD), 16'd3, CODE_OK);
+      write_expect(process_address(2, OFFSET_IM_OFFSET), 16'd39, CODE_OK);
+      write_refused(process_address(2, OFFSET_IM_OFFSET), 16'd40, 16'd39);
+      write_refused(process_address(2, OFFSET_IM_PERIOD), 16'd1, 16'd3);
+      write_expect(process_address(3, OFFSET_DELAY), 16'd255, CODE_OK);
+      read_expect(process_address(3, OFFSET_DELAY), 16'd255);
+
+      // unused bits are ignored
+      write_expect(ADDR_SB_SIZE, 16'd7, CODE_OK);
+      ring_access(6'd0, 1'b1, ADDR_SB_SIZE, 16'hfff8, 3, RING_TIMEOUT, got, code, data);
+      if (!got || code != CODE_OK) begin
+        $display("BENCH FAIL %0.3f ns: write with unused bits set answered %b code %0d", $realtime, got, code);
+        stop_run;
+      end
+      read_expect(ADDR_SB_SIZE, 16'd8);
+      read_expect(ADDR_NUM_SB, 16'd13);
+
+      // locked while enabled
+      write_expect(process_address(2, OFFSET_ENABLE), 16'h0001, CODE_OK);
+      write_refused(ADDR_N_RB, 16'd50, 16'd100);
+      write_refused(ADDR_SB_SIZE, 16'd7, 16'd8);
+      write_refused(ADDR_CQI_OFFSET, 16'd100, 16'd176);
+      write_refused(process_address(2, OFFSET_RS_CONFIG), 16'd1, 16'd0);
+      write_refused(process_address(2, OFFSET_IM_OFFSET), 16'd1, 16'd39);
+      write_refused(process_address(2, OFFSET_DELAY), 16'd9, 16'd4);
+      write_expect(process_address(1, OFFSET_DELAY), 16'd7, CODE_OK);
+      read_expect(process_address(1, OFFSET_DELAY), 16'd7);
+      write_expect(ADDR_APERIODIC, 16'h8002, CODE_OK);
+      read_expect(ADDR_APERIODIC, 16'h0004);
+      write_expect(ADDR_APERIODIC, 16'h0003, CODE_OK);
+      read_expect(ADDR_APERIODIC, 16'h0004);
+      read_expect(process_address(2, OFFSET_STATE), 16'd0);
+      write_expect(process_address(2, OFFSET_ENABLE), 16'h0000, CODE_OK);
+      write_expect(ADDR_SB_SIZE, 16'd8, CODE_OK);
+      read_expect(ADDR_NUM_SB, 16'd13);
+
+      // malformed requests, responses for this node, a request from another node
+      ring_access(6'd0, 1'b1, process_address(0, OFFSET_DELAY), 16'h0021, 2, RING_TIMEOUT, got, code, data);
+      if (!got || code != CODE_REFUSED) begin
+        $display("BENCH FAIL %0.3f ns: write without data answered %b code %0d", $realtime, got, code);
+        stop_run;
+      end
+      ring_access(6'd0, 1'b0, ADDR_N_RB, 16'h0021, 3, RING_TIMEOUT, got, code, data);
+      if (!got || code != CODE_REFUSED) begin
+        $display("BENCH FAIL %0.3f ns: read with a data word answered %b code %0d", $realtime, got, code);
+        stop_run;
+      end
+      read_expect(process_address(0, OFFSET_DELAY), 16'd4);
+      ring_acquire;
+      wait_spacing;
+      push_word(header(6'd1, OP_RESPONSE, 6'd5), 1'b1, 1'b0, 1);
+      push_word(ADDR_N_RB, 1'b0, 1'b0, 1);
+      push_word(16'h0042, 1'b0, 1'b1, 2);
+      push_word(header(6'd1, OP_ERROR, 6'd6) | 16'd1, 1'b1, 1'b0, 1);
+      push_word(ADDR_N_RB, 1'b0, 1'b0, 1);
+      push_word(16'h0000, 1'b0, 1'b1, 2);
+      wait_ring(60);
+      if (responses_out != responses_in) begin
+        $display("BENCH FAIL %0.3f ns: a response addressed to this node was answered", $realtime);
+        stop_run;
+      end
+      ring_release;
+      ring_access(6'd9, 1'b0, ADDR_CQI_OFFSET, 16'h0000, 2, RING_TIMEOUT, got, code, data);
+      if (!got || code != CODE_OK || data != 16'd176) begin
+        $display("BENCH FAIL %0.3f ns: read from node 9 answered %b code %0d data %h", $realtime, got, code, data);
+        stop_run;
+      end
+
+      // a second and third request while one is outstanding
+      background = 1'b0;
+      ring_acquire;
+      wait_spacing;
+      wait_ring(4);
+      push_request(6'd0, OP_WRITE, process_address(3, OFFSET_DELAY), 16'h0011, 3, frame_number);
+      push_request(6'd0, OP_WRITE, process_address(3, OFFSET_RS_ID), 16'h0022, 3, frame_number);
+      push_request(6'd0, OP_READ, ADDR_CQI_OFFSET, 16'h0000, 2, frame_number);
+      // the third may come after the first response has gone, so any answer is allowed
+      responses = 0;
+      got = 1'b1;
+      while (got) begin
+        wait_response(80, got, head, answer, data, first_cycle);
+        if (got) begin
+          if (answer == process_address(3, OFFSET_DELAY) && head == header(6'd0, OP_RESPONSE, 6'd1) &&
+              data == 16'h0011)
+            responses = responses + 1;
+          else if (answer == process_address(3, OFFSET_RS_ID) && head == (header(6'd0, OP_ERROR, 6'd1) | CODE_BUSY) &&
+                   data == 16'h0000)
+            responses = responses + 10;
+          else if (answer == ADDR_CQI_OFFSET && (head == (header(6'd0, OP_ERROR, 6'd1) | CODE_BUSY) && data == 16'h0000 ||
+                   head == header(6'd0, OP_RESPONSE, 6'd1) && data == 16'd176))
+            responses = responses + 100;
+          else begin
+            $display("BENCH FAIL %0.3f ns: response %h %h %h to three close requests", $realtime, head, answer, data);
+            stop_run;
+          end
+        end
+      end
+      if (responses != 11 && responses != 111) begin
+        $display("BENCH FAIL %0.3f ns: three close requests gave response pattern %0d", $realtime, responses);
+        stop_run;
+      end
+      quiet_after = ring_cycle + ACCESS_SPACING;
+      wait_spacing;
+      ring_release;
+      read_expect(process_address(3, OFFSET_DELAY), 16'h0011);
+      read_expect(process_address(3, OFFSET_RS_ID), 16'h0000);
+
+      // frames for other nodes back to back while this node answers
+      ring_acquire;
+      wait_spacing;
+      push_request(6'd0, OP_READ, ADDR_CQI_OFFSET, 16'h0000, 2, frame_number);
+      for (index = 0; index < 24; index = index + 1) begin
+        ring_random = shuffle(ring_random);
+        push_word(header(6'd7, ring_random[1:0], 6'd0), 1'b1, 1'b0, 1);
+        push_word(ring_random[31:16], 1'b0, index % 3 == 0, 1);
+        if (index % 3 != 0)
+          push_word(ring_random[15:0] ^ 16'h5a5a, 1'b0, 1'b1, 1);
+      end
+      wait_response(RING_TIMEOUT, got, head, answer, data, first_cycle);
+      if (!got || head != header(6'd0, OP_RESPONSE, 6'd1) || answer != ADDR_CQI_OFFSET || data != 16'd176) begin
+        $display("BENCH FAIL %0.3f ns: read among back-to-back frames answered %b %h %h %h", $realtime, got, head,
+                 answer, data);
+        stop_run;
+      end
+      $display("ring: read among back-to-back frames answered %0d ring cycles after the request",
+               first_cycle - frame_last_cycle[frame_number % FRAME_SLOTS]);
+      wait_spacing;
+      drain_ring;
+      ring_release;
+
+      // a case with dense traffic for other nodes
+      power_up;
+      background = 1'b1;
+      background_gap = 2;
+      ready_mode = READY_MOSTLY;
+      load_case("small");
+      configure;
+      run_case(200000);
+    end
+  endtask
+
+  initial begin
+    failures = 0;
+    clk_cycle = 0;
+    ring_cycle = 0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    elem_tdata = 128'h0;
+    elem_tvalid = 1'b0;
+    elem_tlast = 1'b0;
+    elem_tuser = 15'h0;
+    llr_in_data = 256'h0;
+    llr_in_valid = 1'b0;
+    rpt_tready = 1'b0;
+    ring_in_data = 16'h0;
+    ring_in_valid = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    llr_random = 32'h2545f491 ^ seed;
+    ready_random = 32'h9e3779b9 ^ (seed * 7919);
+    elem_random = 32'h85ebca6b ^ (seed * 104729);
+    ring_random = 32'hc2b2ae35 ^ (seed * 1299709);
+
+    reset_assert_cycle = 0;
+    reset_release_cycle = 0;
+    ring_assert_cycle = 0;
+    ring_release_cycle = 0;
+    in_clk_reset = 1'b1;
+    clk_reset_window = 1'b1;
+    allow_reset_error = 1'b1;
+    llr_sent1 = 257'h0;
+    llr_sent2 = 257'h0;
+    llr_driven = 0;
+
+    ready_mode = READY_ALWAYS;
+    ready_left = 0;
+    ready_level = 1'b1;
+    report_check = 1'b0;
+    report_block = 1'b0;
+    report_hold = 1'b0;
+    hold_data = 64'h0;
+    hold_last = 1'b0;
+    report_open = 1'b0;
+    open_process = 0;
+    words_taken = 0;
+    long_low_cycles = 0;
+    stall_poll_request = 1'b0;
+    periodic_last_cycle = -1;
+    periodic_min_interval = -1;
+    periodic_intervals = 0;
+    for (elem_index = 0; elem_index < 4; elem_index = elem_index + 1) begin
+      expect_count[elem_index] = 0;
+      taken_count[elem_index] = 0;
+    end
+    config_total = 0;
+    elem_total = 0;
+
+    elem_run = 1'b0;
+    elem_check = 1'b0;
+    elem_index = 0;
+    elem_taken = 1'b0;
+    elem_gap_percent = 0;
+    elem_random_user = 1'b0;
+    elem_backpressure = 0;
+    subframe_starts = 0;
+    aperiodic_pending = 1'b0;
+    aperiodic_process = 0;
+    aperiodic_index = -1;
+    aperiodic_done_index = -1;
+
+    tx_write = 0;
+    tx_read = 0;
+    tx_gap_left = 0;
+    frames_pushed = 0;
+    frames_sent = 0;
+    words_sent = 0;
+    background = 1'b1;
+    background_gap = 12;
+    cut_window = 1'b0;
+    sending_forward = 1'b0;
+    forward_frames = 0;
+    forward_words = 0;
+    forward_matched = 0;
+    ring_monitor = 1'b0;
+    frame_length = 0;
+    responses_in = 0;
+    responses_out = 0;
+    quiet_after = 0;
+    ring_lock = 1'b0;
+    latency_max = 0;
+    stall_seen = 0;
+    stall_polls = 0;
+    window_during_stall = 1'b0;
+    state_poll = 1'b0;
+    suspended_seen = 0;
+
+    if (test_name == "reset_clk")
+      watchdog_ns = 400000.0;
+    else
+      watchdog_ns = 250000.0;
+
+    $display("test %0s seed %0d clk period %0.5f ns", test_name, seed, clk_period);
+    power_up;
+    if (test_name == "workload")
+      test_workload;
+    else if (test_name == "stall")
+      test_stall;
+    else if (test_name == "preempt")
+      test_preempt;
+    else if (test_name == "im_after_rs")
+      test_plain("im_after_rs");
+    else if (test_name == "shared")
+      test_plain("shared");
+    else if (test_name == "reset_clk")
+      test_reset_clk;
+    else if (test_name == "reset_ring")
+      test_reset_ring;
+    else if (test_name == "ring")
+      test_ring;
+    else begin
+      $display("BENCH FAIL: unknown test %0s", test_name);
+      stop_run;
+    end
+    pass;
+  end
+
+endmodule
