@@ -72,9 +72,10 @@ south edge of the core and with its pins facing west to the estimator,
 accumulator and former. ``u_gram`` stands one halo east of ``u_cov``, centred
 on the core height in MY, so its pins face the lane field to the east and its
 pin register sits in the corridor's rows. ``u_rpt`` stands in the south-east
-corner with its pins facing west to the selector and report unit. Each pin edge
-has a hard placement blockage 10 um deep, and the rows are cut 10 um beside every
-memory.
+corner with its pins facing west to the selector and report unit. The rows are
+cut 10 um beside every memory (``MACRO_ROWS_HALO_X``), which leaves each pin edge
+a channel free of cells. Placement blockages are not used for this, because the
+global placer counts every blockage inside each fence region and then diverges.
 
 The LLR stage registers are found by name (``u_llr.stage1_*`` and
 ``u_llr.stage2_*``) and placed in two exclusive regions. The first spans the

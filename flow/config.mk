@@ -1,0 +1,53 @@
+export DESIGN_NAME     = sanok_csi
+export DESIGN_NICKNAME = sanok_csi
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/sanok_csi_func.sdc
+
+# synthesis
+export CORNER       = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS   = -noabc
+
+# Hierarchical synthesis keeps the wrappers and the per-region stall copies
+# as separate modules, so Yosys can't merge equal registers across regions.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# memories, black boxes from their LEF and Liberty
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5
+# Margins of 2.16 um put the core edge on both the row grid and the M4 track
+# grid, so memories snapped to their pin tracks stay flush with the south edge.
+# Twice that at the sides keeps die and core both at 2:1.
+export CORE_MARGIN       = 2.16 2.16 4.32 4.32
+
+# Timing is repaired once placement gives wire loads. The stock repair at the
+# floorplan ran for many minutes on wire-less estimates.
+export REMOVE_ABC_BUFFERS = 1
+
+export FOOTPRINT_TCL     = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO    = 10 2
+export MACRO_ROWS_HALO_X   = 10
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# routing: signals up to M7, M8 and M9 carry the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
