@@ -58,12 +58,13 @@ checks:
 	done
 
 check-floorplan:
-	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk
+	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk --legal $(LEGAL)
 
 # The floorplan check must fail on a rotated memory and on a square outline.
 check-floorplan-fails:
 	printf '%s\n' 'import odb' 'db = odb.dbDatabase.create()' 'odb.read_db(db, "$(PLACED)")' \
-		'db.getChip().getBlock().findInst("u_est_hi/u_macro").setOrient("R90")' \
+		'memory = db.getChip().getBlock().findInst("u_est_hi/u_macro")' \
+		'memory.setPlacementStatus("PLACED")' 'memory.setOrient("R90")' 'memory.setPlacementStatus("FIRM")' \
 		'odb.write_db(db, "$(BUILD_DIR)/rotated_memory.odb")' > $(BUILD_DIR)/rotate_memory.py
 	openroad -python -no_splash -exit $(BUILD_DIR)/rotate_memory.py
 	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(BUILD_DIR)/rotated_memory.odb --config flow/config.mk
@@ -73,9 +74,11 @@ check-floorplan-fails:
 early:
 	signoff run signoff/sanok_csi.toml --early $(PLACED)
 
+# placement picture by KLayout, from a DEF of the database
 IMAGE ?= runs/placement.png
 image:
-	IMAGE_ODB=$(PLACED) IMAGE_PNG=$(IMAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl
+	IMAGE_ODB=$(PLACED) IMAGE_DEF=$(BUILD_DIR)/image.def $(OPENROAD) flow/image.tcl
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD_DIR)/image.def -rd png_file=$(IMAGE)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

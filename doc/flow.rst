@@ -22,7 +22,7 @@ Target                  Result
 ``make early``          ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
 ``make check-floorplan`` floorplan targets on ``PLACED``
 ``make check-floorplan-fails`` the floorplan check on a rotated memory, which must fail
-``make image``          placement picture of ``PLACED``
+``make image``          placement picture of ``PLACED``, drawn by KLayout
 ======================= =====================================================
 
 The RTL file list comes from ``design.json`` when it exists and otherwise from
@@ -38,6 +38,9 @@ Synthesis maps to the SS corner (``CORNER = WC``) with LVT cells first and SLVT
 allowed. The adder map is empty and Yosys runs with ``-noabc`` ahead of the ORFS
 ABC pass. ``DFFHQx4`` is barred on make's command line, because the platform
 sets ``DONT_USE_CELLS`` itself and ``DFFHQx4`` has no scan twin.
+
+Floorplan-stage timing repair is skipped (``REMOVE_ABC_BUFFERS = 1``), because
+without wire loads it ran for many minutes to little effect.
 
 Synthesis is hierarchical (``SYNTH_HIERARCHICAL = 1`` with a minimum keep size of
 0). Every wrapper, synchronizer and region keeps its module, so Yosys can't merge
@@ -130,11 +133,15 @@ fails when a query in either SDC matches nothing, when ``check_setup`` is not
 clean in the functional mode, when a memory is not fixed, not in R0 or MY, outside
 the core or overlapping another, when a supply pin is not on a net of its kind,
 when ``check_power_grid`` fails on VDD or VSS, and after detailed placement when
-``check_placement`` fails. ``scripts/check_floorplan.py`` holds the database and
+``check_placement`` fails. Before detailed placement no cell stands on a rail,
+so ``check_power_grid`` then judges the grid alone (``-floorplanning``).
+``flow/connect.tcl`` connects the supplies of cells added by placement after
+global placement, resizing and detailed placement. ``scripts/check_floorplan.py`` holds the database and
 ``flow/config.mk`` to the floorplan targets: 52% utilization set, 2:1 die and
 core, signals on M1 to M7 and supply pins on M9, the pin edges above, the memory
-orientations, the south-edge flush of the 256x128 memories and ``u_rpt``, a clear
-10 um channel at every pin edge, and every flip-flop a scan flip-flop.
+orientations, the south-edge flush of the 256x128 memories and ``u_rpt``, a
+10 um channel without rows at every pin edge (and without cells once legalized),
+and every flip-flop a scan flip-flop.
 
 Constraints
 -----------

@@ -40,6 +40,14 @@ if {$mode eq "func" && ![check_setup -verbose]} {
   failed "check_setup is not clean"
 }
 
+# slack at placement, for the run record
+if {$mode eq "func"} {
+  estimate_parasitics -placement
+  report_wns
+  report_tns
+  report_worst_slack -min
+}
+
 if {$mode eq "func"} {
   # memories: fixed, inside the core, clear of each other
   set core [$block getCoreArea]
@@ -87,8 +95,10 @@ if {$mode eq "func"} {
   # extraction rules' values to avoid PSM-0021.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  # Before legalization no cell sits on a rail, so only the grid itself is judged.
+  set scope [expr {$::env(CHECK_LEGAL) ? {} : {-floorplanning}}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $::env(CHECK_DIR)/$net.grid.rpt} message]} {
+    if {[catch {check_power_grid -net $net {*}$scope -error_file $::env(CHECK_DIR)/$net.grid.rpt} message]} {
       failed "check_power_grid $net: $message"
     }
   }

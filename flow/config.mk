@@ -33,8 +33,8 @@ export CORE_ASPECT_RATIO = 0.5
 # Twice that at the sides keeps die and core both at 2:1.
 export CORE_MARGIN       = 2.16 2.16 4.32 4.32
 
-# Timing is repaired once placement gives wire loads. The stock repair at the
-# floorplan ran for many minutes on wire-less estimates.
+# Setup repair is left to the stages after placement, where wire loads are
+# known. The stock repair at the floorplan ran for many minutes without them.
 export REMOVE_ABC_BUFFERS = 1
 
 export FOOTPRINT_TCL     = $(PROJECT_ROOT)/flow/pins.tcl
@@ -47,6 +47,9 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
+export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
 
 # routing: signals up to M7, M8 and M9 carry the supply
 export MIN_ROUTING_LAYER = M2

@@ -69,7 +69,10 @@ proc fence {name stage x0 y0 x1 y1} {
   if {[llength $members] == 0} { utl::error FLW 923 "no u_llr stage $stage registers" }
 }
 
+# The fences end on whole sites, so that no register can straddle a fence
+# edge. With 15 um edges, detailed placement left 48 registers outside.
 set halo_y 2.0
+set depth [expr {floor($sanok::fence_depth / 0.054) * 0.054}]
 set east_fence_low [expr {max($band_low, $core_y0 + $report_height + $halo_y)}]
-fence llr_stage1 1 $core_x0 [on_rows $band_low] [expr {$core_x0 + $sanok::fence_depth}] [on_rows $band_high]
-fence llr_stage2 2 [expr {$core_x1 - $sanok::fence_depth}] [on_rows $east_fence_low] $core_x1 [on_rows $band_high]
+fence llr_stage1 1 $core_x0 [on_rows $band_low] [expr {$core_x0 + $depth}] [on_rows $band_high]
+fence llr_stage2 2 [expr {$core_x1 - $depth}] [on_rows $east_fence_low] $core_x1 [on_rows $band_high]

@@ -78,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--legal", type=int, default=1, help="0 before detailed placement")
     arguments = parser.parse_args()
 
     config = settings(arguments.config)
@@ -147,10 +148,15 @@ def main():
                 fail(f"{name} overlaps {other}")
             if other != name and overlaps(other_outline, channel):
                 fail(f"{other} lies in the pin channel of {name}")
-        crowding = [cell.getName() for cell in cells
-                    if cell.isPlaced() and overlaps(box_um(cell.getBBox(), unit), channel)]
-        if crowding:
-            fail(f"{len(crowding)} cells lie in the {CHANNEL_UM:g} um pin channel of {name}, first {crowding[0]}")
+        rows = [row.getName() for row in block.getRows() if overlaps(box_um(row.getBBox(), unit), channel)]
+        if rows:
+            fail(f"{len(rows)} rows reach into the {CHANNEL_UM:g} um pin channel of {name}, first {rows[0]}")
+        # global placement may still overlap the channel, which has no rows to legalize into
+        if arguments.legal:
+            crowding = [cell.getName() for cell in cells
+                        if cell.isPlaced() and overlaps(box_um(cell.getBBox(), unit), channel)]
+            if crowding:
+                fail(f"{len(crowding)} cells lie in the {CHANNEL_UM:g} um pin channel of {name}, first {crowding[0]}")
 
     # pins
     middle = (core[1] + core[3]) / 2

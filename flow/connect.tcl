@@ -1,0 +1,3 @@
+# Buffers and resized cells from placement join the supply nets here, since
+# ORFS connects them only in its final report.
+global_connect
