@@ -143,15 +143,37 @@ module csi_arbiter (
     wire       search_active = |searching;
     wire       current_flagged = |(searching & flag);
     wire       preempt = search_active & ~current_flagged & |(eligible & flag);
-    wire       issue = ~cmd_valid & (search_active | (|eligible));
+    wire       choose = ~cmd_valid & ~choice_valid & (search_active | (|eligible));
     wire [3:0] chosen = (search_active & ~preempt) ? searching : best;
+
+    // the choice is registered and issued in the next cycle
+    reg        choice_valid;
+    reg [3:0]  choice;
+    reg        choice_preempt;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            choice_valid <= 1'b0;
+        end else begin
+            choice_valid <= choose;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (choose) begin
+            choice <= chosen;
+            choice_preempt <= preempt;
+        end
+    end
+
+    wire issue = choice_valid;
 
     reg [1:0] chosen_proc;
 
     always @(*) begin
         chosen_proc = 2'd0;
         for (i = 1; i < 4; i = i + 1) begin
-            if (chosen[i]) begin
+            if (choice[i]) begin
                 chosen_proc = i[1:0];
             end
         end
@@ -255,7 +277,7 @@ module csi_arbiter (
             if (issue) begin
                 state[chosen_proc] <= SEARCHING;
                 for (i = 0; i < 4; i = i + 1) begin
-                    if (preempt & searching[i]) begin
+                    if (choice_preempt & searching[i]) begin
                         state[i] <= SUSPENDED;
                     end
                 end

@@ -195,34 +195,6 @@ module csi_ring_node #(
         end
     end
 
-    // response contents; a response not yet on the ring when the flag arrives becomes a reset error
-    wire unsent_main = main_pending & ~(send_main & (send_step != 3'd0));
-
-    always @(posedge ring_clk) begin
-        if (new_request & ~outstanding) begin
-            main_dest <= request_source;
-            main_addr <= request_addr;
-            main_data <= 16'd0;
-            main_op <= OP_ERROR;
-            main_error <= reset_seen ? ERROR_RESET : ERROR_REFUSED;
-            we <= (request_op == OP_WRITE);
-            addr <= request_addr;
-            wdata <= request_data;
-        end else if (reset_flag & (unsent_main | (access_state != ACCESS_IDLE))) begin
-            main_data <= 16'd0;
-            main_op <= OP_ERROR;
-            main_error <= ERROR_RESET;
-        end else if ((access_state == ACCESS_REQUEST) & ack) begin
-            main_data <= (err != 2'd0) ? 16'd0 : (we ? wdata : rdata);
-            main_op <= (err != 2'd0) ? OP_ERROR : OP_RESPONSE;
-            main_error <= err;
-        end
-        if (new_request & outstanding & ~busy_pending) begin
-            busy_dest <= request_source;
-            busy_addr <= request_addr;
-        end
-    end
-
     // forwarding buffer: four words, each marked when it starts a frame
     reg [15:0] buffer_data [0:3];
     reg [3:0]  buffer_first;
@@ -243,6 +215,36 @@ module csi_ring_node #(
 
     wire       use_main = start_send ? main_pending : send_main;
     wire [1:0] response_index = start_send ? 2'd0 : send_step[1:0] - 2'd1;
+
+    // response contents; a response not yet on the ring when the flag arrives becomes a reset error
+    wire unsent_main = main_pending & ~(sending & use_main);
+    wire access_open = (access_state == ACCESS_START) | (access_state == ACCESS_REQUEST);
+
+    always @(posedge ring_clk) begin
+        if (new_request & ~outstanding) begin
+            main_dest <= request_source;
+            main_addr <= request_addr;
+            main_data <= 16'd0;
+            main_op <= OP_ERROR;
+            main_error <= reset_seen ? ERROR_RESET : ERROR_REFUSED;
+            we <= (request_op == OP_WRITE);
+            addr <= request_addr;
+            wdata <= request_data;
+        end else if (reset_flag & (unsent_main | access_open)) begin
+            main_data <= 16'd0;
+            main_op <= OP_ERROR;
+            main_error <= ERROR_RESET;
+        end else if ((access_state == ACCESS_REQUEST) & ack) begin
+            main_data <= (err != 2'd0) ? 16'd0 : (we ? wdata : rdata);
+            main_op <= (err != 2'd0) ? OP_ERROR : OP_RESPONSE;
+            main_error <= err;
+        end
+        if (new_request & outstanding & ~busy_pending) begin
+            busy_dest <= request_source;
+            busy_addr <= request_addr;
+        end
+    end
+
     reg [15:0] response_word;
 
     always @(*) begin
