@@ -69,9 +69,6 @@ module csi_arbiter (
     localparam REPORT_PLACE   = 2'd2;
     localparam REPORT_RELEASE = 2'd3;
 
-    integer i;
-    integer j;
-
     reg [2:0]  state [0:3];
     reg [3:0]  rs_done_q;
     reg [3:0]  im_done_q;
@@ -100,7 +97,9 @@ module csi_arbiter (
     reg [3:0] is_last;
     reg [4:0] sb_total;
 
-    always @(*) begin
+    always @(*) begin : state_decode
+        integer i;
+
         for (i = 0; i < 4; i = i + 1) begin
             live[i] = (state[i] == READY) | (state[i] == SUSPENDED);
             searching[i] = (state[i] == SEARCHING);
@@ -116,7 +115,10 @@ module csi_arbiter (
     reg       any_winner;
     reg       ahead;
 
-    always @(*) begin
+    always @(*) begin : choice_order
+        integer i;
+        integer j;
+
         eligible = candidate & live;
         for (i = 0; i < 4; i = i + 1) begin
             winner[i] = eligible[i];
@@ -170,7 +172,9 @@ module csi_arbiter (
 
     reg [1:0] chosen_proc;
 
-    always @(*) begin
+    always @(*) begin : choice_encode
+        integer i;
+
         chosen_proc = 2'd0;
         for (i = 1; i < 4; i = i + 1) begin
             if (choice[i]) begin
@@ -185,7 +189,10 @@ module csi_arbiter (
     reg [15:0] difference;
     reg [15:0] earlier_next;
 
-    always @(*) begin
+    always @(*) begin : deadline_order
+        integer i;
+        integer j;
+
         earlier_next = 16'd0;
         for (i = 0; i < 4; i = i + 1) begin
             for (j = i + 1; j < 4; j = j + 1) begin
@@ -247,7 +254,9 @@ module csi_arbiter (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : process_states
+        integer i;
+
         if (rst) begin
             for (i = 0; i < 4; i = i + 1) begin
                 state[i] <= COLLECTING;
@@ -303,7 +312,9 @@ module csi_arbiter (
     end
 
     // occasion subframe and deadline
-    always @(posedge clk) begin
+    always @(posedge clk) begin : occasion_times
+        integer i;
+
         for (i = 0; i < 4; i = i + 1) begin
             if (rs_take[i] | im_take[i]) begin
                 ready_count[i] <= subframe_count;

@@ -59,6 +59,7 @@ module csi_regs #(
     localparam WINDOW = 3'd3;
     localparam FETCH  = 3'd4;
     localparam DONE   = 3'd5;
+    localparam SELECT = 3'd6;
 
     localparam [15:0] BLOCK_ID = 16'hC500 | LANES;
 
@@ -112,12 +113,42 @@ module csi_regs #(
     wire       cov_space = (access_addr[15:11] == 5'b00010);
     wire       rpt_space = (access_addr[15:10] == 6'b001000);
 
-    // current process fields
-    wire        enabled = proc_enable[proc_index];
-    wire [2:0]  rs_period_now = rs_period[3 * proc_index +: 3];
-    wire [6:0]  rs_offset_now = rs_offset[7 * proc_index +: 7];
-    wire [2:0]  im_period_now = im_period[3 * proc_index +: 3];
-    wire [6:0]  im_offset_now = im_offset[7 * proc_index +: 7];
+    // fields of the addressed process, taken a cycle ahead of the decode
+    reg        enabled;
+    reg [2:0]  rs_period_now;
+    reg [6:0]  rs_offset_now;
+    reg [2:0]  im_period_now;
+    reg [6:0]  im_offset_now;
+    reg [15:0] proc_value;
+    reg [15:0] proc_value_next;
+
+    always @(*) begin
+        case (proc_offset)
+            4'h0: proc_value_next = {15'd0, proc_enable[proc_index]};
+            4'h1: proc_value_next = {13'd0, rs_config[3 * proc_index +: 3]};
+            4'h2: proc_value_next = {7'd0, rs_id[9 * proc_index +: 9]};
+            4'h3: proc_value_next = {13'd0, rs_period[3 * proc_index +: 3]};
+            4'h4: proc_value_next = {9'd0, rs_offset[7 * proc_index +: 7]};
+            4'h5: proc_value_next = {12'd0, im_config[4 * proc_index +: 4]};
+            4'h6: proc_value_next = {13'd0, im_period[3 * proc_index +: 3]};
+            4'h7: proc_value_next = {9'd0, im_offset[7 * proc_index +: 7]};
+            4'h8: proc_value_next = {8'd0, delay[8 * proc_index +: 8]};
+            4'h9: proc_value_next = {13'd0, proc_state[3 * proc_index +: 3]};
+            4'hA: proc_value_next = overruns[16 * proc_index +: 16];
+            default: proc_value_next = 16'd0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (access_state == SELECT) begin
+            enabled <= proc_enable[proc_index];
+            rs_period_now <= rs_period[3 * proc_index +: 3];
+            rs_offset_now <= rs_offset[7 * proc_index +: 7];
+            im_period_now <= im_period[3 * proc_index +: 3];
+            im_offset_now <= im_offset[7 * proc_index +: 7];
+            proc_value <= proc_value_next;
+        end
+    end
 
     function [6:0] period_length;
         input [2:0] code;
@@ -187,50 +218,38 @@ module csi_regs #(
                 end
             endcase
         end else if (proc_space) begin
+            read_next = proc_value;
             case (proc_offset)
                 4'h0: begin
-                    read_next = {15'd0, enabled};
+                    refuse_next = 1'b0;
                 end
                 4'h1: begin
-                    read_next = {13'd0, rs_config[3 * proc_index +: 3]};
                     refuse_next = access_write & (enabled | (access_data[2:0] > 3'd4));
                 end
                 4'h2: begin
-                    read_next = {7'd0, rs_id[9 * proc_index +: 9]};
                     refuse_next = access_write & (enabled | (access_data[8:0] > 9'd503));
                 end
                 4'h3: begin
-                    read_next = {13'd0, rs_period_now};
                     refuse_next = access_write & (enabled | (access_data[2:0] > 3'd4)
                                                   | (rs_offset_now >= period_length(access_data[2:0])));
                 end
                 4'h4: begin
-                    read_next = {9'd0, rs_offset_now};
                     refuse_next = access_write & (enabled | (access_data[6:0] >= period_length(rs_period_now)));
                 end
                 4'h5: begin
-                    read_next = {12'd0, im_config[4 * proc_index +: 4]};
                     refuse_next = access_write & (enabled | (access_data[3:0] > 4'd9));
                 end
                 4'h6: begin
-                    read_next = {13'd0, im_period_now};
                     refuse_next = access_write & (enabled | (access_data[2:0] > 3'd4)
                                                   | (im_offset_now >= period_length(access_data[2:0])));
                 end
                 4'h7: begin
-                    read_next = {9'd0, im_offset_now};
                     refuse_next = access_write & (enabled | (access_data[6:0] >= period_length(im_period_now)));
                 end
                 4'h8: begin
-                    read_next = {8'd0, delay[8 * proc_index +: 8]};
                     refuse_next = access_write & enabled;
                 end
-                4'h9: begin
-                    read_next = {13'd0, proc_state[3 * proc_index +: 3]};
-                    refuse_next = access_write;
-                end
-                4'hA: begin
-                    read_next = overruns[16 * proc_index +: 16];
+                4'h9, 4'hA: begin
                     refuse_next = access_write;
                 end
                 default: begin
@@ -253,8 +272,11 @@ module csi_regs #(
             case (access_state)
                 IDLE: begin
                     if (start) begin
-                        access_state <= DECODE;
+                        access_state <= SELECT;
                     end
+                end
+                SELECT: begin
+                    access_state <= DECODE;
                 end
                 DECODE: begin
                     access_state <= window_next ? WINDOW : APPLY;
