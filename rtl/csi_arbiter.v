@@ -145,13 +145,14 @@ module csi_arbiter (
     wire       search_active = |searching;
     wire       current_flagged = |(searching & flag);
     wire       preempt = search_active & ~current_flagged & |(eligible & flag);
-    wire       choose = ~cmd_valid & ~choice_valid & (search_active | (|eligible));
-    wire [3:0] chosen = (search_active & ~preempt) ? searching : best;
 
     // the choice is registered and issued in the next cycle
     reg        choice_valid;
     reg [3:0]  choice;
     reg        choice_preempt;
+
+    wire       choose = ~cmd_valid & ~choice_valid & (search_active | (|eligible));
+    wire [3:0] chosen = (search_active & ~preempt) ? searching : best;
 
     always @(posedge clk) begin
         if (rst) begin
