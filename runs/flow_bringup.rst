@@ -55,10 +55,23 @@ inputs::
     FAIL CORE_ASPECT_RATIO is 1.0, the outline must be 2:1
     check_floorplan: 1 failures
 
-The block's RTL (28 files from ``design.json``) was synthesized once with the
-same settings in 12 min 10 s. It gave 157,465 cells and 25,276 um2 with the
-memories, about three times the planned 50,000 cells, of which the six lanes are
-67,000. At 52% that needs a core of about 312 by 156 um.
+The block's RTL (28 files from ``design.json``) was then taken through the
+floorplan with the same settings. Synthesis took 12 min 10 s.
+
+======================================= ===========================================
+Block RTL                               Result
+======================================= ===========================================
+cells after synthesis                   157,465 (six lanes of about 11,200 each)
+area after synthesis                    25,276 um2 with 5,197 um2 of memories
+flip-flops swapped for scan             18,121
+utilization at the floorplan            53.4% after the scan swap (52.0% before)
+LLR fences                              257 registers each
+flow checks, floorplan check            pass
+======================================= ===========================================
+
+The die is 320.8 by 160.4 um and the core 312.1 by 156.1 um. The cell count is
+about three times the planned 50,000 cells. The run was stopped before global
+placement, because the RTL changed under it and synthesis started again.
 
 Global placement stopped with a diverging placer
 -------------------------------------------------
@@ -127,9 +140,9 @@ the sides) put the core edge on both grids, and the memories are now flush.
 Not checked
 -----------
 
-- The block's RTL was not placed. Its RTL changed during the run, which
-  restarted synthesis, so neither its placed slack nor the stall and broadcast
-  slack of the Sanok-CSI requirements (Specific asks) was measured.
+- The block's RTL was not placed, so neither its placed slack nor the stall
+  and broadcast slack of the Sanok-CSI requirements (Specific asks) was
+  measured.
 - ``make flow-ci`` was not run as one command. Its parts were run one by one on
   the same databases: global placement, the flow checks before legalization, the
   floorplan check and ``signoff run --early`` on the detailed placement.
