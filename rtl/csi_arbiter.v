@@ -9,7 +9,7 @@ module csi_arbiter (
     input  wire [3:0]  rs_complete,
     input  wire [3:0]  im_complete,
 
-    // ENABLE does not reach the arbiter: occasions already taken are searched
+    // occasions already taken are searched whatever the enable
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]  proc_enable,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -109,7 +109,7 @@ module csi_arbiter (
         end
     end
 
-    // choice: aperiodic flag, then earlier deadline, then lower index
+    // choice by aperiodic flag, deadline and index
     reg [3:0] eligible;
     reg [3:0] winner;
     reg       any_winner;

@@ -195,7 +195,7 @@ module csi_ring_node #(
         end
     end
 
-    // forwarding buffer: four words, each marked when it starts a frame
+    // forwarding buffer of four words, each marked when it starts a frame
     reg [15:0] buffer_data [0:3];
     reg [3:0]  buffer_first;
     reg [1:0]  read_pointer;
@@ -216,7 +216,8 @@ module csi_ring_node #(
     wire       use_main = start_send ? main_pending : send_main;
     wire [1:0] response_index = start_send ? 2'd0 : send_step[1:0] - 2'd1;
 
-    // response contents; a response not yet on the ring when the flag arrives becomes a reset error
+    // response contents
+    // A response whose header has not left when the reset flag arrives becomes a reset error.
     wire unsent_main = main_pending & ~(sending & use_main);
     wire access_open = (access_state == ACCESS_START) | (access_state == ACCESS_REQUEST);
 

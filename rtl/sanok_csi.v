@@ -651,8 +651,8 @@ module sanok_csi #(
     );
 
     // memories
-    // Chest and former drive both estimate memories at one address, so their
-    // grants are equal; the estimate memories have no third user.
+    // The estimator and the former drive both estimate memories at one address,
+    // so the two grants are equal. Port c of the estimate memories is unused.
     wire est_lo_a_gnt;
     wire est_hi_a_gnt;
     wire est_lo_b_gnt;
@@ -741,7 +741,7 @@ module sanok_csi #(
         .rdata(rpt_rdata)
     );
 
-    // the Gram memory sits between the former and the broadcast; it takes the broadcast's copy
+    // the Gram memory takes the broadcast copy of the stall
     csi_regfile_128x64 u_gram (
         .clk(clk),
         .rst(rst),

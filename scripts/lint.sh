@@ -1,5 +1,4 @@
 #!/bin/bash
-# verilator lint of the whole RTL under the top, with the macro and ICG models
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
