@@ -66,7 +66,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=preempt",
+      "+test=im_after_rs",
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

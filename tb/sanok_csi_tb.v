@@ -226,6 +226,7 @@ module sanok_csi_tb;
   integer open_process;
   integer words_taken;
   integer long_low_cycles;
+  integer low_stretch;
   reg stall_poll_request;
   integer periodic_last_cycle;
   integer periodic_min_interval;
@@ -282,6 +283,7 @@ module sanok_csi_tb;
               long_low_cycles = 0;
             end else begin
               ready_level = 1'b0;
+              low_stretch = low_stretch + 1;
               if (ready_random[11:8] < 4'd2)
                 ready_left = 600 + ready_random[20:12] + ready_random[28:21];
               else if (ready_random[11:8] < 4'd6)
@@ -325,19 +327,28 @@ module sanok_csi_tb;
       end
     end
 
+    // a new periodic report on offer marks the end of its search
+    if (report_check && rpt_tvalid === 1'b1 && !report_hold && !report_open && rpt_tdata[2] == 1'b0) begin
+      if (periodic_last_cycle >= 0) begin
+        periodic_intervals = periodic_intervals + 1;
+        if (periodic_min_interval < 0 || clk_cycle - periodic_last_cycle < periodic_min_interval)
+          periodic_min_interval = clk_cycle - periodic_last_cycle;
+      end
+      periodic_last_cycle = clk_cycle;
+
+      // hold most reports back at once, so the next report fills the slot and the search stalls
+      ready_random = shuffle(ready_random);
+      if (ready_mode == READY_RANDOM && ready_random[1:0] != 2'd0 && long_low_cycles == 0) begin
+        ready_level = 1'b0;
+        low_stretch = low_stretch + 1;
+        ready_left = 700 + ready_random[10:2];
+      end
+    end
+
     choose_ready;
     rpt_tready = ready_next;
 
     if (report_check && rpt_tvalid === 1'b1) begin
-      // a new periodic report on offer marks the end of its search
-      if (!report_hold && !report_open && rpt_tdata[2] == 1'b0) begin
-        if (periodic_last_cycle >= 0) begin
-          periodic_intervals = periodic_intervals + 1;
-          if (periodic_min_interval < 0 || clk_cycle - periodic_last_cycle < periodic_min_interval)
-            periodic_min_interval = clk_cycle - periodic_last_cycle;
-        end
-        periodic_last_cycle = clk_cycle;
-      end
       if (ready_next) begin
         take_word(rpt_tdata, rpt_tlast);
         report_hold = 1'b0;
@@ -596,8 +607,10 @@ module sanok_csi_tb;
         $display("BENCH FAIL %0.3f ns: ring_out_valid is unknown", $realtime);
         stop_run;
       end
-      if (ring_rst_n === 1'b0 && ring_cycle >= ring_assert_cycle + 3 && ring_out_valid !== 1'b0) begin
-        $display("BENCH FAIL %0.3f ns: ring_out_valid high during the ring reset", $realtime);
+      // the synchronizer and the output register take up to four edges each way
+      if (ring_cycle >= ring_assert_cycle + 4 && (ring_rst_n === 1'b0 || ring_cycle <= ring_release_cycle + 2) &&
+          ring_out_valid !== 1'b0) begin
+        $display("BENCH FAIL %0.3f ns: ring_out_valid high during the ring reset, ring cycle %0d, reset from %0d", $realtime, ring_cycle, ring_assert_cycle);
         stop_run;
       end
     end
@@ -712,7 +725,7 @@ module sanok_csi_tb;
           $display("BENCH FAIL %0.3f ns: normal response %h with an error code", $realtime, head);
           stop_run;
         end
-        if (first_cycle - last_cycle > latency_max)
+        if (quiet && first_cycle - last_cycle > latency_max)
           latency_max = first_cycle - last_cycle;
         if (quiet && words == (we ? 3 : 2) && address < 16'h1000 && first_cycle - last_cycle > QUIET_LATENCY) begin
           $display("BENCH FAIL %0.3f ns: response to the access of %h came %0d ring cycles after the request",
@@ -837,27 +850,27 @@ module sanok_csi_tb;
     reg [15:0] status;
     reg [15:0] data;
     reg [1:0] code;
-    integer request_ring_cycle;
+    integer stretch;
     #(0.5);
     forever begin
       wait (stall_poll_request === 1'b1);
+      stretch = low_stretch;
       read_value(ADDR_STATUS, status);
       stall_polls = stall_polls + 1;
       if (status[15:13] != 3'd0) begin
         $display("BENCH FAIL %0.3f ns: STATUS reads %h with unused bits set", $realtime, status);
         stop_run;
       end
-      if (status[12] && !rpt_tready) begin
+      if (status[12] && !ready_level && low_stretch == stretch) begin
         stall_seen = stall_seen + 1;
-        // the u_rpt window must wait for the end of the stall
+        // the stall lasts as long as this backpressure, and the u_rpt window must wait for its end
         if (window_during_stall) begin
-          request_ring_cycle = ring_cycle;
           reg_access(1'b0, 16'h2000 + {open_process[1:0], 8'h00}, 16'h0000, 2000, code, data);
           if (code != CODE_OK) begin
             $display("BENCH FAIL %0.3f ns: window read refused with code %0d", $realtime, code);
             stop_run;
           end
-          if (long_low_cycles > 0) begin
+          if (!ready_level && low_stretch == stretch) begin
             $display("BENCH FAIL %0.3f ns: window read answered during the stall, %0d cycles into the backpressure",
                      $realtime, long_low_cycles);
             stop_run;
@@ -1004,9 +1017,22 @@ module sanok_csi_tb;
         stop_run;
       end
       read_expect(ADDR_SUBFRAME, subframe_starts[15:0]);
+      for (p = 0; p < 4; p = p + 1)
+        read_expect(process_address(p, OFFSET_OVERRUNS), expected_overruns(case_name, p));
       $display("case %0s: %0d report words, all as expected", case_name, words_taken);
     end
   endtask
+
+  // skipped occasions, as listed in each case's info.txt
+  function [15:0] expected_overruns(input [8*16-1:0] name, input integer p);
+    begin
+      expected_overruns = 16'd0;
+      if (name == "im_after_rs" && p == 0)
+        expected_overruns = 16'd1;
+      if (name == "shared" && (p == 0 || p == 1))
+        expected_overruns = 16'd1;
+    end
+  endfunction
 
   task run_case(input integer timeout);
     begin
@@ -1828,6 +1854,7 @@ module sanok_csi_tb;
     open_process = 0;
     words_taken = 0;
     long_low_cycles = 0;
+    low_stretch = 0;
     stall_poll_request = 1'b0;
     periodic_last_cycle = -1;
     periodic_min_interval = -1;
