@@ -39,7 +39,7 @@ Module              Function                                                Cloc
 ``csi_reset_sync``  Two-flop reset synchronizer                             any         no
 ==================  ======================================================  ==========  =========
 
-The lane count is the top-level parameter ``LANES``, which takes 4, 6 or 8 so that the 48 hypotheses fill whole passes. The value in the RTL is the one whose synthesis comes nearest 50,000 cells. It is readable in the ``ID`` register.
+The lane count is the top-level parameter ``LANES``, which takes 4, 6 or 8 so that the 48 hypotheses fill whole passes. The value in the RTL is 4, the one whose synthesis comes nearest 50,000 cells (runs/cell_count.rst). It is readable in the ``ID`` register.
 
 Number formats
 --------------
@@ -251,9 +251,9 @@ The stall holds every register of the stalled units, and every access that they 
 
 ``stall = slot_full and (fill + slot_len > 2)``
 
-where ``slot_full`` and ``slot_len`` are the arbiter's report slot and ``fill`` is the report output stage's fill level. So the search stops only while a finished report cannot move into the output stage, and the selector can never deliver a second result that has nowhere to go.
+where ``slot_full`` and ``slot_len`` are the arbiter's report slot and ``fill`` is the report output stage's fill level of the cycle before. So the search stops only while a finished report cannot move into the output stage, and the selector can never deliver a second result that has nowhere to go.
 
-The source registers are copied once per region (front end, former, broadcast, selector, and each lane) by ``csi_stall_decode``, which loads its copies from the same next-state values as the sources and decodes the stall next to its region's clock gates. Each region also holds a registered copy of the ``clk`` reset. Its clock gates are enabled by ``run = not stall or reset``, so a reset always reaches the stalled units, and its memory enables are dropped in a stalled cycle and during reset.
+The source registers are copied once per region (front end, former, broadcast, selector, each lane, and the receivers in the extractor and the arbiter) by ``csi_stall_decode``, which decodes the stall next to its region's clock gates. The slot copies load the same next-state values as the arbiter's slot registers. The fill copy loads the output stage's fill register, so it is one cycle late. This keeps the raw ``rpt_tready``, which must load the output stage inside its 517 ps, off the wires across the die. A stale fill level can only delay the stall by one cycle, or hold it one cycle longer, in every region alike. In that cycle the slot is full, so the selector cannot hand over a result and nothing is lost. Each region also holds a registered copy of the ``clk`` reset. Its clock gates are enabled by ``run = not stall or reset``, so a reset always reaches the stalled units, and its memory enables are dropped in a stalled cycle and during reset.
 
 Clock gates (``csi_clock_gate`` on ``ICGx1_ASAP7_75t_L``) hold the stalled registers, 8 to 64 flops each, with ``scan_en`` on their test enable. A memory wrapper keeps its last read word until the next read, so a read issued before a stall is captured in the first cycle after it.
 

@@ -14,7 +14,7 @@ module csi_report (
     output wire        rpt_tlast,
     input  wire        rpt_tready,
 
-    output wire [1:0]  fill_next
+    output wire [1:0]  fill_level
 );
 
     reg [63:0] head_data;
@@ -104,7 +104,7 @@ module csi_report (
         end
     end
 
-    assign fill_next = {1'b0, head_valid_final} + {1'b0, tail_valid_final};
+    assign fill_level = fill;
 
     assign rpt_tdata = head_data;
     assign rpt_tvalid = head_valid;

@@ -1,5 +1,5 @@
 module sanok_csi #(
-    parameter LANES = 6,
+    parameter LANES = 4,
     parameter [5:0] RING_NODE_ID = 6'd1
 ) (
     input  wire         clk,
@@ -73,7 +73,7 @@ module sanok_csi #(
     // stall sources and their regional copies
     wire       slot_full_next;
     wire [1:0] slot_len_next;
-    wire [1:0] fill_next;
+    wire [1:0] fill_level;
 
     wire stall_front;
     wire run_front;
@@ -97,7 +97,7 @@ module sanok_csi #(
         .rst(rst),
         .slot_full_next(slot_full_next),
         .slot_len_next(slot_len_next),
-        .fill_next(fill_next),
+        .fill_level(fill_level),
         .stall(stall_front),
         .run(run_front)
     );
@@ -107,7 +107,7 @@ module sanok_csi #(
         .rst(rst),
         .slot_full_next(slot_full_next),
         .slot_len_next(slot_len_next),
-        .fill_next(fill_next),
+        .fill_level(fill_level),
         .stall(stall_former),
         .run(run_former)
     );
@@ -117,7 +117,7 @@ module sanok_csi #(
         .rst(rst),
         .slot_full_next(slot_full_next),
         .slot_len_next(slot_len_next),
-        .fill_next(fill_next),
+        .fill_level(fill_level),
         .stall(stall_bcast),
         .run(run_bcast)
     );
@@ -127,7 +127,7 @@ module sanok_csi #(
         .rst(rst),
         .slot_full_next(slot_full_next),
         .slot_len_next(slot_len_next),
-        .fill_next(fill_next),
+        .fill_level(fill_level),
         .stall(stall_select),
         .run(run_select)
     );
@@ -137,7 +137,7 @@ module sanok_csi #(
         .rst(rst),
         .slot_full_next(slot_full_next),
         .slot_len_next(slot_len_next),
-        .fill_next(fill_next),
+        .fill_level(fill_level),
         .stall(stall_extract),
         .run(run_extract)
     );
@@ -147,7 +147,7 @@ module sanok_csi #(
         .rst(rst),
         .slot_full_next(slot_full_next),
         .slot_len_next(slot_len_next),
-        .fill_next(fill_next),
+        .fill_level(fill_level),
         .stall(stall_arbiter),
         .run(run_arbiter)
     );
@@ -498,7 +498,7 @@ module sanok_csi #(
                 .rst(rst),
                 .slot_full_next(slot_full_next),
                 .slot_len_next(slot_len_next),
-                .fill_next(fill_next),
+                .fill_level(fill_level),
                 .stall(stall_lane[g]),
                 .run(run_lane[g])
             );
@@ -647,7 +647,7 @@ module sanok_csi #(
         .rpt_tvalid(rpt_tvalid),
         .rpt_tlast(rpt_tlast),
         .rpt_tready(rpt_tready),
-        .fill_next(fill_next)
+        .fill_level(fill_level)
     );
 
     // memories
