@@ -82,3 +82,4 @@ image:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+include project.mk

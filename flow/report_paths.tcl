@@ -1,0 +1,46 @@
+# worst setup slack through the stall decoders and the broadcast registers
+set platform /opt/orfs/flow/platforms/asap7
+foreach vt {L SL} {
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}VT_SS_nldm_2*.lib*] {
+    read_liberty $library
+  }
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$memory.lib
+}
+source $platform/liberty_suppressions.tcl
+read_db $::env(REPORT_ODB)
+read_sdc constraints/sanok_csi_func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+proc worst_slack {label from to} {
+  set options {}
+  if {[llength $from] > 0} {
+    lappend options -from $from
+  }
+  if {[llength $to] > 0} {
+    lappend options -to $to
+  }
+  set paths [find_timing_paths {*}$options -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "$label: no path"
+    exit 1
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  puts [format "%s worst setup slack %.1f ps at %s" $label $slack $endpoint]
+}
+
+# stall: the regional copies feed only their decoders, the clock gates and the memory enables
+set stall_copies [get_cells -hierarchical u_stall_*/*]
+worst_slack stall $stall_copies {}
+
+# broadcast: pin register, row registers and every lane's input register
+set broadcast [concat \
+    [get_cells -hierarchical {u_bcast/pin_* u_bcast/row0_* u_bcast/row1_*}] \
+    [get_cells -hierarchical {u_lane*/input_*}]]
+worst_slack "broadcast (from)" $broadcast {}
+worst_slack "broadcast (to)" {} $broadcast
