@@ -17,3 +17,15 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test
 
 ci: test flow-ci check-floorplan-fails
+
+.PHONY: fourstate fourstate-fails
+
+fourstate:
+	scripts/fourstate.sh
+
+# The check must fail on an output stage that is not cleared at power-up.
+fourstate-fails:
+	mkdir -p build/fourstate
+	sed 's/wire clear_all = rst & ring_rst;/wire clear_all = 1'"'"'b0;/' rtl/csi_report.v > build/fourstate/csi_report.v
+	! cmp -s rtl/csi_report.v build/fourstate/csi_report.v
+	! scripts/fourstate.sh build/fourstate/csi_report.v
