@@ -377,11 +377,27 @@ module sanok_csi_tb;
   integer aperiodic_process;
   integer aperiodic_index;
   integer aperiodic_done_index;
+  reg extra_symbols;
+  reg extra_offered;
+  integer extra_left;
+  integer extra_done_index;
+  integer symbols_seen;
+  integer extra_sent;
 
   always @(negedge clk) begin
-    if (elem_taken) begin
-      if (elem_tuser[0])
+    if (elem_taken && extra_offered) begin
+      extra_left = extra_left - 1;
+      if (extra_left == 0) begin
+        extra_done_index = elem_index;
+        extra_sent = extra_sent + 1;
+      end
+    end else if (elem_taken) begin
+      if (elem_tuser[0]) begin
         subframe_starts = subframe_starts + 1;
+        symbols_seen = 0;
+      end
+      if (elem_tlast)
+        symbols_seen = symbols_seen + 1;
       elem_index = elem_index + 1;
     end
 
@@ -399,7 +415,17 @@ module sanok_csi_tb;
       // hold the beat on offer until it is taken
     end else if (elem_run && elem_index < elem_total) begin
       beat = elem_lines[elem_index];
-      if (beat[144] && aperiodic_done_index != elem_index) begin
+      extra_offered = 1'b0;
+      if (extra_symbols && beat[129] && symbols_seen == 14 && extra_done_index != elem_index) begin
+        // a fifteenth symbol of odd length, which must never be selected
+        if (extra_left == 0)
+          extra_left = 12 * config_n_rb(0) - 12 + elem_random[4:0];
+        extra_offered = 1'b1;
+        elem_tvalid = 1'b1;
+        elem_tdata = {elem_random, ~elem_random, elem_random ^ 32'h00ff00ff, elem_random + 32'h01000100};
+        elem_tlast = extra_left == 1;
+        elem_tuser = {elem_random[20:7], 1'b0};
+      end else if (beat[144] && aperiodic_done_index != elem_index) begin
         if (!aperiodic_pending) begin
           aperiodic_pending = 1'b1;
           aperiodic_process = beat[146:145];
@@ -970,6 +996,9 @@ module sanok_csi_tb;
   task start_elements;
     begin
       elem_index = 0;
+      extra_left = 0;
+      extra_done_index = -1;
+      symbols_seen = 0;
       aperiodic_done_index = -1;
       elem_run = 1'b1;
     end
@@ -1019,7 +1048,8 @@ module sanok_csi_tb;
       read_expect(ADDR_SUBFRAME, subframe_starts[15:0]);
       for (p = 0; p < 4; p = p + 1)
         read_expect(process_address(p, OFFSET_OVERRUNS), expected_overruns(case_name, p));
-      $display("case %0s: %0d report words, all as expected", case_name, words_taken);
+      $display("case %0s: %0d report words, all as expected, %0d fifteenth symbols sent", case_name, words_taken,
+               extra_sent);
     end
   endtask
 
@@ -1246,6 +1276,7 @@ module sanok_csi_tb;
   task test_plain(input [8*16-1:0] name);
     begin
       ready_mode = READY_MOSTLY;
+      extra_symbols = 1'b1;
       load_case(name);
       configure;
       run_case(300000);
@@ -1260,6 +1291,7 @@ module sanok_csi_tb;
     integer frame_number;
     integer delay;
     integer step;
+    integer header_word;
     integer limit;
     reg [15:0] value;
     reg [15:0] head;
@@ -1310,14 +1342,15 @@ module sanok_csi_tb;
       read_expect(process_address(0, OFFSET_ENABLE), 16'h0000);
       read_expect(process_address(0, OFFSET_DELAY), 16'h0004);
 
-      // a short reset at every point of an outstanding write
+      // a short reset at every point of a write, from its header on
       step = 0;
-      for (delay = 0; delay <= 120; delay = delay + 2) begin
+      for (delay = 0; delay <= 140; delay = delay + 2) begin
         value = 16'h0040 + step;
         ring_acquire;
         wait_spacing;
+        header_word = tx_write;
         push_request(6'd0, OP_WRITE, process_address(1, OFFSET_DELAY), value, 3, frame_number);
-        while (frames_sent <= frame_number)
+        while (words_sent <= header_word)
           @(negedge ring_clk);
         repeat (delay) @(negedge clk);
         clk_reset_pulse(12);
@@ -1325,7 +1358,7 @@ module sanok_csi_tb;
         if (!got || answer != process_address(1, OFFSET_DELAY) ||
             !(head == header(6'd0, OP_RESPONSE, 6'd1) && data == value) &&
             !(head == (header(6'd0, OP_ERROR, 6'd1) | CODE_RESET) && data == 16'h0000)) begin
-          $display("BENCH FAIL %0.3f ns: write cut by a clk reset %0d cycles after it was sent answered %b %h %h %h",
+          $display("BENCH FAIL %0.3f ns: write met by a clk reset %0d cycles after its header answered %b %h %h %h",
                    $realtime, delay, got, head, answer, data);
           stop_run;
         end
@@ -1334,7 +1367,7 @@ module sanok_csi_tb;
         read_expect(process_address(1, OFFSET_DELAY), 16'h0004);
         step = step + 1;
       end
-      $display("reset_clk: %0d writes cut by a clk reset", step);
+      $display("reset_clk: %0d writes met by a clk reset", step);
 
       // reset between the two words of a report held by backpressure
       load_case("stall");
@@ -1424,6 +1457,7 @@ module sanok_csi_tb;
     reg [15:0] write_header;
     begin
       ready_mode = READY_MOSTLY;
+      extra_symbols = 1'b1;
       load_case("small");
       configure;
       spare = -1;
@@ -1878,6 +1912,12 @@ module sanok_csi_tb;
     aperiodic_process = 0;
     aperiodic_index = -1;
     aperiodic_done_index = -1;
+    extra_symbols = 1'b0;
+    extra_offered = 1'b0;
+    extra_left = 0;
+    extra_done_index = -1;
+    symbols_seen = 0;
+    extra_sent = 0;
 
     tx_write = 0;
     tx_read = 0;
