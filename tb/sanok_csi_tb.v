@@ -560,7 +560,6 @@ module sanok_csi_tb;
   integer responses_in;
   integer responses_out;
   integer quiet_after;
-  integer match_index;
   integer match_word;
   reg match_found;
   reg match_equal;
@@ -1189,7 +1188,9 @@ module sanok_csi_tb;
       ring_acquire;
       drain_ring;
       if (failures == 0) begin
-        $display("ring: %0d frames forwarded, longest quiet response %0d ring cycles", forward_frames, latency_max);
+        $display("ring: %0d frames for other nodes forwarded", forward_frames);
+        if (latency_max > 0)
+          $display("ring: longest response on a quiet ring %0d ring cycles", latency_max);
         $display("BENCH PASS");
       end
       $finish;
@@ -1442,7 +1443,6 @@ module sanok_csi_tb;
   // ring reset alone
   task test_reset_ring;
     reg got;
-    reg [1:0] code;
     reg [15:0] data;
     reg [15:0] head;
     reg [15:0] answer;
@@ -1577,7 +1577,6 @@ module sanok_csi_tb;
     integer p;
     integer index;
     integer responses;
-    reg [15:0] address_a;
     begin
       ready_mode = READY_ALWAYS;
       background = 1'b0;
