@@ -35,7 +35,7 @@ Port                   Dir     Width  Clock       Function
 ``scan_out``           out     8                  Scan chain outputs
 =====================  ======  =====  ==========  ==============================================
 
-Every input is registered at the block's edge before any logic, except ``rpt_tready``, and every output leaves from a register. The port budgets are given in the Sanok-CSI plan, section Clocks and timing.
+Every input is registered at the block's edge before any logic, except ``rpt_tready``, which loads the report output stage directly, and the ring inputs, which pass a node-identifier compare and a small multiplexer on their way to the ring output register so that forwarding takes one cycle. Every output leaves from a register. The port budgets are given in the Sanok-CSI plan, section Clocks and timing.
 
 Element input
 -------------
@@ -102,13 +102,13 @@ Bits         Content
 ``[1:0]``    Error code in an error response, otherwise 0
 ===========  =====================================================
 
-A read request is the header and the register address, two words. A write request is the header, the address and the data, three words. Every response is three words: the header, with the destination and source of the request swapped, the address, and the data. The data of a read response is the register value, of a write response the data written, and of an error response zero.
+A read request is the header and the register address, two words. A write request is the header, the address and the data, three words. A request of any other length is malformed. Every response is three words: the header, with the destination and source of the request swapped, the address (zero when the request had none), and the data. The data of a read response is the register value, of a write response the 16 bits written as they were sent, and of an error response zero.
 
 ============  ==============================================================
 Error code    Meaning
 ============  ==============================================================
 1             Busy: an access to this node was still outstanding
-2             Reset: the ``clk`` domain is in reset or has been reset since the last access
+2             Reset: the ``clk`` domain is in reset, or its reset has not yet been acknowledged by the ring node
 3             Refused: unmapped address, read-only register, a value out of range, a write to a locked register, or a malformed request
 ============  ==============================================================
 
@@ -116,9 +116,9 @@ A frame whose destination is not this node is forwarded unchanged, with one cycl
 
 The node starts a response only when its forwarding buffer is empty and ``ring_in_valid`` is low, so a response is never cut and no forwarded frame loses a word. While the response is sent, arriving words wait in the forwarding buffer, which holds four words. The buffer empties again by leaving out idle cycles beyond the one that must separate two frames. Frames may therefore arrive back to back with one idle cycle at any time.
 
-An access takes at most 12 ring cycles from the last word of the request to the first word of its response. A request that arrives while an earlier access of this node is outstanding, or while its response has not been sent, is answered with a busy error response. The node holds one busy response. A further request in that time is removed from the ring without a response. Accesses to this node that start at least 16 ring cycles after the last word of the previous response never meet either case.
+On a ring without other traffic an access takes at most 12 ring cycles from the last word of the request to the first word of its response. Frames passing through the node can delay the response further, because it waits for the forwarding buffer to empty. A request that arrives while an earlier access of this node is outstanding, or while its response has not been sent, is answered with a busy error response. The node holds one busy response. A further request in that time is removed from the ring without a response. Accesses to this node that start at least 16 ring cycles after the last word of the previous response never meet either case.
 
-After its own reset the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for one cycle, so the tail of a frame that the reset cut is never taken as a frame. ``ring_out_valid`` is low during the ring reset.
+After its own reset the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for one cycle, so the tail of a frame that the reset cut is never taken as a frame. ``ring_out_valid`` is low during the ring reset, from at most four ``ring_clk`` edges after ``ring_rst_n`` falls, which is the reset synchronizer's delay, until the reset has ended. A request that starts in the first ring cycle after the reset is answered.
 
 Registers
 ---------
