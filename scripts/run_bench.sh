@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
 # sources, bench top, runs and clock period from design.json
@@ -28,7 +28,7 @@ with open(build + "/runs.txt", "w") as out:
 EOF
 
 top=$(cat "$build/top.txt")
-verilator --binary --timing -j 2 -Wno-fatal --top-module "$top" \
+verilator --binary --timing -j 2 -Wno-fatal ${BENCH_VERILATOR_FLAGS:-} --top-module "$top" \
     --Mdir "$build/obj" -o sim $(cat "$build/files.txt") > "$build/build.log" 2>&1
 if [ ! -x "$build/obj/sim" ]; then
     grep -m 20 '%Error' "$build/build.log"
