@@ -544,7 +544,11 @@ module csi_lane #(
 
     always @(posedge clk_staging) begin
         if (~info_rank2) begin
-            staging[16*log_slot +: 16] <= metric;
+            case (log_slot)
+                2'd0: staging[15:0] <= metric;
+                2'd1: staging[31:16] <= metric;
+                default: staging[47:32] <= metric;
+            endcase
         end else if (~log_slot[0]) begin
             first_layer <= log_value;
         end else begin

@@ -342,6 +342,7 @@ module csi_regs #(
     wire write_global = apply_write & global_space;
     wire write_proc = apply_write & proc_space;
     reg  divide_start;
+    integer write_index;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -384,20 +385,24 @@ module csi_regs #(
                     end
                 endcase
             end
-            if (write_proc) begin
-                case (proc_offset)
-                    4'h0: proc_enable[proc_index] <= access_data[0];
-                    4'h1: rs_config[3 * proc_index +: 3] <= access_data[2:0];
-                    4'h2: rs_id[9 * proc_index +: 9] <= access_data[8:0];
-                    4'h3: rs_period[3 * proc_index +: 3] <= access_data[2:0];
-                    4'h4: rs_offset[7 * proc_index +: 7] <= access_data[6:0];
-                    4'h5: im_config[4 * proc_index +: 4] <= access_data[3:0];
-                    4'h6: im_period[3 * proc_index +: 3] <= access_data[2:0];
-                    4'h7: im_offset[7 * proc_index +: 7] <= access_data[6:0];
-                    4'h8: delay[8 * proc_index +: 8] <= access_data[7:0];
-                    default: begin
-                    end
-                endcase
+            // one constant slice per process, since Yosys's reading of a
+            // variable part-select on the left-hand side lost these writes
+            for (write_index = 0; write_index < 4; write_index = write_index + 1) begin
+                if (write_proc && {30'd0, proc_index} == write_index) begin
+                    case (proc_offset)
+                        4'h0: proc_enable[write_index] <= access_data[0];
+                        4'h1: rs_config[3 * write_index +: 3] <= access_data[2:0];
+                        4'h2: rs_id[9 * write_index +: 9] <= access_data[8:0];
+                        4'h3: rs_period[3 * write_index +: 3] <= access_data[2:0];
+                        4'h4: rs_offset[7 * write_index +: 7] <= access_data[6:0];
+                        4'h5: im_config[4 * write_index +: 4] <= access_data[3:0];
+                        4'h6: im_period[3 * write_index +: 3] <= access_data[2:0];
+                        4'h7: im_offset[7 * write_index +: 7] <= access_data[6:0];
+                        4'h8: delay[8 * write_index +: 8] <= access_data[7:0];
+                        default: begin
+                        end
+                    endcase
+                end
             end
         end
     end
