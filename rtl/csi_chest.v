@@ -29,20 +29,24 @@ module csi_chest (
     output wire [127:0] est_wdata_lo,
     output wire [127:0] est_wdata_hi,
     input  wire         est_gnt,
+    // only the half-0 sums are read back
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0] est_rdata_lo,
     input  wire [127:0] est_rdata_hi,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg  [3:0]   rs_complete
 );
 
-    localparam CHECK   = 3'd0;
-    localparam SERVE   = 3'd1;
-    localparam START   = 3'd2;
-    localparam LOAD    = 3'd3;
-    localparam READ    = 3'd4;
-    localparam COMBINE = 3'd5;
-    localparam WRITE   = 3'd6;
-    localparam DONE    = 3'd7;
+    localparam CHECK   = 4'd0;
+    localparam SERVE   = 4'd1;
+    localparam START   = 4'd2;
+    localparam LOAD    = 4'd3;
+    localparam READ    = 4'd4;
+    localparam CAPTURE = 4'd5;
+    localparam COMBINE = 4'd6;
+    localparam WRITE   = 4'd7;
+    localparam DONE    = 4'd8;
 
     function [3:0] lowest;
         input [3:0] mask;
@@ -60,20 +64,6 @@ module csi_chest (
                 4'b0100: index_of = 2'd2;
                 default: index_of = 2'd3;
             endcase
-        end
-    endfunction
-
-    function [39:0] pick;
-        input [639:0] values;
-        input [3:0]   index;
-        reg   [319:0] eighths;
-        reg   [159:0] quarters;
-        reg   [79:0]  halves;
-        begin
-            eighths = index[3] ? values[639:320] : values[319:0];
-            quarters = index[2] ? eighths[319:160] : eighths[159:0];
-            halves = index[1] ? quarters[159:80] : quarters[79:0];
-            pick = index[0] ? halves[79:40] : halves[39:0];
         end
     endfunction
 
@@ -121,7 +111,7 @@ module csi_chest (
     endfunction
 
     function [127:0] combine;
-        input [127:0] first;
+        input [79:0]  first;
         input [127:0] second;
         integer q;
         integer v;
@@ -136,8 +126,36 @@ module csi_chest (
         end
     endfunction
 
+    function [39:0] merge;
+        input [639:0] values;
+        reg   [319:0] pairs;
+        reg   [159:0] fours;
+        reg   [79:0]  eights;
+        integer k;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                pairs[40*k +: 40] = values[80*k +: 40] | values[80*k + 40 +: 40];
+            end
+            for (k = 0; k < 4; k = k + 1) begin
+                fours[40*k +: 40] = pairs[80*k +: 40] | pairs[80*k + 40 +: 40];
+            end
+            for (k = 0; k < 2; k = k + 1) begin
+                eights[40*k +: 40] = fours[80*k +: 40] | fours[80*k + 40 +: 40];
+            end
+            merge = eights[39:0] | eights[79:40];
+        end
+    endfunction
+
+    function [15:0] slot_hot;
+        input [3:0] slot;
+        begin
+            slot_hot = 16'd1 << slot;
+        end
+    endfunction
+
     // control
     wire control_clk;
+    wire slot_control_clk;
 
     csi_clock_gate u_gate_control (
         .clk(clk),
@@ -146,61 +164,66 @@ module csi_chest (
         .gated_clk(control_clk)
     );
 
-    reg [2:0]  state;
-    reg [3:0]  pending;
+    csi_clock_gate u_gate_slot_control (
+        .clk(clk),
+        .enable(run),
+        .test_enable(scan_en),
+        .gated_clk(slot_control_clk)
+    );
+
+    reg [3:0]  state;
+    reg [3:0]  serve_hot;
+    reg [3:0]  serve_rest;
+    reg        serve_final;
     reg [3:0]  dirty;
-    reg [15:0] pair_valid;
     reg [3:0]  half;
     reg [3:0]  complete_pending;
     reg [3:0]  current_sb;
     reg [3:0]  write_pending;
     reg [1:0]  write_proc;
     reg [1:0]  write_antenna;
-    reg [1:0]  load_pair;
+    reg [2:0]  load_step;
     reg        at_marker;
-    reg        pilot_valid;
-    reg [1:0]  pilot_proc;
-    reg [1:0]  pilot_pair;
 
     wire       rs_any = |head_rs_mask;
     wire       sums_open = (|dirty) | (|complete_pending);
     wire       subband_change = (|dirty) & (head_sb != current_sb);
     wire       fast_done = head_valid & ~rs_any & ~(head_marker & sums_open);
-    wire [3:0] serve_one = lowest(pending);
-    wire [1:0] serve_proc = index_of(serve_one);
-    wire       serve_last = (pending & ~serve_one) == 4'd0;
+    wire [3:0] first_one = lowest(head_rs_mask);
+    wire [3:0] first_rest = head_rs_mask & ~first_one;
+    wire [3:0] next_one = lowest(serve_rest);
+    wire [3:0] next_rest = serve_rest & ~next_one;
+    wire [1:0] serve_proc = index_of(serve_hot);
+    wire [1:0] serve_pair = head_pair[2*serve_proc +: 2];
     wire [3:0] write_one = lowest(write_pending);
     wire       write_half = half[write_proc];
+    wire       serving = state == SERVE;
+    wire       loading = state == LOAD;
+    wire       capturing = state == CAPTURE;
+    wire       combining = state == COMBINE;
 
     assign chest_head_done = (state == DONE)
                            | ((state == CHECK) & fast_done)
-                           | ((state == SERVE) & serve_last & ~head_marker);
+                           | (serving & serve_final & ~head_marker);
 
     always @(posedge control_clk) begin
         if (rst) begin
             state <= CHECK;
-            pending <= 4'd0;
+            serve_hot <= 4'd0;
+            serve_rest <= 4'd0;
+            serve_final <= 1'b0;
             dirty <= 4'd0;
-            pair_valid <= 16'd0;
             half <= 4'd0;
             complete_pending <= 4'd0;
             current_sb <= 4'd0;
             write_pending <= 4'd0;
             write_proc <= 2'd0;
             write_antenna <= 2'd0;
-            load_pair <= 2'd0;
+            load_step <= 3'd0;
             at_marker <= 1'b0;
-            pilot_valid <= 1'b0;
-            pilot_proc <= 2'd0;
-            pilot_pair <= 2'd0;
             rs_complete <= 4'd0;
         end else begin
-            pilot_valid <= 1'b0;
             rs_complete <= 4'd0;
-
-            if (pilot_valid) begin
-                pair_valid[{pilot_proc, pilot_pair}] <= 1'b1;
-            end
 
             case (state)
                 CHECK: begin
@@ -209,7 +232,9 @@ module csi_chest (
                         at_marker <= 1'b0;
                         state <= START;
                     end else if (head_valid & rs_any) begin
-                        pending <= head_rs_mask;
+                        serve_hot <= first_one;
+                        serve_rest <= first_rest;
+                        serve_final <= first_rest == 4'd0;
                         state <= SERVE;
                     end else if (head_valid & head_marker & sums_open) begin
                         write_pending <= dirty;
@@ -219,23 +244,22 @@ module csi_chest (
                 end
 
                 SERVE: begin
-                    pilot_valid <= 1'b1;
-                    pilot_proc <= serve_proc;
-                    pilot_pair <= head_pair[2*serve_proc +: 2];
-                    dirty <= dirty | serve_one;
+                    dirty <= dirty | serve_hot;
                     current_sb <= head_sb;
-                    pending <= pending & ~serve_one;
                     half[serve_proc] <= head_half[serve_proc];
                     if (head_half[serve_proc]) begin
-                        complete_pending <= complete_pending | serve_one;
+                        complete_pending <= complete_pending | serve_hot;
                     end
-                    if (serve_last & head_marker) begin
-                        write_pending <= dirty | serve_one;
+                    serve_hot <= next_one;
+                    serve_rest <= next_rest;
+                    serve_final <= next_rest == 4'd0;
+                    if (serve_final & head_marker) begin
+                        write_pending <= dirty | serve_hot;
                         at_marker <= 1'b1;
                         state <= START;
-                    end else if (serve_last & head_pop) begin
+                    end else if (serve_final & head_pop) begin
                         state <= CHECK;
-                    end else if (serve_last) begin
+                    end else if (serve_final) begin
                         state <= DONE;
                     end
                 end
@@ -244,6 +268,7 @@ module csi_chest (
                     if (write_pending != 4'd0) begin
                         write_proc <= index_of(write_one);
                         write_antenna <= 2'd0;
+                        load_step <= 3'd0;
                         state <= LOAD;
                     end else if (at_marker) begin
                         rs_complete <= complete_pending;
@@ -254,19 +279,26 @@ module csi_chest (
                     end
                 end
 
+                // four picks, and two cycles for the last one to reach the word
                 LOAD: begin
-                    load_pair <= load_pair + 2'd1;
-                    if ((load_pair == 2'd3) & write_half) begin
+                    load_step <= load_step + 3'd1;
+                    if ((load_step == 3'd5) & write_half) begin
+                        load_step <= 3'd0;
                         state <= READ;
-                    end else if (load_pair == 2'd3) begin
+                    end else if (load_step == 3'd5) begin
+                        load_step <= 3'd0;
                         state <= WRITE;
                     end
                 end
 
                 READ: begin
                     if (est_gnt) begin
-                        state <= COMBINE;
+                        state <= CAPTURE;
                     end
+                end
+
+                CAPTURE: begin
+                    state <= COMBINE;
                 end
 
                 COMBINE: begin
@@ -277,7 +309,6 @@ module csi_chest (
                     if (est_gnt & (write_antenna == 2'd3)) begin
                         write_pending[write_proc] <= 1'b0;
                         dirty[write_proc] <= 1'b0;
-                        pair_valid[4*write_proc +: 4] <= 4'd0;
                         state <= START;
                     end else if (est_gnt) begin
                         write_antenna <= write_antenna + 2'd1;
@@ -294,16 +325,52 @@ module csi_chest (
         end
     end
 
-    // descrambled pilots
-    wire serving = state == SERVE;
-    wire [135:0] pilot;
+    // slot pipeline: select, pick, add
+    // A slot is picked one cycle after it is selected and written one cycle after that. Two
+    // serves of one slot are always two cycles apart, so the pick always sees the last write.
+    wire [63:0] select_hot;
+    reg        pick_valid;
+    reg        accumulate_pick;
+    reg [15:0] add_hot;
+    reg [15:0] pair_valid;
+
+    wire [15:0] serve_select = slot_hot({serve_proc, serve_pair});
+    wire [15:0] load_select = slot_hot({write_proc, load_step[1:0]});
+    wire        load_picking = loading & ~load_step[2];
+    wire [15:0] select_next = serving ? serve_select : (load_picking ? load_select : 16'd0);
+
+    always @(posedge slot_control_clk) begin
+        if (rst) begin
+            pick_valid <= 1'b0;
+            accumulate_pick <= 1'b0;
+            add_hot <= 16'd0;
+            pair_valid <= 16'd0;
+        end else begin
+            pick_valid <= serving | load_picking;
+            accumulate_pick <= serving;
+            add_hot <= accumulate_pick ? select_hot[15:0] : 16'd0;
+            pair_valid <= pair_valid | add_hot;
+            if ((state == WRITE) & est_gnt & (write_antenna == 2'd3)) begin
+                pair_valid[4*write_proc +: 4] <= 4'd0;
+            end
+        end
+    end
 
     genvar a;
     genvar q;
+    genvar i;
+
+    // descrambled pilots, held one more cycle for the add
+    wire [135:0] pilot_late;
+    wire         serve_c0 = |(head_c0 & serve_hot);
+    wire         serve_c1 = |(head_c1 & serve_hot);
+
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pilot
             wire pilot_clk;
+            wire late_clk;
             reg [33:0] value;
+            reg [33:0] late;
 
             csi_clock_gate u_gate (
                 .clk(clk),
@@ -312,40 +379,82 @@ module csi_chest (
                 .gated_clk(pilot_clk)
             );
 
+            csi_clock_gate u_gate_late (
+                .clk(clk),
+                .enable(run & (accumulate_pick | rst)),
+                .test_enable(scan_en),
+                .gated_clk(late_clk)
+            );
+
             always @(posedge pilot_clk) begin
-                value <= descramble(head_data[32*a +: 32], head_c0[serve_proc], head_c1[serve_proc]);
+                value <= descramble(head_data[32*a +: 32], serve_c0, serve_c1);
             end
 
-            assign pilot[34*a +: 34] = value;
+            always @(posedge late_clk) begin
+                late <= value;
+            end
+
+            assign pilot_late[34*a +: 34] = late;
+        end
+    endgenerate
+
+    // one select copy per antenna
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_select
+            wire       select_clk;
+            reg [15:0] value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run),
+                .test_enable(scan_en),
+                .gated_clk(select_clk)
+            );
+
+            always @(posedge select_clk) begin
+                if (rst) begin
+                    value <= 16'd0;
+                end else begin
+                    value <= select_next;
+                end
+            end
+
+            assign select_hot[16*a +: 16] = value;
         end
     endgenerate
 
     // pilot sums, slot 4p + q holds four antennas of 40 bits
     wire [2559:0] sums;
-    wire [2559:0] by_antenna;
-    wire [159:0]  antenna_picks;
-    wire [3:0]    pilot_slot = {pilot_proc, pilot_pair};
-    wire [3:0]    load_slot = {write_proc, load_pair};
-    wire [3:0]    pick_slot = (state == LOAD) ? load_slot : pilot_slot;
-    wire          pilot_open = pair_valid[pilot_slot];
+    wire [159:0]  picks;
 
-    genvar i;
     generate
-        for (i = 0; i < 16; i = i + 1) begin : g_gather
-            for (a = 0; a < 4; a = a + 1) begin : g_antenna
-                assign by_antenna[640*a + 40*i +: 40] = sums[160*i + 40*a +: 40];
-            end
-        end
-
         for (a = 0; a < 4; a = a + 1) begin : g_accumulate
-            wire [39:0] picked = pick(by_antenna[640*a +: 640], pick_slot);
-            wire [39:0] old = pilot_open ? picked : 40'd0;
-            wire [16:0] add_re = pilot[34*a +: 17];
-            wire [16:0] add_im = pilot[34*a + 17 +: 17];
-            wire [19:0] new_re = old[19:0] + {{3{add_re[16]}}, add_re};
-            wire [19:0] new_im = old[39:20] + {{3{add_im[16]}}, add_im};
+            wire [15:0]  open_hot = select_hot[16*a +: 16] & pair_valid;
+            wire [639:0] masked;
+            wire         pick_clk;
+            reg  [39:0]  picked;
 
-            assign antenna_picks[40*a +: 40] = picked;
+            for (i = 0; i < 16; i = i + 1) begin : g_mask
+                assign masked[40*i +: 40] = sums[160*i + 40*a +: 40] & {40{open_hot[i]}};
+            end
+
+            csi_clock_gate u_gate_pick (
+                .clk(clk),
+                .enable(run & (pick_valid | rst)),
+                .test_enable(scan_en),
+                .gated_clk(pick_clk)
+            );
+
+            always @(posedge pick_clk) begin
+                picked <= merge(masked);
+            end
+
+            assign picks[40*a +: 40] = picked;
+
+            wire [16:0] add_re = pilot_late[34*a +: 17];
+            wire [16:0] add_im = pilot_late[34*a + 17 +: 17];
+            wire [19:0] new_re = picked[19:0] + {{3{add_re[16]}}, add_re};
+            wire [19:0] new_im = picked[39:20] + {{3{add_im[16]}}, add_im};
 
             for (i = 0; i < 16; i = i + 1) begin : g_slot
                 wire       sum_clk;
@@ -353,7 +462,7 @@ module csi_chest (
 
                 csi_clock_gate u_gate (
                     .clk(clk),
-                    .enable(run & ((pilot_valid & (pilot_slot == i)) | rst)),
+                    .enable(run & (add_hot[i] | rst)),
                     .test_enable(scan_en),
                     .gated_clk(sum_clk)
                 );
@@ -367,13 +476,35 @@ module csi_chest (
         end
     endgenerate
 
+    // half-0 words read back, registered before the combine
+    wire [159:0] read_sums;
+    wire [159:0] read_fields = {est_rdata_hi[79:0], est_rdata_lo[79:0]};
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_read
+            wire       read_clk;
+            reg [39:0] value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run & (capturing | rst)),
+                .test_enable(scan_en),
+                .gated_clk(read_clk)
+            );
+
+            always @(posedge read_clk) begin
+                value <= read_fields[40*q +: 40];
+            end
+
+            assign read_sums[40*q +: 40] = value;
+        end
+    endgenerate
+
     // write-out word, S0 packing one pair per cycle, or the port estimates
-    wire [79:0]  antenna_half = write_antenna[1] ? antenna_picks[159:80] : antenna_picks[79:0];
+    wire [79:0]  antenna_half = write_antenna[1] ? picks[159:80] : picks[79:0];
     wire [39:0]  antenna_pick = write_antenna[0] ? antenna_half[79:40] : antenna_half[39:0];
-    wire [39:0]  load_sums = pair_valid[load_slot] ? antenna_pick : 40'd0;
     wire [255:0] word;
-    wire [255:0] combined = {combine(est_rdata_hi, word[255:128]), combine(est_rdata_lo, word[127:0])};
-    wire         combining = state == COMBINE;
+    wire [255:0] combined = {combine(read_sums[159:80], word[255:128]), combine(read_sums[79:0], word[127:0])};
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_word_pair
@@ -383,7 +514,7 @@ module csi_chest (
 
             csi_clock_gate u_gate (
                 .clk(clk),
-                .enable(run & (((state == LOAD) & (load_pair == q)) | combining | rst)),
+                .enable(run & ((loading & (load_step == q + 2)) | combining | rst)),
                 .test_enable(scan_en),
                 .gated_clk(word_clk)
             );
@@ -392,7 +523,7 @@ module csi_chest (
                 if (combining) begin
                     value <= combined[BASE +: 40];
                 end else begin
-                    value <= load_sums;
+                    value <= antenna_pick;
                 end
             end
 
@@ -405,7 +536,7 @@ module csi_chest (
 
             csi_clock_gate u_gate (
                 .clk(clk),
-                .enable(run & (((state == LOAD) & (load_pair == 2'd0)) | combining | rst)),
+                .enable(run & ((loading & (load_step == 3'd0)) | combining | rst)),
                 .test_enable(scan_en),
                 .gated_clk(word_clk)
             );

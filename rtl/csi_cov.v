@@ -39,9 +39,10 @@ module csi_cov (
     localparam START   = 4'd3;
     localparam LOAD    = 4'd4;
     localparam READ    = 4'd5;
-    localparam COMBINE = 4'd6;
-    localparam WRITE   = 4'd7;
-    localparam DONE    = 4'd8;
+    localparam CAPTURE = 4'd6;
+    localparam COMBINE = 4'd7;
+    localparam WRITE   = 4'd8;
+    localparam DONE    = 4'd9;
 
     function [3:0] lowest;
         input [3:0] mask;
@@ -64,6 +65,7 @@ module csi_cov (
 
     // control
     wire control_clk;
+    wire pipe_clk;
 
     csi_clock_gate u_gate_control (
         .clk(clk),
@@ -72,9 +74,18 @@ module csi_cov (
         .gated_clk(control_clk)
     );
 
+    csi_clock_gate u_gate_pipe (
+        .clk(clk),
+        .enable(run),
+        .test_enable(scan_en),
+        .gated_clk(pipe_clk)
+    );
+
     reg [3:0] state;
     reg [3:0] round;
-    reg [3:0] pending;
+    reg [3:0] serve_hot;
+    reg [3:0] serve_rest;
+    reg       serve_final;
     reg [3:0] dirty;
     reg [3:0] sum_valid;
     reg [3:0] half;
@@ -84,31 +95,33 @@ module csi_cov (
     reg [1:0] write_proc;
     reg [1:0] write_word;
     reg       at_marker;
-    reg       partial_valid;
-    reg [2:0] partial_round;
-    reg       product_valid;
-    reg [2:0] product_round;
 
     wire       im_any = |head_im_mask;
     wire       sums_open = (|dirty) | (|complete_pending);
     wire       subband_change = (|dirty) & (head_sb != current_sb);
     wire       fast_done = head_valid & ~im_any & ~(head_marker & sums_open);
-    wire [3:0] serve_one = lowest(pending);
-    wire [1:0] serve_proc = index_of(serve_one);
-    wire       serve_last = (pending & ~serve_one) == 4'd0;
+    wire [3:0] first_one = lowest(head_im_mask);
+    wire [3:0] first_rest = head_im_mask & ~first_one;
+    wire [3:0] next_one = lowest(serve_rest);
+    wire [3:0] next_rest = serve_rest & ~next_one;
+    wire [1:0] serve_proc = index_of(serve_hot);
     wire [3:0] write_one = lowest(write_pending);
     wire       write_half = half[write_proc];
     wire       issue = (state == PRODUCT) & ~round[3];
+    wire       products_done = (state == PRODUCT) & (round == 4'd10);
+    wire       serving = state == SERVE;
 
     assign cov_head_done = (state == DONE)
                          | ((state == CHECK) & fast_done)
-                         | ((state == SERVE) & serve_last & ~head_marker);
+                         | (serving & serve_final & ~head_marker);
 
     always @(posedge control_clk) begin
         if (rst) begin
             state <= CHECK;
             round <= 4'd0;
-            pending <= 4'd0;
+            serve_hot <= 4'd0;
+            serve_rest <= 4'd0;
+            serve_final <= 1'b0;
             dirty <= 4'd0;
             sum_valid <= 4'd0;
             half <= 4'd0;
@@ -118,16 +131,8 @@ module csi_cov (
             write_proc <= 2'd0;
             write_word <= 2'd0;
             at_marker <= 1'b0;
-            partial_valid <= 1'b0;
-            partial_round <= 3'd0;
-            product_valid <= 1'b0;
-            product_round <= 3'd0;
             im_complete <= 4'd0;
         end else begin
-            partial_valid <= issue;
-            partial_round <= round[2:0];
-            product_valid <= partial_valid;
-            product_round <= partial_round;
             im_complete <= 4'd0;
 
             case (state)
@@ -146,31 +151,35 @@ module csi_cov (
                     end
                 end
 
-                // eight rounds, and two more cycles for the last one to reach the terms
+                // eight rounds, and three more cycles for the last one to reach the terms
                 PRODUCT: begin
                     round <= round + 4'd1;
-                    if (round == 4'd9) begin
-                        pending <= head_im_mask;
+                    if (products_done) begin
+                        serve_hot <= first_one;
+                        serve_rest <= first_rest;
+                        serve_final <= first_rest == 4'd0;
                         state <= SERVE;
                     end
                 end
 
                 SERVE: begin
-                    dirty <= dirty | serve_one;
-                    sum_valid <= sum_valid | serve_one;
+                    dirty <= dirty | serve_hot;
+                    sum_valid <= sum_valid | serve_hot;
                     current_sb <= head_sb;
-                    pending <= pending & ~serve_one;
                     half[serve_proc] <= head_half[serve_proc];
                     if (head_half[serve_proc]) begin
-                        complete_pending <= complete_pending | serve_one;
+                        complete_pending <= complete_pending | serve_hot;
                     end
-                    if (serve_last & head_marker) begin
-                        write_pending <= dirty | serve_one;
+                    serve_hot <= next_one;
+                    serve_rest <= next_rest;
+                    serve_final <= next_rest == 4'd0;
+                    if (serve_final & head_marker) begin
+                        write_pending <= dirty | serve_hot;
                         at_marker <= 1'b1;
                         state <= START;
-                    end else if (serve_last & head_pop) begin
+                    end else if (serve_final & head_pop) begin
                         state <= CHECK;
-                    end else if (serve_last) begin
+                    end else if (serve_final) begin
                         state <= DONE;
                     end
                 end
@@ -199,8 +208,12 @@ module csi_cov (
 
                 READ: begin
                     if (cov_gnt) begin
-                        state <= COMBINE;
+                        state <= CAPTURE;
                     end
+                end
+
+                CAPTURE: begin
+                    state <= COMBINE;
                 end
 
                 COMBINE: begin
@@ -225,6 +238,32 @@ module csi_cov (
                     end
                 end
             endcase
+        end
+    end
+
+    // product pipeline flags
+    reg        operand_valid;
+    reg        operand_subtract;
+    reg        partial_valid;
+    reg        partial_subtract;
+    reg        product_valid;
+    reg        product_subtract;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            operand_valid <= 1'b0;
+            operand_subtract <= 1'b0;
+            partial_valid <= 1'b0;
+            partial_subtract <= 1'b0;
+            product_valid <= 1'b0;
+            product_subtract <= 1'b0;
+        end else begin
+            operand_valid <= issue;
+            operand_subtract <= round[2:1] != 2'd0;
+            partial_valid <= operand_valid;
+            partial_subtract <= operand_subtract;
+            product_valid <= partial_valid;
+            product_subtract <= partial_subtract;
         end
     end
 
@@ -295,7 +334,7 @@ module csi_cov (
         end
     endfunction
 
-    // 16x16 products in two stages: four byte products, then their sum
+    // operands registered, then 16x16 products in two stages: four byte products, then their sum
     wire [127:0] full_products;
     wire [127:0] products;
 
@@ -313,28 +352,41 @@ module csi_cov (
                 assign y_choices[16*r +: 16] = head_data[16*Y +: 16];
             end
 
-            wire [15:0] x = by_round(x_choices, round[2:0]);
-            wire [15:0] y = by_round(y_choices, round[2:0]);
+            wire        operand_clk;
             wire        high_clk;
             wire        low_clk;
+            reg  [15:0] x;
+            reg  [15:0] y;
             reg  [15:0] high_high;
             reg  [16:0] high_low;
             reg  [16:0] low_high;
             reg  [15:0] low_low;
 
-            csi_clock_gate u_gate_high (
+            csi_clock_gate u_gate_operand (
                 .clk(clk),
                 .enable(run & (issue | rst)),
+                .test_enable(scan_en),
+                .gated_clk(operand_clk)
+            );
+
+            csi_clock_gate u_gate_high (
+                .clk(clk),
+                .enable(run & (operand_valid | rst)),
                 .test_enable(scan_en),
                 .gated_clk(high_clk)
             );
 
             csi_clock_gate u_gate_low (
                 .clk(clk),
-                .enable(run & (issue | rst)),
+                .enable(run & (operand_valid | rst)),
                 .test_enable(scan_en),
                 .gated_clk(low_clk)
             );
+
+            always @(posedge operand_clk) begin
+                x <= by_round(x_choices, round[2:0]);
+                y <= by_round(y_choices, round[2:0]);
+            end
 
             always @(posedge high_clk) begin
                 high_high <= $signed(x[15:8]) * $signed(y[15:8]);
@@ -371,15 +423,15 @@ module csi_cov (
         end
     endgenerate
 
-    // terms (p0 + p1) >> 6 and (p2 - p3) >> 6, two slots of a word per round
+    // terms (p0 + p1) >> 6 and (p2 -/+ p3) >> 6 shift in, round 0 ending in slot 0
     wire [431:0] terms;
 
     // the rescale drops the six low bits of each sum
     /* verilator lint_off UNUSEDSIGNAL */
     wire [32:0] first_sum = {products[31], products[31:0]} + {products[63], products[63:32]};
-    wire [32:0] second_sum = (product_round[2:1] == 2'd0)
-                           ? {products[95], products[95:64]} + {products[127], products[127:96]}
-                           : {products[95], products[95:64]} - {products[127], products[127:96]};
+    wire [32:0] second_sum = {products[95], products[95:64]}
+                           + ({products[127], products[127:96]} ^ {33{product_subtract}})
+                           + {32'd0, product_subtract};
     /* verilator lint_on UNUSEDSIGNAL */
 
     generate
@@ -389,13 +441,19 @@ module csi_cov (
 
             csi_clock_gate u_gate (
                 .clk(clk),
-                .enable(run & ((product_valid & (product_round == r)) | rst)),
+                .enable(run & (product_valid | rst)),
                 .test_enable(scan_en),
                 .gated_clk(term_clk)
             );
 
-            always @(posedge term_clk) begin
-                value <= {second_sum[32:6], first_sum[32:6]};
+            if (r == 7) begin : g_entry
+                always @(posedge term_clk) begin
+                    value <= {second_sum[32:6], first_sum[32:6]};
+                end
+            end else begin : g_shift
+                always @(posedge term_clk) begin
+                    value <= terms[54*(r+1) +: 54];
+                end
             end
 
             assign terms[54*r +: 54] = value;
@@ -404,21 +462,51 @@ module csi_cov (
 
     // sums per process, 16 words of 32 bits
     wire [2047:0] sums;
-    wire [511:0]  serve_sums = serve_proc[1] ? (serve_proc[0] ? sums[2047:1536] : sums[1535:1024])
-                                             : (serve_proc[0] ? sums[1023:512] : sums[511:0]);
-    wire [511:0]  serve_old = sum_valid[serve_proc] ? serve_sums : 512'd0;
     wire [511:0]  serve_new;
+    wire [31:0]   read_hot;
+    wire [31:0]   write_hot;
+    wire [3:0]    serve_next = products_done ? first_one : (serving ? next_one : serve_hot);
 
     genvar k;
-    generate
-        for (k = 0; k < 16; k = k + 1) begin : g_add
-            wire [26:0] term = terms[27*k +: 27];
-            assign serve_new[32*k +: 32] = serve_old[32*k +: 32] + {{5{term[26]}}, term};
-        end
-    endgenerate
-
     genvar p;
     generate
+        // process select copies, one per pair of sum words
+        for (k = 0; k < 8; k = k + 1) begin : g_select
+            wire      select_clk;
+            reg [3:0] read_value;
+            reg [3:0] write_value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run),
+                .test_enable(scan_en),
+                .gated_clk(select_clk)
+            );
+
+            always @(posedge select_clk) begin
+                if (rst) begin
+                    read_value <= 4'd0;
+                    write_value <= 4'd0;
+                end else begin
+                    read_value <= serve_next & sum_valid;
+                    write_value <= serve_next;
+                end
+            end
+
+            assign read_hot[4*k +: 4] = read_value;
+            assign write_hot[4*k +: 4] = write_value;
+        end
+
+        for (k = 0; k < 16; k = k + 1) begin : g_add
+            wire [3:0]  hot = read_hot[4*(k / 2) +: 4];
+            wire [31:0] old = (sums[32*k +: 32] & {32{hot[0]}})
+                            | (sums[512 + 32*k +: 32] & {32{hot[1]}})
+                            | (sums[1024 + 32*k +: 32] & {32{hot[2]}})
+                            | (sums[1536 + 32*k +: 32] & {32{hot[3]}});
+            wire [26:0] term = terms[27*k +: 27];
+            assign serve_new[32*k +: 32] = old + {{5{term[26]}}, term};
+        end
+
         for (p = 0; p < 4; p = p + 1) begin : g_proc
             for (k = 0; k < 8; k = k + 1) begin : g_part
                 wire        sum_clk;
@@ -426,7 +514,7 @@ module csi_cov (
 
                 csi_clock_gate u_gate (
                     .clk(clk),
-                    .enable(run & (((state == SERVE) & (serve_proc == p)) | rst)),
+                    .enable(run & (write_hot[4*k + p] | rst)),
                     .test_enable(scan_en),
                     .gated_clk(sum_clk)
                 );
@@ -437,6 +525,29 @@ module csi_cov (
 
                 assign sums[512*p + 64*k +: 64] = value;
             end
+        end
+    endgenerate
+
+    // half-1 words read back, registered before the add
+    wire [127:0] read_word;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : g_read
+            wire        read_clk;
+            reg  [63:0] value;
+
+            csi_clock_gate u_gate (
+                .clk(clk),
+                .enable(run & ((state == CAPTURE) | rst)),
+                .test_enable(scan_en),
+                .gated_clk(read_clk)
+            );
+
+            always @(posedge read_clk) begin
+                value <= cov_rdata[64*k +: 64];
+            end
+
+            assign read_word[64*k +: 64] = value;
         end
     endgenerate
 
@@ -464,8 +575,8 @@ module csi_cov (
                 if (state == LOAD) begin
                     value <= chosen[64*k +: 64];
                 end else begin
-                    value[31:0] <= value[31:0] + cov_rdata[64*k +: 32];
-                    value[63:32] <= value[63:32] + cov_rdata[64*k + 32 +: 32];
+                    value[31:0] <= value[31:0] + read_word[64*k +: 32];
+                    value[63:32] <= value[63:32] + read_word[64*k + 32 +: 32];
                 end
             end
 

@@ -485,46 +485,67 @@ module csi_extract (
         write_entry <= {marker_now, sb_now, c1_now, c0_now, half_now, pair_now, im_select, rs_select, in_data};
     end
 
-    // selected-element fifo, head at entry 0
-    reg [3:0]                  fill;
-    reg [ENTRY_BITS*DEPTH-1:0] entry;
+    // selected-element fifo: eight entries in all, the head in its own register
+    // A pop only moves the read pointer and reloads the head, so the late pop never
+    // reaches the stored entries. An entry reaches the head a cycle after its write.
+    reg [3:0]            fill;
+    reg [3:0]            write_pointer;
+    reg [3:0]            read_pointer;
+    reg                  head_full;
+    reg [ENTRY_BITS-1:0] entry;
 
-    assign head_valid = fill != 4'd0;
-    assign head_pop = head_valid & chest_head_done & cov_head_done & ~stall;
+    wire stored_any = write_pointer != read_pointer;
+    wire head_load = stored_any & (~head_full | head_pop);
+
+    assign head_valid = head_full;
+    assign head_pop = head_full & chest_head_done & cov_head_done & ~stall;
 
     wire [3:0] fill_next = fill + {3'd0, write_valid} - {3'd0, head_pop};
-    wire [3:0] write_slot = head_pop ? fill - 4'd1 : fill;
 
     always @(posedge clk) begin
         if (rst) begin
             fill <= 4'd0;
             elem_tready <= 1'b0;
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            head_full <= 1'b0;
         end else begin
             fill <= fill_next;
             elem_tready <= fill_next <= 4'd4;
+            if (write_valid) begin
+                write_pointer <= write_pointer + 4'd1;
+            end
+            if (head_load) begin
+                read_pointer <= read_pointer + 4'd1;
+                head_full <= 1'b1;
+            end else if (head_pop) begin
+                head_full <= 1'b0;
+            end
         end
     end
+
+    wire [ENTRY_BITS*DEPTH-1:0] stored;
 
     genvar i;
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
-            wire [ENTRY_BITS-1:0] shifted;
-
-            if (i == DEPTH - 1) begin : g_last
-                assign shifted = entry[ENTRY_BITS*i +: ENTRY_BITS];
-            end else begin : g_inner
-                assign shifted = entry[ENTRY_BITS*(i+1) +: ENTRY_BITS];
-            end
+            reg [ENTRY_BITS-1:0] value;
 
             always @(posedge clk) begin
-                if (write_valid & (write_slot == i)) begin
-                    entry[ENTRY_BITS*i +: ENTRY_BITS] <= write_entry;
-                end else if (head_pop) begin
-                    entry[ENTRY_BITS*i +: ENTRY_BITS] <= shifted;
+                if (write_valid & (write_pointer[2:0] == i)) begin
+                    value <= write_entry;
                 end
             end
+
+            assign stored[ENTRY_BITS*i +: ENTRY_BITS] = value;
         end
     endgenerate
+
+    always @(posedge clk) begin
+        if (head_load) begin
+            entry <= stored[ENTRY_BITS*read_pointer[2:0] +: ENTRY_BITS];
+        end
+    end
 
     assign head_data = entry[127:0];
     assign head_rs_mask = entry[131:128];
