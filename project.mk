@@ -29,3 +29,9 @@ fourstate-fails:
 	sed 's/wire clear_all = rst & ring_rst;/wire clear_all = 1'"'"'b0;/' rtl/csi_report.v > build/fourstate/csi_report.v
 	! cmp -s rtl/csi_report.v build/fourstate/csi_report.v
 	! scripts/fourstate.sh build/fourstate/csi_report.v
+
+# placement picture coloured by unit
+.PHONY: unit-map
+UNIT_MAP ?= runs/placement_units.png
+unit-map:
+	MAP_ODB=$(PLACED) MAP_PNG=$(UNIT_MAP) openroad -python -no_splash -exit flow/unit_map.py

@@ -33,7 +33,15 @@ if {$height < $wall_height + $sanok::north_band_min} {
 # The channels hold no rows (MACRO_ROWS_HALO_X), so no cell is placed there.
 # A placement blockage would do the same, but the global placer counts every
 # blockage inside each fence region and then diverges (GPL-0305).
-set x [on_sites [expr {$core_x0 + $sanok::front_end_share * $width + $channel}]]
+# The wall stands where the front end's share of the cell area ends, so the
+# extractor, estimator, covariance accumulator and former fit west of it.
+set front_share [sanok::front_share]
+set wall_width [expr {4 * $channel}]
+foreach wrapper [concat $wall u_gram] {
+  set wall_width [expr {$wall_width + [lindex [macro_size [sanok::macro $wrapper]] 0]}]
+}
+utl::info FLW 924 [format "front end holds %.1f%% of the cell area" [expr {100.0 * $front_share}]]
+set x [on_sites [expr {$core_x0 + $front_share * ($width - $wall_width) + $channel}]]
 foreach wrapper $wall {
   set inst [sanok::macro $wrapper]
   place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0

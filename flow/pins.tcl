@@ -41,7 +41,7 @@ spread_pins [sanok::ports {rpt_*}] south [expr {$report_east - 24.0}] $report_ea
 spread_pins [sanok::ports {scan_in[*] scan_en scan_out[*]}] north [expr {$core_x0 + 0.05 * $width}] [expr {$core_x0 + 0.12 * $width}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 spread_pins [sanok::ports {rst_n clk}] north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
-set wall_x0 [expr {$core_x0 + $sanok::front_end_share * $width}]
+set wall_x0 [expr {$core_x0 + [sanok::front_share] * $width}]
 spread_pins [sanok::ports {ring_rst_n ring_clk ring_in_* ring_out_*}] north [expr {$wall_x0 + 5.0}] [expr {$wall_x0 + 35.0}]
 
 # every port must have been placed above

@@ -3,7 +3,6 @@ namespace eval sanok {
   variable band_height 40.0
   variable fence_depth 15.0
   variable pin_channel 10.0
-  variable front_end_share 0.20
   variable north_band_min 20.0
 
   proc um {value} {
@@ -22,6 +21,22 @@ namespace eval sanok {
   proc die {} {
     set box [[ord::get_db_block] getDieArea]
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  # front end's share of the standard-cell area
+  proc front_share {} {
+    set front_area 0.0
+    set total_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+      set total_area [expr {$total_area + $area}]
+      if {[regexp {^(u_extract|u_chest|u_cov_acc|u_former)[./]} [$inst getName]]} {
+        set front_area [expr {$front_area + $area}]
+      }
+    }
+    return [expr {$front_area / $total_area}]
   }
 
   # the LLR corridor, centred on the core
