@@ -46,4 +46,6 @@ Fix
 
 The RTL is restructured at these places: pipelined selects with registered slots, memory read data registered before arithmetic, three-stage products in the former and the lanes, and a FIFO with read and write pointers. The result is recorded with the next placement.
 
+The placement coloured by unit (``place_lanes4_first_units.png``) shows a second cause. The memory wall stood at a fixed fifth of the core width, but the front end holds 55% of the cell area at four lanes. The covariance accumulator (pink) was split in two, half of it east of the wall beside ``u_gram``, and the former (blue) spread over the north band. The floorplan now places the wall where the front end's share of the cell area ends (``sanok::front_share``, message FLW-0924).
+
 Not judged here: hold (the clocks are ideal), global routing and congestion, IR drop.
