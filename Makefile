@@ -38,9 +38,12 @@ synth:
 floorplan: synth
 	$(ORFS) floorplan
 
+# placement ends with a setup repair on the legal placement (3_6)
+REPAIRED = $(RESULTS)/3_6_place_repair_timing.odb
 place: floorplan
 	$(ORFS) place
-	$(MAKE) --no-print-directory checks check-floorplan PLACED=$(RESULTS)/3_place.odb LEGAL=1
+	$(ORFS) place_repair_timing
+	$(MAKE) --no-print-directory checks check-floorplan report-paths PLACED=$(REPAIRED) LEGAL=1
 
 # global placement, then the checks that CI holds the flow to
 GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
@@ -49,7 +52,7 @@ flow-ci: floorplan
 	$(MAKE) --no-print-directory checks check-floorplan early PLACED=$(GLOBAL_PLACED) LEGAL=0
 
 # checks on a placed database
-PLACED ?= $(RESULTS)/3_place.odb
+PLACED ?= $(REPAIRED)
 LEGAL ?= 1
 checks:
 	for mode in func shift; do \

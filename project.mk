@@ -35,3 +35,9 @@ fourstate-fails:
 UNIT_MAP ?= runs/placement_units.png
 unit-map:
 	MAP_ODB=$(PLACED) MAP_PNG=$(UNIT_MAP) openroad -python -no_splash -exit flow/unit_map.py
+
+# worst setup slack overall, through the stall decoders and through the broadcast registers
+.PHONY: report-paths
+report-paths:
+	REPORT_ODB=$(PLACED) $(OPENROAD) -log $(BUILD_DIR)/report_paths.log flow/report_paths.tcl
+	grep -E "^(worst slack|tns|stall|broadcast)" $(BUILD_DIR)/report_paths.log | tee $(BUILD_DIR)/report_paths.txt
