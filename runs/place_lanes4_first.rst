@@ -48,4 +48,12 @@ The RTL is restructured at these places: pipelined selects with registered slots
 
 The placement coloured by unit (``place_lanes4_first_units.png``) shows a second cause. The memory wall stood at a fixed fifth of the core width, but the front end holds 55% of the cell area at four lanes. The covariance accumulator (pink) was split in two, half of it east of the wall beside ``u_gram``, and the former (blue) spread over the north band. The floorplan now places the wall where the front end's share of the cell area ends (``sanok::front_share``, message FLW-0924).
 
+A setup repair on the legal placement (ORFS ``3_6_place_repair_timing``, ``repair_timing -repair_tns 100``, 400 s) was tried on the same database::
+
+    0*    | -282.514 | -15690.0 | -656808.9 | 7043 | u_chest/g_accumulate\[3\].g_slot\[11\].value\[38\]$_DFF_P_/D
+    final | -107.610 | -14221.9 | -207128.1 | 4865 | u_cov_acc/g_proc\[1\].g_part\[6\].value\[31\]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+It recovered 175 ps at 0.1% more area, but not the structural paths, so the repair became the last step of ``make place`` and the RTL was changed as well.
+
 Not judged here: hold (the clocks are ideal), global routing and congestion, IR drop.
