@@ -74,7 +74,8 @@
       "+test=ring",
       "+test=preempt",
       "+test=im_after_rs",
-      "+test=shared"
+      "+test=shared",
+      "+test=window"
     ]
   },
   "spec": "doc/plan.rst",

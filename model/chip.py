@@ -389,6 +389,11 @@ class Memories:
         self.est_hi = {}
         self.cov = {}
         self.rpt = {}
+        self.history = []
+
+    def write(self, memory, address, value):
+        getattr(self, memory)[address] = value
+        self.history.append((memory, address, value))
 
     def read(self, memory, address):
         if address not in memory:
@@ -403,16 +408,16 @@ def write_estimates(memories, p, pilots, sb_size):
         for a in range(4):
             address = est_address(p, sb, a)
             if half == 0:
-                memories.est_lo[address] = units.half_sum_word([pairs[q][a] for q in (0, 1)])
-                memories.est_hi[address] = units.half_sum_word([pairs[q][a] for q in (2, 3)])
+                memories.write("est_lo", address, units.half_sum_word([pairs[q][a] for q in (0, 1)]))
+                memories.write("est_hi", address, units.half_sum_word([pairs[q][a] for q in (2, 3)]))
                 continue
             ports = []
             for q in range(4):
                 word = memories.read(memories.est_lo if q < 2 else memories.est_hi, address)
                 first = (units.field(word, 40 * (q % 2), 20), units.field(word, 40 * (q % 2) + 20, 20))
                 ports.extend(units.estimate_ports(first, pairs[q][a]))
-            memories.est_lo[address] = units.estimate_word(ports[0:4])
-            memories.est_hi[address] = units.estimate_word(ports[4:8])
+            memories.write("est_lo", address, units.estimate_word(ports[0:4]))
+            memories.write("est_hi", address, units.estimate_word(ports[4:8]))
 
 
 def write_covariance(memories, p, elements, sb_size):
@@ -424,7 +429,7 @@ def write_covariance(memories, p, elements, sb_size):
                 old = memories.read(memories.cov, address)
                 word = sum(units.put(units.field(old, 32 * j, 32, False) + units.field(word, 32 * j, 32, False),
                                      32 * j, 32) for j in range(4))
-            memories.cov[address] = word
+            memories.write("cov", address, word)
 
 
 def search_report(memories, config, search, gram_log=None):
@@ -440,10 +445,17 @@ def search_report(memories, config, search, gram_log=None):
             gram_log.append(gram)
         per_subband.append(units.subband_metrics(gram, config["cqi_offset"]))
     wideband, sums, subbands = units.select(per_subband)
+
+    # the wideband sums also pass through their partial values, one per subband
+    partial = None
+    for sb, metrics in enumerate(per_subband[:-1]):
+        partial = units.accumulate(partial, metrics)
+        for h in range(units.HYPOTHESES):
+            memories.history.append(("rpt", rpt_address(p, h), units.metric_word(partial[h])))
     for h in range(units.HYPOTHESES):
-        memories.rpt[rpt_address(p, h)] = units.metric_word(sums[h])
+        memories.write("rpt", rpt_address(p, h), units.metric_word(sums[h]))
     for sb, (h, n, subband_cqi, value) in enumerate(subbands):
-        memories.rpt[rpt_address(p, 48 + sb)] = units.subband_word(h, n, subband_cqi, value)
+        memories.write("rpt", rpt_address(p, 48 + sb), units.subband_word(h, n, subband_cqi, value))
     word0 = units.report_word0(p, 0, wideband, search.count, sb_count)
     reports = [(word0, 1)]
     if search.aperiodic:

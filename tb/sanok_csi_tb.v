@@ -2,7 +2,7 @@
 
 module sanok_csi_tb;
 
-  localparam ELEM_DEPTH = 65536;
+  localparam ELEM_DEPTH = 131072;
   localparam CONFIG_DEPTH = 256;
   localparam EXPECT_DEPTH = 1024;
   localparam PROCESS_SLOTS = 256;
@@ -11,6 +11,7 @@ module sanok_csi_tb;
   localparam FORWARD_FRAMES = 4096;
   localparam FORWARD_WORDS = 16384;
   localparam RESPONSE_DEPTH = 64;
+  localparam MEMORY_DEPTH = 16384;
 
   localparam [15:0] ADDR_ID = 16'h0000;
   localparam [15:0] ADDR_N_RB = 16'h0001;
@@ -53,6 +54,7 @@ module sanok_csi_tb;
   localparam RING_TIMEOUT = 400;
   localparam QUIET_LATENCY = 12;
   localparam ACCESS_SPACING = 16;
+  localparam WINDOW_SPACING = 1;
 
   // ports
   reg clk;
@@ -855,6 +857,141 @@ module sanok_csi_tb;
     end
   endtask
 
+  // memory windows
+  reg [143:0] memory_lines [0:MEMORY_DEPTH-1];
+  integer memory_final [0:MEMORY_DEPTH-1];
+  integer memory_total;
+  integer final_total;
+  integer window_busy;
+  integer memory_check;
+
+  function [15:0] window_address(input [143:0] line, input integer slice);
+    begin
+      if (line[136])
+        window_address = 16'h2000 | {6'd0, line[135:128], slice[1:0]};
+      else
+        window_address = 16'h1000 | {5'd0, line[135:128], slice[2:0]};
+    end
+  endfunction
+
+  function integer window_slices(input [143:0] line);
+    window_slices = line[136] ? 4 : 8;
+  endfunction
+
+  // A window read may come soon after the previous response, so it can meet the tail of that
+  // access's handshake. It is then answered busy and tried again.
+  task automatic window_read(input [15:0] address, input integer timeout, output [15:0] data);
+    integer frame_number;
+    integer tries;
+    integer first_cycle;
+    reg got;
+    reg [1:0] code;
+    reg [15:0] head;
+    reg [15:0] answer;
+    begin
+      code = CODE_BUSY;
+      tries = 0;
+      while (code == CODE_BUSY) begin
+        ring_acquire;
+        while (ring_cycle < quiet_after - ACCESS_SPACING + WINDOW_SPACING)
+          @(negedge ring_clk);
+        push_request(6'd0, OP_READ, address, 16'h0000, 2, frame_number);
+        while (frames_sent <= frame_number)
+          @(negedge ring_clk);
+        wait_response(timeout, got, head, answer, data, first_cycle);
+        if (!got || head[15:10] != 6'd0 || head[7:2] != 6'd1 || answer !== address) begin
+          $display("BENCH FAIL %0.3f ns: window read of %h answered %b %h %h %h", $realtime, address, got, head,
+                   answer, data);
+          stop_run;
+        end
+        code = head[9:8] == OP_ERROR ? head[1:0] : CODE_OK;
+        if (code == CODE_BUSY) begin
+          window_busy = window_busy + 1;
+          wait_spacing;
+        end else if (code != CODE_OK || head[1:0] != 2'b00) begin
+          $display("BENCH FAIL %0.3f ns: window read of %h answered %h %h %h", $realtime, address, head, answer,
+                   data);
+          stop_run;
+        end
+        ring_release;
+        @(negedge ring_clk);
+        tries = tries + 1;
+        if (tries > 8) begin
+          $display("BENCH FAIL %0.3f ns: window read of %h stays busy", $realtime, address);
+          stop_run;
+        end
+      end
+    end
+  endtask
+
+  // every word the case wrote must read as the model left it; 1 checks u_cov alone, 2 both
+  task check_memories;
+    integer i;
+    integer slice;
+    integer words;
+    reg [143:0] line;
+    reg [15:0] data;
+    begin
+      words = 0;
+      for (i = 0; i < final_total; i = i + 1) begin
+        line = memory_lines[memory_final[i]];
+        if (memory_check == 2 || !line[136])
+          words = words + 1;
+        for (slice = 0; slice < window_slices(line) && (memory_check == 2 || !line[136]); slice = slice + 1) begin
+          window_read(window_address(line, slice), RING_TIMEOUT, data);
+          if (data !== line[16 * slice +: 16]) begin
+            $display("BENCH FAIL %0.3f ns: case %0s, %s word %h slice %0d reads %h, expected %h (word %h)", $realtime,
+                     case_name, line[136] ? "u_rpt" : "u_cov", line[135:128], slice, data, line[16 * slice +: 16],
+                     line[127:0]);
+            stop_run;
+          end
+        end
+      end
+      $display("case %0s: %0d words of %0s as expected, %0d busy window reads", case_name, words,
+               memory_check == 2 ? "u_cov and u_rpt" : "u_cov", window_busy);
+    end
+  endtask
+
+  // Random window reads during the case, seven in eight of u_cov, each of which must give a value that its
+  // word held. A word is read only once its process has reported, because before its first write
+  // the word holds what an earlier case or the power-up left.
+  reg window_poll;
+  integer window_polls;
+
+  initial begin : window_poller
+    integer i;
+    integer j;
+    integer slice;
+    reg [143:0] line;
+    reg [15:0] data;
+    reg [31:0] poll_random;
+    reg held;
+    #(0.5);
+    poll_random = 32'h27d4eb2f;
+    forever begin
+      wait (window_poll === 1'b1);
+      poll_random = shuffle(poll_random);
+      i = poll_random[31:8] % final_total;
+      line = memory_lines[memory_final[i]];
+      slice = poll_random[2:0] % window_slices(line);
+      if (line[136] && poll_random[5:3] != 3'd0 || taken_count[line[135:134]] == 0) begin
+        wait_ring(1);
+      end else begin
+        window_read(window_address(line, slice), 2000, data);
+        held = 1'b0;
+        for (j = 0; j < memory_total; j = j + 1)
+        if (memory_lines[j][136:128] == line[136:128] && memory_lines[j][16 * slice +: 16] === data)
+          held = 1'b1;
+        if (!held) begin
+          $display("BENCH FAIL %0.3f ns: %s word %h slice %0d read %h during the case, a value it never held",
+                   $realtime, line[136] ? "u_rpt" : "u_cov", line[135:128], slice, data);
+          stop_run;
+        end
+        window_polls = window_polls + 1;
+      end
+    end
+  end
+
   // aperiodic requests of the element stream
   initial begin
     #(0.5);
@@ -941,6 +1078,8 @@ module sanok_csi_tb;
       $readmemh(path, elem_lines);
       $sformat(path, "tests/cases/%0s/expected.hex", name);
       $readmemh(path, expect_lines);
+      $sformat(path, "tests/cases/%0s/memories.hex", name);
+      $readmemh(path, memory_lines);
 
       config_total = -1;
       for (i = 0; i < CONFIG_DEPTH && config_total < 0; i = i + 1)
@@ -950,6 +1089,16 @@ module sanok_csi_tb;
       for (i = 0; i < ELEM_DEPTH && elem_total < 0; i = i + 1)
         if (elem_lines[i] === {160{1'b1}})
           elem_total = i;
+      memory_total = -1;
+      final_total = 0;
+      for (i = 0; i < MEMORY_DEPTH && memory_total < 0; i = i + 1) begin
+        if (memory_lines[i] === {144{1'b1}}) begin
+          memory_total = i;
+        end else if (memory_lines[i][137]) begin
+          memory_final[final_total] = i;
+          final_total = final_total + 1;
+        end
+      end
       for (p = 0; p < 4; p = p + 1)
         expect_count[p] = 0;
       line = 72'h0;
@@ -961,7 +1110,7 @@ module sanok_csi_tb;
           expect_count[p] = expect_count[p] + 1;
         end
       end
-      if (config_total < 0 || elem_total < 0 || line !== {72{1'b1}}) begin
+      if (config_total < 0 || elem_total < 0 || memory_total < 0 || line !== {72{1'b1}}) begin
         $display("BENCH FAIL: case %0s is missing or has no end line", name);
         stop_run;
       end
@@ -1047,6 +1196,8 @@ module sanok_csi_tb;
       read_expect(ADDR_SUBFRAME, subframe_starts[15:0]);
       for (p = 0; p < 4; p = p + 1)
         read_expect(process_address(p, OFFSET_OVERRUNS), expected_overruns(case_name, p));
+      if (memory_check != 0)
+        check_memories;
       $display("case %0s: %0d report words, all as expected, %0d fifteenth symbols sent", case_name, words_taken,
                extra_sent);
     end
@@ -1239,16 +1390,40 @@ module sanok_csi_tb;
       elem_gap_percent = 30;
       elem_random_user = 1'b1;
       window_during_stall = 1'b1;
-      if (seed % 2 == 1)
+      if (seed % 2 == 1) begin
+        memory_check = 1;
         load_case("stall");
-      else
+      end else begin
         load_case("preempt");
+      end
       configure;
       run_case(400000);
       $display("stall: %0d cycles of elem_tready low with a beat on offer, stall seen in %0d of %0d polls",
                elem_backpressure, stall_seen, stall_polls);
       if (elem_backpressure == 0 || stall_seen == 0) begin
         $display("BENCH FAIL %0.3f ns: the element FIFO never filled or the stall never engaged", $realtime);
+        stop_run;
+      end
+    end
+  endtask
+
+  // window reads during accumulation and search, then every word checked
+  task test_window;
+    begin
+      ready_mode = READY_MOSTLY;
+      memory_check = 2;
+      load_case("window");
+      configure;
+      window_poll = 1'b1;
+      start_elements;
+      wait_elements(elem_total, 300000);
+      wait_reports(300000);
+      window_poll = 1'b0;
+      elem_run = 1'b0;
+      finish_case;
+      $display("window: %0d window reads during the case", window_polls);
+      if (window_polls < 100) begin
+        $display("BENCH FAIL %0.3f ns: only %0d window reads during the case", $realtime, window_polls);
         stop_run;
       end
     end
@@ -1278,6 +1453,8 @@ module sanok_csi_tb;
     begin
       ready_mode = READY_MOSTLY;
       extra_symbols = 1'b1;
+      if (name == "shared")
+        memory_check = 1;
       load_case(name);
       configure;
       run_case(300000);
@@ -1943,9 +2120,17 @@ module sanok_csi_tb;
     window_during_stall = 1'b0;
     state_poll = 1'b0;
     suspended_seen = 0;
+    memory_total = 0;
+    final_total = 0;
+    window_busy = 0;
+    memory_check = 0;
+    window_poll = 1'b0;
+    window_polls = 0;
 
     if (test_name == "reset_clk")
       watchdog_ns = 400000.0;
+    else if (test_name == "window")
+      watchdog_ns = 900000.0;
     else
       watchdog_ns = 250000.0;
 
@@ -1957,6 +2142,8 @@ module sanok_csi_tb;
       test_stall;
     else if (test_name == "preempt")
       test_preempt;
+    else if (test_name == "window")
+      test_window;
     else if (test_name == "im_after_rs")
       test_plain("im_after_rs");
     else if (test_name == "shared")

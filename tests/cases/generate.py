@@ -15,13 +15,16 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 class Process:
     def __init__(self, rs_config, rs_id, rs_period, rs_offset, im_config, im_period, im_offset,
-                 delay=4, amplitude=3000, noise=150, interference=(800, 800, 800, 800)):
+                 delay=4, amplitude=3000, noise=150, interference=(800, 800, 800, 800),
+                 gains=None, interference_gains=None):
         self.registers = dict(enable=1, rs_config=rs_config, rs_id=rs_id, rs_period=rs_period,
                               rs_offset=rs_offset, im_config=im_config, im_period=im_period,
                               im_offset=im_offset, delay=delay)
         self.amplitude = amplitude
         self.noise = noise
         self.interference = interference
+        self.gains = gains
+        self.interference_gains = interference_gains
 
 
 class Case:
@@ -113,6 +116,8 @@ class Case:
     def add_pilots(self, grid, process, subframe, rb, kr):
         registers = process.registers
         channel = self.channel() * process.amplitude / np.sqrt(2)
+        if process.gains is not None:
+            channel = channel * np.asarray(process.gains, dtype=float)[None, None, :]
         l0 = units.first_symbol(registers["rs_config"])
         for pair_kr, pair in units.rs_positions(registers["rs_config"]).items():
             columns = np.nonzero(kr == pair_kr)[0]
@@ -130,11 +135,12 @@ class Case:
     def add_interference(self, grid, process, kr):
         registers = process.registers
         l0 = units.first_symbol(registers["im_config"])
-        scale = np.array(process.interference)
+        scale = np.array(process.interference, dtype=float)
         for position in units.im_positions(registers["im_config"]):
             for column in np.nonzero(kr == position)[0]:
+                gain = 1.0 if process.interference_gains is None else process.interference_gains[column // 12]
                 for half in range(2):
-                    grid[l0 + half, column, :] += scale * (self.rng.normal(size=4) + 1j * self.rng.normal(size=4))
+                    grid[l0 + half, column, :] += gain * scale * (self.rng.normal(size=4) + 1j * self.rng.normal(size=4))
 
     # output
 
@@ -156,6 +162,10 @@ class Case:
             for line in chip.expected_lines(result):
                 handle.write("%018x\n" % line)
             handle.write("f" * 18 + "\n")
+        with open(os.path.join(folder, "memories.hex"), "w") as handle:
+            for line in memory_lines(result.memories):
+                handle.write("%036x\n" % line)
+            handle.write("f" * 36 + "\n")
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write(self.info(config, result))
         return result
@@ -193,6 +203,20 @@ class Case:
             lines.append("  reports %d, words %d, overruns %d" % (
                 sum(last for _, last in result.reports[p]), len(result.reports[p]), result.overruns[p]))
         return "\n".join(lines) + "\n"
+
+
+def memory_lines(memories):
+    """Every value that a u_cov or u_rpt word takes, in order, the last one flagged."""
+    kinds = {"cov": 0, "rpt": 1}
+    entries = [(name, address, value) for name, address, value in memories.history if name in kinds]
+    last = {}
+    for index, (name, address, _) in enumerate(entries):
+        last[(name, address)] = index
+    lines = []
+    for index, (name, address, value) in enumerate(entries):
+        final = last[(name, address)] == index
+        lines.append(value | (address << 128) | (kinds[name] << 136) | (int(final) << 137))
+    return lines
 
 
 def filler(case, n, count):
@@ -294,7 +318,31 @@ def workload():
     return case
 
 
-CASES = [small, im_after_rs, shared, preempt, stall, workload]
+def window():
+    n_rb = 12
+    fall = [2.0 ** (-rb) for rb in range(n_rb)]
+    rise = [2.0 ** (rb - n_rb + 1) for rb in range(n_rb)]
+    quiet = [0.001 if rb % 4 == 1 else 12.0 * 2.0 ** (-rb) for rb in range(n_rb)]
+    processes = [
+        Process(0, 5, 4, 0, 9, 4, 0, amplitude=9000, noise=20, interference=(1500, 900, 2500, 1200),
+                gains=fall, interference_gains=quiet),
+        Process(1, 6, 4, 0, 9, 4, 0, amplitude=20000, noise=2, interference=(1500, 900, 2500, 1200), gains=rise),
+        Process(2, 7, 4, 0, 9, 4, 0, amplitude=300, noise=100, interference=(1500, 900, 2500, 1200)),
+        Process(3, 8, 4, 0, 9, 4, 0, amplitude=6000, noise=400, interference=(1500, 900, 2500, 1200),
+                gains=[1.0 if rb % 2 else 0.05 for rb in range(n_rb)]),
+    ]
+    case = Case("window", 71, n_rb, 1, 176, processes,
+                "Four processes on one CSI-IM resource, searched in four rounds, with channel and interference "
+                "levels that change by up to 2^11 across the band. Meant for window reads during accumulation "
+                "and search.")
+    for n in (0, 80, 160, 240):
+        case.subframe(n)
+        if n < 240:
+            filler(case, n + 1, 15)
+    return case
+
+
+CASES = [small, im_after_rs, shared, preempt, stall, workload, window]
 
 
 def main(names):
