@@ -190,11 +190,15 @@ module csi_former (
     reg [1:0] term_antenna;
     reg       sum_valid;
     reg [1:0] sum_antenna;
+    reg       low_valid;
+    reg [1:0] low_antenna;
+    reg       resolved_valid;
+    reg [1:0] resolved_antenna;
 
     assign mantissa_valid = scale_valid;
     assign mantissa_antenna = scale_antenna;
-    assign total_valid = sum_valid;
-    assign total_antenna = sum_antenna;
+    assign total_valid = resolved_valid;
+    assign total_antenna = resolved_antenna;
 
     wire clk_tags;
     csi_clock_gate u_gate_tags (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(clk_tags));
@@ -214,6 +218,8 @@ module csi_former (
             scaled_valid <= 1'b0;
             term_valid <= 1'b0;
             sum_valid <= 1'b0;
+            low_valid <= 1'b0;
+            resolved_valid <= 1'b0;
         end else begin
             noise_read_valid <= fcov_gnt;
             noise_valid <= noise_read_valid;
@@ -228,6 +234,8 @@ module csi_former (
             scaled_valid <= scaled_half_valid;
             term_valid <= scaled_valid;
             sum_valid <= term_valid;
+            low_valid <= sum_valid;
+            resolved_valid <= low_valid;
         end
         noise_read_antenna <= noise_issue;
         noise_antenna <= noise_read_antenna;
@@ -243,6 +251,8 @@ module csi_former (
         scaled_antenna <= scaled_half_antenna;
         term_antenna <= scaled_antenna;
         sum_antenna <= term_antenna;
+        low_antenna <= sum_antenna;
+        resolved_antenna <= low_antenna;
     end
 
     // noise power, zero counts as one
@@ -330,82 +340,150 @@ module csi_former (
         column_im <= column_word[31:16];
     end
 
-    // half products, column part split at bit 8
-    wire signed [23:0] row_re_wide = {{8{row_re[15]}}, row_re};
-    wire signed [23:0] row_im_wide = {{8{row_im[15]}}, row_im};
-    wire signed [23:0] column_re_low = {16'd0, column_re[7:0]};
-    wire signed [23:0] column_re_high = {{16{column_re[15]}}, column_re[15:8]};
-    wire signed [23:0] column_im_low = {16'd0, column_im[7:0]};
-    wire signed [23:0] column_im_high = {{16{column_im[15]}}, column_im[15:8]};
+    // four products of one antenna, each reduced to a carry-save pair
+    wire [33*16-1:0] rows_rr;
+    wire [33*16-1:0] rows_ii;
+    wire [33*16-1:0] rows_ri;
+    wire [33*16-1:0] rows_ir;
 
-    reg signed [23:0] half_rr_low;
-    reg signed [23:0] half_rr_high;
-    reg signed [23:0] half_ii_low;
-    reg signed [23:0] half_ii_high;
-    reg signed [23:0] half_ri_low;
-    reg signed [23:0] half_ri_high;
-    reg signed [23:0] half_ir_low;
-    reg signed [23:0] half_ir_high;
+    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_rr (.value(row_re), .weight(column_re), .rows(rows_rr));
+    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_ii (.value(row_im), .weight(column_im), .rows(rows_ii));
+    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_ri (.value(row_re), .weight(column_im), .rows(rows_ri));
+    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_ir (.value(row_im), .weight(column_re), .rows(rows_ir));
+
+    wire [32:0] half_rr_sum_next;
+    wire [32:0] half_rr_carry_next;
+    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_rr (.rows(rows_rr), .sum(half_rr_sum_next), .carry(half_rr_carry_next));
+    wire [32:0] half_ii_sum_next;
+    wire [32:0] half_ii_carry_next;
+    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_ii (.rows(rows_ii), .sum(half_ii_sum_next), .carry(half_ii_carry_next));
+    wire [32:0] half_ri_sum_next;
+    wire [32:0] half_ri_carry_next;
+    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_ri (.rows(rows_ri), .sum(half_ri_sum_next), .carry(half_ri_carry_next));
+    wire [32:0] half_ir_sum_next;
+    wire [32:0] half_ir_carry_next;
+    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_ir (.rows(rows_ir), .sum(half_ir_sum_next), .carry(half_ir_carry_next));
+
+    reg [32:0] half_rr_sum;
+    reg [32:0] half_rr_carry;
+    reg [32:0] half_ii_sum;
+    reg [32:0] half_ii_carry;
+    reg [32:0] half_ri_sum;
+    reg [32:0] half_ri_carry;
+    reg [32:0] half_ir_sum;
+    reg [32:0] half_ir_carry;
 
     wire half_enable = run & (select_valid | rst);
 
-    wire clk_half_rr;
-    csi_clock_gate u_gate_half_rr (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_rr));
+    wire clk_half_rr_sum;
+    csi_clock_gate u_gate_half_rr_sum (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_rr_sum));
 
-    always @(posedge clk_half_rr) begin
-        half_rr_low <= row_re_wide * column_re_low;
-        half_rr_high <= row_re_wide * column_re_high;
+    always @(posedge clk_half_rr_sum) begin
+        half_rr_sum <= half_rr_sum_next;
     end
 
-    wire clk_half_ii;
-    csi_clock_gate u_gate_half_ii (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ii));
+    wire clk_half_rr_carry;
+    csi_clock_gate u_gate_half_rr_carry (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_rr_carry));
 
-    always @(posedge clk_half_ii) begin
-        half_ii_low <= row_im_wide * column_im_low;
-        half_ii_high <= row_im_wide * column_im_high;
+    always @(posedge clk_half_rr_carry) begin
+        half_rr_carry <= half_rr_carry_next;
     end
 
-    wire clk_half_ri;
-    csi_clock_gate u_gate_half_ri (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ri));
+    wire clk_half_ii_sum;
+    csi_clock_gate u_gate_half_ii_sum (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ii_sum));
 
-    always @(posedge clk_half_ri) begin
-        half_ri_low <= row_re_wide * column_im_low;
-        half_ri_high <= row_re_wide * column_im_high;
+    always @(posedge clk_half_ii_sum) begin
+        half_ii_sum <= half_ii_sum_next;
     end
 
-    wire clk_half_ir;
-    csi_clock_gate u_gate_half_ir (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ir));
+    wire clk_half_ii_carry;
+    csi_clock_gate u_gate_half_ii_carry (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ii_carry));
 
-    always @(posedge clk_half_ir) begin
-        half_ir_low <= row_im_wide * column_re_low;
-        half_ir_high <= row_im_wide * column_re_high;
+    always @(posedge clk_half_ii_carry) begin
+        half_ii_carry <= half_ii_carry_next;
     end
 
-    // full products
-    reg [31:0] full_rr;
-    reg [31:0] full_ii;
-    reg [31:0] full_ri;
-    reg [31:0] full_ir;
+    wire clk_half_ri_sum;
+    csi_clock_gate u_gate_half_ri_sum (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ri_sum));
+
+    always @(posedge clk_half_ri_sum) begin
+        half_ri_sum <= half_ri_sum_next;
+    end
+
+    wire clk_half_ri_carry;
+    csi_clock_gate u_gate_half_ri_carry (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ri_carry));
+
+    always @(posedge clk_half_ri_carry) begin
+        half_ri_carry <= half_ri_carry_next;
+    end
+
+    wire clk_half_ir_sum;
+    csi_clock_gate u_gate_half_ir_sum (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ir_sum));
+
+    always @(posedge clk_half_ir_sum) begin
+        half_ir_sum <= half_ir_sum_next;
+    end
+
+    wire clk_half_ir_carry;
+    csi_clock_gate u_gate_half_ir_carry (.clk(clk), .enable(half_enable), .test_enable(scan_en), .gated_clk(clk_half_ir_carry));
+
+    always @(posedge clk_half_ir_carry) begin
+        half_ir_carry <= half_ir_carry_next;
+    end
+
+    // q in carry-save form, -x = ~sum + ~carry + 2
+    wire [33*4-1:0] full_re_rows = {half_ii_carry, half_ii_sum, half_rr_carry, half_rr_sum};
+    wire [33*5-1:0] full_im_rows = {33'd2, ~half_ir_carry, ~half_ir_sum, half_ri_carry, half_ri_sum};
+    wire [32:0] full_re_sum_next;
+    wire [32:0] full_re_carry_next;
+    wire [32:0] full_im_sum_next;
+    wire [32:0] full_im_carry_next;
+
+    csi_compress #(.WIDTH(33), .ROWS(4)) u_compress_full_re (.rows(full_re_rows), .sum(full_re_sum_next), .carry(full_re_carry_next));
+    csi_compress #(.WIDTH(33), .ROWS(5)) u_compress_full_im (.rows(full_im_rows), .sum(full_im_sum_next), .carry(full_im_carry_next));
+
+    reg [32:0] full_re_sum;
+    reg [32:0] full_re_carry;
+    reg [32:0] full_im_sum;
+    reg [32:0] full_im_carry;
 
     wire full_enable = run & (half_valid | rst);
 
-    wire clk_full_real;
-    csi_clock_gate u_gate_full_real (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_real));
+    wire clk_full_re_sum;
+    csi_clock_gate u_gate_full_re_sum (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_re_sum));
 
-    always @(posedge clk_full_real) begin
-        full_rr <= {half_rr_high, 8'd0} + {{8{half_rr_low[23]}}, half_rr_low};
-        full_ii <= {half_ii_high, 8'd0} + {{8{half_ii_low[23]}}, half_ii_low};
+    always @(posedge clk_full_re_sum) begin
+        full_re_sum <= full_re_sum_next;
     end
 
-    wire clk_full_imag;
-    csi_clock_gate u_gate_full_imag (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_imag));
+    wire clk_full_re_carry;
+    csi_clock_gate u_gate_full_re_carry (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_re_carry));
 
-    always @(posedge clk_full_imag) begin
-        full_ri <= {half_ri_high, 8'd0} + {{8{half_ri_low[23]}}, half_ri_low};
-        full_ir <= {half_ir_high, 8'd0} + {{8{half_ir_low[23]}}, half_ir_low};
+    always @(posedge clk_full_re_carry) begin
+        full_re_carry <= full_re_carry_next;
+    end
+
+    wire clk_full_im_sum;
+    csi_clock_gate u_gate_full_im_sum (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_im_sum));
+
+    always @(posedge clk_full_im_sum) begin
+        full_im_sum <= full_im_sum_next;
+    end
+
+    wire clk_full_im_carry;
+    csi_clock_gate u_gate_full_im_carry (.clk(clk), .enable(full_enable), .test_enable(scan_en), .gated_clk(clk_full_im_carry));
+
+    always @(posedge clk_full_im_carry) begin
+        full_im_carry <= full_im_carry_next;
     end
 
     // q = conj(h_i) h_k, with the reciprocal and shift of its antenna
+    wire [32:0] cross_re_next;
+    wire [32:0] cross_im_next;
+
+    csi_add_select #(.WIDTH(33), .CHUNK(11)) u_add_cross_re (.a(full_re_sum), .b(full_re_carry), .carry_in(1'b0), .sum(cross_re_next));
+    csi_add_select #(.WIDTH(33), .CHUNK(11)) u_add_cross_im (.a(full_im_sum), .b(full_im_carry), .carry_in(1'b0), .sum(cross_im_next));
+
     reg [32:0] cross_re;
     reg [32:0] cross_im;
     reg [11:0] cross_recip;
@@ -417,7 +495,7 @@ module csi_former (
     csi_clock_gate u_gate_cross_re (.clk(clk), .enable(cross_enable), .test_enable(scan_en), .gated_clk(clk_cross_re));
 
     always @(posedge clk_cross_re) begin
-        cross_re <= {full_rr[31], full_rr} + {full_ii[31], full_ii};
+        cross_re <= cross_re_next;
         cross_recip <= antenna_recip[12*full_antenna +: 12];
     end
 
@@ -425,43 +503,66 @@ module csi_former (
     csi_clock_gate u_gate_cross_im (.clk(clk), .enable(cross_enable), .test_enable(scan_en), .gated_clk(clk_cross_im));
 
     always @(posedge clk_cross_im) begin
-        cross_im <= {full_ri[31], full_ri} - {full_ir[31], full_ir};
+        cross_im <= cross_im_next;
         cross_shift <= antenna_shift[6*full_antenna +: 6];
     end
 
-    // weight half products, q split at bit 17
-    // |q| <= 2^31, so the upper half and its product fit in 27 bits
-    wire [28:0] recip_unsigned = {17'd0, cross_recip};
-    wire signed [26:0] recip_signed = {15'd0, cross_recip};
-    wire signed [26:0] cross_re_high = {{11{cross_re[32]}}, cross_re[32:17]};
-    wire signed [26:0] cross_im_high = {{11{cross_im[32]}}, cross_im[32:17]};
+    // weighted q, |q| <= 2^31 so q r fits in 44 bits
+    wire [44*12-1:0] rows_scaled_re;
+    wire [44*12-1:0] rows_scaled_im;
+    wire [43:0] scaled_re_sum_next;
+    wire [43:0] scaled_re_carry_next;
+    wire [43:0] scaled_im_sum_next;
+    wire [43:0] scaled_im_carry_next;
 
-    reg        [28:0] scaled_re_low;
-    reg signed [26:0] scaled_re_high;
-    reg        [28:0] scaled_im_low;
-    reg signed [26:0] scaled_im_high;
-    reg        [5:0]  scaled_half_shift;
+    csi_product_rows #(.VALUE_WIDTH(33), .WEIGHT_WIDTH(12), .WIDTH(44), .SIGNED_WEIGHT(0)) u_rows_scaled_re (.value(cross_re), .weight(cross_recip), .rows(rows_scaled_re));
+    csi_product_rows #(.VALUE_WIDTH(33), .WEIGHT_WIDTH(12), .WIDTH(44), .SIGNED_WEIGHT(0)) u_rows_scaled_im (.value(cross_im), .weight(cross_recip), .rows(rows_scaled_im));
+    csi_compress #(.WIDTH(44), .ROWS(12)) u_compress_scaled_re (.rows(rows_scaled_re), .sum(scaled_re_sum_next), .carry(scaled_re_carry_next));
+    csi_compress #(.WIDTH(44), .ROWS(12)) u_compress_scaled_im (.rows(rows_scaled_im), .sum(scaled_im_sum_next), .carry(scaled_im_carry_next));
+
+    reg [43:0] scaled_re_sum;
+    reg [43:0] scaled_re_carry;
+    reg [43:0] scaled_im_sum;
+    reg [43:0] scaled_im_carry;
+    reg [5:0]  scaled_half_shift;
 
     wire scaled_half_enable = run & (cross_valid | rst);
 
-    wire clk_scaled_half_re;
-    csi_clock_gate u_gate_scaled_half_re (.clk(clk), .enable(scaled_half_enable), .test_enable(scan_en), .gated_clk(clk_scaled_half_re));
+    wire clk_scaled_re_sum;
+    csi_clock_gate u_gate_scaled_re_sum (.clk(clk), .enable(scaled_half_enable), .test_enable(scan_en), .gated_clk(clk_scaled_re_sum));
 
-    always @(posedge clk_scaled_half_re) begin
-        scaled_re_low <= {12'd0, cross_re[16:0]} * recip_unsigned;
-        scaled_re_high <= cross_re_high * recip_signed;
+    always @(posedge clk_scaled_re_sum) begin
+        scaled_re_sum <= scaled_re_sum_next;
         scaled_half_shift <= cross_shift;
     end
 
-    wire clk_scaled_half_im;
-    csi_clock_gate u_gate_scaled_half_im (.clk(clk), .enable(scaled_half_enable), .test_enable(scan_en), .gated_clk(clk_scaled_half_im));
+    wire clk_scaled_re_carry;
+    csi_clock_gate u_gate_scaled_re_carry (.clk(clk), .enable(scaled_half_enable), .test_enable(scan_en), .gated_clk(clk_scaled_re_carry));
 
-    always @(posedge clk_scaled_half_im) begin
-        scaled_im_low <= {12'd0, cross_im[16:0]} * recip_unsigned;
-        scaled_im_high <= cross_im_high * recip_signed;
+    always @(posedge clk_scaled_re_carry) begin
+        scaled_re_carry <= scaled_re_carry_next;
     end
 
-    // weighted q
+    wire clk_scaled_im_sum;
+    csi_clock_gate u_gate_scaled_im_sum (.clk(clk), .enable(scaled_half_enable), .test_enable(scan_en), .gated_clk(clk_scaled_im_sum));
+
+    always @(posedge clk_scaled_im_sum) begin
+        scaled_im_sum <= scaled_im_sum_next;
+    end
+
+    wire clk_scaled_im_carry;
+    csi_clock_gate u_gate_scaled_im_carry (.clk(clk), .enable(scaled_half_enable), .test_enable(scan_en), .gated_clk(clk_scaled_im_carry));
+
+    always @(posedge clk_scaled_im_carry) begin
+        scaled_im_carry <= scaled_im_carry_next;
+    end
+
+    wire [43:0] scaled_re_next;
+    wire [43:0] scaled_im_next;
+
+    csi_add_select #(.WIDTH(44), .CHUNK(11)) u_add_scaled_re (.a(scaled_re_sum), .b(scaled_re_carry), .carry_in(1'b0), .sum(scaled_re_next));
+    csi_add_select #(.WIDTH(44), .CHUNK(11)) u_add_scaled_im (.a(scaled_im_sum), .b(scaled_im_carry), .carry_in(1'b0), .sum(scaled_im_next));
+
     reg [43:0] scaled_re;
     reg [43:0] scaled_im;
     reg [5:0]  scaled_shift;
@@ -472,7 +573,7 @@ module csi_former (
     csi_clock_gate u_gate_scaled_re (.clk(clk), .enable(scaled_enable), .test_enable(scan_en), .gated_clk(clk_scaled_re));
 
     always @(posedge clk_scaled_re) begin
-        scaled_re <= {scaled_re_high, 17'd0} + {15'd0, scaled_re_low};
+        scaled_re <= scaled_re_next;
         scaled_shift <= scaled_half_shift;
     end
 
@@ -480,7 +581,7 @@ module csi_former (
     csi_clock_gate u_gate_scaled_im (.clk(clk), .enable(scaled_enable), .test_enable(scan_en), .gated_clk(clk_scaled_im));
 
     always @(posedge clk_scaled_im) begin
-        scaled_im <= {scaled_im_high, 17'd0} + {15'd0, scaled_im_low};
+        scaled_im <= scaled_im_next;
     end
 
     // antenna term, shifted by e + 4
@@ -511,31 +612,97 @@ module csi_former (
     wire [41:0] term_re_wide = {{2{term_re[39]}}, term_re};
     wire [41:0] term_im_wide = {{2{term_im[39]}}, term_im};
 
-    reg [41:0] sum_re;
-    reg [41:0] sum_im;
+    wire sum_first = term_antenna == 2'd0;
+
+    reg  [41:0] sum_re_sum;
+    reg  [41:0] sum_re_carry;
+    wire [41:0] sum_re_sum_next;
+    wire [41:0] sum_re_carry_next;
+
+    csi_compress #(.WIDTH(42), .ROWS(3)) u_compress_sum_re (.rows({term_re_wide, sum_re_carry, sum_re_sum}), .sum(sum_re_sum_next), .carry(sum_re_carry_next));
+
+    reg  [41:0] sum_im_sum;
+    reg  [41:0] sum_im_carry;
+    wire [41:0] sum_im_sum_next;
+    wire [41:0] sum_im_carry_next;
+
+    csi_compress #(.WIDTH(42), .ROWS(3)) u_compress_sum_im (.rows({term_im_wide, sum_im_carry, sum_im_sum}), .sum(sum_im_sum_next), .carry(sum_im_carry_next));
 
     wire sum_enable = run & (term_valid | rst);
 
-    wire clk_sum_re;
-    csi_clock_gate u_gate_sum_re (.clk(clk), .enable(sum_enable), .test_enable(scan_en), .gated_clk(clk_sum_re));
+    wire clk_sum_re_sum;
+    csi_clock_gate u_gate_sum_re_sum (.clk(clk), .enable(sum_enable), .test_enable(scan_en), .gated_clk(clk_sum_re_sum));
 
-    always @(posedge clk_sum_re) begin
-        if (term_antenna == 2'd0) begin
-            sum_re <= term_re_wide;
-        end else begin
-            sum_re <= sum_re + term_re_wide;
-        end
+    always @(posedge clk_sum_re_sum) begin
+        sum_re_sum <= sum_first ? term_re_wide : sum_re_sum_next;
     end
 
-    wire clk_sum_im;
-    csi_clock_gate u_gate_sum_im (.clk(clk), .enable(sum_enable), .test_enable(scan_en), .gated_clk(clk_sum_im));
+    wire clk_sum_re_carry;
+    csi_clock_gate u_gate_sum_re_carry (.clk(clk), .enable(sum_enable), .test_enable(scan_en), .gated_clk(clk_sum_re_carry));
 
-    always @(posedge clk_sum_im) begin
-        if (term_antenna == 2'd0) begin
-            sum_im <= term_im_wide;
-        end else begin
-            sum_im <= sum_im + term_im_wide;
-        end
+    always @(posedge clk_sum_re_carry) begin
+        sum_re_carry <= sum_first ? 42'd0 : sum_re_carry_next;
+    end
+
+    wire clk_sum_im_sum;
+    csi_clock_gate u_gate_sum_im_sum (.clk(clk), .enable(sum_enable), .test_enable(scan_en), .gated_clk(clk_sum_im_sum));
+
+    always @(posedge clk_sum_im_sum) begin
+        sum_im_sum <= sum_first ? term_im_wide : sum_im_sum_next;
+    end
+
+    wire clk_sum_im_carry;
+    csi_clock_gate u_gate_sum_im_carry (.clk(clk), .enable(sum_enable), .test_enable(scan_en), .gated_clk(clk_sum_im_carry));
+
+    always @(posedge clk_sum_im_carry) begin
+        sum_im_carry <= sum_first ? 42'd0 : sum_im_carry_next;
+    end
+
+    // resolve the sums, low half first
+    reg [21:0] low_re;
+    reg [20:0] low_re_high_sum;
+    reg [20:0] low_re_high_carry;
+    reg [21:0] low_im;
+    reg [20:0] low_im_high_sum;
+    reg [20:0] low_im_high_carry;
+
+    wire low_enable = run & (sum_valid | rst);
+
+    wire clk_low_re;
+    csi_clock_gate u_gate_low_re (.clk(clk), .enable(low_enable), .test_enable(scan_en), .gated_clk(clk_low_re));
+
+    always @(posedge clk_low_re) begin
+        low_re <= {1'b0, sum_re_sum[20:0]} + {1'b0, sum_re_carry[20:0]};
+        low_re_high_sum <= sum_re_sum[41:21];
+        low_re_high_carry <= sum_re_carry[41:21];
+    end
+
+    wire clk_low_im;
+    csi_clock_gate u_gate_low_im (.clk(clk), .enable(low_enable), .test_enable(scan_en), .gated_clk(clk_low_im));
+
+    always @(posedge clk_low_im) begin
+        low_im <= {1'b0, sum_im_sum[20:0]} + {1'b0, sum_im_carry[20:0]};
+        low_im_high_sum <= sum_im_sum[41:21];
+        low_im_high_carry <= sum_im_carry[41:21];
+    end
+
+    reg [41:0] sum_re;
+    reg [41:0] sum_im;
+
+    wire total_enable = run & (low_valid | rst);
+
+    wire clk_total_re;
+    csi_clock_gate u_gate_total_re (.clk(clk), .enable(total_enable), .test_enable(scan_en), .gated_clk(clk_total_re));
+
+    always @(posedge clk_total_re) begin
+        sum_re <= {low_re_high_sum + low_re_high_carry + {20'd0, low_re[21]}, low_re[20:0]};
+    end
+
+    wire clk_total_im;
+    csi_clock_gate u_gate_total_im (.clk(clk), .enable(total_enable), .test_enable(scan_en), .gated_clk(clk_total_im));
+
+    always @(posedge clk_total_im) begin
+        sum_im <= {low_im_high_sum + low_im_high_carry + {20'd0, low_im[21]}, low_im[20:0]};
     end
 
     // clamp24 and the Gram word

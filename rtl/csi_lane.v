@@ -208,86 +208,140 @@ module csi_lane #(
         entry_re <= input_data[23:0];
     end
 
+    wire [24:0] entry_total_next;
+
+    csi_add_select #(.WIDTH(25), .CHUNK(13)) u_add_entry (.a({input_data[23], input_data[23:0]}), .b({input_data[47], input_data[47:24]}), .carry_in(1'b0), .sum(entry_total_next));
+
     wire clk_entry;
     csi_clock_gate u_gate_entry (.clk(clk), .enable(run & (input_valid | rst)), .test_enable(scan_en), .gated_clk(clk_entry));
 
     always @(posedge clk_entry) begin
         entry_im <= input_data[47:24];
-        entry_total <= {input_data[23], input_data[23:0]} + {input_data[47], input_data[47:24]};
+        entry_total <= entry_total_next;
     end
 
-    // half products, entry parts split at bit 12
-    wire signed [24:0] weight_re_wide = {{13{weight_re[11]}}, weight_re};
-    wire signed [24:0] weight_difference_wide = {{12{weight_difference[12]}}, weight_difference};
-    wire signed [24:0] weight_total_wide = {{12{weight_total[12]}}, weight_total};
-    wire signed [24:0] total_low = {13'd0, entry_total[11:0]};
-    wire signed [24:0] total_high = {{12{entry_total[24]}}, entry_total[24:12]};
-    wire signed [24:0] re_low = {13'd0, entry_re[11:0]};
-    wire signed [24:0] re_high = {{13{entry_re[23]}}, entry_re[23:12]};
-    wire signed [24:0] im_low = {13'd0, entry_im[11:0]};
-    wire signed [24:0] im_high = {{13{entry_im[23]}}, entry_im[23:12]};
+    // rows of the three products, each reduced to a carry-save pair
+    wire [36*12-1:0] rows1;
+    wire [36*13-1:0] rows2;
+    wire [36*13-1:0] rows3;
+    wire [35:0] product1_sum_next;
+    wire [35:0] product1_carry_next;
+    wire [35:0] product2_sum_next;
+    wire [35:0] product2_carry_next;
+    wire [35:0] product3_sum_next;
+    wire [35:0] product3_carry_next;
 
-    reg [24:0] product1_low;
-    reg [24:0] product1_high;
-    reg [24:0] product2_low;
-    reg [24:0] product2_high;
-    reg [24:0] product3_low;
-    reg [24:0] product3_high;
+    csi_product_rows #(.VALUE_WIDTH(25), .WEIGHT_WIDTH(12), .WIDTH(36)) u_rows1 (.value(entry_total), .weight(weight_re), .rows(rows1));
+    csi_product_rows #(.VALUE_WIDTH(24), .WEIGHT_WIDTH(13), .WIDTH(36)) u_rows2 (.value(entry_re), .weight(weight_difference), .rows(rows2));
+    csi_product_rows #(.VALUE_WIDTH(24), .WEIGHT_WIDTH(13), .WIDTH(36)) u_rows3 (.value(entry_im), .weight(weight_total), .rows(rows3));
+
+    csi_compress #(.WIDTH(36), .ROWS(12)) u_compress1 (.rows(rows1), .sum(product1_sum_next), .carry(product1_carry_next));
+    csi_compress #(.WIDTH(36), .ROWS(13)) u_compress2 (.rows(rows2), .sum(product2_sum_next), .carry(product2_carry_next));
+    csi_compress #(.WIDTH(36), .ROWS(13)) u_compress3 (.rows(rows3), .sum(product3_sum_next), .carry(product3_carry_next));
+
+    reg [35:0] product1_sum;
+    reg [35:0] product1_carry;
+    reg [35:0] product2_sum;
+    reg [35:0] product2_carry;
+    reg [35:0] product3_sum;
+    reg [35:0] product3_carry;
 
     wire product_enable = run & (weight_valid | rst);
 
-    wire clk_product1;
-    csi_clock_gate u_gate_product1 (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product1));
+    wire clk_product1_sum;
+    csi_clock_gate u_gate_product1_sum (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product1_sum));
 
-    always @(posedge clk_product1) begin
-        product1_low <= total_low * weight_re_wide;
-        product1_high <= total_high * weight_re_wide;
+    always @(posedge clk_product1_sum) begin
+        product1_sum <= product1_sum_next;
     end
 
-    wire clk_product2;
-    csi_clock_gate u_gate_product2 (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product2));
+    wire clk_product1_carry;
+    csi_clock_gate u_gate_product1_carry (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product1_carry));
 
-    always @(posedge clk_product2) begin
-        product2_low <= re_low * weight_difference_wide;
-        product2_high <= re_high * weight_difference_wide;
+    always @(posedge clk_product1_carry) begin
+        product1_carry <= product1_carry_next;
     end
 
-    wire clk_product3;
-    csi_clock_gate u_gate_product3 (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product3));
+    wire clk_product2_sum;
+    csi_clock_gate u_gate_product2_sum (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product2_sum));
 
-    always @(posedge clk_product3) begin
-        product3_low <= im_low * weight_total_wide;
-        product3_high <= im_high * weight_total_wide;
+    always @(posedge clk_product2_sum) begin
+        product2_sum <= product2_sum_next;
     end
 
-    // real and imaginary halves
-    reg [25:0] partial_re_low;
-    reg [25:0] partial_re_high;
-    reg [25:0] partial_im_low;
-    reg [25:0] partial_im_high;
+    wire clk_product2_carry;
+    csi_clock_gate u_gate_product2_carry (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product2_carry));
+
+    always @(posedge clk_product2_carry) begin
+        product2_carry <= product2_carry_next;
+    end
+
+    wire clk_product3_sum;
+    csi_clock_gate u_gate_product3_sum (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product3_sum));
+
+    always @(posedge clk_product3_sum) begin
+        product3_sum <= product3_sum_next;
+    end
+
+    wire clk_product3_carry;
+    csi_clock_gate u_gate_product3_carry (.clk(clk), .enable(product_enable), .test_enable(scan_en), .gated_clk(clk_product3_carry));
+
+    always @(posedge clk_product3_carry) begin
+        product3_carry <= product3_carry_next;
+    end
+
+    // k1 - k3 and k1 + k2 in carry-save form, -x = ~sum + ~carry + 2
+    wire [36*5-1:0] partial_re_rows = {36'd2, ~product3_carry, ~product3_sum, product1_carry, product1_sum};
+    wire [36*4-1:0] partial_im_rows = {product2_carry, product2_sum, product1_carry, product1_sum};
+    wire [35:0] partial_re_sum_next;
+    wire [35:0] partial_re_carry_next;
+    wire [35:0] partial_im_sum_next;
+    wire [35:0] partial_im_carry_next;
+
+    csi_compress #(.WIDTH(36), .ROWS(5)) u_partial_re (.rows(partial_re_rows), .sum(partial_re_sum_next), .carry(partial_re_carry_next));
+    csi_compress #(.WIDTH(36), .ROWS(4)) u_partial_im (.rows(partial_im_rows), .sum(partial_im_sum_next), .carry(partial_im_carry_next));
+
+    reg [35:0] partial_re_sum;
+    reg [35:0] partial_re_carry;
+    reg [35:0] partial_im_sum;
+    reg [35:0] partial_im_carry;
 
     wire partial_enable = run & (product_valid | rst);
 
-    wire clk_partial_re;
-    csi_clock_gate u_gate_partial_re (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_re));
+    wire clk_partial_re_sum;
+    csi_clock_gate u_gate_partial_re_sum (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_re_sum));
 
-    always @(posedge clk_partial_re) begin
-        partial_re_low <= {product1_low[24], product1_low} - {product3_low[24], product3_low};
-        partial_re_high <= {product1_high[24], product1_high} - {product3_high[24], product3_high};
+    always @(posedge clk_partial_re_sum) begin
+        partial_re_sum <= partial_re_sum_next;
     end
 
-    wire clk_partial_im;
-    csi_clock_gate u_gate_partial_im (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_im));
+    wire clk_partial_re_carry;
+    csi_clock_gate u_gate_partial_re_carry (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_re_carry));
 
-    always @(posedge clk_partial_im) begin
-        partial_im_low <= {product1_low[24], product1_low} + {product2_low[24], product2_low};
-        partial_im_high <= {product1_high[24], product1_high} + {product2_high[24], product2_high};
+    always @(posedge clk_partial_re_carry) begin
+        partial_re_carry <= partial_re_carry_next;
     end
 
-    // complex product dropping 11 bits, high * 2^12 + low shifts to high * 2 + (low >> 11)
-    wire [24:0] complex_re_next = {partial_re_high[23:0], 1'b0} + {{10{partial_re_low[25]}}, partial_re_low[25:11]};
-    wire [24:0] complex_im_next = {partial_im_high[23:0], 1'b0} + {{10{partial_im_low[25]}}, partial_im_low[25:11]};
-    wire [3:0]  unused_partial_sign = {partial_re_high[25:24], partial_im_high[25:24]};
+    wire clk_partial_im_sum;
+    csi_clock_gate u_gate_partial_im_sum (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_im_sum));
+
+    always @(posedge clk_partial_im_sum) begin
+        partial_im_sum <= partial_im_sum_next;
+    end
+
+    wire clk_partial_im_carry;
+    csi_clock_gate u_gate_partial_im_carry (.clk(clk), .enable(partial_enable), .test_enable(scan_en), .gated_clk(clk_partial_im_carry));
+
+    always @(posedge clk_partial_im_carry) begin
+        partial_im_carry <= partial_im_carry_next;
+    end
+
+    // complex product dropping 11 bits
+    wire [35:0] full_re;
+    wire [35:0] full_im;
+
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_full_re (.a(partial_re_sum), .b(partial_re_carry), .carry_in(1'b0), .sum(full_re));
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_full_im (.a(partial_im_sum), .b(partial_im_carry), .carry_in(1'b0), .sum(full_im));
 
     reg [24:0] complex_re;
     reg [24:0] complex_im;
@@ -298,10 +352,10 @@ module csi_lane #(
     csi_clock_gate u_gate_complex (.clk(clk), .enable(run & (partial_valid | rst)), .test_enable(scan_en), .gated_clk(clk_complex));
 
     always @(posedge clk_complex) begin
-        complex_re <= complex_re_next;
-        complex_im <= complex_im_next;
-        complex_re_exact <= partial_re_low[10:0] == 11'd0;
-        complex_im_exact <= partial_im_low[10:0] == 11'd0;
+        complex_re <= full_re[35:11];
+        complex_im <= full_im[35:11];
+        complex_re_exact <= full_re[10:0] == 11'd0;
+        complex_im_exact <= full_im[10:0] == 11'd0;
     end
 
     // beam m accumulators
@@ -313,6 +367,14 @@ module csi_lane #(
     reg [35:0] sum_c_re;
     reg [35:0] sum_c_im;
 
+    wire [35:0] sum_s_next;
+    wire [35:0] sum_c_re_next;
+    wire [35:0] sum_c_im_next;
+
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_s (.a(complex_first ? 36'd0 : sum_s), .b(term_s), .carry_in(1'b0), .sum(sum_s_next));
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_c_re (.a(sum_c_re), .b(term_re), .carry_in(1'b0), .sum(sum_c_re_next));
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_c_im (.a(sum_c_im), .b(term_im), .carry_in(1'b0), .sum(sum_c_im_next));
+
     wire sum_s_enable = complex_valid & (complex_kind != 2'd2);
     wire sum_c_enable = complex_valid & ((complex_kind == 2'd2) | complex_first);
 
@@ -320,11 +382,7 @@ module csi_lane #(
     csi_clock_gate u_gate_sum_s (.clk(clk), .enable(run & (sum_s_enable | rst)), .test_enable(scan_en), .gated_clk(clk_sum_s));
 
     always @(posedge clk_sum_s) begin
-        if (complex_first) begin
-            sum_s <= term_s;
-        end else begin
-            sum_s <= sum_s + term_s;
-        end
+        sum_s <= sum_s_next;
     end
 
     wire clk_sum_c_re;
@@ -334,7 +392,7 @@ module csi_lane #(
         if (complex_first) begin
             sum_c_re <= 36'd0;
         end else begin
-            sum_c_re <= sum_c_re + term_re;
+            sum_c_re <= sum_c_re_next;
         end
     end
 
@@ -345,7 +403,7 @@ module csi_lane #(
         if (complex_first) begin
             sum_c_im <= 36'd0;
         end else begin
-            sum_c_im <= sum_c_im + term_im;
+            sum_c_im <= sum_c_im_next;
         end
     end
 
@@ -386,6 +444,14 @@ module csi_lane #(
     reg [35:0] second_sum_c_re;
     reg [35:0] second_sum_c_im;
 
+    wire [35:0] second_sum_s_next;
+    wire [35:0] second_sum_c_re_next;
+    wire [35:0] second_sum_c_im_next;
+
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_second_s (.a(rotate_first ? 36'd0 : second_sum_s), .b(second_s), .carry_in(1'b0), .sum(second_sum_s_next));
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_second_c_re (.a(second_sum_c_re), .b(second_re), .carry_in(1'b0), .sum(second_sum_c_re_next));
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_second_c_im (.a(second_sum_c_im), .b(second_im), .carry_in(1'b0), .sum(second_sum_c_im_next));
+
     wire second_s_enable = rotate_valid & rotate_rank2 & (rotate_kind != 2'd2);
     wire second_c_enable = rotate_valid & rotate_rank2 & ((rotate_kind == 2'd2) | rotate_first);
 
@@ -393,11 +459,7 @@ module csi_lane #(
     csi_clock_gate u_gate_second_s (.clk(clk), .enable(run & (second_s_enable | rst)), .test_enable(scan_en), .gated_clk(clk_second_s));
 
     always @(posedge clk_second_s) begin
-        if (rotate_first) begin
-            second_sum_s <= second_s;
-        end else begin
-            second_sum_s <= second_sum_s + second_s;
-        end
+        second_sum_s <= second_sum_s_next;
     end
 
     wire clk_second_c_re;
@@ -407,7 +469,7 @@ module csi_lane #(
         if (rotate_first) begin
             second_sum_c_re <= 36'd0;
         end else begin
-            second_sum_c_re <= second_sum_c_re + second_re;
+            second_sum_c_re <= second_sum_c_re_next;
         end
     end
 
@@ -418,7 +480,7 @@ module csi_lane #(
         if (rotate_first) begin
             second_sum_c_im <= 36'd0;
         end else begin
-            second_sum_c_im <= second_sum_c_im + second_im;
+            second_sum_c_im <= second_sum_c_im_next;
         end
     end
 
@@ -485,8 +547,9 @@ module csi_lane #(
 
     wire        form_negate = form_cophase[0] ^ form_cophase[1] ^ form_second;
     wire [35:0] form_twice = {form_c, 1'b0} ^ {36{form_negate}};
-    wire [36:0] power_sum = {form_s, 1'b1} + {form_twice, form_negate};
-    wire        unused_carry_in = power_sum[0];
+    wire [35:0] power_sum;
+
+    csi_add_select #(.WIDTH(36), .CHUNK(12)) u_add_power (.a(form_s), .b(form_twice), .carry_in(form_negate), .sum(power_sum));
 
     reg [35:0] power;
 
@@ -494,7 +557,7 @@ module csi_lane #(
     csi_clock_gate u_gate_power (.clk(clk), .enable(run & (form_active | rst)), .test_enable(scan_en), .gated_clk(clk_power));
 
     always @(posedge clk_power) begin
-        power <= power_sum[36:1];
+        power <= power_sum;
     end
 
     // leading one
@@ -531,10 +594,24 @@ module csi_lane #(
         end
     end
 
+    // local copy of CQI_OFFSET, which only changes while no process is enabled
+    reg [9:0]  offset;
+    reg [15:0] offset_rank1;
+    reg [15:0] offset_rank2;
+
+    wire clk_offset;
+    csi_clock_gate u_gate_offset (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(clk_offset));
+
+    always @(posedge clk_offset) begin
+        offset <= cqi_offset;
+        offset_rank1 <= 16'd0 - {6'd0, offset};
+        offset_rank2 <= 16'd0 - {5'd0, offset, 1'b0} - 16'd32;
+    end
+
     // metrics
     reg  [9:0]  first_layer;
-    wire [15:0] rank1_metric = {6'd0, log_value} - {6'd0, cqi_offset};
-    wire [15:0] rank2_metric = {6'd0, first_layer} + {6'd0, log_value} - {5'd0, cqi_offset, 1'b0} - 16'd32;
+    wire [15:0] rank1_metric = {6'd0, log_value} + offset_rank1;
+    wire [15:0] rank2_metric = {6'd0, first_layer} + {6'd0, log_value} + offset_rank2;
     wire [15:0] metric = info_rank2 ? rank2_metric : rank1_metric;
 
     reg [47:0] staging;
