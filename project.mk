@@ -1,6 +1,6 @@
 # sources, bench and continuous integration
 SIGNOFF_CONFIG = signoff/sanok_csi.toml
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,mutants
 
 include model.mk
 
@@ -16,7 +16,11 @@ bench:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test
 
-ci: test flow-ci check-floorplan-fails
+ci:
+	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory fourstate fourstate-fails
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory check-floorplan-fails PLACED=$(GLOBAL_PLACED)
 
 .PHONY: fourstate fourstate-fails
 
