@@ -16,7 +16,7 @@ Target                  Result
 ======================= =====================================================
 ``make synth``          netlist at the SS corner, cell count in ``build/sanok_csi/synth_cells.txt``
 ``make floorplan``      outline, pins, scan swap, memories, fences, power grid
-``make place``          global and detailed placement, then the flow checks
+``make place``          global and detailed placement, a setup repair on the legal placement (``3_6_place_repair_timing.odb``), then the flow checks and the stall and broadcast slack
 ``make flow-ci``        through global placement, then the flow checks, the
                         floorplan check and ``signoff run --early``
 ``make early``          ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
@@ -60,13 +60,15 @@ as well and the core edge lies on both the row grid and the M4 track grid.
 ================================ =========================================
 Item                             Size
 ================================ =========================================
-front end, west of the wall      20% of the core width
+front end, west of the wall      its share of the cell area (55% at four lanes) of the width not taken by memories and channels
 pin channel                      10 um at every memory pin edge
 memory wall                      3 x (10 + 16.72) = 80.2 um wide, 84 um tall
 north band above the wall        core height less 84 um (33 um at 117 um)
 LLR corridor                     40 um, centred on the core height
 LLR fences                       15 um deep at the west and east edges
 ================================ =========================================
+
+The front end (extractor, estimator, covariance accumulator and former) holds 55% of the standard-cell area at four lanes, so the wall is placed where that share of the width left by the memories and their channels ends (``sanok::front_share``, reported as FLW-0924). A fixed fifth of the width, as first planned for a lane-dominated block, left the covariance accumulator split across the wall (runs/place_lanes4_first.rst).
 
 The memories are found by the wrapper instance names ``u_est_lo``,
 ``u_est_hi``, ``u_cov``, ``u_gram`` and ``u_rpt``. The wall of the three
