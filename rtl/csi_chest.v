@@ -175,6 +175,11 @@ module csi_chest (
     reg [3:0]  serve_hot;
     reg [3:0]  serve_rest;
     reg        serve_final;
+    reg [1:0]  serve_pair;
+    reg        serve_c0;
+    reg        serve_c1;
+    reg        request;
+    reg        write_request;
     reg [3:0]  dirty;
     reg [3:0]  half;
     reg [3:0]  complete_pending;
@@ -194,7 +199,8 @@ module csi_chest (
     wire [3:0] next_one = lowest(serve_rest);
     wire [3:0] next_rest = serve_rest & ~next_one;
     wire [1:0] serve_proc = index_of(serve_hot);
-    wire [1:0] serve_pair = head_pair[2*serve_proc +: 2];
+    wire [1:0] first_pair = head_pair[2*index_of(first_one) +: 2];
+    wire [1:0] next_pair = head_pair[2*index_of(next_one) +: 2];
     wire [3:0] write_one = lowest(write_pending);
     wire       write_half = half[write_proc];
     wire       serving = state == SERVE;
@@ -212,6 +218,11 @@ module csi_chest (
             serve_hot <= 4'd0;
             serve_rest <= 4'd0;
             serve_final <= 1'b0;
+            serve_pair <= 2'd0;
+            serve_c0 <= 1'b0;
+            serve_c1 <= 1'b0;
+            request <= 1'b0;
+            write_request <= 1'b0;
             dirty <= 4'd0;
             half <= 4'd0;
             complete_pending <= 4'd0;
@@ -235,6 +246,9 @@ module csi_chest (
                         serve_hot <= first_one;
                         serve_rest <= first_rest;
                         serve_final <= first_rest == 4'd0;
+                        serve_pair <= first_pair;
+                        serve_c0 <= |(head_c0 & first_one);
+                        serve_c1 <= |(head_c1 & first_one);
                         state <= SERVE;
                     end else if (head_valid & head_marker & sums_open) begin
                         write_pending <= dirty;
@@ -253,6 +267,9 @@ module csi_chest (
                     serve_hot <= next_one;
                     serve_rest <= next_rest;
                     serve_final <= next_rest == 4'd0;
+                    serve_pair <= next_pair;
+                    serve_c0 <= |(head_c0 & next_one);
+                    serve_c1 <= |(head_c1 & next_one);
                     if (serve_final & head_marker) begin
                         write_pending <= dirty | serve_hot;
                         at_marker <= 1'b1;
@@ -282,17 +299,17 @@ module csi_chest (
                 // four picks, and two cycles for the last one to reach the word
                 LOAD: begin
                     load_step <= load_step + 3'd1;
-                    if ((load_step == 3'd5) & write_half) begin
+                    if (load_step == 3'd5) begin
                         load_step <= 3'd0;
-                        state <= READ;
-                    end else if (load_step == 3'd5) begin
-                        load_step <= 3'd0;
-                        state <= WRITE;
+                        request <= 1'b1;
+                        write_request <= ~write_half;
+                        state <= write_half ? READ : WRITE;
                     end
                 end
 
                 READ: begin
                     if (est_gnt) begin
+                        request <= 1'b0;
                         state <= CAPTURE;
                     end
                 end
@@ -302,10 +319,16 @@ module csi_chest (
                 end
 
                 COMBINE: begin
+                    request <= 1'b1;
+                    write_request <= 1'b1;
                     state <= WRITE;
                 end
 
                 WRITE: begin
+                    if (est_gnt) begin
+                        request <= 1'b0;
+                        write_request <= 1'b0;
+                    end
                     if (est_gnt & (write_antenna == 2'd3)) begin
                         write_pending[write_proc] <= 1'b0;
                         dirty[write_proc] <= 1'b0;
@@ -362,8 +385,6 @@ module csi_chest (
 
     // descrambled pilots, held one more cycle for the add
     wire [135:0] pilot_late;
-    wire         serve_c0 = |(head_c0 & serve_hot);
-    wire         serve_c1 = |(head_c1 & serve_hot);
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pilot
@@ -553,8 +574,8 @@ module csi_chest (
         end
     endgenerate
 
-    assign est_req = (state == READ) | (state == WRITE);
-    assign est_we = state == WRITE;
+    assign est_req = request;
+    assign est_we = write_request;
     assign est_addr = {write_proc, current_sb, write_antenna};
     assign est_wdata_lo = word[127:0];
     assign est_wdata_hi = word[255:128];

@@ -86,6 +86,8 @@ module csi_cov (
     reg [3:0] serve_hot;
     reg [3:0] serve_rest;
     reg       serve_final;
+    reg       request;
+    reg       write_request;
     reg [3:0] dirty;
     reg [3:0] sum_valid;
     reg [3:0] half;
@@ -122,6 +124,8 @@ module csi_cov (
             serve_hot <= 4'd0;
             serve_rest <= 4'd0;
             serve_final <= 1'b0;
+            request <= 1'b0;
+            write_request <= 1'b0;
             dirty <= 4'd0;
             sum_valid <= 4'd0;
             half <= 4'd0;
@@ -199,15 +203,14 @@ module csi_cov (
                 end
 
                 LOAD: begin
-                    if (write_half) begin
-                        state <= READ;
-                    end else begin
-                        state <= WRITE;
-                    end
+                    request <= 1'b1;
+                    write_request <= ~write_half;
+                    state <= write_half ? READ : WRITE;
                 end
 
                 READ: begin
                     if (cov_gnt) begin
+                        request <= 1'b0;
                         state <= CAPTURE;
                     end
                 end
@@ -217,10 +220,16 @@ module csi_cov (
                 end
 
                 COMBINE: begin
+                    request <= 1'b1;
+                    write_request <= 1'b1;
                     state <= WRITE;
                 end
 
                 WRITE: begin
+                    if (cov_gnt) begin
+                        request <= 1'b0;
+                        write_request <= 1'b0;
+                    end
                     if (cov_gnt & (write_word == 2'd3)) begin
                         write_pending[write_proc] <= 1'b0;
                         dirty[write_proc] <= 1'b0;
@@ -334,7 +343,7 @@ module csi_cov (
         end
     endfunction
 
-    // operands registered, then 16x16 products in two stages: four byte products, then their sum
+    // registered operands, then 16x16 products in two stages: four byte products, then their sum
     wire [127:0] full_products;
     wire [127:0] products;
 
@@ -423,7 +432,8 @@ module csi_cov (
         end
     endgenerate
 
-    // terms (p0 + p1) >> 6 and (p2 -/+ p3) >> 6 shift in, round 0 ending in slot 0
+    // terms (p0 + p1) >> 6 and (p2 - p3) >> 6, two slots of a word per round
+    // The terms shift in, so round r ends in slot r. The square rounds 0 and 1 add p3.
     wire [431:0] terms;
 
     // the rescale drops the six low bits of each sum
@@ -584,8 +594,8 @@ module csi_cov (
         end
     endgenerate
 
-    assign cov_req = (state == READ) | (state == WRITE);
-    assign cov_we = state == WRITE;
+    assign cov_req = request;
+    assign cov_we = write_request;
     assign cov_addr = {write_proc, current_sb, write_word};
     assign cov_wdata = word;
 
