@@ -18,9 +18,8 @@
     "rtl/csi_weight_rom.v",
     "rtl/csi_select_best.v",
     "rtl/csi_add_select.v",
-    "rtl/csi_compress_level.v",
     "rtl/csi_compress.v",
-    "rtl/csi_product_rows.v",
+    "rtl/csi_multiply.v",
     "rtl/csi_extract.v",
     "rtl/csi_chest.v",
     "rtl/csi_cov.v",

@@ -23,24 +23,54 @@ module csi_compress #(
         end
     endfunction
 
+    function integer groups_at;
+        input integer levels;
+        begin
+            groups_at = (count_after(levels) > 2) ? count_after(levels) / 3 : 0;
+        end
+    endfunction
+
     // six levels take up to 19 rows down to two
-    wire [WIDTH*ROWS-1:0] level1;
-    wire [WIDTH*ROWS-1:0] level2;
-    wire [WIDTH*ROWS-1:0] level3;
-    wire [WIDTH*ROWS-1:0] level4;
-    wire [WIDTH*ROWS-1:0] level5;
-    wire [WIDTH*ROWS-1:0] level6;
+    reg [WIDTH*ROWS-1:0] current;
+    reg [WIDTH*ROWS-1:0] next;
+    reg [WIDTH-1:0]      a;
+    reg [WIDTH-1:0]      b;
+    reg [WIDTH-1:0]      c;
+    reg [WIDTH-1:0]      majority;
+    integer level;
+    integer group;
+    integer r;
 
-    csi_compress_level #(.WIDTH(WIDTH), .ROWS(ROWS), .COUNT(count_after(0))) u_level1 (.rows(rows), .next(level1));
-    csi_compress_level #(.WIDTH(WIDTH), .ROWS(ROWS), .COUNT(count_after(1))) u_level2 (.rows(level1), .next(level2));
-    csi_compress_level #(.WIDTH(WIDTH), .ROWS(ROWS), .COUNT(count_after(2))) u_level3 (.rows(level2), .next(level3));
-    csi_compress_level #(.WIDTH(WIDTH), .ROWS(ROWS), .COUNT(count_after(3))) u_level4 (.rows(level3), .next(level4));
-    csi_compress_level #(.WIDTH(WIDTH), .ROWS(ROWS), .COUNT(count_after(4))) u_level5 (.rows(level4), .next(level5));
-    csi_compress_level #(.WIDTH(WIDTH), .ROWS(ROWS), .COUNT(count_after(5))) u_level6 (.rows(level5), .next(level6));
+    always @(*) begin
+        current = rows;
+        a = {WIDTH{1'b0}};
+        b = {WIDTH{1'b0}};
+        c = {WIDTH{1'b0}};
+        majority = {WIDTH{1'b0}};
+        for (level = 0; level < 6; level = level + 1) begin
+            next = {(WIDTH*ROWS){1'b0}};
+            for (group = 0; group < ROWS / 3; group = group + 1) begin
+                if (group < groups_at(level)) begin
+                    a = current[(3 * group) * WIDTH +: WIDTH];
+                    b = current[(3 * group + 1) * WIDTH +: WIDTH];
+                    c = current[(3 * group + 2) * WIDTH +: WIDTH];
+                    majority = (a & b) | (a & c) | (b & c);
+                    next[(2 * group) * WIDTH +: WIDTH] = a ^ b ^ c;
+                    next[(2 * group + 1) * WIDTH +: WIDTH] = majority << 1;
+                end
+            end
 
-    assign sum = level6[WIDTH-1:0];
-    assign carry = level6[2*WIDTH-1:WIDTH];
+            // rows left over move down unchanged
+            for (r = 0; r < ROWS; r = r + 1) begin
+                if ((r >= 3 * groups_at(level)) && (r < count_after(level))) begin
+                    next[((r >= groups_at(level)) ? r - groups_at(level) : 0) * WIDTH +: WIDTH] = current[r * WIDTH +: WIDTH];
+                end
+            end
+            current = next;
+        end
+    end
 
-    wire unused_level = ^level6[WIDTH*ROWS-1:2*WIDTH];
+    assign sum = current[WIDTH-1:0];
+    assign carry = current[2*WIDTH-1:WIDTH];
 
 endmodule

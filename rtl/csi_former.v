@@ -341,28 +341,19 @@ module csi_former (
     end
 
     // four products of one antenna, each reduced to a carry-save pair
-    wire [33*16-1:0] rows_rr;
-    wire [33*16-1:0] rows_ii;
-    wire [33*16-1:0] rows_ri;
-    wire [33*16-1:0] rows_ir;
-
-    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_rr (.value(row_re), .weight(column_re), .rows(rows_rr));
-    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_ii (.value(row_im), .weight(column_im), .rows(rows_ii));
-    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_ri (.value(row_re), .weight(column_im), .rows(rows_ri));
-    csi_product_rows #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_rows_ir (.value(row_im), .weight(column_re), .rows(rows_ir));
-
     wire [32:0] half_rr_sum_next;
     wire [32:0] half_rr_carry_next;
-    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_rr (.rows(rows_rr), .sum(half_rr_sum_next), .carry(half_rr_carry_next));
     wire [32:0] half_ii_sum_next;
     wire [32:0] half_ii_carry_next;
-    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_ii (.rows(rows_ii), .sum(half_ii_sum_next), .carry(half_ii_carry_next));
     wire [32:0] half_ri_sum_next;
     wire [32:0] half_ri_carry_next;
-    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_ri (.rows(rows_ri), .sum(half_ri_sum_next), .carry(half_ri_carry_next));
     wire [32:0] half_ir_sum_next;
     wire [32:0] half_ir_carry_next;
-    csi_compress #(.WIDTH(33), .ROWS(16)) u_compress_ir (.rows(rows_ir), .sum(half_ir_sum_next), .carry(half_ir_carry_next));
+
+    csi_multiply #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_multiply_rr (.value(row_re), .weight(column_re), .sum(half_rr_sum_next), .carry(half_rr_carry_next));
+    csi_multiply #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_multiply_ii (.value(row_im), .weight(column_im), .sum(half_ii_sum_next), .carry(half_ii_carry_next));
+    csi_multiply #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_multiply_ri (.value(row_re), .weight(column_im), .sum(half_ri_sum_next), .carry(half_ri_carry_next));
+    csi_multiply #(.VALUE_WIDTH(16), .WEIGHT_WIDTH(16), .WIDTH(33)) u_multiply_ir (.value(row_im), .weight(column_re), .sum(half_ir_sum_next), .carry(half_ir_carry_next));
 
     reg [32:0] half_rr_sum;
     reg [32:0] half_rr_carry;
@@ -508,17 +499,13 @@ module csi_former (
     end
 
     // weighted q, |q| <= 2^31 so q r fits in 44 bits
-    wire [44*12-1:0] rows_scaled_re;
-    wire [44*12-1:0] rows_scaled_im;
     wire [43:0] scaled_re_sum_next;
     wire [43:0] scaled_re_carry_next;
     wire [43:0] scaled_im_sum_next;
     wire [43:0] scaled_im_carry_next;
 
-    csi_product_rows #(.VALUE_WIDTH(33), .WEIGHT_WIDTH(12), .WIDTH(44), .SIGNED_WEIGHT(0)) u_rows_scaled_re (.value(cross_re), .weight(cross_recip), .rows(rows_scaled_re));
-    csi_product_rows #(.VALUE_WIDTH(33), .WEIGHT_WIDTH(12), .WIDTH(44), .SIGNED_WEIGHT(0)) u_rows_scaled_im (.value(cross_im), .weight(cross_recip), .rows(rows_scaled_im));
-    csi_compress #(.WIDTH(44), .ROWS(12)) u_compress_scaled_re (.rows(rows_scaled_re), .sum(scaled_re_sum_next), .carry(scaled_re_carry_next));
-    csi_compress #(.WIDTH(44), .ROWS(12)) u_compress_scaled_im (.rows(rows_scaled_im), .sum(scaled_im_sum_next), .carry(scaled_im_carry_next));
+    csi_multiply #(.VALUE_WIDTH(33), .WEIGHT_WIDTH(12), .WIDTH(44), .SIGNED_WEIGHT(0)) u_multiply_scaled_re (.value(cross_re), .weight(cross_recip), .sum(scaled_re_sum_next), .carry(scaled_re_carry_next));
+    csi_multiply #(.VALUE_WIDTH(33), .WEIGHT_WIDTH(12), .WIDTH(44), .SIGNED_WEIGHT(0)) u_multiply_scaled_im (.value(cross_im), .weight(cross_recip), .sum(scaled_im_sum_next), .carry(scaled_im_carry_next));
 
     reg [43:0] scaled_re_sum;
     reg [43:0] scaled_re_carry;

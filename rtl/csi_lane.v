@@ -221,9 +221,6 @@ module csi_lane #(
     end
 
     // rows of the three products, each reduced to a carry-save pair
-    wire [36*12-1:0] rows1;
-    wire [36*13-1:0] rows2;
-    wire [36*13-1:0] rows3;
     wire [35:0] product1_sum_next;
     wire [35:0] product1_carry_next;
     wire [35:0] product2_sum_next;
@@ -231,13 +228,9 @@ module csi_lane #(
     wire [35:0] product3_sum_next;
     wire [35:0] product3_carry_next;
 
-    csi_product_rows #(.VALUE_WIDTH(25), .WEIGHT_WIDTH(12), .WIDTH(36)) u_rows1 (.value(entry_total), .weight(weight_re), .rows(rows1));
-    csi_product_rows #(.VALUE_WIDTH(24), .WEIGHT_WIDTH(13), .WIDTH(36)) u_rows2 (.value(entry_re), .weight(weight_difference), .rows(rows2));
-    csi_product_rows #(.VALUE_WIDTH(24), .WEIGHT_WIDTH(13), .WIDTH(36)) u_rows3 (.value(entry_im), .weight(weight_total), .rows(rows3));
-
-    csi_compress #(.WIDTH(36), .ROWS(12)) u_compress1 (.rows(rows1), .sum(product1_sum_next), .carry(product1_carry_next));
-    csi_compress #(.WIDTH(36), .ROWS(13)) u_compress2 (.rows(rows2), .sum(product2_sum_next), .carry(product2_carry_next));
-    csi_compress #(.WIDTH(36), .ROWS(13)) u_compress3 (.rows(rows3), .sum(product3_sum_next), .carry(product3_carry_next));
+    csi_multiply #(.VALUE_WIDTH(25), .WEIGHT_WIDTH(12), .WIDTH(36)) u_multiply1 (.value(entry_total), .weight(weight_re), .sum(product1_sum_next), .carry(product1_carry_next));
+    csi_multiply #(.VALUE_WIDTH(24), .WEIGHT_WIDTH(13), .WIDTH(36)) u_multiply2 (.value(entry_re), .weight(weight_difference), .sum(product2_sum_next), .carry(product2_carry_next));
+    csi_multiply #(.VALUE_WIDTH(24), .WEIGHT_WIDTH(13), .WIDTH(36)) u_multiply3 (.value(entry_im), .weight(weight_total), .sum(product3_sum_next), .carry(product3_carry_next));
 
     reg [35:0] product1_sum;
     reg [35:0] product1_carry;
