@@ -191,7 +191,7 @@ With the Gram matrix split into 4x4 blocks ``[[A, B], [B^H, D]]``, beam m gives 
 Lane
 ----
 
-Lane l evaluates hypothesis ``h = pass * LANES + l`` in each pass. It has two weight paths, one for beam m and one for beam m' (rank 2 only). Because ``m' = m + 8``, the weight of the second path is the first path's turned by ``j^d`` with ``d = (k mod 4) - (i mod 4)``, exactly in the rounded table too, so the second path takes the first path's product, turns it by quarters and keeps its own accumulators. These are gated off in rank-1 passes. The complex product uses three real 24x12 multiplies, each split over two register stages.
+Lane l evaluates hypothesis ``h = pass * LANES + l`` in each pass. It has two weight paths, one for beam m and one for beam m' (rank 2 only). Because ``m' = m + 8``, the weight of the second path is the first path's turned by ``j^d`` with ``d = (k mod 4) - (i mod 4)``, exactly in the rounded table too, so the second path takes the first path's product, turns it by quarters and keeps its own accumulators. These are gated off in rank-1 passes. The complex product uses three real 24x12 multiplies. Each forms its partial-product rows and reduces them to a sum and a carry word in one register stage, merges those in a second and adds them in a third. Wide adds, the accumulators included, are split into carry-select chunks of 11 to 14 bits. The former's products are built the same way, and its antenna sum is kept as a sum and a carry word and resolved in two stages.
 
 For entry (i, k) the weight is ``u = w(t)`` with ``t = m * ((k mod 4) - (i mod 4)) mod 32``, from the table ``w(t) = (round(2047 cos(2 pi t / 32)), round(2047 sin(2 pi t / 32)))`` of 12-bit values. The product ``p = (G * u) >> 11`` (complex product, each part shifted) is added into one of two 36-bit accumulators:
 
