@@ -124,7 +124,7 @@ The extractor writes one entry per selected beat, whatever the number of process
 - the subband,
 - the marker flag.
 
-The FIFO has eight entries. The head entry stays until the estimator has served every process of its CSI-RS mask and the covariance accumulator every process of its CSI-IM mask, lowest index first. The estimator takes about two cycles per process and the covariance accumulator, which shares four multipliers over eight rounds, about eleven. At the input's real rate of about one beat in 66 cycles the FIFO stays nearly empty. Beats that arrive back to back are held back by ``elem_tready``. Both units see the marker entries.
+The FIFO has eight entries. The head entry stays until the estimator has served every process of its CSI-RS mask and the covariance accumulator every process of its CSI-IM mask, lowest index first. The estimator takes about two cycles per process and the covariance accumulator, which shares four multipliers over eight rounds, about twelve. At the input's real rate of about one beat in 66 cycles the FIFO stays nearly empty. Beats that arrive back to back are held back by ``elem_tready``. Both units see the marker entries.
 
 ``elem_tready`` is a register. The input register and the selection stage hold up to two beats that are past the port and not yet in the FIFO, so ``elem_tready`` is cleared for the next cycle when the free entries, counted after this cycle's write and read, are three or fewer. No accepted beat is lost, because at most two more beats arrive after ``elem_tready`` falls.
 
