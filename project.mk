@@ -45,3 +45,19 @@ unit-map:
 report-paths:
 	REPORT_ODB=$(PLACED) $(OPENROAD) -log $(BUILD_DIR)/report_paths.log flow/report_paths.tcl
 	grep -E "^(worst slack|tns|stall|broadcast)" $(BUILD_DIR)/report_paths.log | tee $(BUILD_DIR)/report_paths.txt
+
+# global route ahead of the clock tree: congestion and the LLR middle leg's layers
+.PHONY: route-probe
+route-probe:
+	mkdir -p $(BUILD_DIR)/route_probe
+	PROBE_ODB=$(PLACED) PROBE_DIR=$(BUILD_DIR)/route_probe $(OPENROAD) -log $(BUILD_DIR)/route_probe/route.log flow/route_probe.tcl
+	python3 flow/llr_layers.py $(BUILD_DIR)/route_probe/route.guide $(BUILD_DIR)/route_probe/llr_nets.txt | tee $(BUILD_DIR)/route_probe/llr_layers.txt
+
+# SLVT share of the placed cells, at most 28% (the modem's leakage budget)
+.PHONY: vt-share vt-share-fails
+vt-share:
+	openroad -python -no_splash -exit scripts/vt_share.py --odb $(PLACED)
+
+# The check must fail when the limit is below the share.
+vt-share-fails:
+	! openroad -python -no_splash -exit scripts/vt_share.py --odb $(PLACED) --limit 1

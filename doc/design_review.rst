@@ -61,7 +61,7 @@ The plan of the block was reviewed against the requirements before the design wo
      - M7 is vertical in this kit, so the LLR middle leg could not run on it over the macros.
      - minor
      - The middle leg runs on M6 in a 40 um band, with M7 for jogs only.
-     - congestion map of the first global route (to come with the routed run)
+     - global route of the placed block (``make route-probe``), runs/place_lanes4_second.rst
    * - R11
      - ``set_max_delay -datapath_only`` is not an option of this timer.
      - minor
@@ -106,4 +106,4 @@ The plan of the block was reviewed against the requirements before the design wo
      - The output stage keeps its state through ``rst_n``, so after power-up it could offer a report that was never made.
      - serious
      - While both resets are asserted, which the interface requires at power-up, the output stage is cleared without condition.
-     - four-state simulation after reset (to come with the sign-off scripts), ``reset_clk``
+     - ``make fourstate`` (four-state Icarus simulation after power-up, seen to fail by ``make fourstate-fails``), ``reset_clk``

@@ -50,6 +50,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
 
 # routing: signals up to M7, M8 and M9 carry the supply
 export MIN_ROUTING_LAYER = M2
