@@ -9,7 +9,7 @@ Run                        Commit      Stage reached           WNS (ps)     TNS 
 flow_bringup               574dc73     detailed placement      -668.6       -85,984        9.25      not run   --     development netlist, not the block
 cell_count                 b6a0987     synthesis               --           --             --        --        --     22,295 um2 (four lanes), 25,276 (six)
 place_lanes4_first         b6a0987     detailed placement      -282.5       -656,809       not run   not run   --     24,866 um2
-place_lanes4_first         b6a0987     repair after placement  -107.6       -207,128       not run   0         --     24,900 um2
+place_lanes4_first         b6a0987     repair after placement  -107.6       -207,128       not run   0         --     about 24,890 um2
 place_lanes4_second        0732cec     repair after placement  -7.7         -15.3          9.79      0         --     24,419 um2
 =========================  ==========  ======================  ===========  =============  ========  ========  =====  ===========
 
