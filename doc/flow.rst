@@ -11,19 +11,21 @@ database under ``build/sanok_csi/results/asap7/sanok_csi/base/``
 Targets
 -------
 
-======================= =====================================================
-Target                  Result
-======================= =====================================================
-``make synth``          netlist at the SS corner, cell count in ``build/sanok_csi/synth_cells.txt``
-``make floorplan``      outline, pins, scan swap, memories, fences, power grid
-``make place``          global and detailed placement, a setup repair on the legal placement (``3_6_place_repair_timing.odb``), then the flow checks and the stall and broadcast slack
-``make flow-ci``        through global placement, then the flow checks, the
-                        floorplan check and ``signoff run --early``
-``make early``          ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
-``make check-floorplan`` floorplan targets on ``PLACED``
-``make check-floorplan-fails`` the floorplan check on a rotated memory, which must fail
-``make image``          placement picture of ``PLACED``, drawn by KLayout
-======================= =====================================================
+================================ ============================================================
+Target                           Result
+================================ ============================================================
+``make synth``                   netlist at the SS corner, cell count in ``build/sanok_csi/synth_cells.txt``
+``make floorplan``               outline, pins, scan swap, memories, fences, power grid
+``make place``                   global and detailed placement, a setup repair on the legal placement (``3_6_place_repair_timing.odb``), then the flow checks and the stall and broadcast slack
+``make flow-ci``                 through global placement, then the flow checks, the floorplan check and ``signoff run --early``
+``make early``                   ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
+``make check-floorplan``         floorplan targets on ``PLACED``
+``make check-floorplan-fails``   the floorplan check on a rotated memory, which must fail
+``make image``                   placement picture of ``PLACED``, drawn by KLayout
+``make unit-map``                placement picture of ``PLACED`` coloured by unit
+``make route-probe``             global route of ``PLACED`` ahead of the clock tree, with the LLR middle leg's layers
+``make vt-share``                SLVT share of ``PLACED``, at most 28%
+================================ ============================================================
 
 The RTL file list comes from ``design.json`` when it exists and otherwise from
 ``rtl/*.v``. It can be given as ``RTL_FILES``, and ``BUILD_DIR`` moves the build.

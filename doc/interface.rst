@@ -42,12 +42,12 @@ Element input
 
 The element input is an AXI4-Stream slave. A beat is transferred in a cycle in which ``elem_tvalid`` and ``elem_tready`` are both high. Each beat carries one resource element for the four receive antennas.
 
-=================  ==========================================
-Bits               Content
-=================  ==========================================
-``[32a+15:32a]``   In-phase sample of antenna a (a = 0 to 3), signed
-``[32a+31:32a+16]`` Quadrature sample of antenna a, signed
-=================  ==========================================
+====================  ==========================================
+Bits                  Content
+====================  ==========================================
+``[32a+15:32a]``      In-phase sample of antenna a (a = 0 to 3), signed
+``[32a+31:32a+16]``   Quadrature sample of antenna a, signed
+====================  ==========================================
 
 The elements of one OFDM symbol arrive in subcarrier order, starting at the lowest subcarrier of the band, ``12 * N_RB`` beats in all, and ``elem_tlast`` marks the last one. A subframe has 14 symbols (normal cyclic prefix). The first beat of each subframe carries ``elem_tuser[0] = 1``, the subframe number in ``elem_tuser[4:1]`` (0 to 9) and the system frame number in ``elem_tuser[14:5]`` (0 to 1023). On every other beat ``elem_tuser`` is ignored. After a reset the block ignores beats until the first beat with ``elem_tuser[0] = 1``. A symbol with more or fewer beats than ``12 * N_RB`` is taken as it comes: positions are counted from the start of the symbol, and ``elem_tlast`` always ends it.
 
@@ -65,20 +65,20 @@ The report port is an AXI4-Stream master of 64-bit words. A report has one or tw
 
 A periodic report is one word. An aperiodic report is two words. Word 0 of either:
 
-=========  =================================================================
-Bits       Content
-=========  =================================================================
-``[1:0]``  Process
-``[2]``    1 for an aperiodic report
-``[3]``    Rank minus one
-``[9:4]``  Wideband hypothesis (0 to 47)
-``[11:10]`` Wideband co-phase (0 to 3 for rank 1, 0 or 1 for rank 2)
-``[15:12]`` Wideband CQI (0 to 15)
-``[31:16]`` ``SUBFRAME`` value of the subframe start at which the later of the two measured occasions was taken
-``[47:32]`` Wideband metric of the chosen hypothesis, signed
-``[52:48]`` Number of subbands searched
-``[63:53]`` Zero
-=========  =================================================================
+=============  =================================================================
+Bits           Content
+=============  =================================================================
+``[1:0]``      Process
+``[2]``        1 for an aperiodic report
+``[3]``        Rank minus one
+``[9:4]``      Wideband hypothesis (0 to 47)
+``[11:10]``    Wideband co-phase (0 to 3 for rank 1, 0 or 1 for rank 2)
+``[15:12]``    Wideband CQI (0 to 15)
+``[31:16]``    ``SUBFRAME`` value of the subframe start at which the later of the two measured occasions was taken
+``[47:32]``    Wideband metric of the chosen hypothesis, signed
+``[52:48]``    Number of subbands searched
+``[63:53]``    Zero
+=============  =================================================================
 
 Word 1 of an aperiodic report holds the differential subband CQI of subband s in bits ``[2s+1:2s]``, for s from 0 to 15, and zero in bits ``[63:32]``. The code is 0 for a subband CQI equal to the wideband CQI, 1 for one higher, 2 for two or more higher and 3 for one or more lower. Subbands at or above the number of subbands searched read 0.
 

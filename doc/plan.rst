@@ -15,29 +15,89 @@ The LLR bus (``csi_llr_pipe``) only passes through the block: two register stage
 Units
 -----
 
-==================  ======================================================  ==========  =========
-Module              Function                                                Clock       Stalled
-==================  ======================================================  ==========  =========
-``sanok_csi``       Top level, port registers, reset synchronizers,         both        no
-                    stall decoders, memory wrappers
-``csi_ring_node``   Ring frame decode, forwarding buffer, responses          ring_clk    no
-``csi_regs``        Configuration and status registers, memory windows      clk         no
-``csi_extract``     Position counters, patterns, scrambling, element FIFO   clk         no
-``csi_chest``       Descrambling, CDM despreading, subband sums             clk         yes
-``csi_cov``         CSI-IM outer products, subband sums                      clk         yes
-``csi_former``      Reciprocal table, whitened Gram matrix                   clk         yes
-``csi_bcast``       Gram read sequencer and broadcast pipeline              clk         yes
-``csi_lane``        One hypothesis per pass                                  clk         yes
-``csi_select``      Subband and wideband choice, rank and CQI                clk         yes
-``csi_arbiter``     Process states, deadlines, preemption, report words     clk         no
-``csi_report``      Two-entry output stage                                   clk         no
-``csi_llr_pipe``    Two stages of 257 flops                                  clk         no
-``csi_stall_decode`` Regional copy of the stall sources and its decoder     clk         no
-``csi_sram_256x128``, ``csi_sram_256x64``, ``csi_regfile_128x64``   Memory wrappers   clk   by port
-``csi_clock_gate``  ICG cell wrapper                                        clk         no
-``csi_sync2``       Two-flop synchronizer                                   any         no
-``csi_reset_sync``  Two-flop reset synchronizer                             any         no
-==================  ======================================================  ==========  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Clock
+     - Stalled
+   * - ``sanok_csi``
+     - Top level, port registers, reset synchronizers, stall decoders, memory wrappers
+     - both
+     - no
+   * - ``csi_ring_node``
+     - Ring frame decode, forwarding buffer, responses
+     - ring_clk
+     - no
+   * - ``csi_regs``
+     - Configuration and status registers, memory windows
+     - clk
+     - no
+   * - ``csi_extract``
+     - Position counters, patterns, scrambling, element FIFO
+     - clk
+     - no
+   * - ``csi_chest``
+     - Descrambling, CDM despreading, subband sums
+     - clk
+     - yes
+   * - ``csi_cov``
+     - CSI-IM outer products, subband sums
+     - clk
+     - yes
+   * - ``csi_former``
+     - Reciprocal table, whitened Gram matrix
+     - clk
+     - yes
+   * - ``csi_bcast``
+     - Gram read sequencer and broadcast pipeline
+     - clk
+     - yes
+   * - ``csi_lane``
+     - One hypothesis per pass
+     - clk
+     - yes
+   * - ``csi_select``
+     - Subband and wideband choice, rank and CQI
+     - clk
+     - yes
+   * - ``csi_arbiter``
+     - Process states, deadlines, preemption, report words
+     - clk
+     - no
+   * - ``csi_report``
+     - Two-entry output stage
+     - clk
+     - no
+   * - ``csi_llr_pipe``
+     - Two stages of 257 flops
+     - clk
+     - no
+   * - ``csi_stall_decode``
+     - Regional copy of the stall sources and its decoder
+     - clk
+     - no
+   * - ``csi_sram_256x128``, ``csi_sram_256x64``, ``csi_regfile_128x64``
+     - Memory wrappers
+     - clk
+     - by port
+   * - ``csi_multiply``, ``csi_compress``, ``csi_add_select``
+     - Carry-save products and carry-select adds of the lanes and the former
+     - clk
+     - yes
+   * - ``csi_clock_gate``
+     - ICG cell wrapper
+     - clk
+     - no
+   * - ``csi_sync2``
+     - Two-flop synchronizer
+     - any
+     - no
+   * - ``csi_reset_sync``
+     - Two-flop reset synchronizer
+     - any
+     - no
 
 The lane count is the top-level parameter ``LANES``, which takes 4, 6 or 8 so that the 48 hypotheses fill whole passes. The value in the RTL is 4, the one whose synthesis comes nearest 50,000 cells (runs/cell_count.rst). It is readable in the ``ID`` register.
 
@@ -46,21 +106,21 @@ Number formats
 
 All arithmetic is two's complement. A rescale drops low bits, which is a floor for signed values (an arithmetic shift right), everywhere except at the estimator output, which rounds half up and saturates. Widths are chosen so that no sum overflows in normal use. Where a value can still leave its width, this manual gives a clamp, or the value wraps as a register of that width does (the descrambled pilot of the input pair -32768, -32768, and the wideband sums in ``u_rpt`` for rank 2 at a very large ``CQI_OFFSET``).
 
-===============================  ==============  ================================================
-Quantity                         Format          Where
-===============================  ==============  ================================================
-Input sample (I or Q)            16-bit signed   ``elem_tdata``
-Descrambled pilot                17-bit signed   ``csi_chest``
-Half-occasion pilot sum          20-bit signed   ``csi_chest``, partial in ``u_est_*``
-Channel estimate                 16-bit signed   ``u_est_*``
-Covariance sum                   32-bit          ``u_cov`` (diagonal unsigned, others signed)
-Reciprocal                       12-bit unsigned ``csi_former`` table
-Gram entry                       24-bit signed   ``u_gram``
-Beam weight                      12-bit signed   ``csi_lane`` table
-Lane accumulator                 36-bit signed   ``csi_lane``
-Log metric                       10-bit unsigned ``csi_lane``
-Hypothesis metric                16-bit signed   ``csi_lane`` to ``csi_select``, ``u_rpt``
-===============================  ==============  ================================================
+===============================  ================  ================================================
+Quantity                         Format            Where
+===============================  ================  ================================================
+Input sample (I or Q)            16-bit signed     ``elem_tdata``
+Descrambled pilot                17-bit signed     ``csi_chest``
+Half-occasion pilot sum          20-bit signed     ``csi_chest``, partial in ``u_est_*``
+Channel estimate                 16-bit signed     ``u_est_*``
+Covariance sum                   32-bit            ``u_cov`` (diagonal unsigned, others signed)
+Reciprocal                       12-bit unsigned   ``csi_former`` table
+Gram entry                       24-bit signed     ``u_gram``
+Beam weight                      12-bit signed     ``csi_lane`` table
+Lane accumulator                 36-bit signed     ``csi_lane``
+Log metric                       10-bit unsigned   ``csi_lane``
+Hypothesis metric                16-bit signed     ``csi_lane`` to ``csi_select``, ``u_rpt``
+===============================  ================  ================================================
 
 Element positions
 -----------------
@@ -267,15 +327,15 @@ Rules at the edge of the stalled units:
 Memories
 --------
 
-==========  ==================  ==============================================  ===============================
-Instance    Macro               Contents                                        Users, by priority
-==========  ==================  ==============================================  ===============================
-u_est_lo    fakeram_256x128     estimates of ports 15 to 18, ``{p, sb, a}``     estimator, former
-u_est_hi    fakeram_256x128     estimates of ports 19 to 22, ``{p, sb, a}``     estimator, former
-u_cov       fakeram_256x128     covariance sums, ``{p, sb, w}``                 covariance, former, ring
-u_rpt       fakeram_256x64      ``{p, h}`` wideband sums, ``{p, 48+sb}`` subband results   selector, arbiter, ring
-u_gram      fakeregfile_128x64  Gram matrix, ``{half, e}``                      former writes, broadcast reads
-==========  ==================  ==============================================  ===============================
+==========  ==================  ==========================================================  ===============================
+Instance    Macro               Contents                                                    Users, by priority
+==========  ==================  ==========================================================  ===============================
+u_est_lo    fakeram_256x128     estimates of ports 15 to 18, ``{p, sb, a}``                 estimator, former
+u_est_hi    fakeram_256x128     estimates of ports 19 to 22, ``{p, sb, a}``                 estimator, former
+u_cov       fakeram_256x128     covariance sums, ``{p, sb, w}``                             covariance, former, ring
+u_rpt       fakeram_256x64      wideband sums ``{p, h}``, subband results ``{p, 48+sb}``    selector, arbiter, ring
+u_gram      fakeregfile_128x64  Gram matrix, ``{half, e}``                                  former writes, broadcast reads
+==========  ==================  ==========================================================  ===============================
 
 Each wrapper owns the macro's enables. A user raises a request with its address, write flag and data. The wrapper grants the highest-priority request in the same cycle, drops all enables during a stall for stalled users and during reset, and grants an unstalled user only in a cycle without a stall. Read data appears in the cycle after the grant and stays until the next read. The macro models of the project write without merging old data and keep their output when not enabled.
 
