@@ -1,13 +1,4 @@
-set platform /opt/orfs/flow/platforms/asap7
-foreach vt {L SL} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}VT_SS_nldm_2*.lib*] {
-    read_liberty $library
-  }
-}
-foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$memory.lib
-}
-source $platform/liberty_suppressions.tcl
+source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(CHECK_ODB)
 source $platform/setRC.tcl
 set mode $::env(CHECK_MODE)

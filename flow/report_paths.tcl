@@ -1,14 +1,5 @@
 # worst setup slack through the stall decoders and the broadcast registers
-set platform /opt/orfs/flow/platforms/asap7
-foreach vt {L SL} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}VT_SS_nldm_2*.lib*] {
-    read_liberty $library
-  }
-}
-foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$memory.lib
-}
-source $platform/liberty_suppressions.tcl
+source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(REPORT_ODB)
 read_sdc constraints/sanok_csi_func.sdc
 source $platform/setRC.tcl

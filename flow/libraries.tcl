@@ -1,0 +1,11 @@
+# SS views of the cells in both flavours and of the three memories
+set platform /opt/orfs/flow/platforms/asap7
+foreach vt {L SL} {
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}VT_SS_nldm_2*.lib*] {
+    read_liberty $library
+  }
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$memory.lib
+}
+source $platform/liberty_suppressions.tcl
