@@ -14,6 +14,14 @@ The bench then gained a check of every ``u_cov`` and ``u_rpt`` word over the rin
 
 The window run caught the ring's grant of ``u_cov`` during accumulation (``csi_sram_256x128.v``, ``c_req & ~a_req`` stuck at 1) and a covariance sum bit that no search reads.
 
+On the RTL of the second placement (CI trial at commit ``29d6d3f``, 437 s) the check still passes::
+
+    PASS  mutants      2 of 2 items passed, 437 s
+            all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
+            control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The draw over all modules left the same four survivors as below. The control draw left the two of ``offer`` and a third, ``csi_former.v``: ``rst`` inverted in ``sum_valid | rst``, the enable of a clock gate over the former's low sum word. That term opens the gate during reset so that the reset reaches the word's valid flag, and the inverted form opens it in every cycle but reset. The word is then loaded in cycles where it is not used and is written again before it is read, so no run sees it.
+
 Survivors
 ---------
 
