@@ -20,7 +20,7 @@ On the RTL of the second placement (CI trial at commit ``29d6d3f``, 437 s) the c
             all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
             control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-The draw over all modules left the same four survivors as below. The control draw left the two of ``offer`` and a third, ``csi_former.v``: ``rst`` inverted in ``sum_valid | rst``, the enable of a clock gate over the former's low sum word. That term opens the gate during reset so that the reset reaches the word's valid flag, and the inverted form opens it in every cycle but reset. The word is then loaded in cycles where it is not used and is written again before it is read, so no run sees it.
+The draw over all modules left the same four survivors as below. The control draw left the two of ``offer`` and a third, ``csi_former.v``: ``rst`` inverted in ``sum_valid | rst``, the enable of the clock gates over the former's low sum words. Those registers hold data only, and the next stage takes them in the cycle after they are loaded. With the mutant they are also loaded in every cycle outside reset, but each load lands on the same edge at which the next stage has already taken the earlier value, so no output changes. The ``rst`` term follows the rule that every gate enable includes the reset, and it is redundant where the gated registers have none.
 
 Survivors
 ---------
