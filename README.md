@@ -23,7 +23,7 @@ Colours: extractor orange, estimator vermilion, covariance accumulator pink, for
 | SLVT share | at most 28% of cells | 20.7% | runs/place_lanes4_second.rst |
 | Static IR drop | at most 3% per rail | not yet run | |
 | Scan | eight balanced chains | every flop swapped for an SDFH cell (18,177), chains not yet stitched | runs/place_lanes4_second.rst |
-| Bench | at most twelve runs, under 40 s together | ten runs pass, 56 s together | CI trial at commit 29d6d3f |
+| Bench | at most twelve runs, under 40 s together | ten runs pass, 56 s together | `make test` at commit 29d6d3f |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | runs/mutants.rst |
 | Sign-off | SIGNOFF PASS | not yet run on a routed design | |
 
