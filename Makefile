@@ -70,9 +70,9 @@ check-floorplan-fails:
 		'memory.setPlacementStatus("PLACED")' 'memory.setOrient("R90")' 'memory.setPlacementStatus("FIRM")' \
 		'odb.write_db(db, "$(BUILD_DIR)/rotated_memory.odb")' > $(BUILD_DIR)/rotate_memory.py
 	openroad -python -no_splash -exit $(BUILD_DIR)/rotate_memory.py
-	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(BUILD_DIR)/rotated_memory.odb --config flow/config.mk
+	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(BUILD_DIR)/rotated_memory.odb --config flow/config.mk --legal $(LEGAL)
 	sed 's/^export CORE_ASPECT_RATIO.*/export CORE_ASPECT_RATIO = 1.0/' flow/config.mk > $(BUILD_DIR)/square.mk
-	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config $(BUILD_DIR)/square.mk
+	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config $(BUILD_DIR)/square.mk --legal $(LEGAL)
 
 early:
 	signoff run signoff/sanok_csi.toml --early $(PLACED)

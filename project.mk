@@ -20,7 +20,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory fourstate fourstate-fails
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory check-floorplan-fails PLACED=$(GLOBAL_PLACED)
+	$(MAKE) --no-print-directory check-floorplan-fails PLACED=$(GLOBAL_PLACED) LEGAL=0
 
 .PHONY: fourstate fourstate-fails
 
