@@ -78,5 +78,5 @@ The block is not signed off. What is not done yet:
 - The block has 134,369 cells, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic. The survivors and why they survive are listed in runs/mutants.rst.
 - The bench's ten runs take about 56 s together, over the 40 s asked of them. Half of it is the `window` run, whose final comparison of every `u_cov` and `u_rpt` word takes about 2,500 register reads over the 122.88 MHz ring. That comparison is what catches two of the mutants.
-- CI takes about an hour, most of it synthesis and the timing-driven global placement of 134,000 cells, against an aim of 20 minutes.
+- CI took 42 minutes in a trial on a clean checkout, most of it the mutation check and the timing-driven global placement of 134,000 cells, against an aim of 20 minutes.
 - The SLVT share is measured after placement (`make vt-share`) but not limited by the flow.
