@@ -152,5 +152,5 @@ Constraints
 
 ``constraints/sanok_csi_func.sdc`` and ``constraints/sanok_csi_shift.sdc`` are
 in ps and fF. They are written for both the flow and sign-off, so port delays
-count from ``at_mean_arrival`` of the signoff helper. Before the clock tree that
+count from ``at_mean_arrival`` of the sign-off command's SDC library. Before the clock tree that
 is the clock itself.
