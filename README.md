@@ -77,6 +77,6 @@ The block is not signed off. What is not done yet:
 - Scan chain stitching, the clock tree, routing, fill and GDS, and the whole sign-off run with its own scripts (scan shift simulation, clock skew and insertion delay) have not been run. Hold at FF, IR drop, DRC and LVS are therefore unjudged.
 - The block has 134,369 cells, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic. The survivors and why they survive are listed in runs/mutants.rst.
-- The bench's ten runs take 59 s together on an idle machine, over the 40 s asked of them. The `window` run takes 25 s, most of it a final comparison of every `u_cov` and `u_rpt` word by about 2,500 register reads over the 122.88 MHz ring, and the `workload` run 11 s. The window run is what lifts the mutation check over its bar, and the simulation slowed from about 57 to 20 us of design time per second when the products were rebuilt in carry-save form for timing.
+- The bench's ten runs take 59 s together on an idle machine, over the 40 s asked of them. The `window` run takes 25 s, most of it a final comparison of every `u_cov` and `u_rpt` word by about 2,500 register reads over the 122.88 MHz ring, and the `workload` run 11 s. The window run is what lifts the mutation check over its bar. The simulation became several times slower when the products were rebuilt in carry-save form for timing: the workload run took 1.5 s before and takes 11 s now.
 - CI took 42 minutes in a trial on a clean checkout, most of it the mutation check and the timing-driven global placement of 134,000 cells, against an aim of 20 minutes.
 - The SLVT share is measured after placement (`make vt-share`) but not limited by the flow.
