@@ -49,8 +49,10 @@ $(SUMS)/cts.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stitch.tcl flow/setup.tcl constraints/sanok_csi_func.sdc)
 $(SUMS)/route.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/route_layers.tcl)
+$(SUMS)/drt.sum: FORCE
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk)
 $(SUMS)/eco.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/eco.tcl)
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl)
 $(SUMS)/finish.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/final_pre.tcl)
 
@@ -99,7 +101,7 @@ $(GLOBAL_ROUTED): $(CLOCKED) $(SUMS)/route.sum
 
 ROUTED = $(RESULTS)/5_route.odb
 route: $(ROUTED)
-$(ROUTED): $(GLOBAL_ROUTED)
+$(ROUTED): $(GLOBAL_ROUTED) $(SUMS)/drt.sum
 	$(ORFS_BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO round on the routed database runs in the density-fill step and

@@ -98,16 +98,21 @@ vt-share-fails:
 include views.mk
 include scan.mk
 
-# Full sign-off: the flow to GDS from whatever changed, the sign-off command,
-# then the project's own checks on the final database. RECORD=1 renews
+# Full sign-off: the flow to GDS from whatever changed, then the sign-off
+# command on SIGNOFF_CORES cores and, beside it, the project's own checks on
+# the final database. Fails when either fails. RECORD=1 renews
 # runs/signoff.csv.
 OWN_CHECKS = scan-chains scan-shift fourstate vt-share check-floorplan clock-report report-paths
+SIGNOFF_CORES ?= 12
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory gds
-	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) --out build/signoff/full; echo $$? > build/signoff/full_status
-	$(MAKE) --no-print-directory own-checks
-	exit $$(cat build/signoff/full_status)
+	mkdir -p build/signoff; rm -f build/signoff/full_status; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
+	  echo $$? > build/signoff/full_status; } & \
+	$(MAKE) --no-print-directory own-checks; own=$$?; wait; \
+	full=$$(cat build/signoff/full_status); echo "sign-off command exit $$full, own checks exit $$own"; \
+	test "$$own" -eq 0 && exit "$$full"; exit "$$own"
 
 own-checks:
 	OWN_CHECK_ARGS="PLACED=$(FINAL) LEGAL=1" scripts/own_checks.sh $(OWN_CHECKS)

@@ -16,3 +16,6 @@ export HOLD_SLACK_MARGIN = 10
 # until this hook replaces them
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_pre.tcl
+
+# detailed route and ECO settings
+include $(PROJECT_ROOT)/flow/route.mk

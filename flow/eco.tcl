@@ -18,6 +18,12 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   return
 }
 
+if {$::env(ECO_REPAIR) == 0} {
+  utl::warn FLW 944 "ECO repair is off (ECO_REPAIR = 0 in flow/route.mk): the routed database stands with the slack above"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
 # each net's pins and their places, to find the nets that the repair touches
 proc net_pins {} {
   set pins {}
