@@ -31,7 +31,7 @@ Target                           Result
 ``make eco``                     ECO round on the routed database (``6_1_fill.odb``)
 ``make finish``                  final report and ``6_final.odb``
 ``make gds``                     ``6_final.gds``
-``make signoff``                 the flow to GDS, ``signoff run signoff/sanok_csi.toml``, then the own checks on the final database
+``make signoff``                 the flow to GDS, then ``signoff run signoff/sanok_csi.toml`` on ``SIGNOFF_CORES`` cores (12) with the own checks on the final database beside it
 ``make views``                   hand-off views for the modem top
 ``make flow-ci``                 through global placement, then the flow checks, the floorplan check and ``signoff run --early``
 ``make early``                   ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
@@ -170,9 +170,22 @@ Routing and ECO
 Global and detailed routing use M2 to M7. ``flow/route_layers.tcl`` runs
 ahead of global routing, since the settings of the floorplan stage otherwise
 stay in the database. It keeps half of M2 and 40% of M3 free of global routes
-for pin access and 20% of M4 to M7, and routes the clock on M5 to M7. The ECO round (``flow/eco.tcl``) runs in the flow's density-fill step on
+for pin access and 20% of M4 to M7, and routes the clock on M5 to M7.
+
+The detailed route and ECO settings stand in ``flow/route.mk``, whose sum
+redoes the detailed route and what follows it, never the clock tree or the
+global route. For the first full pass the detailed route stops after its
+first iteration (``DETAILED_ROUTE_END_ITERATION = 1``) and the ECO repair is
+off (``ECO_REPAIR = 0``): that iteration alone took 1 h 38 min at eight threads
+with a 42 GB peak on the first global route, the router's memory grows with
+its threads, and a converged route and a whole sign-off run did not fit one
+working session together. The violations that the stopped route leaves are
+counted by the sign-off run and listed as open.
+
+The ECO round (``flow/eco.tcl``) runs in the flow's density-fill step on
 the routed database. It extracts parasitics with the platform's RCX rules and,
-if setup or hold is violated at either corner, removes the fill cells, repairs,
+if setup or hold is violated at either corner and ``ECO_REPAIR`` is not 0,
+removes the fill cells, repairs,
 legalizes, destroys the wires of every net whose pins changed, routes them again
 and refills. Its result is ``6_1_fill.odb``, from which the final report writes
 ``6_final.odb``. ``flow/final_pre.tcl`` gives M8 and M9 their resistance for
