@@ -32,6 +32,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop after synthesis and stitches the chains once the clock tree is built"
 
+[[retimed]]
+registers = ["u_extract.g_gold[0].seed[0]", "u_extract.g_gold[1].seed[0]", "u_extract.g_gold[2].seed[0]", "u_extract.g_gold[3].seed[0]", "u_ring.main_op[1]"]
+reason = "synthesis replaced each by the constant 1: the seed's lowest bit is the identity's fixed 1, and both operation codes that the ring node loads have their upper bit set"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
