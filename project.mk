@@ -53,6 +53,13 @@ UNIT_MAP ?= runs/placement_units.png
 unit-map:
 	MAP_ODB=$(PLACED) MAP_PNG=$(UNIT_MAP) openroad -python -no_splash -exit flow/unit_map.py
 
+# the routed layout as the flow's final report draws it (with the router's
+# violation markers), scaled down for the repository by ImageMagick
+.PHONY: route-picture
+ROUTE_PICTURE ?= runs/routed.png
+route-picture:
+	convert $(REPORTS)/final_routing.webp.png -resize 1400x -colors 128 $(ROUTE_PICTURE)
+
 # worst setup slack overall, through the stall decoders and through the broadcast registers
 .PHONY: report-paths
 report-paths:

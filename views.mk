@@ -94,6 +94,8 @@ views-pins:
 	$(call views_check_pins,$(VIEWS_DIR)/sanok_csi_pins.def,$(VIEWS_DIR)/sanok_csi_pins.csv)
 
 views-scan-def:
+	$(views_need_odb)
+	$(MAKE) --no-print-directory scan-def SCAN_ODB=$(VIEWS_ODB)
 	$(call views_need,$(VIEWS_SCAN_DEF),make scan-def writes it)
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SCAN_DEF) $(VIEWS_DIR)/sanok_csi_scan.def

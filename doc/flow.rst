@@ -174,11 +174,11 @@ for pin access and 20% of M4 to M7, and routes the clock on M5 to M7.
 
 The detailed route and ECO settings stand in ``flow/route.mk``, whose sum
 redoes the detailed route and what follows it, never the clock tree or the
-global route. For the first full pass the detailed route stops after its
-first iteration (``DETAILED_ROUTE_END_ITERATION = 1``) and the ECO repair is
-off (``ECO_REPAIR = 0``): that iteration alone took 1 h 38 min at eight threads
-with a 42 GB peak on the first global route, the router's memory grows with
-its threads, and a converged route and a whole sign-off run did not fit one
+global route. For the first full pass the detailed route stops early
+(``DETAILED_ROUTE_END_ITERATION = 1``, with which the router runs iterations 0
+and 1) and the ECO repair is off (``ECO_REPAIR = 0``): the two iterations took
+2 h 9 min at eight threads with a 43 GB peak, the router's memory is said to grow with its thread count (not
+measured here), and a converged route and a whole sign-off run did not fit one
 working session together. The violations that the stopped route leaves are
 counted by the sign-off run and listed as open.
 

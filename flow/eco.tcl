@@ -10,7 +10,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-utl::info FLW 940 "routed: worst setup slack [format %.1f $setup_slack] ps, worst hold slack [format %.1f $hold_slack] ps"
+# the timer gives slack in seconds
+utl::info FLW 940 "routed: worst setup slack [format %.1f [expr {$setup_slack * 1e12}]] ps, worst hold slack [format %.1f [expr {$hold_slack * 1e12}]] ps"
 report_tns
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   utl::info FLW 941 "no violation, the routed database stands"
@@ -64,5 +65,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-utl::info FLW 943 "after the ECO: worst setup slack [format %.1f [sta::worst_slack_cmd max]] ps, worst hold slack [format %.1f [sta::worst_slack_cmd min]] ps"
+utl::info FLW 943 "after the ECO: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
