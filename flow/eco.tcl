@@ -1,8 +1,12 @@
 # ECO round on the routed database. The flow's density-fill step has just
-# copied 5_route to 6_1_fill; this hook rewrites 6_1_fill when it repairs.
+# copied 5_route to 6_1_fill; this hook rewrites 6_1_fill.
 
 # Cells added by the repairs after global routing join their supplies here.
+# The database is written before any extraction, because extract_parasitics
+# drops the detailed router's patch wires (the first full pass lost 25 M2
+# shapes and left V1 enclosures open in the GDS that way).
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -15,13 +19,11 @@ utl::info FLW 940 "routed: worst setup slack [format %.1f [expr {$setup_slack * 
 report_tns
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   utl::info FLW 941 "no violation, the routed database stands"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
 if {$::env(ECO_REPAIR) == 0} {
   utl::warn FLW 944 "ECO repair is off (ECO_REPAIR = 0 in flow/route.mk): the routed database stands with the slack above"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
@@ -63,7 +65,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 utl::info FLW 943 "after the ECO: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Not yet run: the repair above works on a database whose patch wires the
+# first extraction dropped, on every net.
