@@ -2,33 +2,33 @@
 
 Sanok-CSI is the CSI process manager and estimator of an LTE-Advanced handset modem. It takes post-FFT resource elements for four receive antennas, measures the channel and the interference of up to four CSI processes, searches the eight-port dual codebook in parallel lanes, and reports rank, PMI and CQI on a 64-bit stream, lending its search core to the process whose report is due first. A 256-bit LLR bus of the modem passes through it in exactly two cycles. The block is hardened in ASAP7 as one flat macro, `sanok_csi`, at 1105.92 MHz, with five SRAM macros.
 
-![Placement after the clock tree and global routing, coloured by unit](runs/route_first_units.png)
+![Routed layout of the first full pass, with the router's violation markers](runs/signoff_first_routed.png)
 
-Colours: extractor orange, estimator vermilion, covariance accumulator pink, former blue, broadcast light blue, lanes green, selector yellow, arbiter and report unit brown, register bank and ring node purple, LLR stages red in their two fences, memories dark grey.
+The routed layout of the first full pass as the flow's final report draws it; the white crosses are the violations that the stopped detailed route left. runs/signoff_first_units.png shows the same database coloured by unit: extractor orange, estimator vermilion, covariance accumulator pink, former blue, broadcast light blue, lanes green, selector yellow, arbiter and report unit brown, register bank and ring node purple, LLR stages red in their two fences, memories dark grey.
 
 ## Targets and results
 
-RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and commit of each are named.
+RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and commit of each are named. The first full pass (runs/signoff_first.rst) ran the flow of commit `66dfb69` from an empty build folder to GDS and the whole sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty | first global route: met by its repair (+0.16 ps with global-route parasitics), -34.8 ps with placement parasitics; second, kept: -110.6 ps on 15 endpoints with global-route parasitics, -25.7 ps with placement parasitics; not yet extracted | runs/route_first.rst |
-| Hold | met at FF | met by the repairs after the clock tree and global routing at SS and FF together, with a 10 ps margin; not yet extracted | runs/cts_first.rst, runs/route_first.rst |
-| Stall paths | reported in each run | +145.5 ps after either global route (placement parasitics, built tree) | runs/route_first.rst |
-| Broadcast registers | reported in each run | +49.9 ps from them and +113.7 ps to them after the second global route (+58.7 and +99.5 after the first) | runs/route_first.rst |
-| Clock tree | the block's own: insertion at most 450 ps, skew at most 120 ps at SS | 325.5 to 420.0 ps, skew 94.5 ps at SS; 194.8 to 255.1 ps at FF | `make clock-report` after the clock tree, runs/cts_first.rst |
+| Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty | sign-off at SS with maximum RC: -4.5 ps on 2 of 55,710 endpoints in `func` (the covariance accumulator's byte products), ECO repair off; +127.8 ps in the own report with the platform's RCX rules | runs/signoff_first.rst, flow `66dfb69` |
+| Hold | met at FF | sign-off: met in `func` at SS, TT and FF; in `shift`, -204.4 ps at SS and -139.9 ps at FF on 30 endpoints of the ring-to-clk crossing, which the shift constraints do not yet except | runs/signoff_first.rst |
+| Stall paths | reported in each run | +377.9 ps on the routed database (extracted, SS) | runs/signoff_first.rst |
+| Broadcast registers | reported in each run | +239.4 ps from them and +323.6 ps to them on the routed database (extracted, SS) | runs/signoff_first.rst |
+| Clock tree | the block's own: insertion at most 450 ps, skew at most 120 ps at SS | routed and extracted: 203.8 to 293.8 ps, skew 89.9 ps at SS; 119.5 to 172.3 ps, skew 52.7 ps at FF; `ring_clk` 87.4 to 88.7 ps at SS | `make clock-report` on `6_final.odb`, runs/signoff_first.rst |
 | Search time | at most 1,920 / lanes + 30 cycles a subband | 480 cycles at four lanes | bench run `test=workload` |
 | Lanes | 4 to 8 | 4, read from the `ID` register | bench run `test=workload` |
-| Size | about 50,000 cells; sign-off bound 150,000 | 134,369 cells after synthesis, 142,603 after global routing | runs/cell_count.rst |
-| Outline | 2:1, 52% at the floorplan | die 305.9 x 152.9 um, 52% set, 58.0% after global routing | `make check-floorplan` on `5_1_grt.odb` |
-| Signal layers | M1 to M7 | global route on M2 to M7 without overflow, 25.2% usage (27.3% in the second, with M2 and M3 partly kept free), M7 at 1.0% or less | runs/route_first.rst |
-| SLVT share | at most 28% of cells | 19.8% | `make vt-share` on `5_1_grt.odb` |
-| Scan | eight chains balanced within one flop | 2,272 to 2,273 flops a chain, the ring_clk flops behind two lockup latches | `make scan-chains` on `5_1_grt.odb` |
-| Static IR drop | at most 3% per rail | not yet run | |
+| Size | about 50,000 cells; sign-off bound 150,000 | 134,369 cells after synthesis (size check passes), 142,774 in the final database as `make vt-share` counts them | runs/cell_count.rst, runs/signoff_first.rst |
+| Outline | 2:1, 52% at the floorplan | die 305.9 x 152.9 um, 52% set, 58.0% in the final database | `make check-floorplan` on `6_final.odb` |
+| Signal layers | M1 to M7 | global route on M2 to M7 without overflow (27.3% usage); detailed route stopped after two iterations with 4,834 violations, 2,622 of them on M2 | runs/signoff_first.rst |
+| SLVT share | at most 28% of cells | 19.8% in the final database | `make vt-share` on `6_final.odb` |
+| Scan | eight chains balanced within one flop | 2,272 to 2,273 flops a chain, the ring_clk flops behind two lockup latches; the shift simulation passes through all eight chains of the final netlist | `make scan-chains`, `make scan-shift` on `6_final`, runs/signoff_first.rst |
+| Static IR drop | at most 3% per rail | VDD 2.61% (18.3 mV), VSS 2.23% (15.6 mV), worst at the Gram memory; static, at 77.7 mW, fed over the 14 M9 pin shapes of each rail | runs/signoff_first.rst |
 | Bench | at most twelve runs, under 40 s together | ten runs pass, 30.4 to 36.2 s of CPU together on the shared machine | runs/bench_time.rst, commit `14c6f8e` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | runs/mutants.rst |
 | Coverage | 90% of lines and of branches | 99.5% of lines, 98.4% of branches, in CI since commit `ae26a9c` | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS | not yet run on a routed design | |
+| Sign-off | SIGNOFF PASS | first full pass: SIGNOFF FAIL, 22 checks passed; routing, drc, lvs, slack, clocks and electrical failed, each in signoff/pending | runs/signoff_first.rst, runs/signoff.csv |
 
 Figures that rest on the memories' typical-only timing views are estimates.
 
@@ -36,7 +36,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 
     signoff run signoff/sanok_csi.toml --only lock,design,bench,mutants,coverage
 
-`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, and the four-state check with its failing case. CI took 21 min 54 s in a trial on a clean checkout of commit `9ae34d1`, while a global route ran beside it. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
+`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, and the four-state check with its failing case. CI took 21 min 54 s in a trial on a clean checkout of commit `9ae34d1`, while a global route ran beside it, and 19 min 49 s at the landing of commit `6536db9`. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Tools
 
@@ -78,11 +78,15 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 
 ## Open items
 
-The block is not signed off, and `make signoff` has not yet given a verdict. What is not done yet:
+The block is not signed off. The first full pass (runs/signoff_first.rst) took the frozen RTL from an empty build folder through the clock tree, global and detailed routing, the final report and the GDS, and ran the whole sign-off run and the own checks on the result: `SIGNOFF FAIL`, with 22 checks passed and routing, drc, lvs, slack, clocks and electrical failed (FAIL rather than OPEN, because the pending list was begun only while the run was under way, with two of those rows). Every failing item stands in signoff/pending with its figure and cause. What is open:
 
-- The detailed route has not finished. Its first pass took 1 h 38 min at eight threads, with a peak of 42 GB, and left 47,995 violations, mostly on M2 and M3 (runs/route_first.rst). It was stopped before the second pass. Global routing now keeps more of M2 and M3 free. Fill, the ECO round, the final report, GDS, the hand-off views on the routed database and the whole sign-off run with its own scripts follow the route. Extracted timing, hold at FF, IR drop, DRC and LVS are therefore unjudged.
-- Checks of the sign-off command already run on the globally routed database pass: placement, macros, size, structure, crossings, and gatesim on the synthesized and that database's netlist (20 of 20 items, 24 minutes). Its grid check found the supply pins of cells added after global routing unconnected; the final report and the ECO stage connect them.
-- The first global route ran with the platform's layer settings from the floorplan stage instead of the block's own, because ORFS reads them there only (runs/route_first.rst). A second global route with the block's settings (commit `edfcb33`) took a fifth of the demand off M2 without overflow, but left setup short on 15 endpoints (-110.6 ps with global-route parasitics) and needed the non-default rule taken off 11 clock root nets. Its database is kept for the next detailed route, with the ECO round meant for those misses.
-- The block has 134,369 cells after synthesis and 142,603 after global routing, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
+- The detailed route was stopped after two iterations (`DETAILED_ROUTE_END_ITERATION = 1` in flow/route.mk) so that the route and the whole sign-off run fit one working session. It left 4,834 violations, 2,622 of them on M2, crowded in the estimator's north-west corner. They fail the routing check, reach the GDS as DRC markers, and give LVS 139 shorts, one of which joins VDD, VSS and two of the estimator's clock root nets. The next route raises the iteration limit.
+- DRC: besides the stopped route's markers, the deck finds 33,102 V1 enclosure markers (V1.M2.EN.2) spread evenly over the 100 of 496 windows that it ran, which stock blocks do not have; their cause is not yet found. 25 M2 wires or vias of the database are missing from the GDS, cause not yet found.
+- The ECO repair was off (`ECO_REPAIR = 0`), because its detailed route would have gone over every violation of the stopped route again. So setup misses by 4.5 ps on 2 endpoints at SS, and 77 pins exceed the 320 ps slew limit at SS. The own report with the platform's RCX rules reads the same database 127.8 ps better than the sign-off does (+127.8 ps worst setup slack); why the two extractions differ by so much is not yet found, so the flow's own slack figures are optimistic until it is.
+- Hold in `shift` misses by 204.4 ps at SS on 30 endpoints from the ring node's write data to the register bank: the shift constraints lack the `func` mode's exceptions for the ring-to-clk crossing. In shift mode a scan flip-flop does not read its D pin, so these checks guard nothing; the shift constraints need an exception with that reason, which the exceptions check then judges.
+- Nine scan ports (`scan_in[6]`, `scan_out[0]` to `scan_out[7]`) reach their flip-flops without a buffer, which the electrical check requires; the scan stitching connects them directly.
+- The ECO stage printed the routed slack in the wrong unit in this run (seconds as picoseconds); it is fixed since commit `37a1bf1`. The stage also wrote the database after an extraction, which dropped the router's patch wires (fixed in commit `de924dc`). Its repair branch has not yet run, and extracts before it repairs, so it too works on a database without patch wires until it is changed.
+- The block has 134,369 cells after synthesis, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. The survivors and why they survive are listed in runs/mutants.rst.
-- The SLVT share is measured (`make vt-share`, 19.8% after global routing) but not limited by the flow.
+- The SLVT share is measured (`make vt-share`, 19.8% in the final database) but not limited by the flow.
+- The detailed route needs 43 GB of the machine's 47 GB at eight threads, so nothing heavy can run beside it.
