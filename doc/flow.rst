@@ -39,6 +39,7 @@ Target                           Result
 ``make check-floorplan-fails``   the floorplan check on a rotated memory, which must fail
 ``make image``                   placement picture of ``PLACED``, drawn by KLayout
 ``make unit-map``                placement picture of ``PLACED`` coloured by unit
+``make route-picture``           the final report's drawing of the routed layout, scaled down by ImageMagick into ``ROUTE_PICTURE``
 ``make route-probe``             global route of ``PLACED`` ahead of the clock tree, with the LLR middle leg's layers
 ``make vt-share``                SLVT share of ``PLACED``, at most 28%
 ================================ ============================================================
@@ -183,7 +184,9 @@ working session together. The violations that the stopped route leaves are
 counted by the sign-off run and listed as open.
 
 The ECO round (``flow/eco.tcl``) runs in the flow's density-fill step on
-the routed database. It extracts parasitics with the platform's RCX rules and,
+the routed database. It writes the database before it extracts parasitics,
+because ``extract_parasitics`` drops the detailed router's patch wires (the
+first full pass lost them that way). It extracts parasitics with the platform's RCX rules and,
 if setup or hold is violated at either corner and ``ECO_REPAIR`` is not 0,
 removes the fill cells, repairs,
 legalizes, destroys the wires of every net whose pins changed, routes them again

@@ -40,7 +40,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 
 ## Tools
 
-The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy.
+The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy; `make route-picture` also needs ImageMagick's `convert`.
 
 ## Layout of the repository
 
@@ -75,6 +75,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 | `make flow-ci` | the flow through global placement with its checks and the early sign-off |
 | `make report-paths` | worst setup slack overall, through the stall decoders and through the broadcast registers |
 | `make unit-map` | placement picture coloured by unit |
+| `make route-picture` | the final report's drawing of the routed layout, scaled for runs/ |
 
 ## Open items
 
