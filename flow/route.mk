@@ -2,14 +2,13 @@
 # (Makefile, drt.sum), so a change here redoes the detailed route and what
 # follows it, never the clock tree or the global route.
 
-# The first full pass stops the detailed route after its first iteration.
-# That iteration took 1 h 38 min at eight threads, with a peak of 42 GB of
-# the machine's 47 GB, on the first global route (runs/route_first.rst); the
-# router's memory grows with its threads, so more threads are not an option,
-# and a converged route and a whole sign-off run do not fit in one working
-# session together. The violations left stand in the
-# sign-off's pending list with their count. Raise this (the router's default
-# is 64) for the closing route.
+# The first full pass stops the detailed route early: with 1 here the router
+# ran two iterations (0 and 1) and left 4,834 violations after 2 h 9 min at
+# eight threads, with a peak of 43 GB of the machine's 47 GB
+# (runs/signoff_first.rst). The router's memory is said to grow with its
+# thread count (not measured here), so the count stays at eight. The
+# violations left stand in the sign-off's pending list. Raise this (the
+# router's default is 64) for the closing route.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # The ECO round (flow/eco.tcl) repairs setup and hold and reroutes the nets
