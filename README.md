@@ -82,11 +82,12 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 The block is not signed off. The first full pass (runs/signoff_first.rst) took the frozen RTL from an empty build folder through the clock tree, global and detailed routing, the final report and the GDS, and ran the whole sign-off run and the own checks on the result: `SIGNOFF FAIL`, with 22 checks passed and routing, drc, lvs, slack, clocks and electrical failed (FAIL rather than OPEN, because the pending list was begun only while the run was under way, with two of those rows). Every failing item stands in signoff/pending with its figure and cause. What is open:
 
 - The detailed route was stopped after two iterations (`DETAILED_ROUTE_END_ITERATION = 1` in flow/route.mk) so that the route and the whole sign-off run fit one working session. It left 4,834 violations, 2,622 of them on M2, crowded in the estimator's north-west corner. They fail the routing check, reach the GDS as DRC markers, and give LVS 139 shorts, one of which joins VDD, VSS and two of the estimator's clock root nets. The next route raises the iteration limit.
-- DRC: besides the stopped route's markers, the deck finds 33,102 V1 enclosure markers (V1.M2.EN.2) spread evenly over the 100 of 496 windows that it ran, which stock blocks do not have; their cause is not yet found. 25 M2 wires or vias of the database are missing from the GDS, cause not yet found.
+- The ECO stage wrote the database after an extraction, which dropped every patch wire of the router. In the recorded run that gave 30,906 minimum-area routing markers, 33,102 V1 enclosure DRC markers and 25 M2 shapes missing from the GDS. With the fix (commit `de924dc`) the same route gives 3,968 routing violations, 383 DRC markers in 11 rule sets (208 of them M6.W.2, spread over the die, cause not yet found) and 154 LVS shorts, with no shape missing (runs/signoff_first.rst).
 - The ECO repair was off (`ECO_REPAIR = 0`), because its detailed route would have gone over every violation of the stopped route again. So setup misses by 4.5 ps on 2 endpoints at SS, and 77 pins exceed the 320 ps slew limit at SS. The own report with the platform's RCX rules reads the same database 127.8 ps better than the sign-off does (+127.8 ps worst setup slack); why the two extractions differ by so much is not yet found, so the flow's own slack figures are optimistic until it is.
 - Hold in `shift` misses by 204.4 ps at SS on 30 endpoints from the ring node's write data to the register bank: the shift constraints lack the `func` mode's exceptions for the ring-to-clk crossing. In shift mode a scan flip-flop does not read its D pin, so these checks guard nothing; the shift constraints need an exception with that reason, which the exceptions check then judges.
 - Nine scan ports (`scan_in[6]`, `scan_out[0]` to `scan_out[7]`) reach their flip-flops without a buffer, which the electrical check requires; the scan stitching connects them directly.
-- The ECO stage printed the routed slack in the wrong unit in this run (seconds as picoseconds); it is fixed since commit `37a1bf1`. The stage also wrote the database after an extraction, which dropped the router's patch wires (fixed in commit `de924dc`). Its repair branch has not yet run, and extracts before it repairs, so it too works on a database without patch wires until it is changed.
+- Clocks: the lockup latch `scan_lockup_5_2` sees a 225.1 ps clock slew at TT against the limit of 60 ps (9 clock pins over in all), because the lockup latches join a leaf clock net after the tree is built; 4 port registers lie 45.3 ps from the mean clock arrival at SS, 0.1 ps over the bound.
+- The ECO stage printed the routed slack in the wrong unit in the recorded run (seconds as picoseconds), fixed since commit `37a1bf1`. Its repair branch has not yet run, and extracts before it repairs, so it too would work on a database without patch wires until it is changed.
 - The block has 134,369 cells after synthesis, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. The survivors and why they survive are listed in runs/mutants.rst.
 - The SLVT share is measured (`make vt-share`, 19.8% in the final database) but not limited by the flow.
