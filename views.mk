@@ -25,19 +25,22 @@ views_need_odb = $(call views_need,$(VIEWS_ODB),give the routed database as VIEW
 # read-back checks, each on the file given
 views_check_lef = $(VIEWS_ENV) VIEWS_LEF=$(1) \
 	$(OPENROAD) -log $(VIEWS_WORK)/check_$(notdir $(1)).log flow/views/check_lef.tcl
-views_check_lib = $(VIEWS_ENV) VIEWS_CORNER=$(2) VIEWS_LIB=$(1) \
+views_check_lib = $(VIEWS_ENV) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIB=$(1) \
 	$(OPENROAD) -log $(VIEWS_WORK)/check_$(notdir $(1)).log flow/views/check_liberty.tcl
 views_check_spef = $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS_SPEF=$(1) \
 	$(OPENROAD) -log $(VIEWS_WORK)/check_$(notdir $(1)).log flow/views/check_spef.tcl
 views_check_netlist = $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS_NETLIST=$(1) VIEWS_NETLIST_KIND=$(2) \
 	$(OPENROAD) -log $(VIEWS_WORK)/check_$(notdir $(1)).log flow/views/check_netlist.tcl
+views_compare = VIEWS_FLAT_CSV=$(1) VIEWS_WRAPPER_CSV=$(2) VIEWS_CORNER=$(3) VIEWS_COMPARISON=$(4) \
+	$(OPENROAD) -log $(VIEWS_WORK)/compare_$(3).log flow/views/compare_ports.tcl
 views_check_pins = $(VIEWS_ENV) VIEWS_PIN_DEF=$(1) VIEWS_PIN_TABLE=$(2) \
 	$(OPENROAD) -log $(VIEWS_WORK)/check_$(notdir $(2)).log flow/views/check_pins.tcl
 
-.PHONY: views views-gds views-lef views-lib views-lib-ss views-lib-ff views-netlist views-spef \
-	views-sdc views-pins views-scan-def views-check views-check-fails
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef \
+	views-sdc views-pins views-scan-def views-check views-check-fails \
+	views-wrapper $(VIEWS_LIB_TARGETS) $(VIEWS_WRAPPER_TARGETS)
 
-views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-pins views-scan-def
+views: views-gds views-lef views-lib views-wrapper views-netlist views-spef views-sdc views-pins views-scan-def
 
 views-gds:
 	$(call views_need,$(VIEWS_GDS),the flow writes it in its final stage)
@@ -56,23 +59,41 @@ views-spef:
 	$(VIEWS_ENV) VIEWS_SPEF=$(VIEWS_SPEF) $(OPENROAD) -log $(VIEWS_WORK)/spef.log flow/views/spef.tcl
 	$(call views_check_spef,$(VIEWS_SPEF))
 
-# The timing views are written from a copy of the func constraints that the
-# rule below makes in the work folder, without set_driving_cell, because
+# The timing views are written from copies of the constraints of both modes,
+# made by the rule below in the work folder, without set_driving_cell, because
 # write_timing_model would count the clock port's driver into every arc.
-VIEWS_SDC = $(VIEWS_WORK)/sanok_csi_views.sdc
-$(VIEWS_SDC): constraints/sanok_csi_func.sdc
+VIEWS_MODES = func shift
+VIEWS_CORNERS = ss ff
+views_sdc = $(VIEWS_WORK)/sanok_csi_$(1)_views.sdc
+$(call views_sdc,%): constraints/sanok_csi_%.sdc
 	mkdir -p $(VIEWS_WORK)
 	@grep -q '^\s*set_driving_cell' $< || { echo "views: $< has no set_driving_cell to drop" >&2; exit 1; }
 	{ echo "# made by views.mk from $<, without the port drivers"; grep -v '^\s*set_driving_cell' $<; } > $@
 
-views-lib: views-lib-ss views-lib-ff
+# one library a mode and corner, each written in a session of its own
+VIEWS_LIB_TARGETS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-lib-$(mode)-$(corner)))
+views_upper = $(subst ss,SS,$(subst ff,FF,$(1)))
+views-lib: $(VIEWS_LIB_TARGETS)
 
-views-lib-ss views-lib-ff: views-lib-%: $(VIEWS_SDC) $(if $(filter final,$(VIEWS_STAGE)),views-spef)
+$(VIEWS_LIB_TARGETS): views-lib-%: $(call views_sdc,func) $(call views_sdc,shift) $(if $(filter final,$(VIEWS_STAGE)),views-spef)
 	$(views_need_odb)
 	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEWS_CORNER=$(subst ss,SS,$(subst ff,FF,$*)) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
-		VIEWS_LIB=$(VIEWS_DIR)/sanok_csi_$*.lib $(OPENROAD) -log $(VIEWS_WORK)/lib_$*.log flow/views/liberty.tcl
-	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_$*.lib,$(subst ss,SS,$(subst ff,FF,$*)))
+	$(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst -, ,$*)) VIEWS_CORNER=$(call views_upper,$(word 2,$(subst -, ,$*))) \
+		VIEWS_SDC=$(call views_sdc,$(word 1,$(subst -, ,$*))) VIEWS_SPEF=$(VIEWS_SPEF) \
+		VIEWS_LIB=$(VIEWS_DIR)/sanok_csi_$(subst -,_,$*).lib $(OPENROAD) -log $(VIEWS_WORK)/lib_$*.log flow/views/liberty.tcl
+	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_$(subst -,_,$*).lib,$(word 1,$(subst -, ,$*)),$(call views_upper,$(word 2,$(subst -, ,$*))))
+
+# The func library in a wrapper netlist at the port budgets, against the flat
+# block's timing of the same ports, port by port, at each corner.
+VIEWS_WRAPPER_TARGETS = $(foreach corner,$(VIEWS_CORNERS),views-wrapper-$(corner))
+views-wrapper: $(VIEWS_WRAPPER_TARGETS)
+$(VIEWS_WRAPPER_TARGETS): views-wrapper-%: views-lib-func-% views-lef
+	$(VIEWS_ENV) VIEWS_SIDE=flat VIEWS_CORNER=$(call views_upper,$*) VIEWS_SDC=$(call views_sdc,func) VIEWS_SPEF=$(VIEWS_SPEF) \
+		$(OPENROAD) -log $(VIEWS_WORK)/port_timing_flat_$*.log flow/views/port_timing.tcl
+	$(VIEWS_ENV) VIEWS_SIDE=wrapper VIEWS_CORNER=$(call views_upper,$*) VIEWS_SDC=$(call views_sdc,func) \
+		VIEWS_LIB=$(VIEWS_DIR)/sanok_csi_func_$*.lib VIEWS_LEF=$(VIEWS_DIR)/sanok_csi.lef \
+		$(OPENROAD) -log $(VIEWS_WORK)/port_timing_wrapper_$*.log flow/views/port_timing.tcl
+	$(call views_compare,$(VIEWS_WORK)/port_timing_flat_$(call views_upper,$*).csv,$(VIEWS_WORK)/port_timing_wrapper_$(call views_upper,$*).csv,$(call views_upper,$*),$(VIEWS_DIR)/sanok_csi_wrapper_vs_flat_$*.csv)
 
 views-netlist:
 	$(views_need_odb)
@@ -101,7 +122,8 @@ views-scan-def:
 	cp $(VIEWS_SCAN_DEF) $(VIEWS_DIR)/sanok_csi_scan.def
 
 # every read-back check again, on the views as they stand
-VIEWS_READ_BACK = sanok_csi.lef sanok_csi_ss.lib sanok_csi_ff.lib sanok_csi.spef sanok_csi.v sanok_csi_physical.v \
+VIEWS_LIBS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),sanok_csi_$(mode)_$(corner).lib))
+VIEWS_READ_BACK = sanok_csi.lef $(VIEWS_LIBS) sanok_csi.spef sanok_csi.v sanok_csi_physical.v \
 	sanok_csi_pins.def sanok_csi_pins.csv
 views-check:
 	$(views_need_odb)
@@ -110,8 +132,10 @@ views-check:
 	done
 	mkdir -p $(VIEWS_WORK)
 	$(call views_check_lef,$(VIEWS_DIR)/sanok_csi.lef)
-	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_ss.lib,SS)
-	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_ff.lib,FF)
+	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_func_ss.lib,func,SS)
+	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_func_ff.lib,func,FF)
+	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_shift_ss.lib,shift,SS)
+	$(call views_check_lib,$(VIEWS_DIR)/sanok_csi_shift_ff.lib,shift,FF)
 	$(call views_check_spef,$(VIEWS_SPEF))
 	$(call views_check_netlist,$(VIEWS_DIR)/sanok_csi.v,logical)
 	$(call views_check_netlist,$(VIEWS_DIR)/sanok_csi_physical.v,physical)
@@ -121,7 +145,7 @@ views-check:
 VIEWS_FAULTS = $(VIEWS_WORK)/faults
 views-check-fails:
 	$(views_need_odb)
-	@for file in sanok_csi.lef sanok_csi_ff.lib sanok_csi.v sanok_csi_pins.def sanok_csi_pins.csv; do \
+	@for file in sanok_csi.lef sanok_csi_func_ff.lib sanok_csi.v sanok_csi_pins.def sanok_csi_pins.csv; do \
 		test -s $(VIEWS_DIR)/$$file || { echo "views: $(VIEWS_DIR)/$$file is missing, make views writes it" >&2; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_FAULTS)
@@ -131,12 +155,21 @@ views-check-fails:
 	sed '/LAYER M7 ;/{n;s/.*/     RECT  0 0 100 100 ;/}' $(VIEWS_DIR)/sanok_csi.lef > $(VIEWS_FAULTS)/open_m7.lef
 	! $(call views_check_lef,$(VIEWS_FAULTS)/open_m7.lef) > $(VIEWS_FAULTS)/open_m7.out 2>&1
 	grep -q 'FAIL lef: M7 is not closed' $(VIEWS_FAULTS)/open_m7.out
-	sed 's/^library (sanok_csi_ff)/library (sanok_csi_ss)/' $(VIEWS_DIR)/sanok_csi_ff.lib > $(VIEWS_FAULTS)/fast_as_slow.lib
-	! $(call views_check_lib,$(VIEWS_FAULTS)/fast_as_slow.lib,SS) > $(VIEWS_FAULTS)/fast_as_slow.out 2>&1
+	sed 's/^library (sanok_csi_func_ff)/library (sanok_csi_func_ss)/' $(VIEWS_DIR)/sanok_csi_func_ff.lib > $(VIEWS_FAULTS)/fast_as_slow.lib
+	! $(call views_check_lib,$(VIEWS_FAULTS)/fast_as_slow.lib,func,SS) > $(VIEWS_FAULTS)/fast_as_slow.out 2>&1
 	grep -q 'FAIL liberty: nominal voltage is not 0.63 V' $(VIEWS_FAULTS)/fast_as_slow.out
-	head -c 100000 $(VIEWS_DIR)/sanok_csi_ff.lib > $(VIEWS_FAULTS)/cut.lib
-	! $(call views_check_lib,$(VIEWS_FAULTS)/cut.lib,FF) > $(VIEWS_FAULTS)/cut.out 2>&1
+	head -c 100000 $(VIEWS_DIR)/sanok_csi_func_ff.lib > $(VIEWS_FAULTS)/cut.lib
+	! $(call views_check_lib,$(VIEWS_FAULTS)/cut.lib,func,FF) > $(VIEWS_FAULTS)/cut.out 2>&1
 	grep -q 'cut.lib line [0-9]*, syntax error' $(VIEWS_FAULTS)/cut.out
+	sed 's/^library (sanok_csi_func_ff)/library (sanok_csi_shift_ff)/' $(VIEWS_DIR)/sanok_csi_func_ff.lib > $(VIEWS_FAULTS)/func_as_shift.lib
+	! $(call views_check_lib,$(VIEWS_FAULTS)/func_as_shift.lib,shift,FF) > $(VIEWS_FAULTS)/func_as_shift.out 2>&1
+	grep -q 'FAIL liberty: no setup_rising arc from scan_en to clk in the shift mode' $(VIEWS_FAULTS)/func_as_shift.out
+	test -s $(VIEWS_WORK)/port_timing_flat_FF.csv -a -s $(VIEWS_WORK)/port_timing_wrapper_FF.csv || \
+		{ echo "views: the port timing tables are missing, make views-wrapper writes them" >&2; exit 1; }
+	sed '2d' $(VIEWS_WORK)/port_timing_wrapper_FF.csv > $(VIEWS_FAULTS)/port_less.csv
+	! $(call views_compare,$(VIEWS_WORK)/port_timing_flat_FF.csv,$(VIEWS_FAULTS)/port_less.csv,FF,$(VIEWS_FAULTS)/port_less_comparison.csv) \
+		> $(VIEWS_FAULTS)/port_less.out 2>&1
+	grep -q 'FAIL wrapper comparison: .* is timed flat but missing from the wrapper' $(VIEWS_FAULTS)/port_less.out
 	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "sanok_csi"' '*DATE "0"' '*VENDOR "none"' '*PROGRAM "none"' \
 		'*VERSION "0"' '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER []' \
 		'*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 KOHM' '*L_UNIT 1 UH' \

@@ -1,6 +1,10 @@
 # Each corner is written in a session of its own. With two corners loaded,
 # write_timing_model gives the fast view the slow clock-to-output.
 source [file join [file dirname [info script]] libraries.tcl]
+set mode $::env(VIEWS_MODE)
+if {$mode ni {func shift}} {
+  utl::error FLW 957 "VIEWS_MODE is '$mode', not func or shift"
+}
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 set stage $::env(VIEWS_STAGE)
@@ -24,10 +28,13 @@ if {$stage eq "placed" && $port_sinks <= 2} {
 if {$stage eq "final"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(VIEWS_SDC)
-
+# parasitics first, so that the budgets' reference registers are chosen on
+# the extracted tree
 if {$stage eq "final"} {
   read_spef $::env(VIEWS_SPEF)
+}
+read_sdc $::env(VIEWS_SDC)
+if {$stage eq "final"} {
   set_propagated_clock [all_clocks]
 } else {
   source $platform/setRC.tcl
@@ -37,5 +44,6 @@ if {$stage eq "final"} {
 report_worst_slack -max
 report_worst_slack -min
 
-set name sanok_csi_[string tolower $corner]
+# one library a mode and corner; the modem top loads the mode that it times
+set name sanok_csi_${mode}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name sanok_csi $::env(VIEWS_LIB)

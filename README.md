@@ -70,7 +70,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | the flow stages, into `build/sanok_csi/` |
 | `make signoff` | the flow to GDS from what changed, the whole sign-off run, and the own checks on the final database (`RECORD=1` renews runs/signoff.csv) |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, pin and scan definitions (doc/integration.rst) |
+| `make views` | hand-off views: GDS, LEF, Liberty of the `func` and `shift` modes at SS and FF (each in a session of its own), the `func` Liberty timed in a wrapper against flat timing port by port, netlists, SPEF, SDC, pin and scan definitions (doc/integration.rst) |
 | `make scan-chains`, `make scan-shift`, `make scan-def` | chain check, shift simulation through every chain, scan definition |
 | `make clock-report` | clock insertion delay and skew at SS and FF |
 | `make flow-ci` | the flow through global placement with its checks and the early sign-off |
