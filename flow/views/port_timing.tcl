@@ -117,9 +117,9 @@ if {$side eq "flat"} {
   }
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
-  # The SDC's on-chip derates are already inside the block's arcs.
-  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */sanok_csi]
-  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */sanok_csi]
+  # The constraints' on-chip derates apply to the block's delay arcs as to any
+  # cell. write_timing_model leaves them out of every arc, and the check arcs
+  # (setup and hold at the inputs) take no cell delay derate at the top.
 } else {
   utl::error FLW 958 "VIEWS_SIDE is '$side', not flat or wrapper"
 }
