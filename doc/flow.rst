@@ -300,7 +300,9 @@ Target                           Result
 ================================ ==================================================
 ``make views-gds``               ``sanok_csi.gds``, the flow's final GDS
 ``make views-lef``               ``sanok_csi.lef``, the abstract
-``make views-lib``               ``sanok_csi_ss.lib`` and ``sanok_csi_ff.lib``
+``make views-lib``               ``sanok_csi_func_ss.lib``, ``sanok_csi_func_ff.lib``,
+                                 ``sanok_csi_shift_ss.lib``, ``sanok_csi_shift_ff.lib``
+``make views-wrapper``           ``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv``
 ``make views-netlist``           ``sanok_csi.v`` and ``sanok_csi_physical.v``
 ``make views-spef``              ``sanok_csi.spef``
 ``make views-sdc``               the func and shift constraints
@@ -313,9 +315,22 @@ the supply straps, so the top can route over the block between them. Signal pins
 are on M4 and M5 and the supply pins are the M9 straps. Each timing model is
 written in an OpenROAD session that holds only its own corner's libraries,
 because with two corners loaded the fast model takes the slow clock-to-output.
-The models are timed with propagated clocks and the SPEF, from a copy of the
-func constraints without ``set_driving_cell``, which would otherwise add the
-clock port's driver to every arc. The ASAP7 extraction rules hold one process
+The models are timed with propagated clocks and the SPEF, read before the
+constraints so that the budgets' reference registers are chosen on the
+extracted tree, from a copy of each mode's constraints without
+``set_driving_cell``, which would otherwise add the clock port's driver to every
+arc. A top loads the library of the mode that it times: ``func`` for mission
+mode, ``shift`` for the tester clock on both clock pins with ``scan_en`` free.
+
+``make views-wrapper`` times the ``func`` model of each corner inside a wrapper
+netlist (``flow/views/port_timing.tcl``) and the extracted block flat with the
+same constraints, and lists the worst setup and hold slack of every signal port
+on both sides (``flow/views/compare_ports.tcl``). The flat session writes the
+wrapper and the early and late clock arrival at the budgets' reference
+register; the wrapper session moves each budget by that arrival, because its
+clock reaches the block's clock pin at time 0 and the model holds the tree
+inside its arcs. The constraints' derates stay on the model, as at a top. The
+comparison fails when a port is missing or timed on one side only. The ASAP7 extraction rules hold one process
 corner, so one SPEF serves both models. The logical netlist leaves out fill,
 decap and tap cells, and the physical one keeps every cell with its supply
 connections for LVS at the top.
