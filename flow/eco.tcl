@@ -11,7 +11,9 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # better than the sign-off's. The written database is extracted by
 # flow/extract.tcl in a process of its own, and its SPEF is read for every
 # corner, as the sign-off reads it.
-set flow_dir [file dirname [info script]]
+# ORFS sources this hook inside a procedure, so what the procedures below
+# share is global.
+set ::flow_dir [file dirname [info script]]
 proc read_routed_parasitics {} {
   set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
   set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_1_fill.spef
@@ -70,7 +72,7 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
-source [file join $flow_dir route_layers.tcl]
+source [file join $::flow_dir route_layers.tcl]
 
 global_route -start_incremental
 
@@ -100,8 +102,8 @@ dict for {name members} [net_pins] {
 utl::info FLW 942 "$changed nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# the layers are those of set_routing_layers in flow/route_layers.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

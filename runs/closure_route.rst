@@ -43,8 +43,53 @@ Utilization                                58.0% (final)       58.7%
 
 ``make check-floorplan`` and ``make vt-share`` pass on ``5_1_grt.odb``.
 
-Detailed route, stopped
------------------------
+Detailed route, to convergence
+------------------------------
+
+``make route`` was started again at the beginning of the next working session from the kept ``5_1_grt.odb`` (same commit inputs: the content sums of every stage up to the route were unchanged, so only the route ran), at seven threads, and ran to its own end in 3 h 7 min 21 s with no violation left. The router's own lines (log ``5_2_route.log``):
+
+::
+
+  [INFO DRT-0267] cpu time = 01:16:12, elapsed time = 00:10:57, memory = 1883.61 (MB), peak = 1998.63 (MB)
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 35157.
+  [INFO DRT-0267] cpu time = 05:31:35, elapsed time = 00:49:05, memory = 38391.70 (MB), peak = 40272.16 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+  [INFO DRT-0199]   Number of violations = 3977.
+  [INFO DRT-0267] cpu time = 07:36:19, elapsed time = 01:07:17, memory = 40345.34 (MB), peak = 43843.02 (MB)
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 2411.
+  [INFO DRT-0267] cpu time = 05:06:37, elapsed time = 00:45:11, memory = 39689.80 (MB), peak = 43843.02 (MB)
+  [INFO DRT-0195] Start 3rd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 59.
+  [INFO DRT-0267] cpu time = 02:03:20, elapsed time = 00:18:18, memory = 39370.73 (MB), peak = 43843.02 (MB)
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 20:54:39, elapsed time = 03:07:21, memory = 39370.76 (MB), peak = 43843.02 (MB)
+  Total wire length = 865442 um.
+  Total number of vias = 1420840.
+  [INFO ANT-0002] Found 0 net violations.
+
+Iterations 0 to 2 repeated the stopped run's counts exactly (35,157 and 3,977, then 2,411), as a route at a fixed thread count should. Iteration 3, the first that reroutes only around the markers, took the count from 2,411 to 59, and iterations 4 to 6 to 0 in under eight minutes. The peak memory, 43.8 GB of the machine's 47 GB, came in iteration 1: above the stopped attempt's 42.7 GB at the same seven threads and the first full pass's 43.4 GB at eight, so one thread fewer bought no dependable room. Wire length by layer: M2 176,402, M3 311,157, M4 211,638, M5 85,646, M6 78,523, M7 2,074 um.
+
+===================================  ===================  ===================
+Detailed route                       First full pass      This build
+===================================  ===================  ===================
+Threads                              8                    7
+Pin access                           9 min 38 s           10 min 57 s
+Iteration 0: time, violations        52 min 42 s, 36,559  49 min 5 s, 35,157
+Iteration 0: peak memory             41.2 GB              40.3 GB
+Iteration 1: time, violations        76 min, 4,834        67 min 17 s, 3,977
+Iteration 1: peak memory             43.4 GB              43.8 GB
+Iteration 2: time, violations        not run              45 min 11 s, 2,411
+Iteration 3: time, violations        not run              18 min 18 s, 59
+Iterations 4 to 6                    not run              7 min 24 s, 6, 6, 0
+Whole route                          stopped              3 h 7 min 21 s, 0
+===================================  ===================  ===================
+
+Detailed route, first attempt, stopped
+--------------------------------------
 
 ``make route`` ran the router to its own iteration limit at seven threads and was stopped in its third iteration, 2 h 15 min in, because the route, the ECO stage and a sign-off run could no longer end within the working session. No routed database was written. The router's own lines:
 
