@@ -50,8 +50,17 @@ if {![report_routed_timing 940 routed]} {
   return
 }
 
-if {$::env(ECO_REPAIR) == 0} {
-  utl::warn FLW 944 "ECO repair is off (ECO_REPAIR = 0 in flow/route.mk): the routed database stands with the slack above"
+# The repair is held back for now, whatever ECO_REPAIR says. In the closure
+# build its reroute of 481 changed nets was no incremental route: the first
+# router iteration ran over the whole die for 44 min, peaked at 47.4 GB of
+# the machine's 47 GB at eight threads, and left 3,684 violations on a
+# database that had none, so the round would have cost as much as the route
+# itself (runs/closure_route.rst). ECO_REPAIR stays in flow/route.mk, whose
+# content sum would otherwise redo the route.
+set repair_held 1
+if {$::env(ECO_REPAIR) == 0 || $repair_held} {
+  utl::warn FLW 944 "ECO repair is off ([expr {$repair_held ? {held in flow/eco.tcl} : {ECO_REPAIR = 0 in flow/route.mk}}]):\
+    the routed database stands with the slack above"
   return
 }
 
