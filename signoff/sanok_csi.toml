@@ -53,6 +53,12 @@ modes = ["func"]
 reason = "asynchronous resets, each through its own two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift both resets stay asynchronous to the tester clock on the two clock pins, and each still enters through its own two-flop reset synchronizer; rst_n into u_rst_sync, ring_rst_n into u_ring_rst_sync and u_ring_rst_to_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack", "u_regs.reset_flag", "u_ring.flag_ack", "u_ring.req"]
 reason = "the ring handshake: request and reset flag into clk, acknowledge and flag acknowledge into ring_clk, each through a two-flop synchronizer"
