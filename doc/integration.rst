@@ -3,14 +3,14 @@ Sanok-CSI integration
 
 ``sanok_csi`` is the CSI process manager and estimator of the LTE-Advanced handset modem, handed to the modem top as one flat ASAP7 macro with its five SRAM macros inside. It runs ``clk`` at 1105.92 MHz and ``ring_clk`` at 122.88 MHz and meets the modem at the resource-element input, the LLR bus, the report stream, the configuration ring and the scan port, which the Sanok-CSI interface manual specifies. The top works from the views that ``make views`` writes from the routed database (Implementation flow, section Hand-off views).
 
-The block is not yet signed off. Its latest full run, the first full pass, ended with ``SIGNOFF FAIL``, and the sign-off pending list (``signoff/pending``) holds each open item with its figure and cause. The measured figures of this manual stand in one table, in section Figures, each with the run that made it. A closing run has reached the global route (runs/closure_route.rst), and its figures will replace these once it is signed off.
+The block is not yet signed off. Its latest sign-off run, on the closure build (runs/signoff_closure.rst, flow ``bcf5068``), passes routing, DRC, LVS, electrical, IR and setup, and misses hold at FF by 2.5 ps on five endpoints and the clock window and clock slew limit on a few pins; the sign-off pending list (``signoff/pending``) holds each open item with its figure and cause. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
 
 Views
 -----
 
-The top places and routes against the LEF abstract, times against the Liberty models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and merges the GDS. The logical netlist with the SPEF serves flat timing of the block inside the top. The physical netlist keeps every cell with its supply connections and serves LVS at the top. The pin definition and the pin table give the pin shapes and centres, and the scan definition gives the chains. One SPEF serves both models, because the ASAP7 extraction rules hold a single process corner. No TT model is written.
+The top places and routes against the LEF abstract, times against the Liberty models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one library for each mode (``sanok_csi_func_ss.lib``, ``sanok_csi_func_ff.lib``, ``sanok_csi_shift_ss.lib``, ``sanok_csi_shift_ff.lib``, each written in a session of its own), and merges the GDS. The logical netlist with the SPEF serves flat timing of the block inside the top. The physical netlist keeps every cell with its supply connections and serves LVS at the top. The pin definition and the pin table give the pin shapes and centres, and the scan definition gives the chains. One SPEF serves both models, because the ASAP7 extraction rules hold a single process corner. No TT model is written.
 
-The views that exist now were written from the database of the first full pass. They predate the ECO stage that keeps the patch wires of the detailed route, the ``func`` constraints that hold ``scan_en`` at 0, and the narrower M8 straps of the power grid. They are good for planning the top and will be replaced by the views of the closing run.
+The views that exist now were written by ``make views`` from the closure build's final database (flow ``bcf5068``), which is not signed off: its hold miss at FF and its clock tree will change when the open items close, and with them the models' arcs and the clock tree latency. The outline, pins and supply straps will not. Every read-back check passed on these views, and ``make views-check-fails`` caught every planted fault.
 
 Outline, pins and blockages
 ---------------------------
@@ -83,7 +83,7 @@ In mission mode ``clk`` and ``ring_clk`` are asynchronous, and the crossings bet
 
 The port budgets count from the mean clock arrival at the registers of the block. That mean is the insertion delay against which the top balances each clock pin. The budgets hold as given when a top register at the interface is clocked at the arrival of the clock at the block pin plus the mean arrival inside. An offset moves time from one side of the interface to the other. A top register clocked earlier than that must delay its data into the block by the difference to keep the hold of the block, and one clocked later needs the difference as extra delay on paths from the block. The sign-off holds each port register within 5% of the period of the mean arrival, which is 45.2 ps for ``clk`` and 406.9 ps for ``ring_clk``.
 
-The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. How closely the models follow flat timing of the netlist with the SPEF has not been measured at any corner.
+The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the closure build's views, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 25.5 ps better than flat timing at SS and up to 15.6 ps better at FF, and setup at the outputs up to 72.7 ps worse at SS and 39.8 ps worse at FF (figures table). The top should therefore keep 26 ps of hold margin at SS and 16 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
 
 The ``ring_clk`` tree is only a few levels deep. In the first full pass the ring node was therefore clocked well ahead of the register bank, which matters only in test, where one tester clock drives both. Since commit ``2afb093`` the flow adds ``BUFx12`` delay buffers at the ``ring_clk`` root until the ring node's mean arrival reaches that of the register bank on ``clk`` (runs/scan_clocks.rst). In the closing run the ``ring_clk`` insertion delay will be close to that of ``clk`` rather than that of the first pass, and the top balances the neighbouring ring nodes against the new figure. Until the closing run gives it, the figures table holds a placement estimate.
 
@@ -184,7 +184,7 @@ No path from or to a port passes through a memory, because each port meets a reg
 Figures
 -------
 
-The figures come from the first full pass (runs/signoff_first.rst, flow ``66dfb69``) unless a row names another run. Its clock and slack reports from the flow were corrected in runs/timer_agreement.rst (commit ``e5939ab``), which read the same routed database with the final report's SPEF. The Run column names the record in runs/ with the flow commit of the first full pass or the commit of a later record. Rows marked "sign-off report" are read from the report of the sign-off run of the first full pass, which its record summarizes. Timing is in the ``func`` mode unless stated.
+Rows that name signoff_closure come from the closure build's sign-off run (runs/signoff_closure.rst, flow ``bcf5068``) and its views; the others come from the first full pass (runs/signoff_first.rst, flow ``66dfb69``) or the run that they name. Its clock and slack reports from the flow were corrected in runs/timer_agreement.rst (commit ``e5939ab``), which read the same routed database with the final report's SPEF. The Run column names the record in runs/ with the flow commit of the first full pass or the commit of a later record. Rows marked "sign-off report" are read from the report of the sign-off run of the first full pass, which its record summarizes. Timing is in the ``func`` mode unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -200,13 +200,13 @@ The figures come from the first full pass (runs/signoff_first.rst, flow ``66dfb6
      - 77.7 mW at TT on the workload test, 30.6 mW of it in the memories
      - signoff_first, ``66dfb69``, sign-off report
    * - Static IR drop, VDD
-     - 18.3 mV (2.61%), worst at ``u_gram``
-     - signoff_first, ``66dfb69``
+     - 9.27 mV (1.32%); 18.3 mV (2.61%) in the first full pass, before the M8 straps were narrowed to a 7.2 um pitch
+     - signoff_closure, ``bcf5068``
    * - Static IR drop, VSS
-     - 15.6 mV (2.23%), worst at ``u_gram``
-     - signoff_first, ``66dfb69``
+     - 10.4 mV (1.48%); 15.6 mV (2.23%) in the first full pass
+     - signoff_closure, ``bcf5068``
    * - Static drop left for the top, the 21 mV limit less the block's drop
-     - VDD 2.7 mV (0.39%), VSS 5.4 mV (0.77%)
+     - VDD 11.7 mV (1.68%), VSS 10.6 mV (1.52%)
      - derived from the two rows above
    * - ``clk`` insertion delay and skew at SS, registers and memory clock pins
      - 301.1 to 396.9 ps, skew 95.8 ps
@@ -238,9 +238,18 @@ The figures come from the first full pass (runs/signoff_first.rst, flow ``66dfb6
    * - Clock tree path in the Liberty models, minimum to maximum over rise and fall
      - ``clk`` 253.0 to 390.1 ps at SS, 157.6 to 238.3 ps at FF. ``ring_clk`` 83.9 to 178.1 ps at SS, 50.5 to 129.8 ps at FF.
      - signoff_first, ``66dfb69``, views
-   * - Liberty models against flat timing
-     - not measured
-     -
+   * - Liberty models against flat timing, wrapper less flat, worst port of any group
+     - SS: hold at the inputs up to +25.5 ps (``scan_in[0]``), setup at the outputs down to -72.7 ps (``rpt_tdata[22]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -39.8 ps (``rpt_tdata[63]``). The resets' maximum-delay paths differ by about 300 ps at SS and are not comparable.
+     - signoff_closure views, ``make views-wrapper``
+   * - ``clk`` insertion delay and skew at SS, closure build
+     - 296.1 to 428.0 ps, skew 131.9 ps, mean 365.1 ps (the block's target is 120 ps)
+     - signoff_closure, ``bcf5068``, ``make clock-report``
+   * - ``ring_clk`` insertion delay and skew at SS, closure build, with the root delay
+     - 372.0 to 378.5 ps, skew 6.5 ps
+     - signoff_closure, ``bcf5068``, ``make clock-report``
+   * - Worst setup and hold slack, closure build
+     - setup met at every corner (+14.3 ps at SS in the flow); hold -2.5 ps at FF on 5 endpoints at the write data of ``u_est_hi``, in both modes; the shift capture paths meet hold
+     - signoff_closure, ``bcf5068``
    * - Worst setup slack, SS
      - -4.5 ps on 2 of 55,710 endpoints, inside ``u_cov_acc``
      - signoff_first, ``66dfb69``, and timer_agreement, ``e5939ab``
@@ -269,15 +278,11 @@ The figures come from the first full pass (runs/signoff_first.rst, flow ``66dfb6
 Status
 ------
 
-The first full pass ended with ``SIGNOFF FAIL``, 22 checks passed and routing, drc, lvs, slack, clocks and electrical failed. Each failed check has its row in the sign-off pending list. The items that reach the top are these:
+In the closure build's sign-off run nothing failed in routing (the detailed route converged with no violation), DRC in the deck's 100 windows, LVS and electrical, which reported a failure only because their pending rows were still listed, and IR, setup and 18 other checks passed; the sign-off pending list holds what is open. The items that reach the top are these:
 
-- The detailed route was stopped after two iterations. Its violations fail the routing check, reach the GDS as DRC markers and give LVS shorts, one of them between ``VDD`` and ``VSS``. The GDS and physical netlist of the first pass are not fit for a merge or for LVS at the top.
-- The views of the first pass were written before the ECO stage kept the patch wires of the detailed route. They lack those wires, and their GDS also lacks some shapes of the database.
-- Setup misses at SS on paths inside the covariance accumulator, with the ECO repair off. No port path is involved.
-- Hold in ``shift`` misses on the paths from the ring node into the register bank. The ``ring_clk`` root delay addresses it and has been judged only in placement trials.
-- Slew exceeds its limit on some pins at every corner with the ECO repair off, and the lockup latches see a slow clock edge.
-- Nine scan ports met a flop without a buffer. The flow now adds one at each scan port.
-- A few ``clk`` port registers lie just outside the port skew window at SS.
-- The static IR drop and the DRC deck have not yet run on the grid with the narrower M8 straps (runs/grid_stacks.rst, commit ``05109e8``).
+- Hold at FF misses by 2.5 ps at the write data of ``u_est_hi``, inside the block. The repair exists (five hold buffers) but its reroute is not yet an incremental one.
+- The clock tree spreads the ``clk`` sinks over 131.9 ps at SS, two port registers lie up to 62.9 ps from the mean arrival (the window is 45.2 ps), and five clock pins see up to 78.1 ps of slew at TT. The insertion delay and the models' clock tree arcs will change when the tree is rebuilt.
+- The shift mode's reset crossing entry was added after the run and passed a crossings run of its own.
+- The drc check has run on one draw of 100 windows only; two more draws are still to run on the final GDS.
 
-The closing run takes the detailed route to the iteration limit of the router, with the ECO repair on. Its views and figures replace those above.
+The views among the deliverables come from this database and serve the planning of the top; the views of the signed-off database replace them.

@@ -116,3 +116,28 @@ Iteration 2                          not run              20% in 9 min 41 s
 ===================================  ===================  ===================
 
 One thread fewer took 1.4 to 0.7 GB off the peaks, so the router's memory hardly follows its thread count here, against the suggestion that it is proportional to it. It grows during iteration 0 as the workers finish and stays at its level while the violations fall by nine tenths. The placement fix took iteration 1's count from 4,834 to 3,977 only, so the north-west corner was not the main source of the violations that survive iteration 1. Where the 3,977 lie is not known, because the router writes its marker report only at the end. The next route starts at the beginning of a working session.
+
+ECO stage
+---------
+
+``make eco`` first stopped at two faults of the hook, both fixed in commit 0590e77: ORFS sources the hook inside a procedure, so the folder variable that the hook's procedures share had to be global, and the router refuses the old ``-bottom_routing_layer`` and ``-top_routing_layer`` flags (DRT-0509), so the reroute takes the layers of ``set_routing_layers``. The round then ran at eight threads, its first full run on a routed database of this size. The timing of the routed database, from the flow's own extraction with the SPEF read for each corner:
+
+::
+
+  [INFO FLW-0940] routed: worst setup slack 14.3 ps, worst hold slack -2.5 ps, 0 slew and 0 capacitance violations
+  [INFO RSZ-0034] Found 18 slew violations.
+  [INFO RSZ-0038] Inserted 21 buffers in 18 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 5 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% |  -2.499 |  -7.690 | u_est_hi/u_macro/wd_in[16]
+  [INFO RSZ-0032] Inserted 5 hold buffers.
+  [INFO FLW-0945] repaired: worst setup slack 14.3 ps, worst hold slack 0.0 ps before the reroute
+  [INFO FLW-0942] 481 nets rerouted
+  [INFO DRT-0199]   Number of violations = 3684.
+  [INFO DRT-0267] cpu time = 05:37:04, elapsed time = 00:44:01, memory = 45261.45 (MB), peak = 47420.44 (MB)
+
+The 18 slew misses are those over 80% of the limit (the repair's margin); none is over the limit itself. The detailed placement after the repair moved cells by 229.5 um in all, one by 41.4 um, which put 481 nets on the reroute list for 26 new buffers.
+
+The reroute was no incremental route. Its first iteration worked over the whole die for 44 min, as long as the first iteration of the whole route, left 3,684 violations on a database that had none, and peaked at 47.4 GB, more than the machine's free memory (a 16 GB swap file was added by hand while it ran, and stayed unused). Iterations 1 and 2 of the whole route had taken 67 and 45 min, so the round would have cost about as much as the route, and the sign-off run would not have ended within the working session. It was stopped in its second iteration. The repair is held back in flow/eco.tcl (commit bcf5068), so the routed database stands as it was routed, with its hold miss of 2.5 ps at the write data of ``u_est_hi``.
+
+What the next ECO round needs: cells other than the new and resized ones locked around the detailed placement, so that only the repair's own nets are rerouted; the reroute at the route's thread count; and the cause of the whole-die first iteration found in the router's own lines (the guides that ``global_route -end_incremental`` writes for nets that kept their wires, or the router's treatment of unchanged wires). The hold margin of the repair before the route is the other way to the same end: the global route's repair met hold with 10 ps on its estimate, and the extracted route lost 12.5 ps of it at the memory's write data.

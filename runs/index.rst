@@ -20,6 +20,8 @@ signoff_first              66dfb69     GDS and sign-off run    -4.5         -6.7
 place_routability          9fb2576     global route            +1.8         --             --        0         --        trial of the placement fix, other scripts in mid-change
 closure_route              46632aa     global route            +0.3         0              10.0      0         --        20,703 um2, 143,696 cells
 closure_route              46632aa     detailed route, pass 2  --           --             --        --        3,977     stopped in the third iteration
+closure_route              46632aa     detailed route          --           --             --        --        0         converged in 3 h 7 min, seven iterations
+signoff_closure            bcf5068     GDS and sign-off run    +14.3        0              -2.5      --        0         20,703 um2, 143,696 cells; not signed off (hold, clocks, crossings)
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, bench_time.rst, mutants.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, bench_time.rst, mutants.rst.

@@ -2,33 +2,33 @@
 
 Sanok-CSI is the CSI process manager and estimator of an LTE-Advanced handset modem. It takes post-FFT resource elements for four receive antennas, measures the channel and the interference of up to four CSI processes, searches the eight-port dual codebook in parallel lanes, and reports rank, PMI and CQI on a 64-bit stream, lending its search core to the process whose report is due first. A 256-bit LLR bus of the modem passes through it in exactly two cycles. The block is hardened in ASAP7 as one flat macro, `sanok_csi`, at 1105.92 MHz, with five SRAM macros.
 
-![Routed layout of the first full pass, with the router's violation markers](runs/signoff_first_routed.png)
+![Routed layout of the closure build](runs/closure_routed.png)
 
-The routed layout of the first full pass as the flow's final report draws it; the white crosses are the violations that the stopped detailed route left. runs/signoff_first_units.png shows the same database coloured by unit: extractor orange, estimator vermilion, covariance accumulator pink, former blue, broadcast light blue, lanes green, selector yellow, arbiter and report unit brown, register bank and ring node purple, LLR stages red in their two fences, memories dark grey.
+The routed layout of the closure build (runs/closure_route.rst, flow `bcf5068`) as the flow's final report draws it: the detailed route converged with no violation. runs/signoff_first_units.png shows the first full pass's database, whose placement the closure build repeats closely, in the same colours as coloured by unit: extractor orange, estimator vermilion, covariance accumulator pink, former blue, broadcast light blue, lanes green, selector yellow, arbiter and report unit brown, register bank and ring node purple, LLR stages red in their two fences, memories dark grey.
 
 ## Targets and results
 
-RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and commit of each are named. The first full pass (runs/signoff_first.rst) ran the flow of commit `66dfb69` from an empty build folder to GDS and the whole sign-off run.
+RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and commit of each are named. The latest sign-off run is that of the closure build (runs/signoff_closure.rst, flow `bcf5068`, the route of `46632aa` kept), recorded in runs/signoff.csv. **The block is not signed off**: hold at FF misses by 2.5 ps on five endpoints and the clock tree misses the port window and the clock slew limit on a few pins (signoff/pending); the crossings entry that the run lacked is added since (commit `35f8eba`) and not yet judged by a full run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty | sign-off at SS with maximum RC: -4.5 ps on 2 of 55,710 endpoints in `func` (the covariance accumulator's byte products), ECO repair off; the own report, read from the same SPEF, gives -4.51 ps (runs/timer_agreement.rst) | runs/signoff_first.rst, flow `66dfb69` |
-| Hold | met at FF | sign-off of the first pass: met in `func` at SS, TT and FF; in `shift`, -204.4 ps at SS and -139.9 ps at FF on 30 capture paths from the ring node into the register bank, since fixed by delaying the ring_clk tree (+15.8 ps at SS and +0.5 ps at FF in a placement estimate, runs/scan_clocks.rst) | runs/signoff_first.rst |
-| Stall paths | reported in each run | +120.6 ps on the routed database (SS, from the final report's SPEF) | runs/timer_agreement.rst, flow `66dfb69` |
-| Broadcast registers | reported in each run | +21.7 ps from them and +252.6 ps to them on the routed database (SS, from the final report's SPEF) | runs/timer_agreement.rst, flow `66dfb69` |
-| Clock tree | the block's own: insertion at most 450 ps, skew at most 120 ps at SS | routed, from the final report's SPEF: 301.1 to 396.9 ps, skew 95.8 ps at SS; 180.1 to 245.0 ps, skew 64.9 ps at FF; `ring_clk` 102.3 to 115.9 ps at SS | `make clock-report` on the first pass's `6_final.odb`, runs/timer_agreement.rst |
+| Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty | met at every corner in both modes by the sign-off; +14.3 ps at SS in the flow's own report from the same extraction | runs/signoff_closure.rst, flow `bcf5068` |
+| Hold | met at FF | **missed**: -2.5 ps at FF on 5 endpoints in both modes, the write data of `u_est_hi`, with the ECO repair held back; the shift capture misses of the first pass (-204.4 ps) are gone with the ring_clk root delay | runs/signoff_closure.rst, flow `bcf5068` |
+| Stall paths | reported in each run | +113.9 ps on the routed database (SS, own extraction) | `make report-paths` in the sign-off run, runs/signoff_closure.rst, flow `bcf5068` |
+| Broadcast registers | reported in each run | +63.1 ps from them and +352.3 ps to them on the routed database (SS, own extraction) | `make report-paths` in the sign-off run, runs/signoff_closure.rst, flow `bcf5068` |
+| Clock tree | the block's own: insertion at most 450 ps, skew at most 120 ps at SS | **missed**: `clk` 296.1 to 428.0 ps, skew 131.9 ps at SS; `ring_clk` 372.0 to 378.5 ps; the sign-off finds 2 of 802 port registers outside its window at SS (62.9 ps from the mean) and a clock slew of 78.1 ps at TT on 5 pins (limit 60) | `make clock-report` and the sign-off run, runs/signoff_closure.rst, flow `bcf5068` |
 | Search time | at most 1,920 / lanes + 30 cycles a subband | 480 cycles at four lanes | bench run `test=workload` |
 | Lanes | 4 to 8 | 4, read from the `ID` register | bench run `test=workload` |
-| Size | about 50,000 cells; sign-off bound 150,000 | 134,369 cells after synthesis (size check passes), 142,774 in the final database as `make vt-share` counts them | runs/cell_count.rst, runs/signoff_first.rst |
-| Outline | 2:1, 52% at the floorplan | die 305.9 x 152.9 um, 52% set, 58.0% in the final database | `make check-floorplan` on `6_final.odb` |
-| Signal layers | M1 to M7 | global route on M2 to M7 without overflow (25.3% usage) and with every non-default rule kept; detailed route stopped in its third iteration with 3,977 violations after the second (4,834 in the first full pass) | runs/closure_route.rst, flow `46632aa` |
-| SLVT share | at most 28% of cells | 19.8% in the first pass's final database; 19.6% after the closure build's global route | `make vt-share` on `6_final.odb` and `5_1_grt.odb`, runs/closure_route.rst |
-| Scan | eight chains balanced within one flop | 2,272 to 2,273 flops a chain, the ring_clk flops behind two lockup latches; the shift simulation passes through all eight chains of the final netlist | `make scan-chains`, `make scan-shift` on `6_final`, runs/signoff_first.rst |
-| Static IR drop | at most 3% per rail | VDD 2.61% (18.3 mV), VSS 2.23% (15.6 mV), worst at the Gram memory; static, at 77.7 mW, fed over the 14 M9 pin shapes of each rail | runs/signoff_first.rst |
+| Size | about 50,000 cells; sign-off bound 150,000 | 134,369 cells after synthesis (size check passes), 143,696 in the final database as `make vt-share` counts them | runs/cell_count.rst, runs/signoff_closure.rst |
+| Outline | 2:1, 52% at the floorplan; die at most 46,800 um2 | die 305.9 x 152.9 um (46,785 um2), 52% set, 58.7% in the final database | `make check-floorplan` on `6_final.odb`, flow `bcf5068` |
+| Signal layers | M1 to M7 | M2 to M7; detailed route converged to 0 violations in 3 h 7 min (seven iterations, peak 43.8 GB); the sign-off's routing, DRC (100 of 496 windows) and LVS checks pass | runs/closure_route.rst, runs/signoff_closure.rst, flow `46632aa` and `bcf5068` |
+| SLVT share | at most 28% of cells | 19.6% (28,131 of 143,696 cells) in the final database | `make vt-share` on `6_final.odb`, flow `bcf5068` |
+| Scan | eight chains balanced within one flop | 2,272 to 2,273 flops a chain, the ring_clk flops behind two lockup latches; the shift simulation passes through all eight chains of the final netlist | `make scan-chains`, `make scan-shift` in the sign-off run, flow `bcf5068` |
+| Static IR drop | at most 3% per rail | VDD 1.32% (9.27 mV), VSS 1.48% (10.4 mV); static, fed over the 14 M9 pin shapes of each rail (2.61% and 2.23% in the first full pass, before the M8 straps were narrowed to a 7.2 um pitch) | runs/signoff_closure.rst, flow `bcf5068` |
 | Bench | at most twelve runs, under 40 s together | ten runs pass, 30.4 to 36.2 s of CPU together on the shared machine | runs/bench_time.rst, commit `14c6f8e` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | runs/mutants.rst |
 | Coverage | 90% of lines and of branches | 99.5% of lines, 98.4% of branches, in CI since commit `ae26a9c` | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS | first full pass: SIGNOFF FAIL, 22 checks passed; routing, drc, lvs, slack, clocks and electrical failed, each in signoff/pending | runs/signoff_first.rst, runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | **not signed off**: closure build, slack and clocks open on their rows, crossings failed (its entry added since); routing, drc, lvs and electrical had nothing failing and their rows are removed | runs/signoff_closure.rst, runs/signoff.csv, flow `bcf5068` |
 
 Figures that rest on the memories' typical-only timing views are estimates.
 
@@ -80,16 +80,18 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 
 ## Open items
 
-The block is not signed off. The first full pass (runs/signoff_first.rst) took the frozen RTL from an empty build folder through the clock tree, global and detailed routing, the final report and the GDS, and ran the whole sign-off run and the own checks on the result: `SIGNOFF FAIL`, with 22 checks passed and routing, drc, lvs, slack, clocks and electrical failed (FAIL rather than OPEN, because the pending list was begun only while the run was under way, with two of those rows). Every failing item stands in signoff/pending with its figure and cause. What is open:
+The block is not signed off. The latest sign-off run is the closure build's (runs/signoff_closure.rst): the frozen RTL, the flow of commit `bcf5068` from the kept build folder (the route of `46632aa`), the final report, the GDS, the whole sign-off run and the own checks, recorded in runs/signoff.csv. The first full pass (runs/signoff_first.rst) and the closure route (runs/closure_route.rst) tell how it got there. Every open item stands in signoff/pending with its figure and cause. What is open:
 
-- The detailed route was stopped after two iterations in the first full pass so that the route and the whole sign-off run fit one working session. It left 4,834 violations, 2,622 of them on M2, a third of them in the estimator's north-west corner, which the placer's routability mode had packed to 0.84 of the row area. They fail the routing check, reach the GDS as DRC markers, and give LVS 139 shorts, one of which joins VDD, VSS and two of the estimator's clock root nets. The placement now runs without that mode (0.67 in the corner, no clock net loses its non-default rule in the global route, runs/place_routability.rst) and the router runs to its own iteration limit. The closure build's route (runs/closure_route.rst) reached 3,977 violations after two iterations and was stopped in the third, 2 h 15 min in, without a routed database, so that the work could land; the next route starts at the beginning of a working session.
-- The ECO stage wrote the database after an extraction, which dropped every patch wire of the router. In the recorded run that gave 30,906 minimum-area routing markers, 33,102 V1 enclosure DRC markers and 25 M2 shapes missing from the GDS. With the fix (commit `de924dc`) the same route gives 3,968 routing violations, 383 DRC markers in 11 rule sets and 154 LVS shorts, no shape missing. The 208 M6.W.2 and 24 V7.M7.EN.1 markers were the power grid's stacked vias under 1.6 um M8 straps; the straps are now 0.6 um wide (runs/grid_stacks.rst), measured on the floorplan database but not yet judged by the deck. The other markers are the stopped route's.
-- The ECO repair was off in the recorded run, so setup missed by 4.5 ps on 2 endpoints at SS and 77 pins exceeded the 320 ps slew limit at SS. The own report first read the same database 127.8 ps better than the sign-off, because the timer never reads an extraction made in its own session (runs/timer_agreement.rst). The flow, the ECO stage and the own reports now read a SPEF and give the sign-off's figures, and the ECO repair is on. On a copy of the recorded route it repaired both misses and the slew up to the reroute; the reroute and a sign-off run of its result have not yet run.
-- Hold in `shift` missed by 204.4 ps at SS on 30 endpoints from the ring node's write data to the register bank. These are real capture paths, since one tester clock drives both domains in test, and the ring_clk tree clocked the ring node about 290 ps ahead of the bank. The ring_clk tree is now delayed at its root to the bank's arrival, which gave +15.8 ps at SS and +0.5 ps at FF in a placement estimate (runs/scan_clocks.rst); `func` holds `scan_en` at 0 and `shift` leaves it free. Not yet judged by a sign-off run.
-- Nine scan ports (`scan_in[6]`, `scan_out[0]` to `scan_out[7]`) reached their flip-flops without a buffer in the recorded run. The scan stitching now puts a `BUFx4` at every scan port.
-- Clocks: the lockup latch `scan_lockup_5_2` saw a 225.1 ps clock slew at TT against the limit of 60 ps, because it was placed at the next segment, far from its launching flop's leaf net, and 4 port registers lay 45.3 ps from the mean clock arrival at SS, 0.1 ps over the bound, when every register counted as a port register through `scan_en`. The latches now sit beside their launching flops (19.9 ps at SS in a placement estimate) and `func` holds `scan_en` at 0. Not yet judged by a sign-off run.
-- The ECO stage printed the routed slack in the wrong unit in the recorded run (seconds as picoseconds), fixed since commit `37a1bf1`.
+- Hold at FF misses by 2.5 ps on 5 endpoints, the write data of `u_est_hi`, in both modes. The global route's repair met hold with 10 ps on its estimate, and the extracted route lost 12.5 ps there. The ECO stage's repair (5 hold buffers) is held back in flow/eco.tcl: its reroute of 481 nets worked over the whole die for 44 min in its first iteration, left 3,684 violations on a clean database and peaked at 47.4 GB, more than the machine has free (runs/closure_route.rst). The flow's own timing equals the sign-off's (-2.5 ps on the same path).
+- Clocks: 2 of 802 `clk` port registers lie up to 62.9 ps from the mean arrival at SS (window 45.2 ps), 5 clock pins see 78.1 ps of slew at TT (limit 60), and the `clk` sinks spread over 131.9 ps at SS against the block's own target of 120 ps (`make clock-report` fails). The tree balances the lanes' gated and free branches coarsely: the earliest sinks are `u_lane[1]`'s lead registers, the latest `u_lane[2]`'s products.
+- Crossings: the run failed on the resets' crossings under the shift mode's tester clocks, which had no configuration entry. The entry is added (commit `35f8eba`), and a crossings run on the same database passes; not yet judged by a full run.
+- The drc check judged one draw of 100 of the die's 496 windows; the two more draws with other `--seed` values on the final GDS have not run.
+- The ECO round's reroute must become incremental (cells other than the repair's locked around the detailed placement, the reroute at the route's thread count, the cause of the whole-die first iteration found), or the repair before the route must keep more hold margin at the memories' write data. Either fixes the hold miss; the clock tree fix needs a new tree and route in any case, so the next build carries both.
+- The detailed route needed 43.8 GB of the machine's 47 GB at seven threads (43.4 GB at eight in the first full pass), so nothing heavy can run beside it.
 - The block has 134,369 cells after synthesis, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
-- The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. The survivors and why they survive are listed in runs/mutants.rst.
-- The SLVT share is measured (`make vt-share`, 19.8% in the final database) but not limited by the flow.
-- The detailed route needed 43 GB of the machine's 47 GB at eight threads, so it now runs at seven, and nothing heavy can run beside it.
+- The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable from the ports by a bench check inside the design (runs/mutants.rst).
+- The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 25.5 ps better than flat timing at SS (doc/integration.rst, section Clocks).
+
+## Release 1.0
+
+Not released. Release 1.0 is the commit whose clean-checkout `make signoff` gives `SIGNOFF PASS`, recorded in runs/signoff.csv. Until then the deliverables stand as they are: the RTL, the constraints of both modes, the flow that rebuilds every result from the committed files, and the hand-off views of `make views` from the closure build's final database (not signed off; every read-back check passes and catches its planted fault), with the integration notes in doc/integration.rst. Open at this commit: the items above.
