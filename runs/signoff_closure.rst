@@ -19,7 +19,13 @@ The flow's own timing, from its own extraction with the sign-off's cut resistanc
 Verdict
 -------
 
-Not signed off. Of the sign-off command's checks, routing, drc, lvs and electrical failed only because their pending rows were still in place ("nothing fails under the pending row: remove the row"); the rows are removed. Crossings failed on the shift mode, slack and clocks are open on their rows. The own checks passed except the clock report.
+Not signed off. The sign-off command's verdict and figures (written to runs/signoff.csv)::
+
+    SIGNOFF FAIL sanok_csi (not signed off): 21 passed; failed: crossings, routing, drc, lvs, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_search_lanes=4 bench_subband_search_cycles=480 synth_cells=1.3436e+05 die_area_um2=46785 core_area_um2=44137 cell_area_um2=20584 wire_length_um=8.6544e+05 power_mw=77.482 period_ns=0.90422 setup_slack_ns=0.014318 hold_slack_ns=-0.002499 timed_endpoints=93590 exceptions=13 excepted_endpoints=120 max_delays_ns=0.9 search_overhead_cycles=0
+    sign-off command exit 1, own checks exit 2
+
+The run took 58 min (the rtl check, last, at 3,108 s). Of the sign-off command's checks, routing, drc, lvs and electrical failed only because their pending rows were still in place ("nothing fails under the pending row: remove the row"); the rows are removed. Crossings failed on the shift mode, slack and clocks are open on their rows. The own checks passed except the clock report.
 
 ::
 
@@ -46,7 +52,7 @@ Not signed off. Of the sign-off command's checks, routing, drc, lvs and electric
     FAIL  clock-report  build/signoff/own_clock-report.log
     SS clk: 17947 sinks, insertion 296.1 to 428.0 ps (mean 365.1, limit 450), skew 131.9 ps (limit 120) FAIL
 
-Passed as well: lock, size, placement, structure, design, grid, bench, coverage, equiv, parasitics, corners, macros, power, gatesim, mutants, exceptions, constrained, sdc, and the own checks scan-chains, scan-shift (the shift simulation through all eight chains of the final netlist), fourstate, vt-share, check-floorplan and report-paths.
+Passed as well: lock, size, placement, structure, design, grid, bench, coverage, equiv, parasitics, corners, macros, power (77.5 mW), gatesim, mutants, exceptions, constrained, sdc, rtl (compared with scan_en at 0; 93 of 55,474 compare points rest on 20,000 random cycles), goals (die area 46,785 um2 against at most 46,800), and the own checks scan-chains, scan-shift (the shift simulation through all eight chains of the final netlist), fourstate, vt-share, check-floorplan and report-paths.
 
 By class, against the first full pass
 -------------------------------------

@@ -28,7 +28,7 @@ RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and
 | Bench | at most twelve runs, under 40 s together | ten runs pass, 30.4 to 36.2 s of CPU together on the shared machine | runs/bench_time.rst, commit `14c6f8e` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | runs/mutants.rst |
 | Coverage | 90% of lines and of branches | 99.5% of lines, 98.4% of branches, in CI since commit `ae26a9c` | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS | **not signed off**: closure build, slack and clocks open on their rows, crossings failed (its entry added since); routing, drc, lvs and electrical had nothing failing and their rows are removed | runs/signoff_closure.rst, runs/signoff.csv, flow `bcf5068` |
+| Sign-off | SIGNOFF PASS | **not signed off**: `SIGNOFF FAIL`, 21 passed; closure build, slack and clocks open on their rows, crossings failed (its entry added since); routing, drc, lvs and electrical had nothing failing and their rows are removed | runs/signoff_closure.rst, runs/signoff.csv, flow `bcf5068` |
 
 Figures that rest on the memories' typical-only timing views are estimates.
 
