@@ -1,5 +1,6 @@
 # clock insertion delay and skew at the registers, at one corner
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] read_spef.tcl]
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/sanok_csi_func.sdc
@@ -21,7 +22,7 @@ if {$routed} {
     puts "no parasitics: $spef is missing"
     exit 1
   }
-  read_spef $spef
+  read_flow_spef $spef
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -14,6 +14,7 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # ORFS sources this hook inside a procedure, so what the procedures below
 # share is global.
 set ::flow_dir [file dirname [info script]]
+source [file join $::flow_dir read_spef.tcl]
 proc read_routed_parasitics {} {
   set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
   set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_1_fill.spef
@@ -21,7 +22,7 @@ proc read_routed_parasitics {} {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
     -exit [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(EXTRACT_SPEF)
+    read_flow_spef $::env(EXTRACT_SPEF) -corner $corner
   }
 }
 
@@ -45,26 +46,23 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-if {![report_routed_timing 940 routed]} {
-  utl::info FLW 941 "no violation, the routed database stands"
+report_routed_timing 940 routed
+
+if {$::env(ECO_REPAIR) == 0} {
+  utl::warn FLW 944 "ECO round off (ECO_REPAIR = 0 in flow/route.mk): the routed database stands with the slack above"
   return
 }
 
-# The repair is held back for now, whatever ECO_REPAIR says. In the closure
-# build its reroute of 481 changed nets was no incremental route: the first
-# router iteration ran over the whole die for 44 min, peaked at 47.4 GB of
-# the machine's 47 GB at eight threads, and left 3,684 violations on a
-# database that had none, so the round would have cost as much as the route
-# itself (runs/closure_route.rst). ECO_REPAIR stays in flow/route.mk, whose
-# content sum would otherwise redo the route.
-set repair_held 1
-if {$::env(ECO_REPAIR) == 0 || $repair_held} {
-  utl::warn FLW 944 "ECO repair is off ([expr {$repair_held ? {held in flow/eco.tcl} : {ECO_REPAIR = 0 in flow/route.mk}}]):\
-    the routed database stands with the slack above"
-  return
-}
+# The round makes only the edits that flow/eco_edits.tcl lists, each with its
+# reason. An earlier form of this stage ran the repair commands and legalised
+# every cell: 481 nets changed, and the router's first iteration took 44 min
+# over the whole die, peaked at 47.4 GB and left 3,684 violations on a
+# database that had none (runs/closure_route.rst). Here every placed cell is
+# locked while the new cells are legalised, a cell swapped for its other
+# threshold flavour keeps its footprint and pins (so its nets keep their
+# wires), and only the nets whose pins changed lose their wires.
 
-# each net's pins and their places, to find the nets that the repair touches
+# each net's pins and their places, to find the nets that the edits touch
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -72,7 +70,7 @@ proc net_pins {} {
     set members {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend members [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
+      lappend members [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
     }
     dict set pins [$net getName] [lsort $members]
   }
@@ -82,33 +80,33 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 source [file join $::flow_dir route_layers.tcl]
-
 global_route -start_incremental
 
-# On the routed database the resizer fails to build a buffer tree from the
-# global route (RSZ-0074, found route to 1 pins, expected 3). The slew repair
-# therefore buffers along Steiner trees, and the timing repair, which takes
-# the global route as its source on a routed design by itself, only sizes,
-# swaps and clones on setup. Nets that the repair leaves alone keep the
-# extracted parasitics.
-est::set_parasitics_src placement
-repair_design_helper
-repair_timing_helper -setup -skip_buffering
-repair_timing_helper -hold
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source [file join $::flow_dir eco_edits.tcl]
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
-utl::info FLW 945 "repaired: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before the reroute"
+utl::info FLW 945 "edited: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before the reroute (new nets without parasitics)"
 
-set changed 0
+set changed {}
 dict for {name members} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
   set net [[ord::get_db_block] findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
+  lappend changed $name
 }
-utl::info FLW 942 "$changed nets rerouted"
+utl::info FLW 942 "[llength $changed] nets rerouted: [join $changed {, }]"
 global_route -end_incremental
 
 # the layers are those of set_routing_layers in flow/route_layers.tcl

@@ -14,3 +14,17 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
+
+# write_spef keeps "/" as the hierarchy divider and escapes the "/" inside the
+# flat names that the tree builder gives the 1,905 buffers of the gated clock
+# branches and their nets (clkbuf_0_u_chest/g_read...). The timer found none
+# of those cells' pins (STA-1648) and timed their wires without parasitics:
+# on the closure build it read the clock slew at u_chest/g_read[2] under 55 ps
+# at TT, where the sign-off reads 78.1 ps. The flat names hold no hierarchy,
+# so the file is rewritten with "|" as divider and the names unescaped; the
+# readers set the same divider around read_spef (flow/read_spef.tcl).
+set spef $::env(EXTRACT_SPEF)
+exec sed -i -e {1,40s/^\*DIVIDER \/$/*DIVIDER |/} -e {s/\\\//\//g} $spef
+if {[catch {exec grep -c -m1 {^\*DIVIDER |$} $spef}]} {
+  utl::error FLW 961 "$spef: the divider was not rewritten"
+}

@@ -1,5 +1,6 @@
 # worst setup slack through the stall decoders and the broadcast registers
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] read_spef.tcl]
 read_db $::env(REPORT_ODB)
 
 # the tree's latencies and extracted parasitics once they exist
@@ -24,7 +25,7 @@ if {$routed} {
     puts "no parasitics: $spef is missing"
     exit 1
   }
-  read_spef $spef
+  read_flow_spef $spef
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
