@@ -14,7 +14,6 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # ORFS sources this hook inside a procedure, so what the procedures below
 # share is global.
 set ::flow_dir [file dirname [info script]]
-source [file join $::flow_dir read_spef.tcl]
 proc read_routed_parasitics {} {
   set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
   set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_1_fill.spef
@@ -22,7 +21,7 @@ proc read_routed_parasitics {} {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
     -exit [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
-    read_flow_spef $::env(EXTRACT_SPEF) -corner $corner
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
   }
 }
 

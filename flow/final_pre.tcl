@@ -10,14 +10,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # SPEF read for each corner, as the sign-off reads it. This session must not
 # call extract_parasitics before 6_final.odb is written.
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] read_spef.tcl]
 set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
 set ::env(EXTRACT_SPEF) $::env(OBJECTS_DIR)/6_report.spef
 file delete $::env(EXTRACT_SPEF)
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
   -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
-  read_flow_spef $::env(EXTRACT_SPEF) -corner $corner
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
 
 set report $::env(REPORTS_DIR)/6_final_timing.rpt

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 
-read_spef $::env(VIEWS_SPEF)
+source [file join [file dirname [info script]] .. read_spef.tcl]
+read_flow_spef $::env(VIEWS_SPEF)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
