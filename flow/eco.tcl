@@ -108,8 +108,20 @@ dict for {name members} [net_pins] {
 utl::info FLW 942 "[llength $changed] nets rerouted: [join $changed {, }]"
 global_route -end_incremental
 
-# the layers are those of set_routing_layers in flow/route_layers.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The router keeps every net that has wires as it is in its first three
+# iterations and routes the others, but each iteration still sweeps the
+# whole die (44 min here). On this database its checker also reported
+# markers far from any edit from the first iteration on: 995 after 30% of
+# the die and 1,574 after 60%, with six nets to route, on wires that its own
+# route had left with none and that the sign-off's routing check passes
+# (runs/closure_eco.rst). Later iterations would rip up and reroute wires
+# around every such marker, so the round runs the first iteration only and
+# the sign-off's routing, DRC and LVS checks judge the result. It runs only
+# when an edit changed a net's pins.
+if {[llength $changed]} {
+  # the layers are those of set_routing_layers in flow/route_layers.tcl
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 0 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
