@@ -104,6 +104,29 @@ foreach {name master} {
 # earlier: the same hold goes from +1.1 to +3.5 ps.
 eco_swap clkbuf_leaf_206_clk_regs BUFx12_ASAP7_75t_SL
 
+# Skew: the latest registers (up to 428.0 ps at SS) hang on five gated
+# branches: u_lane[2] complex, partial_im_sum and sum_c_re, u_chest
+# accumulator 3's slot 6 and pick. Their 25 buffers go to the low-threshold
+# flavour: the latest arrival at SS goes from 428.0 to about 419.5 ps.
+foreach branch {u_lane[2].u_lane/clk_complex u_lane[2].u_lane/clk_partial_im_sum u_lane[2].u_lane/clk_sum_c_re
+                u_chest/g_accumulate[3].g_slot[6].sum_clk u_chest/g_accumulate[3].pick_clk} {
+  foreach level {0 2_0__f 2_1__f 2_2__f 2_3__f} {
+    eco_swap clkbuf_${level}_$branch BUFx12_ASAP7_75t_SL
+  }
+}
+
+# Held back: the three new clock buffers below. Their six nets were
+# rerouted by the router's first iteration with every other wire kept
+# (flow/eco.tcl), which left 13 shorts and 22 other markers on the edited
+# nets (eco_clk_split_read2 against three u_chest nets on M2 and M3,
+# eco_clk_split_leaf265 against three nets, leaf 265 against a register's
+# pin), among 2,562 markers in all (runs/closure_eco.rst); the router's later
+# iterations sweep the whole die at 41 min each. With them held back the
+# round changes no net and needs no reroute. They are kept here for a round
+# that can route them.
+set ::eco_clock_buffers 0
+if {$::eco_clock_buffers} {
+
 # Port window and skew: the gated branches of u_lane[1] (lead, power, tags)
 # and u_lane[3] (rotate) hang on clkbuf_leaf_54_clk and clock their 166
 # registers earliest, 296.1 ps at SS, among them the two port registers
@@ -112,17 +135,6 @@ eco_swap clkbuf_leaf_206_clk_regs BUFx12_ASAP7_75t_SL
 lassign [eco_loads clkbuf_leaf_54_clk/Y] net loads
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads -location {284 137} \
   -buffer_name eco_clk_delay_leaf54 -net_name eco_clk_delay_leaf54
-
-# Skew: the latest registers (up to 428.0 ps at SS) hang on five gated
-# branches: u_lane[2] complex, partial_im_sum and sum_c_re, u_chest
-# accumulator 3's slot 6 and pick. Their 25 buffers go to the low-threshold
-# flavour. With the delay above, the skew at SS reads 109.0 ps (from 131.9).
-foreach branch {u_lane[2].u_lane/clk_complex u_lane[2].u_lane/clk_partial_im_sum u_lane[2].u_lane/clk_sum_c_re
-                u_chest/g_accumulate[3].g_slot[6].sum_clk u_chest/g_accumulate[3].pick_clk} {
-  foreach level {0 2_0__f 2_1__f 2_2__f 2_3__f} {
-    eco_swap clkbuf_${level}_$branch BUFx12_ASAP7_75t_SL
-  }
-}
 
 # Clock slew at TT, 78.1 ps at four registers of u_chest/g_read[2]: they lie
 # 95 um west of their leaf buffer, behind one long wire. A buffer halfway
@@ -139,3 +151,4 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $loads -locat
 lassign [eco_loads clkbuf_leaf_265_clk_regs/Y {u_arbiter/report_state[3]$_DFF_P_}] net loads
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $loads -location {214 95} \
   -buffer_name eco_clk_split_leaf265 -net_name eco_clk_split_leaf265
+}
