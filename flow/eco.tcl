@@ -76,6 +76,16 @@ proc net_pins {} {
   return $pins
 }
 
+# The fill step's cell list is not given to this step (FILL_CELLS is a
+# variable of the route stage), so the fill goes back with the masters that
+# it had.
+set fill_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] && [$master getName] ni $fill_masters} {
+    lappend fill_masters [$master getName]
+  }
+}
 remove_fillers
 set before [net_pins]
 source [file join $::flow_dir route_layers.tcl]
@@ -121,7 +131,7 @@ if {[llength $changed]} {
   # the layers are those of set_routing_layers in flow/route_layers.tcl
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 0 -verbose 1
 }
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_masters
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
