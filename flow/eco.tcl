@@ -56,12 +56,32 @@ if {$::env(ECO_REPAIR) == 0} {
 # reason. An earlier form of this stage ran the repair commands and legalised
 # every cell: 481 nets changed, and the router's first iteration took 44 min
 # over the whole die, peaked at 47.4 GB and left 3,684 violations on a
-# database that had none (runs/closure_route.rst). Here every placed cell is
-# locked while the new cells are legalised, a cell swapped for its other
-# threshold flavour keeps its footprint and pins (so its nets keep their
-# wires), and only the nets whose pins changed lose their wires.
+# database that had none (runs/closure_route.rst).
+#
+# Threshold flavour swaps come first, on their own. Made inside the global
+# router's incremental mode, with the fill taken out and put back around
+# them, they gave a database whose extraction left about 2,000 more drivers
+# without parasitics (3,502 against 1,472) and read hold as -16.9 ps
+# (runs/closure_eco.rst); which of those steps took the wires was not
+# isolated. The rest of the round runs only for new cells, and the count of
+# nets with wires must not change under the swaps.
+source [file join $::flow_dir eco_edits.tcl]
+proc wired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
+}
+set wired [wired_nets]
+eco_swaps
+if {[wired_nets] != $wired} {
+  utl::error FLW 965 "the swaps took the wires of [expr {$wired - [wired_nets]}] nets"
+}
+utl::info FLW 945 "swapped: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, $wired nets keep their wires"
 
-# each net's pins and their places, to find the nets that the edits touch
+# each net's pins and their places, to find the nets that new cells touch
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -76,62 +96,61 @@ proc net_pins {} {
   return $pins
 }
 
-# The fill step's cell list is not given to this step (FILL_CELLS is a
-# variable of the route stage), so the fill goes back with the masters that
-# it had.
-set fill_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] && [$master getName] ni $fill_masters} {
-    lappend fill_masters [$master getName]
+# New cells: every placed cell is locked while they are legalised, and only
+# the nets whose pins changed lose their wires.
+if {$::eco_clock_buffers} {
+  # The fill step's cell list is not given to this step (FILL_CELLS is a
+  # variable of the route stage), so the fill goes back with the masters that
+  # it had.
+  set fill_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] && [$master getName] ni $fill_masters} {
+      lappend fill_masters [$master getName]
+    }
   }
-}
-remove_fillers
-set before [net_pins]
-source [file join $::flow_dir route_layers.tcl]
-global_route -start_incremental
+  remove_fillers
+  set before [net_pins]
+  source [file join $::flow_dir route_layers.tcl]
+  global_route -start_incremental
 
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-source [file join $::flow_dir eco_edits.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-utl::info FLW 945 "edited: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before the reroute (new nets without parasitics)"
+  eco_insertions
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 
-set changed {}
-dict for {name members} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
-  set net [[ord::get_db_block] findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  lappend changed $name
-}
-utl::info FLW 942 "[llength $changed] nets rerouted: [join $changed {, }]"
-global_route -end_incremental
+  set changed {}
+  dict for {name members} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend changed $name
+  }
+  utl::info FLW 942 "[llength $changed] nets rerouted: [join $changed {, }]"
+  global_route -end_incremental
 
-# The router keeps every net that has wires as it is in its first three
-# iterations and routes the others, but each iteration still sweeps the
-# whole die (41 min here). On this database its first iteration, with six
-# nets to route, left 2,562 markers: 2,277 spacing markers on M1 and M2,
-# 1,426 of them between the gated branches' root nets (which carry the
-# tree's non-default rule) and the supply rails, and 129 shorts, 13 of them
-# on the edited nets (runs/closure_eco.rst). Later iterations would
-# rework wires around each of them, so the round runs the first iteration
-# only, and only when an edit changed a net's pins.
-if {[llength $changed]} {
-  # the layers are those of set_routing_layers in flow/route_layers.tcl
+  # The router keeps every net that has wires as it is in its first three
+  # iterations and routes the others, but each iteration still sweeps the
+  # whole die (41 min here). On this database its first iteration, with six
+  # nets to route, left 2,562 markers: 2,277 spacing markers on M1 and M2,
+  # 1,426 of them between the gated branches' root nets (which carry the
+  # tree's non-default rule) and the supply rails, and 129 shorts, 13 of them
+  # on the edited nets (runs/closure_eco.rst). Later iterations would rework
+  # wires around each of them, so the round runs the first iteration only.
+  # The layers are those of set_routing_layers in flow/route_layers.tcl.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 0 -verbose 1
+  filler_placement $fill_masters
 }
-filler_placement $fill_masters
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
