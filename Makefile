@@ -52,9 +52,9 @@ $(SUMS)/route.sum: FORCE
 $(SUMS)/drt.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk,$(ROUTE_CORES))
 $(SUMS)/eco.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/eco_edits.tcl flow/read_spef.tcl flow/extract.tcl flow/repair.sdc)
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/eco_edits.tcl flow/extract.tcl flow/repair.sdc)
 $(SUMS)/finish.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/final_pre.tcl flow/read_spef.tcl flow/extract.tcl)
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/final_pre.tcl flow/extract.tcl)
 
 SYNTHESIZED = $(RESULTS)/1_synth.odb
 synth: $(SYNTHESIZED)

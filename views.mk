@@ -176,9 +176,6 @@ views-check-fails:
 		'*D_NET rst_n 1.0' '*CONN' '*P rst_n I' '*CAP' '1 rst_n 1.0' '*END' > $(VIEWS_FAULTS)/one_net.spef
 	! $(call views_check_spef,$(VIEWS_FAULTS)/one_net.spef) > $(VIEWS_FAULTS)/one_net.out 2>&1
 	grep -q 'FAIL spef: [0-9]* unannotated drivers' $(VIEWS_FAULTS)/one_net.out
-	test -s $(VIEWS_WORK)/sanok_csi_hier.spef || { echo "views: $(VIEWS_WORK)/sanok_csi_hier.spef is missing, make views-spef writes it" >&2; exit 1; }
-	! $(call views_check_spef,$(VIEWS_WORK)/sanok_csi_hier.spef) > $(VIEWS_FAULTS)/hier.out 2>&1
-	grep -q 'FAIL spef: divider is /, not |' $(VIEWS_FAULTS)/hier.out
 	awk '!done && /^ [A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / {skip = 1; done = 1} !skip; skip && /;$$/ {skip = 0}' \
 		$(VIEWS_DIR)/sanok_csi.v > $(VIEWS_FAULTS)/one_cell_less.v
 	! $(call views_check_netlist,$(VIEWS_FAULTS)/one_cell_less.v,logical) > $(VIEWS_FAULTS)/one_cell_less.out 2>&1

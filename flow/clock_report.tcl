@@ -1,7 +1,12 @@
 # clock insertion delay and skew at the registers, at one corner
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] read_spef.tcl]
-read_db $::env(CLOCK_ODB)
+# The flow writes the database with its hierarchy, and its SPEF names the
+# tree builder's top-level cells (clkbuf_0_u_chest\/g_read...) in the form
+# that only a session with the hierarchy resolves: read flat, the gated
+# branches' buffers lost their parasitics (STA-1648) and the skew at SS of
+# the closure build after its ECO round read 119.6 ps where it is 123.4 ps
+# (runs/closure_eco.rst).
+read_db -hier $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/sanok_csi_func.sdc
 set_propagated_clock [all_clocks]
@@ -22,7 +27,7 @@ if {$routed} {
     puts "no parasitics: $spef is missing"
     exit 1
   }
-  read_flow_spef $spef
+  read_spef $spef
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -42,9 +47,12 @@ foreach clock {clk ring_clk} {
     if {[get_property $pin clocks] ne $clock && [get_full_name [get_property $pin clocks]] ne $clock} continue
     lappend latencies [get_property $pin arrival_max_rise]
   }
-  foreach pin [get_pins -hierarchical {*/u_macro/clk */u_macro/rclk */u_macro/wclk}] {
-    if {[get_full_name [get_property $pin clocks]] ne $clock} continue
-    lappend latencies [get_property $pin arrival_max_rise]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[get_name $pin] ni {clk rclk wclk}} continue
+      if {[get_full_name [get_property $pin clocks]] ne $clock} continue
+      lappend latencies [get_property $pin arrival_max_rise]
+    }
   }
   if {[llength $latencies] == 0} {
     puts "$clock: no sinks found"

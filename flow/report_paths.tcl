@@ -1,6 +1,10 @@
 # worst setup slack through the stall decoders and the broadcast registers
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] read_spef.tcl]
+# Read flat, as its cell patterns need. The flow's SPEF names the tree
+# builder's top-level cells (clkbuf_0_u_chest\/g_read...) in the form that
+# only a session with the hierarchy resolves, so here the gated clock
+# branches' buffers time without their parasitics (STA-1648); the clock
+# report reads the hierarchy (flow/clock_report.tcl, runs/closure_eco.rst).
 read_db $::env(REPORT_ODB)
 
 # the tree's latencies and extracted parasitics once they exist
@@ -25,7 +29,7 @@ if {$routed} {
     puts "no parasitics: $spef is missing"
     exit 1
   }
-  read_flow_spef $spef
+  read_spef $spef
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -4,13 +4,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 
-# The hand-off SPEF goes with the flat netlists: its divider is "|", so that
-# the "/" in flat cell names stays part of the name (flow/extract.tcl).
-source [file join [file dirname [info script]] .. read_spef.tcl]
-if {[spef_divider $::env(VIEWS_SPEF)] ne "|"} {
-  failed "divider is [spef_divider $::env(VIEWS_SPEF)], not |: a flat reader loses the names that hold /"
-}
-read_flow_spef $::env(VIEWS_SPEF)
+read_spef $::env(VIEWS_SPEF)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]

@@ -31,8 +31,7 @@ if {$stage eq "final"} {
 # parasitics first, so that the budgets' reference registers are chosen on
 # the extracted tree
 if {$stage eq "final"} {
-  source [file join [file dirname [info script]] .. read_spef.tcl]
-  read_flow_spef $::env(VIEWS_SPEF)
+  read_spef $::env(VIEWS_SPEF)
 }
 read_sdc $::env(VIEWS_SDC)
 if {$stage eq "final"} {

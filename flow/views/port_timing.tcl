@@ -28,8 +28,7 @@ if {$side eq "flat"} {
   read_db $::env(VIEWS_ODB)
   # parasitics first, so that the budgets' reference registers are chosen on
   # the extracted tree
-  source [file join [file dirname [info script]] .. read_spef.tcl]
-  read_flow_spef $::env(VIEWS_SPEF)
+  read_spef $::env(VIEWS_SPEF)
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]

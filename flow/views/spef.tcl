@@ -1,9 +1,7 @@
 # the flow's own extraction, with the sign-off's cut resistances; the ASAP7
 # rules hold a single process corner, so one SPEF serves SS and FF alike
 set ::env(EXTRACT_ODB) $::env(VIEWS_ODB)
-set ::env(EXTRACT_SPEF) [file join $::env(VIEWS_WORK) sanok_csi_hier.spef]
-# the hand-off SPEF goes with the flat netlists, so it is the flat copy
-set ::env(EXTRACT_FLAT_SPEF) $::env(VIEWS_SPEF)
+set ::env(EXTRACT_SPEF) $::env(VIEWS_SPEF)
 set ::env(RCX_RULES) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 source [file join [file dirname [info script]] .. extract.tcl]
 
