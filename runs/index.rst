@@ -22,6 +22,8 @@ closure_route              46632aa     global route            +0.3         0   
 closure_route              46632aa     detailed route, pass 2  --           --             --        --        3,977     stopped in the third iteration
 closure_route              46632aa     detailed route          --           --             --        --        0         converged in 3 h 7 min, seven iterations
 signoff_closure            bcf5068     GDS and sign-off run    +14.3        0              -2.5      --        0         20,703 um2, 143,696 cells; not signed off (hold, clocks, crossings)
+closure_eco                badff5d     ECO, router pass 0      --           --             --        --        2,562     three clock buffers: 13 shorts on their nets, held back
+closure_eco                5bc356e     ECO swaps, sign-off     +14.3        0              +3.5      --        0         81 swapped; SIGNOFF OPEN, clocks
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, bench_time.rst, mutants.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, bench_time.rst, mutants.rst.

@@ -6,10 +6,10 @@ sanok_csi,core_area_um2,44136.6
 sanok_csi,die_area_um2,46785
 sanok_csi,excepted_endpoints,120
 sanok_csi,exceptions,13
-sanok_csi,hold_slack_ns,-0.002499
+sanok_csi,hold_slack_ns,0.003518
 sanok_csi,max_delays_ns,0.9
 sanok_csi,period_ns,0.90422
-sanok_csi,power_mw,77.4822
+sanok_csi,power_mw,77.5033
 sanok_csi,search_overhead_cycles,0
 sanok_csi,setup_slack_ns,0.014318
 sanok_csi,synth_cells,134364
