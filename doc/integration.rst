@@ -3,7 +3,7 @@ Sanok-CSI integration
 
 ``sanok_csi`` is the CSI process manager and estimator of the LTE-Advanced handset modem, handed to the modem top as one flat ASAP7 macro with its five SRAM macros inside. It runs ``clk`` at 1105.92 MHz and ``ring_clk`` at 122.88 MHz and meets the modem at the resource-element input, the LLR bus, the report stream, the configuration ring and the scan port, which the Sanok-CSI interface manual specifies. The top works from the views that ``make views`` writes from the routed database (Implementation flow, section Hand-off views).
 
-The block is not yet signed off. Its latest sign-off run, on the closure build (runs/signoff_closure.rst, flow ``bcf5068``), passes routing, DRC, LVS, electrical, IR and setup, and misses hold at FF by 2.5 ps on five endpoints and the clock window and clock slew limit on a few pins; the sign-off pending list (``signoff/pending``) holds each open item with its figure and cause. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
+The block is not yet signed off. Its latest sign-off run, on the closure build with its ECO round (runs/closure_eco.rst, flow ``5deb576``), passes every check but the clocks (27 of them: routing, DRC, LVS, electrical, IR, setup and hold among them) and misses the clock window and the clock slew limit on a few pins; the sign-off pending list (``signoff/pending``) holds each open item with its figure and cause. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
 
 Views
 -----
@@ -244,12 +244,21 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
    * - ``clk`` insertion delay and skew at SS, closure build
      - 296.1 to 428.0 ps, skew 131.9 ps, mean 365.1 ps (the block's target is 120 ps)
      - signoff_closure, ``bcf5068``, ``make clock-report``
+   * - ``clk`` insertion delay and skew after the ECO round, SS and FF, registers and memory clock pins
+     - SS 296.1 to 419.5 ps, skew 123.4 ps, mean 364.9 ps; FF 180.4 to 262.2 ps, skew 81.8 ps. Read with the database's hierarchy, where every name of the SPEF resolves (the row above read flat and lacked the gated branches' buffers' parasitics, so its figures are approximate).
+     - closure_eco, database of ``5deb576``, ``make clock-report`` of ``c133b62``
    * - ``ring_clk`` insertion delay and skew at SS, closure build, with the root delay
      - 372.0 to 378.5 ps, skew 6.5 ps
      - signoff_closure, ``bcf5068``, ``make clock-report``
    * - Worst setup and hold slack, closure build
      - setup met at every corner (+14.3 ps at SS in the flow); hold -2.5 ps at FF on 5 endpoints at the write data of ``u_est_hi``, in both modes; the shift capture paths meet hold
      - signoff_closure, ``bcf5068``
+   * - Worst setup and hold slack after the ECO round
+     - setup +14.3 ps at SS; hold +3.5 ps at FF at the write data of ``u_est_hi``, in both modes
+     - closure_eco, ``5deb576``
+   * - ``clk`` port registers outside the sign-off's window after the ECO round
+     - 2 of 802 at SS (``u_lane[1].u_lane/lead_power[17]`` 62.8 ps before the mean of 340.7 ps, window 45.2 ps), 1 at TT (46.1 ps); clock slew at TT 78.1 ps on 5 pins
+     - closure_eco, ``5deb576``
    * - Worst setup slack, SS
      - -4.5 ps on 2 of 55,710 endpoints, inside ``u_cov_acc``
      - signoff_first, ``66dfb69``, and timer_agreement, ``e5939ab``
@@ -278,11 +287,9 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
 Status
 ------
 
-In the closure build's sign-off run nothing failed in routing (the detailed route converged with no violation), DRC in the deck's 100 windows, LVS and electrical, which reported a failure only because their pending rows were still listed, and IR, setup and 18 other checks passed; the sign-off pending list holds what is open. The items that reach the top are these:
+In the sign-off run of the closure build with its ECO round everything passed but the clocks: routing, DRC (on the run's 100 windows and on two more draws), LVS, electrical, IR, setup, hold, crossings and 19 other checks. The sign-off pending list holds what is open. The items that reach the top are these:
 
-- Hold at FF misses by 2.5 ps at the write data of ``u_est_hi``, inside the block. The repair exists (five hold buffers) but its reroute is not yet an incremental one.
-- The clock tree spreads the ``clk`` sinks over 131.9 ps at SS, two port registers lie up to 62.9 ps from the mean arrival (the window is 45.2 ps), and five clock pins see up to 78.1 ps of slew at TT. The insertion delay and the models' clock tree arcs will change when the tree is rebuilt.
-- The shift mode's reset crossing entry was added after the run and passed a crossings run of its own.
-- The drc check has run on one draw of 100 windows only; two more draws are still to run on the final GDS.
+- Two ``clk`` port registers lie up to 62.8 ps from the mean arrival at SS (the window is 45.2 ps), one at TT, and five clock pins see up to 78.1 ps of slew at TT; the ``clk`` sinks spread over 123.4 ps at SS. A top that balances ``clk`` to the block's mean latency sees the two port registers, ``u_lane[1].u_lane/lead_power[17]`` (the last flop of scan chain 7, behind ``scan_out[7]``) and ``u_lane[3].u_lane/rotate_im[14]``, that much earlier. The insertion delay and the models' clock tree arcs will change when the tree is fixed.
+- The timing sessions of ``make views`` read the database flat, where the SPEF's names of the tree builder's gated-branch buffers do not resolve, so the Liberty models' clock tree arcs and the wrapper comparison lack those buffers' parasitics; the clock insertion rows of section Figures that name ``make clock-report`` of ``c133b62`` do not.
 
-The views among the deliverables come from this database and serve the planning of the top; the views of the signed-off database replace them.
+The views among the deliverables serve the planning of the top; the views of the signed-off database replace them.

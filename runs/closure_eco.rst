@@ -113,12 +113,12 @@ SLVT share 19.6% (28,102 of 143,696 cells), utilization 58.7%, the scan chains a
 DRC windows
 -----------
 
-The drc check judges 100 of the 496 windows of a 31 by 16 grid over the die (9.87 by 9.56 um each, row 0 at the south edge). Besides the run's own draw, the check ran on the same final GDS with ``--seed 21`` (``signoff run --only drc --seed 21 -j 3``, 1,844 s, PASS) and ``--seed 22``. The sign-off does not print the windows, so they were read from the extent of the V1 cuts in each window GDS.
+The drc check judges 100 of the 496 windows of a 31 by 16 grid over the die (9.87 by 9.56 um each, row 0 at the south edge). Besides the run's own draw, the check ran on the same final GDS with ``--seed 21`` (``signoff run --only drc --seed 21 -j 3``, 1,844 s, PASS) and ``--seed 22`` (``-j 4``, 1,329 s, PASS); both ran beside other work. The sign-off does not print the windows, so they were read from the extent of the V1 cuts in each window GDS. The three draws cover 226 windows together.
 
 ========  =========================================================================================
 Draw      Windows (column,row)
 ========  =========================================================================================
 run       0,5 0,10 0,12 1,2 1,3 1,5 1,6 2,0 2,2 2,3 2,7 2,9 2,14 2,15 3,2 3,10 3,13 3,14 4,1 4,2 4,5 4,7 4,9 5,3 5,5 5,6 5,9 5,13 5,14 6,0 6,2 6,3 6,5 7,5 7,6 7,8 8,7 8,11 8,14 9,0 9,3 9,4 9,7 9,15 10,3 10,9 11,12 11,14 12,12 12,15 13,9 14,10 14,11 14,12 14,13 15,10 16,10 16,13 16,14 17,12 17,14 18,9 18,10 18,11 19,11 19,13 20,10 21,0 21,3 21,10 22,5 22,6 22,10 22,13 22,15 23,7 23,8 23,9 24,7 25,3 25,5 25,6 25,10 25,11 26,1 26,3 26,5 26,6 27,0 27,7 27,10 27,11 27,12 28,6 28,7 28,13 29,7 29,12 29,15 30,12
 seed 21   0,11 1,5 1,10 1,14 2,5 2,6 2,7 2,8 2,9 2,10 2,13 2,14 3,0 3,2 3,6 3,7 3,8 3,9 3,14 4,6 4,8 4,11 4,12 4,15 5,2 5,6 5,15 6,0 6,1 7,3 7,5 7,10 8,4 8,5 8,6 8,14 9,4 9,13 9,15 10,1 10,2 10,3 10,6 10,11 10,12 11,3 11,6 11,12 11,14 12,15 13,10 13,11 14,12 14,13 15,10 15,13 15,14 16,10 16,12 16,13 17,12 18,10 18,13 20,3 20,5 20,10 20,14 21,1 21,10 21,11 21,12 22,4 22,5 22,9 22,14 22,15 23,4 23,9 23,13 23,14 24,2 24,5 25,1 25,6 25,15 26,2 26,4 26,5 26,10 26,13 26,14 27,5 27,10 27,13 27,14 27,15 28,8 28,9 28,11 28,12
-seed 22   SEED22
+seed 22   0,2 0,5 0,11 0,13 1,4 1,7 1,8 1,10 2,0 2,3 2,6 2,8 2,10 2,15 3,2 3,10 3,12 3,13 3,14 3,15 4,0 4,11 5,5 5,7 5,10 5,13 5,14 6,2 6,4 6,5 6,6 6,9 6,13 7,3 7,4 7,5 7,9 7,15 8,1 8,13 9,5 9,6 9,14 9,15 10,4 10,9 10,11 11,6 11,9 11,10 11,12 12,14 13,13 13,14 14,15 15,12 16,9 16,11 16,14 17,10 18,15 19,12 19,13 19,15 20,2 20,10 20,11 21,3 21,11 22,2 22,3 22,8 22,12 22,14 23,1 23,2 23,7 23,10 24,3 24,7 24,9 24,13 24,14 25,2 25,4 25,7 26,4 26,6 26,12 27,5 27,6 27,11 27,12 28,8 28,11 28,14 28,15 29,7 29,10 29,12
 ========  =========================================================================================
