@@ -10,7 +10,7 @@ Views
 
 The top places and routes against the LEF abstract, times against the Liberty models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one library for each mode (``sanok_csi_func_ss.lib``, ``sanok_csi_func_ff.lib``, ``sanok_csi_shift_ss.lib``, ``sanok_csi_shift_ff.lib``, each written in a session of its own), and merges the GDS. The logical netlist with the SPEF serves flat timing of the block inside the top. The physical netlist keeps every cell with its supply connections and serves LVS at the top. The pin definition and the pin table give the pin shapes and centres, and the scan definition gives the chains. One SPEF serves both models, because the ASAP7 extraction rules hold a single process corner. No TT model is written.
 
-The views that exist now were written by ``make views`` from the closure build's final database (flow ``bcf5068``), which is not signed off: its hold miss at FF and its clock tree will change when the open items close, and with them the models' arcs and the clock tree latency. The outline, pins and supply straps will not. Every read-back check passed on these views, and ``make views-check-fails`` caught every planted fault.
+The views that exist now were written by ``make views`` from the final database of the closure build with its ECO round (flow ``5deb576``, runs/closure_eco.rst), which is not signed off: its clock tree will change when the clocks class closes, and with it the models' clock tree arcs and latency. The outline, pins and supply straps will not. Every read-back check passed on these views, and ``make views-check-fails`` caught every planted fault.
 
 Outline, pins and blockages
 ---------------------------
@@ -83,7 +83,7 @@ In mission mode ``clk`` and ``ring_clk`` are asynchronous, and the crossings bet
 
 The port budgets count from the mean clock arrival at the registers of the block. That mean is the insertion delay against which the top balances each clock pin. The budgets hold as given when a top register at the interface is clocked at the arrival of the clock at the block pin plus the mean arrival inside. An offset moves time from one side of the interface to the other. A top register clocked earlier than that must delay its data into the block by the difference to keep the hold of the block, and one clocked later needs the difference as extra delay on paths from the block. The sign-off holds each port register within 5% of the period of the mean arrival, which is 45.2 ps for ``clk`` and 406.9 ps for ``ring_clk``.
 
-The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the closure build's views, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 25.5 ps better than flat timing at SS and up to 15.6 ps better at FF, and setup at the outputs up to 72.7 ps worse at SS and 39.8 ps worse at FF (figures table). The top should therefore keep 26 ps of hold margin at SS and 16 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
+The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the views of the closure build with its ECO round, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 25.6 ps better than flat timing at SS and up to 15.6 ps better at FF, and setup at the outputs up to 72.8 ps worse at SS and 39.6 ps worse at FF (figures table; the closure build's views before the round read 25.5, 15.6, 72.7 and 39.8 ps). The top should therefore keep 26 ps of hold margin at SS and 16 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
 
 The ``ring_clk`` tree is only a few levels deep. In the first full pass the ring node was therefore clocked well ahead of the register bank, which matters only in test, where one tester clock drives both. Since commit ``2afb093`` the flow adds ``BUFx12`` delay buffers at the ``ring_clk`` root until the ring node's mean arrival reaches that of the register bank on ``clk`` (runs/scan_clocks.rst). In the closing run the ``ring_clk`` insertion delay will be close to that of ``clk`` rather than that of the first pass, and the top balances the neighbouring ring nodes against the new figure. Until the closing run gives it, the figures table holds a placement estimate.
 
@@ -239,8 +239,8 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
      - ``clk`` 253.0 to 390.1 ps at SS, 157.6 to 238.3 ps at FF. ``ring_clk`` 83.9 to 178.1 ps at SS, 50.5 to 129.8 ps at FF.
      - signoff_first, ``66dfb69``, views
    * - Liberty models against flat timing, wrapper less flat, worst port of any group
-     - SS: hold at the inputs up to +25.5 ps (``scan_in[0]``), setup at the outputs down to -72.7 ps (``rpt_tdata[22]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -39.8 ps (``rpt_tdata[63]``). The resets' maximum-delay paths differ by about 300 ps at SS and are not comparable.
-     - signoff_closure views, ``make views-wrapper``
+     - SS: hold at the inputs up to +25.6 ps (``scan_in[0]``), setup at the outputs down to -72.8 ps (``rpt_tdata[22]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -39.6 ps (``rpt_tdata[0]``). The resets' maximum-delay paths differ by about 300 ps at SS and are not comparable. Both sides read the database flat (section Status).
+     - closure_eco views, database of ``5deb576``, ``make views-wrapper``
    * - ``clk`` insertion delay and skew at SS, closure build
      - 296.1 to 428.0 ps, skew 131.9 ps, mean 365.1 ps (the block's target is 120 ps)
      - signoff_closure, ``bcf5068``, ``make clock-report``
