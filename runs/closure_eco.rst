@@ -122,3 +122,8 @@ run       0,5 0,10 0,12 1,2 1,3 1,5 1,6 2,0 2,2 2,3 2,7 2,9 2,14 2,15 3,2 3,10 3
 seed 21   0,11 1,5 1,10 1,14 2,5 2,6 2,7 2,8 2,9 2,10 2,13 2,14 3,0 3,2 3,6 3,7 3,8 3,9 3,14 4,6 4,8 4,11 4,12 4,15 5,2 5,6 5,15 6,0 6,1 7,3 7,5 7,10 8,4 8,5 8,6 8,14 9,4 9,13 9,15 10,1 10,2 10,3 10,6 10,11 10,12 11,3 11,6 11,12 11,14 12,15 13,10 13,11 14,12 14,13 15,10 15,13 15,14 16,10 16,12 16,13 17,12 18,10 18,13 20,3 20,5 20,10 20,14 21,1 21,10 21,11 21,12 22,4 22,5 22,9 22,14 22,15 23,4 23,9 23,13 23,14 24,2 24,5 25,1 25,6 25,15 26,2 26,4 26,5 26,10 26,13 26,14 27,5 27,10 27,13 27,14 27,15 28,8 28,9 28,11 28,12
 seed 22   0,2 0,5 0,11 0,13 1,4 1,7 1,8 1,10 2,0 2,3 2,6 2,8 2,10 2,15 3,2 3,10 3,12 3,13 3,14 3,15 4,0 4,11 5,5 5,7 5,10 5,13 5,14 6,2 6,4 6,5 6,6 6,9 6,13 7,3 7,4 7,5 7,9 7,15 8,1 8,13 9,5 9,6 9,14 9,15 10,4 10,9 10,11 11,6 11,9 11,10 11,12 12,14 13,13 13,14 14,15 15,12 16,9 16,11 16,14 17,10 18,15 19,12 19,13 19,15 20,2 20,10 20,11 21,3 21,11 22,2 22,3 22,8 22,12 22,14 23,1 23,2 23,7 23,10 24,3 24,7 24,9 24,13 24,14 25,2 25,4 25,7 26,4 26,6 26,12 27,5 27,6 27,11 27,12 28,8 28,11 28,14 28,15 29,7 29,10 29,12
 ========  =========================================================================================
+
+Rebuild at the landing commit
+-----------------------------
+
+Commit ``c133b62`` changed inputs of the ECO and final stages after the sign-off run (comments of flow/extract.tcl, a SPEF helper taken out, the stages' content sum lists), so ``make gds`` redid both stages at commit ``40182d9`` from the kept build folder: ECO stage 7 min 43 s (FLW-0943: setup +14.3 ps, hold +3.5 ps), final report (FLW-0960: the same), GDS. ``6_1_fill.odb`` and ``6_final.odb`` came out bit for bit equal to those of the sign-off run (SHA-1 ``d44d257e...`` and ``6e110167...``). The GDS differs from the signed-off one in 1,134 bytes; the first 30 differing offsets all lie in the date fields of the library and structure headers, and the rest were not inspected. ``make views`` ran from the signed-off run's database (its GDS copy is the signed-off one); every read-back check passed and ``make views-check-fails`` caught every planted fault.
