@@ -15,7 +15,7 @@ RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and
 | Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty | met at every corner in both modes by the sign-off (+14.3 ps at SS); the flow's own report reads the same | runs/closure_eco.rst, flow `5deb576` |
 | Hold | met at FF | met: +3.5 ps at FF in both modes, at the write data of `u_est_hi` (-2.5 ps before the ECO round's threshold flavour swaps); the shift capture misses of the first pass (-204.4 ps) are gone with the ring_clk root delay | runs/closure_eco.rst, flow `5deb576` |
 | Stall paths | reported in each run | +113.9 ps on the routed database (SS, own extraction, read flat: the gated branches' clock buffers lack their parasitics there, and the same report reads the overall setup slack as +11.5 ps where the sign-off reads +14.3 ps) | `make report-paths` in the sign-off run, runs/closure_eco.rst, flow `5deb576` |
-| Broadcast registers | reported in each run | +57.6 ps from them and +344.4 ps to them on the routed database (SS, own extraction, read flat as the row above) | `make report-paths` in the sign-off run, runs/closure_eco.rst, flow `5deb576` |
+| Broadcast registers | reported in each run | +57.6 ps from them and +344.4 ps to them on the routed database (SS, own extraction, read flat as the row above; +63.1 and +352.3 ps with the other flat reading of runs/closure_eco.rst) | `make report-paths` in the sign-off run, runs/closure_eco.rst, flow `5deb576` |
 | Clock tree | the block's own: insertion at most 450 ps, skew at most 120 ps at SS | **missed**: `clk` 296.1 to 419.5 ps, skew 123.4 ps at SS (131.9 ps before the ECO round); 180.4 to 262.2 ps at FF; `ring_clk` 372.0 to 378.5 ps at SS; the sign-off finds 2 of 802 port registers outside its window at SS (62.8 ps from the mean, window 45.2 ps) and a clock slew of 78.1 ps at TT on 5 pins (limit 60) | `make clock-report` (commit `c133b62`, read with the hierarchy) and the sign-off run, runs/closure_eco.rst, flow `5deb576` |
 | Search time | at most 1,920 / lanes + 30 cycles a subband | 480 cycles at four lanes | bench run `test=workload` |
 | Lanes | 4 to 8 | 4, read from the `ID` register | bench run `test=workload` |
