@@ -102,7 +102,7 @@ Everything but the clocks passed, crossings included (9 of 9 items, the shift mo
 
 The flow's own figure equals the sign-off's: hold +3.5 ps at FF on the same path, setup +14.3 ps at SS. The swaps did what the diagnosis read: hold at FF from -2.5 to +3.5 ps, setup unchanged. The port window and the clock slew are the closure build's, since the edits that serve them are held back.
 
-The own checks passed as the run called them, but its clock report read the flow's database flat and lost the gated branches' buffers' parasitics (section above): it read 292.2 to 411.8 ps at SS, a skew of 119.6 ps, and passed. Read with the hierarchy (``c133b62``) on the same database it reads 296.1 to 419.5 ps at SS (mean 364.9 ps), a skew of 123.4 ps against the block's 120 ps, and fails; at FF 180.4 to 262.2 ps, 81.8 ps. ``ring_clk``: 372.0 to 378.5 ps at SS, 222.1 to 228.7 ps at FF. The skew went from 131.9 to 123.4 ps with the late branches' swaps. The report of the stall and broadcast paths still reads flat (its cell patterns need the flat names) and so carries the same missing parasitics; it read setup +11.47 ps overall where the flow and the sign-off read +14.3 ps. Run again at ``c133b62`` (flat, with the SPEF as written instead of the ``|`` copy) on the same database it reads the stall paths at +113.9 ps and the broadcast registers at +63.1 and +352.3 ps, so these figures move by several ps with the reading. A reading with the hierarchy selected 42 cells by the stall pattern where the flat reading selects 100, found no path from them, and was not kept. The run's lines::
+The own checks passed as the run called them, but its clock report read the flow's database flat and lost the gated branches' buffers' parasitics (section above): it read 292.2 to 411.8 ps at SS, a skew of 119.6 ps, and passed. Read with the hierarchy (``c133b62``) on the same database it reads 296.1 to 419.5 ps at SS (mean 364.9 ps), a skew of 123.4 ps against the block's 120 ps, and fails; at FF 180.4 to 262.2 ps, 81.8 ps. ``ring_clk``: 372.0 to 378.5 ps at SS, 222.1 to 228.7 ps at FF. The skew went from 131.9 to 123.4 ps with the late branches' swaps. The check's failing case (``make clock-report-fails``, a skew limit of 1 ps) still fails with the hierarchical reading, on both clocks. The report of the stall and broadcast paths still reads flat (its cell patterns need the flat names) and so carries the same missing parasitics; it read setup +11.47 ps overall where the flow and the sign-off read +14.3 ps. Run again at ``c133b62`` (flat, with the SPEF as written instead of the ``|`` copy) on the same database it reads the stall paths at +113.9 ps and the broadcast registers at +63.1 and +352.3 ps, so these figures move by several ps with the reading. A reading with the hierarchy selected 42 cells by the stall pattern where the flat reading selects 100, found no path from them, and was not kept. The run's lines::
 
     stall worst setup slack 113.9 ps at u_extract/entry[3]$_DFFE_PP_/D
     broadcast (from) worst setup slack 57.6 ps at u_lane[1].u_lane/weight_difference[9]$_DFF_P_/D
