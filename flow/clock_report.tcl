@@ -1,11 +1,10 @@
 # clock insertion delay and skew at the registers, at one corner
 source [file join [file dirname [info script]] libraries.tcl]
-# The flow writes the database with its hierarchy, and its SPEF names the
-# tree builder's top-level cells (clkbuf_0_u_chest\/g_read...) in the form
-# that only a session with the hierarchy resolves: read flat, the gated
-# branches' buffers lost their parasitics (STA-1648) and the skew at SS of
-# the closure build after its ECO round read 119.6 ps where it is 123.4 ps
-# (runs/closure_eco.rst).
+# Read with the hierarchy and the SPEF as flow/extract.tcl writes it. A flat
+# reading of that SPEF gives the same arrivals; a copy with "|" as divider,
+# read flat before, lost the gated branches' buffers' parasitics (STA-1648),
+# and the skew at SS of the closure build after its ECO round read 119.6 ps
+# where it is 123.4 ps (runs/closure_eco.rst).
 read_db -hier $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/sanok_csi_func.sdc

@@ -140,15 +140,44 @@ if {$::eco_clock_buffers} {
   global_route -end_incremental
 
   # The router keeps every net that has wires as it is in its first three
-  # iterations and routes the others, but each iteration still sweeps the
-  # whole die (41 min here). On this database its first iteration, with six
-  # nets to route, left 2,562 markers: 2,277 spacing markers on M1 and M2,
-  # 1,426 of them between the gated branches' root nets (which carry the
-  # tree's non-default rule) and the supply rails, and 129 shorts, 13 of them
-  # on the edited nets (runs/closure_eco.rst). Later iterations would rework
-  # wires around each of them, so the round runs the first iteration only.
+  # iterations and routes the others. On this database a first iteration with
+  # only that (six nets to route) left 2,562 markers, none of which the
+  # sign-off's rule deck or LVS finds on the same wires: 2,289 of them were
+  # spacing markers between the clock tree's nets and the supply rails or
+  # other nets on M1 to M3, at the tree's pin vias (runs/closure_eco.rst).
+  # Those nets carry the tree's non-default rule (CTS_NDR_*, double spacing
+  # on every layer), which the router applies to the vias that it reads back
+  # from the database. The rule is the tree builder's routing preference, not
+  # a rule of the kit's deck, so it is taken off every net before this route;
+  # wires that the router reworks on those nets then follow the kit's rules.
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  utl::info FLW 966 "non-default rule taken off $ndr_nets nets before the ECO route"
+
+  # The router runs to its own iteration limit, as in the route stage, and
+  # the round fails if it leaves any marker. The routed database is written
+  # first, so that a failure can be read.
   # The layers are those of set_routing_layers in flow/route_layers.tcl.
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 0 -verbose 1
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
+  set markers 0
+  if {[file exists $drc_report]} {
+    set fh [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $fh]]
+    close $fh
+  } else {
+    utl::error FLW 967 "the ECO route wrote no marker report ($drc_report)"
+  }
+  if {$markers > 0} {
+    utl::error FLW 968 "the ECO route left $markers markers ($drc_report)"
+  }
+  utl::info FLW 969 "ECO route: no marker left"
   filler_placement $fill_masters
 }
 global_connect

@@ -118,16 +118,14 @@ proc eco_swaps {} {
   }
 }
 
-# Held back: the three new clock buffers below. Their six nets were
-# rerouted by the router's first iteration with every other wire kept
-# (flow/eco.tcl), which left 13 shorts and 22 other markers on the edited
-# nets (eco_clk_split_read2 against three u_chest nets on M2 and M3,
+# The three new clock buffers below. In an earlier round their six nets were
+# routed by the router's first iteration alone, with every other wire kept
+# (flow/eco.tcl), which left 13 shorts and 22 other markers on them
+# (eco_clk_split_read2 against three u_chest nets on M2 and M3,
 # eco_clk_split_leaf265 against three nets, leaf 265 against a register's
-# pin), among 2,562 markers in all (runs/closure_eco.rst); the router's later
-# iterations sweep the whole die at 41 min each. With them held back the
-# round changes no net and needs no reroute. They are kept here for a round
-# that can route them.
-set ::eco_clock_buffers 0
+# pin), among 2,562 markers in all (runs/closure_eco.rst), and the buffers
+# were held back. This round routes them with the router run to its limit.
+set ::eco_clock_buffers 1
 
 # new cells, placed and routed by flow/eco.tcl
 proc eco_insertions {} {

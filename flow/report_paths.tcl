@@ -1,10 +1,8 @@
 # worst setup slack through the stall decoders and the broadcast registers
 source [file join [file dirname [info script]] libraries.tcl]
-# Read flat, as its cell patterns need. The flow's SPEF names the tree
-# builder's top-level cells (clkbuf_0_u_chest\/g_read...) in the form that
-# only a session with the hierarchy resolves, so here the gated clock
-# branches' buffers time without their parasitics (STA-1648); the clock
-# report reads the hierarchy (flow/clock_report.tcl, runs/closure_eco.rst).
+# Read flat, as its cell patterns need. With the SPEF as flow/extract.tcl
+# writes it, a flat reading resolves every name, the gated clock branches'
+# buffers too (flow/extract.tcl).
 read_db $::env(REPORT_ODB)
 
 # the tree's latencies and extracted parasitics once they exist
