@@ -149,8 +149,12 @@ proc eco_insertions {} {
   # Clock slew at TT, 70.6 ps at u_arbiter/report_state[3]: leaf 265 also
   # drives u_gram's two clock pins, and this register sits 30 um from it. A
   # buffer beside the leaf drives it alone (the leaf in the low-threshold
-  # flavour instead left 66.6 ps).
+  # flavour instead left 66.6 ps). In the regular flavour this buffer made
+  # report_state[3] the latest register, 433.4 ps at SS, and the skew 120.1 ps
+  # against the block's 120 ps (make clock-report failed); in the
+  # low-threshold flavour it reads 425.4 ps and the skew 112.1 ps, with setup,
+  # hold and the clock slew at TT unchanged (runs/closure_eco2.rst).
   lassign [eco_loads clkbuf_leaf_265_clk_regs/Y {u_arbiter/report_state[3]$_DFF_P_}] net loads
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $loads -location {214 95} \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $net -load_pins $loads -location {214 95} \
     -buffer_name eco_clk_split_leaf265 -net_name eco_clk_split_leaf265
 }
