@@ -218,15 +218,20 @@ FF (+0.69 ps) exactly, where the earlier in-session extraction read +127.8 ps
 on pin capacitances alone (runs/timer_agreement.rst).
 
 The ECO round (``flow/eco.tcl``) runs in the flow's density-fill step on the
-routed database. It writes ``6_1_fill.odb``, times it from
-``6_1_fill.spef``, and if setup, hold, slew or capacitance is violated at
-either corner and ``ECO_REPAIR`` is not 0, it removes the fill cells, repairs
-slew and capacitance to 80% of their limits, setup by sizing, swapping and
-cloning, and hold with the 10 ps margin, legalizes, destroys the wires of
-every net whose pins changed, routes them again and refills. Changed nets are
-estimated along Steiner trees during the repair, because the resizer can't
-build buffer trees from the global route of a routed database (RSZ-0074),
-while every other net keeps its extracted parasitics. The result is
+routed database. It writes ``6_1_fill.odb``, times it from ``6_1_fill.spef``
+(FLW-0940) and, unless ``ECO_REPAIR`` is 0, makes only the edits that
+``flow/eco_edits.tcl`` lists, each with its reason. Threshold-flavour swaps
+come first, on their own: they keep footprint and pins, and the stage stops
+(FLW-0965) if the count of nets with wires changes under them. New cells, the
+three clock buffers of the release, follow: the fill is removed, every placed
+cell is locked while the new ones are legalized inside the global router's
+incremental mode, and only the nets whose pins changed lose their wires. The
+clock tree's non-default rule is taken off its nets before the detailed
+router (FLW-0966): with the rule in place, the router read 2,562 markers on
+the routed wires that it had left clean and that the sign-off's checks pass,
+and with it taken off, 31 (runs/closure_eco2.rst). The router runs to
+its own iteration limit, the stage fails if it leaves a marker (FLW-0968), and
+the fill goes back with the masters that it had. The result is
 ``6_1_fill.odb``, timed again the same way (FLW-0943), from which the final
 report writes ``6_final.odb``. ``flow/final_pre.tcl`` gives M8 and M9 their
 resistance for the final report's drop analysis, which the platform leaves

@@ -3,14 +3,14 @@ Sanok-CSI integration
 
 ``sanok_csi`` is the CSI process manager and estimator of the LTE-Advanced handset modem, handed to the modem top as one flat ASAP7 macro with its five SRAM macros inside. It runs ``clk`` at 1105.92 MHz and ``ring_clk`` at 122.88 MHz and meets the modem at the resource-element input, the LLR bus, the report stream, the configuration ring and the scan port, which the Sanok-CSI interface manual specifies. The top works from the views that ``make views`` writes from the routed database (Implementation flow, section Hand-off views).
 
-The block is not yet signed off. Its latest sign-off run, on the closure build with its ECO round (runs/closure_eco.rst, flow ``5deb576``), passes every check but the clocks (27 of them: routing, DRC, LVS, electrical, IR, setup and hold among them) and misses the clock window and the clock slew limit on a few pins; the sign-off pending list (``signoff/pending``) holds each open item with its figure and cause. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
+The block is signed off: the release run of release 1.0 (commit ``3c69835``, runs/closure_eco2.rst) gave ``SIGNOFF PASS``, with the block's own checks passing. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
 
 Views
 -----
 
 The top places and routes against the LEF abstract, times against the Liberty models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one library for each mode (``sanok_csi_func_ss.lib``, ``sanok_csi_func_ff.lib``, ``sanok_csi_shift_ss.lib``, ``sanok_csi_shift_ff.lib``, each written in a session of its own), and merges the GDS. The logical netlist with the SPEF serves flat timing of the block inside the top. The physical netlist keeps every cell with its supply connections and serves LVS at the top. The pin definition and the pin table give the pin shapes and centres, and the scan definition gives the chains. One SPEF serves both models, because the ASAP7 extraction rules hold a single process corner. No TT model is written.
 
-The views that exist now were written by ``make views`` from the final database of the closure build with its ECO round (flow ``5deb576``, runs/closure_eco.rst), which is not signed off: its clock tree will change when the clocks class closes, and with it the models' clock tree arcs and latency. The outline, pins and supply straps will not. Every read-back check passed on these views, and ``make views-check-fails`` caught every planted fault.
+The views were written by ``make views`` from the signed-off final database (the ECO round of runs/closure_eco2.rst, flow ``f377a00``). Every read-back check passed on them, and ``make views-check-fails`` caught every planted fault.
 
 Outline, pins and blockages
 ---------------------------
@@ -65,7 +65,7 @@ VSS    M9     14      7.52 to 9.12 um    21.6 um          2.151 to 150.669 um
 VDD    M9     14      10.72 to 12.32 um  21.6 um          2.151 to 150.669 um
 =====  =====  ======  =================  ===============  ================
 
-M1 to M7 and the threshold-voltage implant layers are closed over the whole outline, and no signal of the top crosses the block below M8. On M8 and M9 the abstract obstructs only the supply straps, and the top may route over the block between them, east to west on M8 and north to south on M9. The first full pass had seven M8 straps of 1.6 um for each net. The grid of the closing run has M8 straps of 0.6 um at a 7.2 um pitch, three of each net where there was one (Implementation flow, section Power grid). Its abstract therefore obstructs M8 differently, and routing over the block is planned on the LEF of the closing run.
+M1 to M7 and the threshold-voltage implant layers are closed over the whole outline, and no signal of the top crosses the block below M8. On M8 and M9 the abstract obstructs only the supply straps, and the top may route over the block between them, east to west on M8 and north to south on M9. The first full pass had seven M8 straps of 1.6 um for each net. The grid of the signed-off database has M8 straps of 0.6 um at a 7.2 um pitch, three of each net where there was one (Implementation flow, section Power grid), and its abstract obstructs M8 accordingly: routing over the block is planned on the LEF of release 1.0.
 
 Supplies and static IR drop
 ---------------------------
@@ -74,7 +74,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Inside it,
 
 The static drop is limited to 3% of the supply per rail, which is 21 mV, counted from the top's supply to a cell. The drop of the top grid up to the M9 straps and the drop inside the block add, and the limit is shared between the two levels. The sign-off measures the block's part with each M9 strap held at the supply over its whole length, at the power of the workload test at TT with the memories included. The top's share is the limit less the block's figure, and the figures table gives both for each rail. At the first full pass little of the VDD limit is left for the top. The top grid should therefore join each strap along its length, as in the analysis of the block, rather than at a few points.
 
-Only the static drop has been analysed. The analysis has not yet run on the grid with the narrower M8 straps.
+Only the static drop has been analysed; the figures of the signed-off database are those of the grid with the narrower M8 straps.
 
 Clocks
 ------
@@ -83,9 +83,9 @@ In mission mode ``clk`` and ``ring_clk`` are asynchronous, and the crossings bet
 
 The port budgets count from the mean clock arrival at the registers of the block. That mean is the insertion delay against which the top balances each clock pin. The budgets hold as given when a top register at the interface is clocked at the arrival of the clock at the block pin plus the mean arrival inside. An offset moves time from one side of the interface to the other. A top register clocked earlier than that must delay its data into the block by the difference to keep the hold of the block, and one clocked later needs the difference as extra delay on paths from the block. The sign-off holds each port register within 5% of the period of the mean arrival, which is 45.2 ps for ``clk`` and 406.9 ps for ``ring_clk``.
 
-The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the views of the closure build with its ECO round, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 25.6 ps better than flat timing at SS and up to 15.6 ps better at FF, and setup at the outputs up to 72.8 ps worse at SS and 39.6 ps worse at FF (figures table; the closure build's views before the round read 25.5, 15.6, 72.7 and 39.8 ps). The top should therefore keep 26 ps of hold margin at SS and 16 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
+The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the views of the signed-off database, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 25.6 ps better than flat timing at SS and up to 15.6 ps better at FF, and setup at the outputs up to 74.6 ps worse at SS and 40.4 ps worse at FF (figures table). The top should therefore keep 26 ps of hold margin at SS and 16 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
 
-The ``ring_clk`` tree is only a few levels deep. In the first full pass the ring node was therefore clocked well ahead of the register bank, which matters only in test, where one tester clock drives both. Since commit ``2afb093`` the flow adds ``BUFx12`` delay buffers at the ``ring_clk`` root until the ring node's mean arrival reaches that of the register bank on ``clk`` (runs/scan_clocks.rst). In the closing run the ``ring_clk`` insertion delay will be close to that of ``clk`` rather than that of the first pass, and the top balances the neighbouring ring nodes against the new figure. Until the closing run gives it, the figures table holds a placement estimate.
+The ``ring_clk`` tree is only a few levels deep. In the first full pass the ring node was therefore clocked well ahead of the register bank, which matters only in test, where one tester clock drives both. Since commit ``2afb093`` the flow adds ``BUFx12`` delay buffers at the ``ring_clk`` root until the ring node's mean arrival reaches that of the register bank on ``clk`` (runs/scan_clocks.rst). In the signed-off database the ``ring_clk`` insertion delay is 372.0 to 378.5 ps at SS, close to the mean ``clk`` arrival of 365.4 ps, and the top balances the neighbouring ring nodes against that figure (section Figures).
 
 In test both clock pins carry the tester clock, and capture cycles launch in the ring node and capture in the register bank, and the reverse. The block balances the two trees on the assumption that the tester clock reaches both pins together. The top must therefore deliver it to ``clk`` and ``ring_clk`` with matched delay. The skew that the top may leave between the two pins is bounded by the hold slack of those paths in both directions, which was small in the placement trials.
 
@@ -184,7 +184,7 @@ No path from or to a port passes through a memory, because each port meets a reg
 Figures
 -------
 
-Rows that name signoff_closure come from the closure build's sign-off run (runs/signoff_closure.rst, flow ``bcf5068``) and its views; the others come from the first full pass (runs/signoff_first.rst, flow ``66dfb69``) or the run that they name. Its clock and slack reports from the flow were corrected in runs/timer_agreement.rst (commit ``e5939ab``), which read the same routed database with the final report's SPEF. The Run column names the record in runs/ with the flow commit of the first full pass or the commit of a later record. Rows marked "sign-off report" are read from the report of the sign-off run of the first full pass, which its record summarizes. Timing is in the ``func`` mode unless stated.
+Rows that name closure_eco2 come from the release run of release 1.0 (runs/closure_eco2.rst, flow ``f377a00``, commit ``3c69835``) and its views; they describe the signed-off block. Rows that name signoff_closure come from the closure build's sign-off run (runs/signoff_closure.rst, flow ``bcf5068``) and its views; the others come from the first full pass (runs/signoff_first.rst, flow ``66dfb69``) or the run that they name, and are kept for the history of the block. Its clock and slack reports from the flow were corrected in runs/timer_agreement.rst (commit ``e5939ab``), which read the same routed database with the final report's SPEF. The Run column names the record in runs/ with the flow commit of the first full pass or the commit of a later record. Rows marked "sign-off report" are read from the report of the sign-off run of the first full pass, which its record summarizes. Timing is in the ``func`` mode unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +193,33 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
    * - Figure
      - Value
      - Run
+   * - ``clk`` insertion delay and skew, registers and memory clock pins, signed off
+     - SS 313.3 to 425.4 ps, mean 365.4 ps, skew 112.1 ps; FF 190.0 to 262.3 ps, mean 221.7 ps, skew 72.4 ps
+     - closure_eco2, ``f377a00``, ``make clock-report`` in the release run
+   * - ``ring_clk`` insertion delay and skew, signed off
+     - SS 372.0 to 378.5 ps, skew 6.5 ps; FF 222.1 to 228.7 ps, skew 6.6 ps
+     - closure_eco2, ``f377a00``, ``make clock-report`` in the release run
+   * - ``clk`` mean arrival at the port registers and farthest port register from it, SS, TT, FF
+     - mean 341.1, 255.8, 207.4 ps; farthest 30.5, 24.3, 21.2 ps (window 45.2 ps), 0 of 802 outside
+     - closure_eco2, ``f377a00``, release run
+   * - ``ring_clk`` mean arrival at the port registers, SS, TT, FF
+     - 353.5, 264.0, 213.6 ps; farthest of 222 port registers 3.6, 3.7, 4.0 ps from it (window 406.9 ps)
+     - closure_eco2, ``f377a00``, release run
+   * - Clock slew at the register clock pins, TT
+     - at most 57.5 ps (limit 60), ``u_extract/g_gold[1].product_low[9]``
+     - closure_eco2, ``f377a00``, release run
+   * - Worst setup and hold slack, signed off
+     - setup +14.3 ps at SS; hold +1.5 ps at FF in both modes, a scan path into ``u_lane[1].u_lane/complex_rank2``
+     - closure_eco2, ``f377a00``, release run
+   * - Static IR drop and power, signed off
+     - VDD 9.27 mV (1.32%), VSS 10.4 mV (1.48%), which leaves the top 11.7 mV (1.68%) and 10.6 mV (1.52%) of the 21 mV limit; 77.5 mW at TT on the workload test
+     - closure_eco2, ``f377a00``, release run
+   * - Clock tree path in the Liberty models, minimum to maximum over rise and fall, signed off
+     - ``clk`` 263.6 to 418.3 ps at SS, 165.5 to 253.7 ps at FF. ``ring_clk`` 339.8 to 410.9 ps at SS, 204.9 to 223.1 ps at FF.
+     - closure_eco2 views, ``f377a00``
+   * - Liberty models against flat timing, wrapper less flat, worst port of any group, signed off
+     - SS: hold at the inputs up to +25.6 ps (``scan_in[0]``), setup at the outputs down to -74.6 ps (``rpt_tdata[28]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -40.4 ps (``rpt_tdata[60]``). The resets' maximum-delay paths differ by about 300 ps at SS and 190 ps at FF and are not comparable.
+     - closure_eco2 views, ``f377a00``, ``make views-wrapper``
    * - M8 and M9 obstruction in the abstract
      - 14.0% and 14.2% of the die area
      - signoff_first, ``66dfb69``, views read-back
@@ -239,13 +266,13 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
      - ``clk`` 253.0 to 390.1 ps at SS, 157.6 to 238.3 ps at FF. ``ring_clk`` 83.9 to 178.1 ps at SS, 50.5 to 129.8 ps at FF.
      - signoff_first, ``66dfb69``, views
    * - Liberty models against flat timing, wrapper less flat, worst port of any group
-     - SS: hold at the inputs up to +25.6 ps (``scan_in[0]``), setup at the outputs down to -72.8 ps (``rpt_tdata[22]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -39.6 ps (``rpt_tdata[0]``). The resets' maximum-delay paths differ by about 300 ps at SS and are not comparable. Both sides read the database flat (section Status).
+     - SS: hold at the inputs up to +25.6 ps (``scan_in[0]``), setup at the outputs down to -72.8 ps (``rpt_tdata[22]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -39.6 ps (``rpt_tdata[0]``). The resets' maximum-delay paths differ by about 300 ps at SS and are not comparable.
      - closure_eco views, database of ``5deb576``, ``make views-wrapper``
    * - ``clk`` insertion delay and skew at SS, closure build
      - 296.1 to 428.0 ps, skew 131.9 ps, mean 365.1 ps (the block's target is 120 ps)
      - signoff_closure, ``bcf5068``, ``make clock-report``
-   * - ``clk`` insertion delay and skew after the ECO round, SS and FF, registers and memory clock pins
-     - SS 296.1 to 419.5 ps, skew 123.4 ps, mean 364.9 ps; FF 180.4 to 262.2 ps, skew 81.8 ps. Read with the database's hierarchy, where every name of the SPEF resolves (the row above read flat and lacked the gated branches' buffers' parasitics, so its figures are approximate).
+   * - ``clk`` insertion delay and skew after the first ECO round, SS and FF, registers and memory clock pins
+     - SS 296.1 to 419.5 ps, skew 123.4 ps, mean 364.9 ps; FF 180.4 to 262.2 ps, skew 81.8 ps. Read with the database's hierarchy; a flat reading of the SPEF as the flow writes it gives the same arrivals (runs/closure_eco2.rst).
      - closure_eco, database of ``5deb576``, ``make clock-report`` of ``c133b62``
    * - ``ring_clk`` insertion delay and skew at SS, closure build, with the root delay
      - 372.0 to 378.5 ps, skew 6.5 ps
@@ -253,10 +280,10 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
    * - Worst setup and hold slack, closure build
      - setup met at every corner (+14.3 ps at SS in the flow); hold -2.5 ps at FF on 5 endpoints at the write data of ``u_est_hi``, in both modes; the shift capture paths meet hold
      - signoff_closure, ``bcf5068``
-   * - Worst setup and hold slack after the ECO round
+   * - Worst setup and hold slack after the first ECO round
      - setup +14.3 ps at SS; hold +3.5 ps at FF at the write data of ``u_est_hi``, in both modes
      - closure_eco, ``5deb576``
-   * - ``clk`` port registers outside the sign-off's window after the ECO round
+   * - ``clk`` port registers outside the sign-off's window after the first ECO round
      - 2 of 802 at SS (``u_lane[1].u_lane/lead_power[17]`` 62.8 ps before the mean of 340.7 ps, window 45.2 ps), 1 at TT (46.1 ps); clock slew at TT 78.1 ps on 5 pins
      - closure_eco, ``5deb576``
    * - Worst setup slack, SS
@@ -287,9 +314,7 @@ Rows that name signoff_closure come from the closure build's sign-off run (runs/
 Status
 ------
 
-In the sign-off run of the closure build with its ECO round everything passed but the clocks: routing, DRC (on the run's 100 windows and on two more draws), LVS, electrical, IR, setup, hold, crossings and 19 other checks. The sign-off pending list holds what is open. The items that reach the top are these:
+The release run passed every check of the sign-off and the block's own checks; signoff/pending is empty. What the top should still know:
 
-- Two ``clk`` port registers lie up to 62.8 ps from the mean arrival at SS (the window is 45.2 ps), one at TT, and five clock pins see up to 78.1 ps of slew at TT; the ``clk`` sinks spread over 123.4 ps at SS. A top that balances ``clk`` to the block's mean latency sees the two port registers, ``u_lane[1].u_lane/lead_power[17]`` (the last flop of scan chain 7, behind ``scan_out[7]``) and ``u_lane[3].u_lane/rotate_im[14]``, that much earlier. The insertion delay and the models' clock tree arcs will change when the tree is fixed.
-- The timing sessions of ``make views`` read the database flat, where the SPEF's names of the tree builder's gated-branch buffers do not resolve, so the Liberty models' clock tree arcs and the wrapper comparison lack those buffers' parasitics; the clock insertion rows of section Figures that name ``make clock-report`` of ``c133b62`` do not.
-
-The views among the deliverables serve the planning of the top; the views of the signed-off database replace them.
+- Hold at FF has 1.5 ps of margin inside the block, on a scan path, and the clock slew at TT 2.5 ps. Flat timing of the block inside the top can read hold a few ps worse than the block alone.
+- The Liberty models leave the on-chip derates out of their arcs (section Clocks): keep the hold margins given there, or time the block flat with the netlist and the SPEF.

@@ -6,6 +6,8 @@ The closure build's sign-off run (runs/signoff_closure.rst, flow ``bcf5068``) le
 Reading the routed timing in a flat session
 -------------------------------------------
 
+Correction, from runs/closure_eco2.rst: a flat reading of the flow's database with the SPEF as flow/extract.tcl writes it resolves every name and gives the same arrivals as a reading with the hierarchy. What lost the gated branches' buffers below was the ``|`` copy. The figures read flat with the SPEF as written (the stall and broadcast lines at ``c133b62``: +113.9, +63.1 and +352.3 ps) are right; the statement below that the flow's database read flat loses those names in either form is not.
+
 The diagnosis ran in separate OpenROAD sessions on the database that the sign-off run exported (its ``layout/final.odb``), read flat (``read_db`` without the hierarchy), with the flow's own SPEF, the Liberty of one corner and the ``func`` constraints. They first read a clock slew under 55 ps at ``u_chest/g_read[2].value[37]`` at TT, where the sign-off reads 78.1 ps, and warned 1,000 times (the message limit) that an instance was not found (STA-1648). ``write_spef`` gives ``/`` as the divider and escapes the ``/`` inside the flat names that the tree builder gives the buffers of the gated clock branches and their nets (1,905 cells, 1,905 nets, such as ``clkbuf_0_u_chest\/g_read\[2\].read_clk``). The same file with ``|`` as divider and the names unescaped, read with ``sta::set_path_divider |``, gave the sign-off's figures in that session: 78.1 ps at the same pin, hold -2.5 ps at FF on the same path. The figures of the next sections come from such sessions.
 
 Three readings were then tried in the flow:

@@ -24,6 +24,9 @@ closure_route              46632aa     detailed route          --           --  
 signoff_closure            bcf5068     GDS and sign-off run    +14.3        0              -2.5      --        0         20,703 um2, 143,696 cells; not signed off (hold, clocks, crossings)
 closure_eco                badff5d     ECO, router pass 0      --           --             --        --        2,562     three clock buffers: 13 shorts on their nets, held back
 closure_eco                5bc356e     ECO swaps, sign-off     +14.3        0              +3.5      --        0         81 swapped; SIGNOFF OPEN, clocks
+closure_eco2               f8a61c1     ECO, clock buffers      +14.3        0              +1.5      --        0         router 0 markers; skew 120.1 ps, sign-off stopped
+closure_eco2               f377a00     ECO, GDS and sign-off   +14.3        0              +1.5      --        0         SIGNOFF FAIL on the stale pending row only
+closure_eco2               3c69835     sign-off, release 1.0   +14.3        0              +1.5      --        0         143,699 cells; SIGNOFF PASS
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, bench_time.rst, mutants.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, bench_time.rst, mutants.rst.
