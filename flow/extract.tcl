@@ -17,8 +17,10 @@ write_spef $::env(EXTRACT_SPEF)
 
 # write_spef gives "/" as the divider and escapes the "/" inside the flat
 # names that the tree builder gives the 1,905 buffers of the gated clock
-# branches and their nets (clkbuf_0_u_chest\/g_read...). A session that reads
-# the database with its hierarchy (read_db -hier: the flow's own sessions and
-# the clock report) resolves every name. A session that reads it flat finds
-# none of those cells (STA-1648), in this form or with "|" as divider, and
-# times their wires without parasitics (runs/closure_eco.rst).
+# branches and their nets (clkbuf_0_u_chest\/g_read...). Read in this form,
+# every name resolves, flat (read_db) and with the hierarchy (read_db -hier)
+# alike: on the closure build's final database both readings left only the
+# 1,472 drivers without a load unannotated, gave no STA-1648 and read the same
+# register arrivals (runs/closure_eco2.rst). A copy with "|" as divider and
+# unescaped names, used for a while by the own reports, lost those buffers in
+# a flat reading of the flow's database.

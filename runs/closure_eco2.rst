@@ -24,7 +24,7 @@ The router's rework after iteration 0 follows the kit's rules on every net, the 
 The own reports' reading of the SPEF
 ------------------------------------
 
-runs/closure_eco.rst held that the flow's database read flat (``read_db`` without ``-hier``) loses the gated branches' buffers with the SPEF in either form. That was found with the copy in the ``|`` form; with the SPEF as flow/extract.tcl writes it, it does not hold. On the final database of that round (``6_final.odb`` and ``6_final.spef`` of the rebuild at ``40182d9``), at SS, both readings gave no STA-1648, left only the 1,472 drivers without a load unannotated, read setup +14.32 ps and hold +16.88 ps, and read the ``clk`` registers' arrivals as 296.1 to 419.5 ps (skew 123.4 ps) at the same registers. The views' SPEF read flat gave the same. So the figures of the flat reports run with the SPEF as written are right: the stall and broadcast lines of runs/closure_eco.rst read at ``c133b62`` (+113.9, +63.1 and +352.3 ps), and the views' Liberty models and wrapper comparison. Those of the sign-off run of that record (+113.9, +57.6 and +344.4 ps) and its flat clock report (119.6 ps) read the ``|`` copy and are not. flow/report_paths.tcl and flow/clock_report.tcl now say so in their comments. flow/extract.tcl still says that a flat reading loses those names in either form: it is an input of the ECO and final stages, so its comment is corrected after the release run (see below).
+runs/closure_eco.rst held that the flow's database read flat (``read_db`` without ``-hier``) loses the gated branches' buffers with the SPEF in either form. That was found with the copy in the ``|`` form; with the SPEF as flow/extract.tcl writes it, it does not hold. On the final database of that round (``6_final.odb`` and ``6_final.spef`` of the rebuild at ``40182d9``), at SS, both readings gave no STA-1648, left only the 1,472 drivers without a load unannotated, read setup +14.32 ps and hold +16.88 ps, and read the ``clk`` registers' arrivals as 296.1 to 419.5 ps (skew 123.4 ps) at the same registers. The views' SPEF read flat gave the same. So the figures of the flat reports run with the SPEF as written are right: the stall and broadcast lines of runs/closure_eco.rst read at ``c133b62`` (+113.9, +63.1 and +352.3 ps), and the views' Liberty models and wrapper comparison. Those of the sign-off run of that record (+113.9, +57.6 and +344.4 ps) and its flat clock report (119.6 ps) read the ``|`` copy and are not. flow/report_paths.tcl and flow/clock_report.tcl now say so in their comments. flow/extract.tcl said that a flat reading loses those names in either form: it is an input of the ECO and final stages, so its comment was corrected only after the release run, in a commit of its own that the kept build folder was not rebuilt from.
 
 A first selection by the hierarchy's names was tried in flow/report_paths.tcl and not kept: with ``read_db -hier`` the timer names this database's cells by the last level only (``u_stall_bcast/rst_q$_DFF_P_`` reads as ``rst_q$_DFF_P_``), which is why a hierarchical reading selected 42 stall cells of 100. Chosen by their names in the database instead, it selected the same 100 stall and 424 broadcast cells as the flat reading.
 

@@ -90,10 +90,10 @@ The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signo
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable from the ports by a bench check inside the design (runs/mutants.rst).
 - The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 25.6 ps better than flat timing at SS (doc/integration.rst, section Clocks).
 - A clean checkout has not been built end to end in one run: the release run went on from the kept build folder (the closure route of `46632aa`, whose inputs have not changed). CI builds every clean checkout through global placement.
-- flow/extract.tcl's last comment still says that a flat reading of the flow's SPEF loses the gated branches' buffers; runs/closure_eco2.rst shows that it does not. The file is an input of the ECO and final stages, so the comment is corrected in a commit after the release, which makes the kept build redo those stages.
+- flow/extract.tcl's last comment said that a flat reading of the flow's SPEF loses the gated branches' buffers, which runs/closure_eco2.rst shows it does not. The file is an input of the ECO and final stages, so the comment was corrected only after the release run, in the commit after it; the kept build folder has not been rebuilt since, and a `make signoff` there redoes those two stages first.
 
 ## Release 1.0
 
-Release 1.0 is commit `3c69835`: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing, recorded in runs/signoff.csv (runs/closure_eco2.rst). The run went on from the kept build folder, with the closure route of `46632aa` (no input of the route has changed since; the content sums show it) and every later stage run at `f377a00`, whose flow inputs `3c69835` keeps. Later commits change only records, documents and that comment.
+Release 1.0 is commit `3c69835`: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing, recorded in runs/signoff.csv (runs/closure_eco2.rst). The run went on from the kept build folder, with the closure route of `46632aa` (no input of the route has changed since; the content sums show it) and every later stage run at `f377a00`, whose flow inputs `3c69835` keeps. Later commits change only records, documents and that comment of flow/extract.tcl.
 
 Delivered: the RTL (frozen at `0732cec`), the constraints of both modes, the flow that rebuilds every result from the committed files with the installed tools, the sign-off configuration, and the hand-off views that `make views` wrote from the signed-off database (GDS, LEF, Liberty of both modes at SS and FF, each in a session of its own, logical and physical netlists, SPEF, SDC, pin and scan definitions), each read back by its own check, with the integration notes (doc/integration.rst). Open: the items above.
