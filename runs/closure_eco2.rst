@@ -104,6 +104,12 @@ Every check passed with the items of the run above, among them::
 
 runs/signoff.csv, renewed by the run with ``--record``, holds the same figures as after the run above, so the file did not change.
 
+The sign-off command was then run with its release bars on the same final database, on its own (``signoff run signoff/sanok_csi.toml --release -j 12 --out build/signoff/release``; the sign-off inputs of ``3c69835``, with only documents edited beside it; the own checks are not part of it)::
+
+    SIGNOFF PASS sanok_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 29th check is ``record``: the run's 18 main figures lie within 2% of runs/signoff.csv.
+
 Own checks
 ----------
 

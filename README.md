@@ -94,6 +94,6 @@ The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signo
 
 ## Release 1.0
 
-Release 1.0 is commit `3c69835`: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing, recorded in runs/signoff.csv (runs/closure_eco2.rst). The run went on from the kept build folder, with the closure route of `46632aa` (no input of the route has changed since; the content sums show it) and every later stage run at `f377a00`, whose flow inputs `3c69835` keeps. Later commits change only records, documents and that comment of flow/extract.tcl.
+Release 1.0 is commit `3c69835`: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing, recorded in runs/signoff.csv (runs/closure_eco2.rst). The sign-off command with its release bars (`signoff run signoff/sanok_csi.toml --release`) then passed on the same database too, 29 checks with the record check. The run went on from the kept build folder, with the closure route of `46632aa` (no input of the route has changed since; the content sums show it) and every later stage run at `f377a00`, whose flow inputs `3c69835` keeps. Later commits change only records, documents and that comment of flow/extract.tcl.
 
 Delivered: the RTL (frozen at `0732cec`), the constraints of both modes, the flow that rebuilds every result from the committed files with the installed tools, the sign-off configuration, and the hand-off views that `make views` wrote from the signed-off database (GDS, LEF, Liberty of both modes at SS and FF, each in a session of its own, logical and physical netlists, SPEF, SDC, pin and scan definitions), each read back by its own check, with the integration notes (doc/integration.rst). Open: the items above.
