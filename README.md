@@ -37,7 +37,7 @@ Figures that rest on the memories' typical-only timing views are estimates. What
 
     signoff run signoff/sanok_csi.toml --only lock,design,bench,mutants,coverage
 
-`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst). CI took 15 min 46 s with an empty HOME in a trial on a clean checkout of commit `1004512`, all steps passing, with `make views` and a drc run beside it. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
+`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst). CI took 17 min 25 s with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, in a trial on a clean checkout of commit `a1feabc`, all steps passing, with the flow's synthesis and placement of a clean rebuild beside it (eight threads). `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Tools
 
