@@ -27,6 +27,8 @@ closure_eco                5bc356e     ECO swaps, sign-off     +14.3        0   
 closure_eco2               f8a61c1     ECO, clock buffers      +14.3        0              +1.5      --        0         router 0 markers; skew 120.1 ps, sign-off stopped
 closure_eco2               f377a00     ECO, GDS and sign-off   +14.3        0              +1.5      --        0         SIGNOFF FAIL on the stale pending row only
 closure_eco2               3c69835     sign-off, release 1.0   +14.3        0              +1.5      --        0         143,699 cells; SIGNOFF PASS
+rebuild_clean              a1feabc     global route            +0.3         0              10.0      0         --        clean rebuild on a new machine, same figures
+rebuild_clean              a1feabc     detailed route, pass 1  --           --             --        --        35,157    same count; stopped (router at half speed)
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, bench_time.rst, mutants.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, bench_time.rst, mutants.rst.

@@ -89,8 +89,8 @@ The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signo
 - The block has 134,369 cells after synthesis, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable from the ports by a bench check inside the design (runs/mutants.rst).
 - The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 25.6 ps better than flat timing at SS (doc/integration.rst, section Clocks).
-- A clean checkout has not been built end to end in one run: the release run went on from the kept build folder (the closure route of `46632aa`, whose inputs have not changed). CI builds every clean checkout through global placement.
-- flow/extract.tcl's last comment said that a flat reading of the flow's SPEF loses the gated branches' buffers, which runs/closure_eco2.rst shows it does not. The file is an input of the ECO and final stages, so the comment was corrected only after the release run, in the commit after it; the kept build folder has not been rebuilt since, and a `make signoff` there redoes those two stages first.
+- A clean checkout has not been built end to end in one run: the release run went on from the kept build folder (the closure route of `46632aa`, whose inputs have not changed). That folder, with the signed-off database, did not survive a change of machine. A rebuild from a clean checkout of `a1feabc` on the new machine gave every figure of the closure route again up to the router's first iteration (35,157 violations) and was stopped there, since the router ran at half its earlier speed (runs/rebuild_clean.rst); on such a machine a clean `make signoff` takes longer than a working session. CI builds every clean checkout through global placement.
+- flow/extract.tcl's last comment said that a flat reading of the flow's SPEF loses the gated branches' buffers, which runs/closure_eco2.rst shows it does not. The file is an input of the ECO and final stages, so the comment was corrected only after the release run, in the commit after it; no ECO or final stage has run with the corrected file.
 
 ## Release 1.0
 
