@@ -139,12 +139,19 @@ SIGNOFF_CORES ?= 12
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory gds
-	mkdir -p build/signoff; rm -f build/signoff/full_status; \
+	mkdir -p build/signoff; rm -f build/signoff/full_status; start=$$(date -u +%s); \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	  echo $$? > build/signoff/full_status; } & \
 	$(MAKE) --no-print-directory own-checks; own=$$?; wait; \
+	$(MAKE) --no-print-directory stage-times; \
+	echo "sign-off command and own checks: $$(( $$(date -u +%s) - start )) s elapsed"; \
 	full=$$(cat build/signoff/full_status); echo "sign-off command exit $$full, own checks exit $$own"; \
 	test "$$own" -eq 0 && exit "$$full"; exit "$$own"
+
+# wall time and peak memory of every flow step, from the flow's own logs
+.PHONY: stage-times
+stage-times:
+	python3 $(FLOW_HOME)/util/genElapsedTime.py --logDir $(BUILD_DIR)/logs/asap7/sanok_csi/base
 
 own-checks:
 	OWN_CHECK_ARGS="PLACED=$(FINAL) LEGAL=1" scripts/own_checks.sh $(OWN_CHECKS)

@@ -176,6 +176,9 @@ register tree    H-tree of ``BUFx12`` over the 4,002 ungated registers, leaf  th
                  clusters of up to 20 within 50 um
 balance          delay buffers inserted by the builder on the early side      the gated side is one gate and one or two
                                                                               levels deeper than the register tree
+leaf split       a leaf whose farthest register lies more than 70 um from its ``flow/leaf_split.tcl``: the builder clusters
+                 buffer is split, the far group on a ``BUFx12`` of its own,   a gate's sinks by load alone, and two leaves
+                 driven from the same level of the same subtree               had registers 95 um away (97 ps of slew at TT)
 trim             ``BUFx2`` ahead of branches whose registers are all early,   ``flow/clock_trim.tcl``, see below
                  the low-threshold flavour for branches whose registers are
                  all late
@@ -223,8 +226,21 @@ target of 60 ps less a margin for routing. An earlier form moved late gates
 one level up the tree instead, which added their load to the upper nets and
 made other branches late.
 
+``flow/leaf_split.tcl`` runs ahead of the trim. The builder clusters the sinks
+under a gate by the buffer's load alone, so one leaf can take registers from
+two places: on the trimmed tree, the leaves of two estimator gates each drove
+three registers beside their buffer and four 95 um away, with 97.1 and
+81.1 ps of clock slew at TT, while every other register leaf had its farthest
+clock pin within 62 um of its buffer. A leaf whose farthest register lies more
+than 70 um from its buffer is split into two groups around its nearest and its
+farthest register. The far group gets a buffer of the leaf's master at its
+centre, driven from the net at the leaf's level of the same subtree whose
+buffers lie nearest to the group (the leaf's own input net, or one that a
+sibling of the leaf's parent drives), so the group keeps its depth in the tree
+and its new wire is short.
+
 After the build, ``flow/cts_post.tcl`` gives each memory clock pin its buffer,
-trims the branches, stitches the scan chains, and puts ``BUFx12`` delay buffers at the root of the ``ring_clk`` tree
+splits the far leaves, trims the branches, stitches the scan chains, and puts ``BUFx12`` delay buffers at the root of the ``ring_clk`` tree
 until its mean arrival reaches the register bank's. In the placement estimate
 of the repaired tree, 11 buffers left the ring node 12.2 ps ahead of the bank,
 which left 0.5 ps of hold in scan at FF on the paths into the bank and 13.9 ps

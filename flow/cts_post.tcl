@@ -37,6 +37,9 @@ foreach entry $::sanok_memory_clocks {
   utl::info FLW 931 "[$memory getName]/[[$iterm getMTerm] getName] on $name, beside [$leaf getName], [sanok::um $best_distance] um from [$best getName]"
 }
 
+# leaves whose registers lie far from their buffer
+source [file join [file dirname [info script]] leaf_split.tcl]
+
 # clock gates outside the bulk of the arrivals
 source [file join [file dirname [info script]] clock_trim.tcl]
 

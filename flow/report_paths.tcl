@@ -30,6 +30,8 @@ if {$routed} {
   read_spef $spef
 } else {
   source $platform/setRC.tcl
+  # the clock wires as the tree step estimates them (flow/cts_pre.tcl)
+  if {$clocked} { set_wire_rc -clock -layer M5 }
   estimate_parasitics -placement
 }
 report_worst_slack -max
