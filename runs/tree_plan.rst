@@ -98,4 +98,39 @@ together                           7,266           5,659           4,235
 Clock slew at TT
 ----------------
 
-The sign-off's clock slew limit is 60 ps at TT, and release 1.1's target 54 ps. On the trimmed tree's global route database (placement parasitics, TT views, a scratch session) the worst clock pin slew is 97.1 ps, at ``u_chest/g_read[2].value[37]``, and 8 pins are over 54 ps. They are registers of the two estimator gates whose registers spread over 90 um or more. The builder clusters the sinks of a gate's subtree by the buffer's load limit alone: ``-sink_clustering_max_diameter`` and ``-sink_buffer_max_cap_derate`` (0.5 and 0.3 tried, tree F in the trial harness) left the subtrees, the skew and the worst slew (89.3 ps before repair) exactly as they were. Release 1.0 met the limit there with a hand-placed buffer in its ECO round (78.1 ps before it). A step after the build that splits a leaf net whose sinks lie far from its driver is the next change; it is not written yet.
+The sign-off's clock slew limit is 60 ps at TT, and release 1.1's target 54 ps. On the trimmed tree's global route database (placement parasitics, TT views, a scratch session) the worst clock pin slew is 97.1 ps, at ``u_chest/g_read[2].value[37]``, and 8 pins are over 54 ps. They are registers of the two estimator gates whose registers spread over 90 um or more. The builder clusters the sinks of a gate's subtree by the buffer's load limit alone: ``-sink_clustering_max_diameter`` and ``-sink_buffer_max_cap_derate`` (0.5 and 0.3 tried, tree F in the trial harness) left the subtrees, the skew and the worst slew (89.3 ps before repair) exactly as they were. Release 1.0 met the limit there with a hand-placed buffer in its ECO round (78.1 ps before it). A step after the build that splits a leaf net whose sinks lie far from its driver was the next change (below).
+
+Leaf split
+----------
+
+On the trimmed tree's database (TT views, placement parasitics with the clock wires at M5, a scratch session) both offending leaves hang under the estimator's gates of ``g_read[2]`` and ``g_word_pair[2]``: each leaf buffer sits at x = 203 um beside three of its registers (x = 219 to 222 um), and four more lie at x = 107 to 110 um, 95 to 101 um away, beside the buffers of the same gate's other branch. Over all 2,056 leaf nets that drive registers, the farthest clock pin lies within 62 um of its buffer except on those two (101.5 and 97.1 um).
+
+``flow/leaf_split.tcl`` (doc/flow.rst, Clock tree) splits a leaf whose farthest register lies more than 70 um from its buffer. The far group gets a ``BUFx12`` at its centre, driven from the net at the same level of the same gate's subtree whose buffers lie nearest (here ``clknet_1_0_0`` of each gate, the net of the other branch). Applied to the trimmed tree's database in the scratch session it took the worst register clock slew at TT from 97.1 ps to 39.2 ps (``u_former/write_data[38]``) and the pins over 54 ps from 8 to 0.
+
+The tree step of ``make cts`` was then run with the split in place (the flow files of ``2f89422``, a copy of the build folder from the same placement, three threads, 29 min 23 s):
+
+::
+
+  [INFO FLW-0937] leaf clknet_2_2__leaf_u_chest\/g_word_pair\[2\].word_clk split: 4 of 7 registers up to 97.1 um away on clkbuf_2_2__f_u_chest\/g_word_pair\[2\].word_clk_split at (109.0, 21.0), driven from clknet_1_0_0_u_chest\/g_word_pair\[2\].word_clk
+  [INFO FLW-0937] leaf clknet_2_2__leaf_u_chest\/g_read\[2\].read_clk split: 4 of 7 registers up to 101.5 um away on clkbuf_2_2__f_u_chest\/g_read\[2\].read_clk_split at (108.9, 22.1), driven from clknet_1_0_0_u_chest\/g_read\[2\].read_clk
+  [INFO FLW-0938] 2 leaf nets split (registers more than 70.0 um from their buffer)
+  [INFO FLW-0936] 98 delay buffers ahead of early branches, 87 cells of 10 late branches in the low-threshold flavour
+  SS clk: 17947 sinks, insertion 358.5 to 409.5 ps (mean 383.7, limit 400), skew 51.0 ps (limit 60) FAIL
+  FF clk: 17947 sinks, insertion 213.2 to 258.3 ps (mean 231.6, limit 400), skew 45.1 ps (limit 60) PASS
+
+==================================  ==================  ==================
+Tree database, placement estimate   Trimmed tree        Trimmed tree, split
+==================================  ==================  ==================
+Worst register clock slew at TT     97.1 ps             39.2 ps
+Registers over 54 ps at TT          8                   0
+``clk`` at SS                       358.5 to 408.5 ps   358.5 to 409.5 ps
+``clk`` skew at SS / FF             50.0 / 45.1 ps      51.0 / 45.1 ps
+Hold buffers after the tree         3,638               3,642
+Setup after the tree's repair       +2.1 ps             +2.1 ps
+Stall, broadcast (from, to)         --                  +71.3, +75.1, +334.9 ps
+==================================  ==================  ==================
+
+The hold buffers of the split tree by pin kind (``make hold-buffers``): 180 on scan inputs, 694 on data inputs, 2,554 on logic inputs, 226 on memory inputs; 1,154 behind input ports. The insertion estimate still reads up to 409.5 ps at SS against the target of 400 ps after routing, so the clock report fails on this estimate; the routed figure decides.
+
+The stall and broadcast lines come from ``make report-paths`` on the tree's database. That script estimated the clock wires with the platform's default resistance before the route, not at M5 as the tree step does, and read setup at -33.2 ps where the flow's own repair read +2.1 ps; with the clock wires at M5 it reads +2.1 ps, and the script now does so (a routed database is timed from its SPEF, as before).
+
