@@ -46,7 +46,7 @@ $(SUMS)/floorplan.sum: FORCE
 $(SUMS)/place.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/connect.tcl)
 $(SUMS)/cts.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/leaf_split.tcl flow/clock_trim.tcl flow/stitch.tcl flow/setup.tcl flow/repair.sdc constraints/sanok_csi_func.sdc)
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/leaf_split.tcl flow/clock_trunk.tcl flow/clock_trim.tcl flow/stitch.tcl flow/setup.tcl flow/repair.sdc constraints/sanok_csi_func.sdc)
 $(SUMS)/route.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/route_layers.tcl)
 $(SUMS)/drt.sum: FORCE

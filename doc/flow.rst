@@ -176,6 +176,9 @@ register tree    H-tree of ``BUFx12`` over the 4,002 ungated registers, leaf  th
                  clusters of up to 20 within 50 um
 balance          delay buffers inserted by the builder on the early side      the gated side is one gate and one or two
                                                                               levels deeper than the register tree
+trunk            the top four levels below the port (both roots and the       ``flow/clock_trunk.tcl``: every register passes
+                 builder's delay buffers beside them, 15 ``BUFx12``) in the   one cell of each level, so all arrivals move
+                 low-threshold flavour                                        alike, about 21 ps earlier at SS
 leaf split       a leaf whose farthest register lies more than 70 um from its ``flow/leaf_split.tcl``: the builder clusters
                  buffer is split, the far group on a ``BUFx12`` of its own,   a gate's sinks by load alone, and two leaves
                  driven from the same level of the same subtree               had registers 95 um away (97 ps of slew at TT)
@@ -239,8 +242,19 @@ buffers lie nearest to the group (the leaf's own input net, or one that a
 sibling of the leaf's parent drives), so the group keeps its depth in the tree
 and its new wire is short.
 
+``flow/clock_trunk.tcl`` then moves the trunk of the tree to the
+low-threshold flavour: the cells of the top four levels below the ``clk``
+port, which are the root buffers of the gate tree and of the register tree
+and the builder's delay buffers beside them. Every register's clock passes one
+cell of each of these levels (the script checks that the registers below a
+level's cells add up to all of them, and stops above a level where they don't),
+so every arrival moves alike and the skew stays. It serves the insertion
+target of 400 ps at SS, which the trimmed tree's estimate missed by 9.5 ps;
+15 of the tree's 2,982 cells (2,533 of them ``BUFx12``) add little leakage.
+
 After the build, ``flow/cts_post.tcl`` gives each memory clock pin its buffer,
-splits the far leaves, trims the branches, stitches the scan chains, and puts ``BUFx12`` delay buffers at the root of the ``ring_clk`` tree
+splits the far leaves, moves the trunk to the low-threshold flavour, trims the
+branches, stitches the scan chains, and puts ``BUFx12`` delay buffers at the root of the ``ring_clk`` tree
 until its mean arrival reaches the register bank's. In the placement estimate
 of the repaired tree, 11 buffers left the ring node 12.2 ps ahead of the bank,
 which left 0.5 ps of hold in scan at FF on the paths into the bank and 13.9 ps

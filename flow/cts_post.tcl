@@ -40,6 +40,9 @@ foreach entry $::sanok_memory_clocks {
 # leaves whose registers lie far from their buffer
 source [file join [file dirname [info script]] leaf_split.tcl]
 
+# the top levels of the tree in the low-threshold flavour
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # clock gates outside the bulk of the arrivals
 source [file join [file dirname [info script]] clock_trim.tcl]
 
