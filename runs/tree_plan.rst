@@ -134,3 +134,43 @@ The hold buffers of the split tree by pin kind (``make hold-buffers``): 180 on s
 
 The stall and broadcast lines come from ``make report-paths`` on the tree's database. That script estimated the clock wires with the platform's default resistance before the route, not at M5 as the tree step does, and read setup at -33.2 ps where the flow's own repair read +2.1 ps; with the clock wires at M5 it reads +2.1 ps, and the script now does so (a routed database is timed from its SPEF, as before).
 
+Trunk in the low-threshold flavour
+----------------------------------
+
+The latest registers of the split tree read 409.5 ps at SS in the estimate. Their clock passes the port's wire (28 ps to the first buffer's input), four levels of the gate tree (``clkbuf_0_clk`` to ``clkbuf_leaf_86_clk``, 30 to 40 ps each), the trim's delay buffers, the gate and three levels under it (``u_chest/g_word_pair[2]``, a scratch session on the tree's database). The skew is set by the trim's window, so the latest arrival is about the mean plus 26 ps, and the target of 400 ps needs the mean lower. The port drives two cells, ``clkbuf_0_clk`` (13,939 sinks) and the builder's delay buffer ``delaybuf_54_clk`` ahead of the register tree (4,009 sinks), and each of the next three levels holds cells whose sinks add up to all 17,948. Moving those levels to the low-threshold flavour in the scratch session gave:
+
+==============================  ==================  ==========  ========
+Levels below the port (cells)   ``clk`` at SS       Mean        Skew
+==============================  ==================  ==========  ========
+none                            358.5 to 409.5 ps   383.7 ps    51.0 ps
+3 (9)                           342.2 to 392.3 ps   367.5 ps    50.1 ps
+4 (15)                          337.1 to 387.1 ps   362.5 ps    50.0 ps
+5                               328.8 to 382.2 ps   356.2 ps    53.5 ps
+==============================  ==================  ==========  ========
+
+A fifth level no longer moves every branch alike. ``flow/clock_trunk.tcl`` moves four levels, and checks at each that its cells reach every clock sink. The tree step of ``make cts`` with it (``4ef8ad8``, a copy of the build folder from the same placement, three threads, 29 min 23 s):
+
+::
+
+  [INFO FLW-0926] clock trunk: 15 cells of 4 levels in the low-threshold flavour (17947 clock sinks below them)
+  [INFO FLW-0936] 98 delay buffers ahead of early branches, 87 cells of 10 late branches in the low-threshold flavour
+  [INFO FLW-0932] 7 delay buffers on ring_clk: mean arrival 358.3 ps at the ring node, 351.1 ps at the register bank
+  SS clk: 17947 sinks, insertion 337.1 to 387.1 ps (mean 362.5, limit 400), skew 50.0 ps (limit 60) PASS
+  SS ring_clk: 236 sinks, insertion 355.9 to 366.4 ps (mean 359.6, limit 400), skew 10.5 ps (limit 60) PASS
+  FF clk: 17947 sinks, insertion 207.4 to 251.9 ps (mean 225.4, limit 400), skew 44.5 ps (limit 60) PASS
+  FF ring_clk: 236 sinks, insertion 209.1 to 216.2 ps (mean 212.5, limit 400), skew 7.1 ps (limit 60) PASS
+
+==================================  ==================  ==================
+Tree database, placement estimate   Split               Split and trunk
+==================================  ==================  ==================
+``clk`` at SS                       358.5 to 409.5 ps   337.1 to 387.1 ps
+``clk`` skew at SS / FF             51.0 / 45.1 ps      50.0 / 44.5 ps
+Worst register clock slew at TT     39.2 ps             39.2 ps
+Hold buffers after the tree         3,642               3,726
+Setup after the tree's repair       +2.1 ps             +2.1 ps
+Stall, broadcast (from, to)         +71.3, +75.1,       +71.3, +75.2,
+                                    +334.9 ps           +334.4 ps
+==================================  ==================  ==================
+
+The hold buffers by pin kind: 181 on scan inputs, 761 on data inputs, 2,568 on logic inputs, 229 on memory inputs; 1,155 behind input ports. The 84 more than on the split tree are mostly on data inputs; why the trunk's flavour adds them at FF was not traced.
+
