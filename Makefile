@@ -52,7 +52,7 @@ $(SUMS)/route.sum: FORCE
 $(SUMS)/drt.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk,$(ROUTE_CORES) $(JEMALLOC))
 $(SUMS)/eco.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/eco_edits.tcl flow/extract.tcl flow/repair.sdc,$(JEMALLOC))
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/eco_edits.tcl flow/extract.tcl flow/repair.sdc,$(ROUTE_CORES) $(JEMALLOC))
 $(SUMS)/finish.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/final_pre.tcl flow/extract.tcl)
 
@@ -114,12 +114,12 @@ $(ROUTED): $(GLOBAL_ROUTED) $(SUMS)/drt.sum
 	$(ORFS_BACK_END) NUM_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO round on the routed database runs in the density-fill step and
-# writes its result as 6_1_fill.
+# writes its result as 6_1_fill. Its detailed route takes the route's threads.
 ECO_DONE = $(RESULTS)/6_1_fill.odb
 eco: $(ECO_DONE)
 $(ECO_DONE): $(ROUTED) $(SUMS)/eco.sum
 	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
-	$(ORFS_BACK_END) LD_PRELOAD=$(JEMALLOC) POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl do-6_1_fill do-6_1_fill.sdc
+	$(ORFS_BACK_END) NUM_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC) POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl do-6_1_fill do-6_1_fill.sdc
 
 FINAL = $(RESULTS)/6_final.odb
 finish: $(FINAL)
