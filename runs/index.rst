@@ -36,6 +36,7 @@ tree_plan                  b4523d2     global route            +0.1         --  
 tree_plan                  b4523d2     global route            +1.4         --             10.0      0         --        tree F with trim: 597 more hold buffers, 4,235 in all
 tree_plan                  2f89422     clock tree              +2.1         --             10.0      --        --        leaf split: worst clock slew at TT 39.2 ps, 3,642 hold buffers
 tree_plan                  4ef8ad8     clock tree              +2.1         --             10.0      --        --        trunk in SLVT: clk 337.1 to 387.1 ps at SS, skew 50.0 ps; 3,726 hold buffers
+tree_plan                  4ef8ad8     global route            +0.0         --             10.0      0         --        666 more hold buffers, 4,392 in all; rule on 1,049 nets
 route_markers              b4523d2     detailed route, pass 1  --           --             --        --        34,571    tree F: 50 min 30 s at 12 threads, peak 38.7 GB
 route_markers              b4523d2     detailed route, pass 2  --           --             --        --        3,582     a quarter in the north-west corner; stopped in pass 3
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========

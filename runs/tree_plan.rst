@@ -174,3 +174,13 @@ Stall, broadcast (from, to)         +71.3, +75.1,       +71.3, +75.2,
 
 The hold buffers by pin kind: 181 on scan inputs, 761 on data inputs, 2,568 on logic inputs, 229 on memory inputs; 1,155 behind input ports. The 84 more than on the split tree are mostly on data inputs; why the trunk's flavour adds them at FF was not traced.
 
+Its global route (``make grt`` on that tree, three threads, 1 h 2 min 5 s; ``5_1_grt.log``):
+
+::
+
+  Total          6009183       1536919           25.58%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1115860 um
+  [INFO RSZ-0032] Inserted 666 hold buffers.
+
+Overflow 0, and the repair's last setup figure +0.03 ps on the global route's estimate (+1.4 ps on the trimmed tree's). ``make clock-rule`` passed (1,049 tree nets, none without the rule). ``make hold-buffers`` counts 4,392 hold buffers after the global route (4,235 on the trimmed tree): 292 on scan inputs, 889 on data inputs, 3,004 on logic inputs, 229 on memory inputs; 1,192 behind input ports. ``make report-paths`` (placement estimate): worst setup +2.5 ps, stall +70.0 ps, broadcast +75.2 and +334.3 ps.
+
