@@ -37,8 +37,9 @@ tree_plan                  b4523d2     global route            +1.4         --  
 tree_plan                  2f89422     clock tree              +2.1         --             10.0      --        --        leaf split: worst clock slew at TT 39.2 ps, 3,642 hold buffers
 tree_plan                  4ef8ad8     clock tree              +2.1         --             10.0      --        --        trunk in SLVT: clk 337.1 to 387.1 ps at SS, skew 50.0 ps; 3,726 hold buffers
 tree_plan                  4ef8ad8     global route            +0.0         --             10.0      0         --        666 more hold buffers, 4,392 in all; rule on 1,049 nets
+route_tree                 b4523d2     detailed route          --           --             --        --        0         trimmed tree: 8 iterations, 3 h 44 min at 12 threads, peak 39,314 MB
 route_markers              b4523d2     detailed route, pass 1  --           --             --        --        34,571    tree F: 50 min 30 s at 12 threads, peak 38.7 GB
 route_markers              b4523d2     detailed route, pass 2  --           --             --        --        3,582     a quarter in the north-west corner; stopped in pass 3
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, bench_time.rst, mutants.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst.
