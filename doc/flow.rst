@@ -302,9 +302,10 @@ global route. The router runs to its own iteration limit on 12 threads
 (``ROUTE_CORES``) and writes its markers after every iteration
 (``5_route_drc.rpt`` with the iteration's number). It runs with jemalloc in
 place of the C library's allocator (``JEMALLOC``), so that its resident size
-falls back between its batches of workers. Its peak, 37.8 GB in the first
-iteration, is set by the live data of one batch and hardly follows the thread
-count (runs/route_memory.rst). ``python3 flow/route_markers.py REPORT`` counts
+falls back between its batches of workers. Its peak, 39,314 MB over a whole
+route, is set by the live data of one batch and hardly follows the thread
+count (runs/route_memory.rst, runs/route_tree.rst). The ECO round's router
+takes the same threads. ``python3 flow/route_markers.py REPORT`` counts
 a marker report by rule and layer, by the kinds of object involved, by
 20 um tile and by the cells' top-level instance.
 
@@ -335,7 +336,11 @@ they keep footprint and pins, and the stage stops (FLW-0965) if the count of
 nets with wires changes under them. New cells follow: the fill is removed,
 every placed cell is locked while the new ones are legalized inside the global
 router's incremental mode, and only the nets whose pins changed lose their
-wires. ``flow/route_layers.tcl`` is read again there, so new clock nets take
+wires. On the trimmed tree's route the router then found no access point for
+an untouched scan-enable pin in the north-west corner and stopped (DRT-1231,
+runs/route_tree.rst). When it stops so, the pin's net loses its wires and the
+route runs again, up to three times (FLW-0971); the router's output of the
+round is kept in ``5_eco_route.log``, since the error's message names no pin. ``flow/route_layers.tcl`` is read again there, so new clock nets take
 the ``clock_tree`` rule. Release 1.0 took the builder's rules off every clock
 net before this reroute, because with them the router read 2,562 markers on
 routed wires that the sign-off's checks pass, most of them at the tree's pin

@@ -19,6 +19,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 10 ps on the estimates after the tree and at the
+# global route. With a margin of 0 the planned tree's route read +8.4 ps at
+# SS on its extracted parasitics (+1.4 ps on the global route's estimate),
+# under the sign-off target of +10 ps (runs/route_tree.rst).
+export SETUP_SLACK_MARGIN = 10
 
 # Slew and load are repaired to 80% of their limits after the tree and at the
 # global route. The first full pass repaired to the limits and left 77 pins

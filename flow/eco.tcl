@@ -151,8 +151,34 @@ if {$::eco_new_cells} {
   # the round fails if it leaves any marker. The routed database is written
   # first, so that a failure can be read.
   # The layers are those of set_routing_layers in flow/route_layers.tcl.
+  # On the trimmed tree's route the router found no access point for an
+  # untouched scan-enable pin in the north-west corner and stopped (DRT-1231,
+  # runs/route_tree.rst); the nets of the cells beside the new ones, routed
+  # again with them, did not include it. When the router stops so, that pin's
+  # net loses its wires too and the route runs again, up to three times.
+  set block [ord::get_db_block]
   set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  # The error's message names no pin, so the router's output is kept in a
+  # file of its own and the pin is read from there.
+  set route_log $::env(REPORTS_DIR)/5_eco_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]
+    if {!$failed} break
+    set fh [open $route_log]
+    set found [regexp {Pin (\S+) does not have access point} [read $fh] -> pin]
+    close $fh
+    if {$attempt > 3 || !$found} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    utl::warn FLW 971 "ECO route, attempt $attempt: no access point at $pin, so [$net getName] is routed again"
+    global_route -start_incremental
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    global_route -end_incremental
+  }
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
   set markers 0
   if {[file exists $drc_report]} {
