@@ -37,7 +37,9 @@ tree_plan                  b4523d2     global route            +1.4         --  
 tree_plan                  2f89422     clock tree              +2.1         --             10.0      --        --        leaf split: worst clock slew at TT 39.2 ps, 3,642 hold buffers
 tree_plan                  4ef8ad8     clock tree              +2.1         --             10.0      --        --        trunk in SLVT: clk 337.1 to 387.1 ps at SS, skew 50.0 ps; 3,726 hold buffers
 tree_plan                  4ef8ad8     global route            +0.0         --             10.0      0         --        666 more hold buffers, 4,392 in all; rule on 1,049 nets
+tree_plan                  1825899     clock tree              +11.6        --             10.0      --        --        setup margin 10 ps: 3,725 hold buffers, SLVT 20.2%
 route_tree                 b4523d2     detailed route          --           --             --        --        0         trimmed tree: 8 iterations, 3 h 44 min at 12 threads, peak 39,314 MB
+route_tree                 4de15d1     ECO round               +8.4         --             4.1       --        --        12 hold buffers; route stopped (DRT-1231), retry not finished
 route_markers              b4523d2     detailed route, pass 1  --           --             --        --        34,571    tree F: 50 min 30 s at 12 threads, peak 38.7 GB
 route_markers              b4523d2     detailed route, pass 2  --           --             --        --        3,582     a quarter in the north-west corner; stopped in pass 3
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========

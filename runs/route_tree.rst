@@ -39,3 +39,24 @@ What this means for a clean run
 -------------------------------
 
 On this machine: synthesis to placement about 57 min, the tree step 29 min and the global route 62 min at three threads (runs/tree_plan.rst), the route 3 h 44 min at 12 threads, then the ECO round, the final report, the GDS and the sign-off command (58 min for release 1.0's closure run). That is more than one working session of six hours, so the release run goes on from its kept build folder in a second session, as release 1.1 allows once the attempts to shorten it are made; the attempts so far are jemalloc and 12 threads for the route (the first iteration from 1 h 44 min to 54 min) and the ECO round at the route's threads.
+
+ECO round
+---------
+
+The ECO round of ``4de15d1`` was then run on that routed database (the ORFS command line of ``make eco``, 12 threads, jemalloc), since ``make eco`` would have rebuilt the tree of the later commits first. On the routed database, timed from its own extraction:
+
+::
+
+  [INFO FLW-0940] routed: worst setup slack 8.4 ps, worst hold slack 4.1 ps, 1 slew and 0 capacitance violations
+  [INFO FLW-0946] routed hold slack 4.1 ps against a margin of 8.0 ps: hold repair
+  [INFO RSZ-0032] Inserted 12 hold buffers.
+
+Setup at SS was +8.4 ps against release 1.1's target of +10 ps, which led to the setup margin of 10 ps for the repairs after the tree and at the global route (runs/tree_plan.rst). The hold repair needed 12 buffers to reach +8.3 ps in its own estimate; 24 nets lost their wires.
+
+Its detailed route stopped in the first pass of its first attempt, about 20 minutes in:
+
+::
+
+  [ERROR DRT-1231] Pin u_chest/g_accumulate\[2\].g_slot\[9\].value\[11\]$_DFF_P_/SE does not have access point
+
+That pin is on ``net10817``, a leaf of the scan-enable tree, whose wires had not been touched; the flop stands at (35.7, 144.5) um, in the north-west corner. A second run took the wires of the nets of every cell that abuts a new cell as well (38 more nets), and caught the error, read the pin from the router's output (``5_eco_route.log``, since the error's message is the bare code), took that pin's net's wires and routed again, up to three times (FLW-0971). The same pin stopped its first attempt, so the neighbours' step did not reach the cause and was dropped; the retry is kept (``1825899``). The second attempt passed the point where the first had stopped, but its first pass counted 6,610 markers at 30% of the die, where a route that keeps every wired net should find few. Whether they come from a second ``detailed_route`` in one session or from the round itself is not known. The run was stopped at the end of the session, about an hour and a half in, without a database; the ECO round has not yet completed on a routed database of the planned tree.

@@ -184,3 +184,22 @@ Its global route (``make grt`` on that tree, three threads, 1 h 2 min 5 s; ``5_1
 
 Overflow 0, and the repair's last setup figure +0.03 ps on the global route's estimate (+1.4 ps on the trimmed tree's). ``make clock-rule`` passed (1,049 tree nets, none without the rule). ``make hold-buffers`` counts 4,392 hold buffers after the global route (4,235 on the trimmed tree): 292 on scan inputs, 889 on data inputs, 3,004 on logic inputs, 229 on memory inputs; 1,192 behind input ports. ``make report-paths`` (placement estimate): worst setup +2.5 ps, stall +70.0 ps, broadcast +75.2 and +334.3 ps.
 
+Setup margin of the repairs
+---------------------------
+
+The trimmed tree's route read +8.4 ps of setup at SS on its extracted parasitics (runs/route_tree.rst), below release 1.1's target of +10 ps, where the repairs after the tree and at the global route had aimed at 0 ps (the flow's default ``SETUP_SLACK_MARGIN``). ``flow/backend.mk`` now sets it to 10 ps, for both repairs (``1825899``). The tree step with it (split tree with its trunk, a copy of the build folder from the same placement, three threads, 26 min 19 s):
+
+==================================  ==================  ==================
+Tree database, placement estimate   Setup margin 0      Setup margin 10 ps
+==================================  ==================  ==================
+Setup after the tree's repair       +2.1 ps             +11.6 ps
+Instances resized for setup         84                  71
+Hold buffers after the tree         3,726               3,725
+``clk`` at SS                       337.1 to 387.1 ps   337.1 to 387.1 ps
+SLVT share                          20.2%               20.2%
+Stall, broadcast (from, to)         +71.3, +75.2,       +71.3, +75.2,
+                                    +334.4 ps           +334.4 ps
+==================================  ==================  ==================
+
+``make report-paths`` on that database reads the worst setup as +11.2 ps. Few paths bound the setup after the tree, so the margin cost little.
+

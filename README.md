@@ -76,6 +76,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 | `make clock-report` | clock insertion delay and skew at SS and FF, at most 400 ps and 60 ps |
 | `make clock-rule`, `make clock-rule-fails` | the tree nets without the `clock_tree` rule, none allowed, and the same check on a database with the rule taken off one net, which must fail |
 | `make hold-buffers` | hold buffers by the kind of pin that they feed and what drives them |
+| `make stage-times` | wall time and peak memory of every flow step, from the flow's logs; `make signoff` prints it and its own wall time at the end |
 | `make flow-ci` | the flow through global placement with its checks and the early sign-off |
 | `make report-paths` | worst setup slack overall, through the stall decoders and through the broadcast registers |
 | `make unit-map` | placement picture coloured by unit |
@@ -86,8 +87,8 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signoff/pending is empty. The first full pass (runs/signoff_first.rst), the closure route (runs/closure_route.rst), the closure build's first sign-off run (runs/signoff_closure.rst) and the first ECO round (runs/closure_eco.rst) tell how it got there. What is left, none of it failing a check:
 
 - Margins: hold at FF +1.5 ps, on a scan path inside `u_lane[1]` (flat timing of a block inside a top can read hold a few ps worse); clock slew at TT 57.5 ps against 60 ps; setup at SS +14.3 ps.
-- The ECO round of release 1.0 took the clock tree's non-default rule (double spacing) off the tree's 719 nets before its reroute, since the router applied it to the pin vias that it read back and reported 2,562 markers that the sign-off's checks do not find (runs/closure_eco2.rst). Wires that the router reworked on those nets follow the kit's spacing only; how many it reworked was not counted. The current head keeps its own `clock_tree` rule through the ECO round; no ECO round has run with it yet.
-- The detailed router needs about 39 GB at its peak whatever its thread count (38.7 GB at 12 threads, 37.8 GB at seven, runs/route_memory.rst and runs/route_markers.rst), so only light work can run beside it. With jemalloc its resident size falls back between batches of workers.
+- The ECO round of release 1.0 took the clock tree's non-default rule (double spacing) off the tree's 719 nets before its reroute, since the router applied it to the pin vias that it read back and reported 2,562 markers that the sign-off's checks do not find (runs/closure_eco2.rst). Wires that the router reworked on those nets follow the kit's spacing only; how many it reworked was not counted. The current head keeps its own `clock_tree` rule through the ECO round; no ECO round has completed with it yet (runs/route_tree.rst).
+- The detailed router needs about 39 GB at its peak whatever its thread count (39,314 MB over the whole route of the trimmed tree at 12 threads, 37.8 GB in a first iteration at seven; runs/route_memory.rst, runs/route_tree.rst), so only light work can run beside it. With jemalloc its resident size falls back between batches of workers. Its batches are checkerboard colours of the die's workers, each worker holding its data until the batch ends; the router has no option for their size.
 - The block has 134,369 cells after synthesis, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable from the ports by a bench check inside the design (runs/mutants.rst).
 - The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 25.6 ps better than flat timing at SS (doc/integration.rst, section Clocks).
@@ -96,26 +97,30 @@ The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signo
 
 ## Work toward release 1.1
 
-Release 1.1 is to keep release 1.0's function and limits and to give the block a clock tree and route by plan: `clk` skew of at most 60 ps and insertion of at most 400 ps at SS, hold at FF of at least +6 ps, at most 5,400 hold buffers, the clock tree's routing rule kept to the end, no more power than release 1.0, and a clean `make signoff RECORD=1` within one working session. The commits after release 1.0 change the flow from the clock tree on, so no database of the current head has been routed or signed off yet. The signed-off block is release 1.0 above.
+Release 1.1 is to keep release 1.0's function and limits and to give the block a clock tree and route by plan: `clk` skew of at most 60 ps and insertion of at most 400 ps at SS, hold at FF of at least +6 ps, at most 5,400 hold buffers, the clock tree's routing rule kept to the end, no more power than release 1.0, and a clean `make signoff RECORD=1`. The commits after release 1.0 change the flow from the clock tree on. No database of the current head has been routed or signed off yet; the signed-off block is release 1.0 below.
 
 | Item | Release 1.0 | Current head, judged so far | Run |
 |---|---|---|---|
-| Clock tree | stock builder's tree, hand patches in the ECO round | gate clusters of four within 30 um, memory clock pins on their own buffers, trim of the branches outside 27 ps of the mean (doc/flow.rst, Clock tree) | runs/tree_plan.rst |
-| `clk` skew at SS, tree's placement estimate | 134.7 ps | 50.0 ps (358.5 to 408.5 ps) | runs/tree_plan.rst, flow `b4523d2` |
-| Hold buffers after the tree | 6,792 (1,954 on scan inputs) | 3,638 (181 on scan inputs) | runs/tree_plan.rst, flow `b4523d2` |
-| Hold buffers after the global route | 7,266 | 4,235, overflow 0 | runs/tree_plan.rst, flow `b4523d2` |
-| Clock routing rule | the builder's, double spacing on every layer, taken off 719 nets before the ECO reroute | `clock_tree`, double spacing on M5 to M7 only, on all 955 tree nets and kept in the ECO round, checked by `make clock-rule` | doc/flow.rst |
+| Clock tree | stock builder's tree, hand patches in the ECO round | gate clusters of four within 30 um, memory clock pins on their own buffers, far leaves split, the top four levels in the low-threshold flavour, trim of the branches outside 27 ps of the mean (doc/flow.rst, Clock tree) | runs/tree_plan.rst |
+| `clk` at SS, tree's placement estimate | 319.2 to 453.9 ps (134.7 ps of skew) | 337.1 to 387.1 ps (50.0 ps) | runs/tree_plan.rst, flow `4ef8ad8` |
+| `clk` skew at FF, same estimate | -- | 44.5 ps | runs/tree_plan.rst, flow `4ef8ad8` |
+| Clock pin slew at TT, same estimate | 57.5 ps after routing | 39.2 ps, no register over 54 ps | runs/tree_plan.rst, flow `2f89422` |
+| Hold buffers after the tree and the global route | 7,266 | 4,392 (292 on scan inputs, 1,192 behind input ports), overflow 0 | runs/tree_plan.rst, flow `4ef8ad8` |
+| Setup after the tree's repair | -- | +11.6 ps with the repairs' setup margin of 10 ps (+2.1 ps without) | runs/tree_plan.rst, flow `1825899` |
+| Clock routing rule | the builder's, double spacing on every layer, taken off 719 nets before the ECO reroute | `clock_tree`, double spacing on M5 to M7 only, on all 1,049 tree nets, checked by `make clock-rule` | runs/tree_plan.rst |
 | Scan order | by leaf clock net and height | by a walk of the clock tree | runs/tree_plan.rst |
-| Router memory | 39.9 GB in the first iteration, growing | with jemalloc it falls back between batches, peak 38.7 GB in the first iteration and 39.6 GB in the second at 12 threads | runs/route_memory.rst, runs/route_markers.rst |
-| Router time, first iteration | 1 h 44 min at seven threads | 50 min 30 s at 12 threads | runs/route_markers.rst |
+| Detailed route | 3 h 7 min at seven threads on a faster host, peak 43.8 GB | trimmed tree (without the split and the trunk): 0 markers after eight iterations, 3 h 44 min at 12 threads, peak 39,314 MB by the router's count | runs/route_tree.rst, flow `b4523d2` |
+| Routed setup and hold, flow's extraction | -- | trimmed tree: setup +8.4 ps at SS, hold +4.1 ps at FF before the ECO round | runs/route_tree.rst |
 
-Known so far against the targets of release 1.1, none of it judged on a routed database yet:
+Known so far against the targets of release 1.1:
 
-- The trimmed tree's latest sink reads 408.5 ps at SS in the placement estimate, against 400 ps after routing. The estimate ran 28.5 ps high for release 1.0's tree.
-- The clock pin slew at TT reads up to 97.1 ps on 8 registers under the two estimator gates whose registers spread over 90 um or more, against 54 ps. The step that would split those leaf nets is not written yet (runs/tree_plan.rst).
-- The router's first two iterations take 2 h 13 min at 12 threads, and a quarter of the markers left after the second lie in the flop-dense north-west corner (runs/route_markers.rst), so a clean `make signoff` does not yet fit a working session.
+- Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps; the repairs after the tree and at the global route now aim at +10 ps (+11.6 ps after the tree in its estimate). How that reads after routing is not known.
+- The ECO round has not completed on a routed database. On the trimmed tree's route the router stopped at a scan-enable pin without an access point (DRT-1231); the round now takes that pin's net's wires and routes again, and its second attempt got past that point but was still in its first pass, with 6,610 markers at 30% of the die, when it was stopped (runs/route_tree.rst).
+- A clean run does not fit one working session of six hours on this machine: synthesis to placement about 1 h, the tree and the global route about 1 h 30 min, the route 3 h 44 min, then the ECO round, the final report, the GDS and the sign-off command (about 1 h). The release run will go on from its kept build folder in a second session with no committed input changed, as release 1.1 allows; `make stage-times` records each step's wall time.
+- The north-west corner still holds the densest router markers after the first passes (runs/route_markers.rst, runs/route_tree.rst); flop padding there is untried.
+- Power at TT, the clock network's share of it, hold at FF on the final database, the views and the integration notes of release 1.1 are not measured yet. Release 1.0's clock power was not recorded, and its database does not exist any more, so the clock share before can only come from rebuilding it.
 
-`make clock-report` now holds release 1.1's limits (400 ps and 60 ps at SS). Release 1.0's tree (425.4 ps and 112.1 ps) passed the limits of its own commit (450 ps and 120 ps) and would fail these. The figures of the routed and signed-off database of release 1.1 do not exist yet. The ECO round's edit lists are empty until the new route shows what a sign-off item still needs, and it repairs hold to 8 ps at FF on the routed parasitics where the route misses that. That repair has run once only, outside the flow, on the trimmed tree's global route with placement parasitics and the FF views (it read -40.6 ps and added 870 buffers to reach +8.0 ps), and never on a routed database.
+`make clock-report` holds release 1.1's limits (400 ps and 60 ps at SS). Release 1.0's tree (425.4 ps and 112.1 ps) passed the limits of its own commit (450 ps and 120 ps) and would fail these.
 
 ## Release 1.0
 
