@@ -203,3 +203,5 @@ Stall, broadcast (from, to)         +71.3, +75.2,       +71.3, +75.2,
 
 ``make report-paths`` on that database reads the worst setup as +11.2 ps. Few paths bound the setup after the tree, so the margin cost little.
 
+
+Its global route (``make grt``, three threads) was stopped at the end of the session, about 1 h 15 min in, before its database was written. The global route's setup repair with the margin ended at +4.0 ps on its estimate (146 instances resized, 45 buffers inserted, one endpoint short of the margin), and the hold repair after it had inserted 958 buffers and still read -40.2 ps at its 580th step (``u_select/sel_wdata[41]``, a scan input), where the same tree without the margin needed 666 in all. So the margin at the global route costs hold buffers that the target of 5,400 may not allow; it is not judged yet, and the margin after the tree alone may be the better choice.

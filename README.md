@@ -114,7 +114,7 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 
 Known so far against the targets of release 1.1:
 
-- Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps; the repairs after the tree and at the global route now aim at +10 ps (+11.6 ps after the tree in its estimate). How that reads after routing is not known.
+- Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps; the repairs after the tree and at the global route now aim at +10 ps (+11.6 ps after the tree in its estimate). How that reads after routing is not known. At the global route the margin made the hold repair that follows it costly: stopped unfinished, it had inserted 958 buffers and still read -40.2 ps, against 666 in all without the margin (runs/tree_plan.rst). That setting is not judged yet.
 - The ECO round has not completed on a routed database. On the trimmed tree's route the router stopped at a scan-enable pin without an access point (DRT-1231); the round now takes that pin's net's wires and routes again, and its second attempt got past that point but was still in its first pass, with 6,610 markers at 30% of the die, when it was stopped (runs/route_tree.rst).
 - A clean run does not fit one working session of six hours on this machine: synthesis to placement about 1 h, the tree and the global route about 1 h 30 min, the route 3 h 44 min, then the ECO round, the final report, the GDS and the sign-off command (about 1 h). The release run will go on from its kept build folder in a second session with no committed input changed, as release 1.1 allows; `make stage-times` records each step's wall time.
 - The north-west corner still holds the densest router markers after the first passes (runs/route_markers.rst, runs/route_tree.rst); flop padding there is untried.
