@@ -1,6 +1,8 @@
 # flow
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Stages before the route run on 12 threads, the route and the ECO round on
+# ROUTE_CORES; CI pins 8.
+NUM_CORES ?= 12
 BUILD_DIR ?= build/sanok_csi
 
 # RTL from design.json when it exists, else every file under rtl/

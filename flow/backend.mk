@@ -19,11 +19,16 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-# Setup is repaired to 10 ps on the estimates after the tree and at the
-# global route. With a margin of 0 the planned tree's route read +8.4 ps at
-# SS on its extracted parasitics (+1.4 ps on the global route's estimate),
-# under the sign-off target of +10 ps (runs/route_tree.rst).
+# Setup is repaired to 10 ps on the estimate after the tree, and to 0 at the
+# global route. With a margin of 0 at both the planned tree's route read
+# +8.4 ps at SS on its extracted parasitics (+1.4 ps on the global route's
+# estimate), under the sign-off target of +10 ps (runs/route_tree.rst). With
+# 10 ps at the global route too, the hold repair that follows it had inserted
+# 958 buffers and still read -40.2 ps when it was stopped, against 666 in all
+# without the margin (runs/tree_plan.rst), so flow/route_layers.tcl sets the
+# global route's margin from GRT_SETUP_SLACK_MARGIN.
 export SETUP_SLACK_MARGIN = 10
+export GRT_SETUP_SLACK_MARGIN = 0
 
 # Slew and load are repaired to 80% of their limits after the tree and at the
 # global route. The first full pass repaired to the limits and left 77 pins

@@ -1,3 +1,6 @@
+# the setup margin of the global route's repair (flow/backend.mk)
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+
 # The first detailed route left most of its violations on M2 and M3, with
 # M4 to M7 at a third of their tracks or less, so global routing keeps more
 # of M2 and M3 free for pin access.
