@@ -42,6 +42,8 @@ route_tree                 b4523d2     detailed route          --           --  
 route_tree                 4de15d1     ECO round               +8.4         --             4.1       --        --        12 hold buffers; route stopped (DRT-1231), retry not finished
 route_markers              b4523d2     detailed route, pass 1  --           --             --        --        34,571    tree F: 50 min 30 s at 12 threads, peak 38.7 GB
 route_markers              b4523d2     detailed route, pass 2  --           --             --        --        3,582     a quarter in the north-west corner; stopped in pass 3
+release_trial              b596f12     global route            -20.6        --             10.0      0         --        margin after the tree only: setup repair stalls in u_chest word pairs; 4,704 hold buffers
+release_trial              b596f12     detailed route, pass 2  --           --             --        --        3,699     34,039 after pass 1 (43 min); peak 39,452 MB
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst.

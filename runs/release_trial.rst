@@ -1,0 +1,96 @@
+Trial release run from an empty build folder
+============================================
+
+``make signoff RECORD=1`` was started at commit ``b596f12`` from an empty build folder, on a new machine of the same kind (15 cores, 47 GB), at 11:58 UTC. The commit gives the repairs after the tree a setup margin of 10 ps and the global route's repair a margin of 0 (``GRT_SETUP_SLACK_MARGIN``), and runs the stages before the route on 12 threads instead of 8. It was meant as the release run of release 1.1 if it reached ``SIGNOFF PASS``; what the global route read (below) rules that out, and the run is kept as a trial. The session ended with the detailed route still running, so no routed database, ECO round or sign-off result of this run exists; the figures below end at the router's first iteration.
+
+Stage times
+-----------
+
+From ``make stage-times`` (the flow's own logs), on this machine:
+
+==============================  =========  ================
+Step                            Elapsed    Peak memory
+==============================  =========  ================
+Synthesis (1_1 to 1_synth)      4 min 24   605 MB
+Floorplan (2_1 to 2_4)          1 min 43   939 MB
+Global placement (3_1 to 3_3)   33 min 15  1,359 MB
+Resize, detailed placement      7 min 1    1,342 MB
+Repair after placement          3 min 2    1,351 MB
+Clock tree (4_1_cts)            17 min 37  2,601 MB
+Global route (5_1_grt)          35 min 51  4,093 MB
+Total to the global route       1 h 42 min 53 s
+==============================  =========  ================
+
+The global route's pin access took 7 min 23 s at 12 threads (31 min at 3 threads in the earlier tree trials), and the global router itself 6 min 11 s. The detailed route then started at about 13:45 UTC; its pin access took 5 min 24 s and its first iteration 43 min 19 s at 12 threads.
+
+The tree is that of the earlier trials
+--------------------------------------
+
+The clock report (``make clock-report`` on ``4_cts.odb``) gave exactly the figures of tree D in runs/tree_plan.rst: ``clk`` 337.1 to 387.1 ps at SS (mean 362.5 ps, skew 50.0 ps, PASS), ``ring_clk`` 355.9 to 366.4 ps, ``clk`` 207.4 to 251.9 ps at FF (skew 44.5 ps). The tree step's repair with the 10 ps margin resized 71 cells (53 of them to the low-threshold flavour) and inserted 3,725 hold buffers, as tree E did. The placement at 12 threads is therefore the placement that 8 threads gave; the thread count of the stages before the route does not change their result here.
+
+Global route
+------------
+
+Overflow 0 on every layer, 1,120,671 um of global wire, the ``clock_tree`` rule on 1,049 nets (FLW-0934). The repairs at the global route inserted 143 buffers for slew and load and then, with the setup margin of 0, repaired setup on global-route parasitics::
+
+  [INFO RSZ-0094] Found 31 endpoints with setup violations.
+       0* |  ... |    +0.0% | -116.930 | ... | u_chest/g_word_pair\[2\].value\[14\]$_DFF_P_/D
+     103* |  ... |    +0.0% |  -20.616 | ... | u_chest/g_word_pair\[2\].value\[14\]$_DFF_P_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 503 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 979 hold buffers.
+
+The setup repair stalled at -20.6 ps from its 74th step on. With the margin of 10 ps at this step too (tree E, runs/tree_plan.rst), the same database had reached +4.0 ps before its hold repair, which then ran long. Hold was repaired to its 10 ps margin here.
+
+Hold buffers after the tree and the global route (``make hold-buffers`` on ``5_1_grt.odb``): 4,704 in all, under the target of 5,400::
+
+  hold buffers 4704
+  feeding: scan_input 322, data_input 938, logic_input 3245, memory_input 229, output_port 0
+  behind: input_port 1163, register 1687, memory 0, logic 1854, none 0
+
+``make report-paths`` on ``5_1_grt.odb`` (placement estimate, clock wires on M5) read -20.3 ps, at ``u_cov_acc/g_word[0].value[45]``, a select path whose buffer ``u_cov_acc/place8903`` (BUFx2) drives 31 loads at 127.6 ps of slew; stall +71.4 ps, broadcast +75.2 ps from and +334.5 ps to the lane registers.
+
+Where setup fails at the global route
+-------------------------------------
+
+A scratch session routed ``5_1_grt.odb`` again with the flow's layer settings (flow/route_layers.tcl) and timed it on global-route parasitics at SS. Its router settings are not the flow's, so its slack (-50.7 ps, 21 endpoints below 0) is not the flow's -20.6 ps, but its failing endpoints are those of the flow's repair: 15 of the 21 are registers of ``u_chest/g_word_pair[2]`` and ``g_word_pair[3]``, then ``u_cov_acc/g_word[0].value[45]``, three of ``u_chest/g_pilot[1]``, the write data of the estimate memory and the enable of ``g_word_pair[2]``'s clock gate. The worst path runs from ``g_word_pair[2].value[15]`` through ``u_chest/place9425`` (BUFx3, 11 loads, 43.1 fF, 141 ps of slew) into an AND3x1 that takes 211.8 ps, and most of its cells are already in the low-threshold flavour.
+
+The registers of those word pairs are spread over the die by the placement (``3_6_place_repair_timing.odb``, a scratch count)::
+
+  u_chest/g_word_pair[0]   40 regs  x  92.5- 107.8  y   8.1-  21.3
+  u_chest/g_word_pair[1]   40 regs  x  96.3- 106.6  y  14.3-  91.5
+  u_chest/g_word_pair[2]   40 regs  x  91.5- 245.5  y  19.2-  34.6
+  u_chest/g_word_pair[3]   40 regs  x  98.0- 139.6  y  43.2- 102.3
+  u_cov_acc/g_word[0]      64 regs  x 175.8- 231.4  y  27.0-  94.2
+
+``g_word_pair[2]`` spans 154 um. The same spread is what the tree's leaf split met (FLW-0937: 4 of 7 registers of one of its leaves up to 97.1 um from the buffer). Each word pair's 40 registers feed the write word of the estimate memory and the combine logic, and read the antenna pick, so the placer draws them between those. The placement estimate after the tree saw these paths with slack (+44.3 ps at ``g_word_pair[2].value[14]``), and only the global route's wires showed them; the repairs after the tree therefore had nothing to aim at.
+
+What it decides
+---------------
+
+- The setup margin after the tree alone does not carry setup through the global route: the global route's repair stalls on paths that the placement estimate did not show. The cause is in the placement of the ``u_chest`` word-pair registers, and the next change is there (keeping each word pair together, or weighting those nets), judged at the global route before a route.
+- 4,704 hold buffers after the global route, against 4,392 in tree D's trial without any setup margin.
+- The stages up to the global route took 1 h 43 min at 12 threads (about 2 h 30 min in the earlier trials at 8 and 3 threads).
+- The router's first iteration is unchanged by this commit (below); the route itself did not finish in the session.
+
+First iteration of the detailed route
+-------------------------------------
+
+::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0    182      0    350      0     81      0     45      0
+  EOL                  0      0   1522      0    216      0    126      0     29      0     37      0      8
+  Metal Spacing       70      0    742      0   1615      0    166      0    337      0    352      0     17
+  Recheck             40      0   7099      0   3967      0    879      0    209      0     32      0      2
+  Short                0      3   2264     84    506     26    204     54    250      3    219      4      3
+  eolKeepOut           0      0  10602      0    816      0    599      0    120      0    135      0     24
+  [INFO DRT-0199]   Number of violations = 34039.
+  [INFO DRT-0267] cpu time = 08:20:27, elapsed time = 00:43:19, memory = 4398.85 (MB), peak = 38603.27 (MB)
+
+34,039 markers, two thirds on M2 as before (runs/route_markers.rst), at a peak of 38,603 MB by the router's count.
+
+The second iteration left 3,699 markers after 1 h 6 min 9 s (1 h 18 min in the trimmed tree's route, runs/route_tree.rst), at a peak of 39,452 MB by the router's count::
+
+  [INFO DRT-0199]   Number of violations = 3699.
+  [INFO DRT-0267] cpu time = 12:48:49, elapsed time = 01:06:09, memory = 4457.26 (MB), peak = 39452.23 (MB)

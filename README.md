@@ -107,6 +107,7 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 | Clock pin slew at TT, same estimate | 57.5 ps after routing | 39.2 ps, no register over 54 ps | runs/tree_plan.rst, flow `2f89422` |
 | Hold buffers after the tree and the global route | 7,266 | 4,392 (292 on scan inputs, 1,192 behind input ports), overflow 0 | runs/tree_plan.rst, flow `4ef8ad8` |
 | Setup after the tree's repair | -- | +11.6 ps with the repairs' setup margin of 10 ps (+2.1 ps without) | runs/tree_plan.rst, flow `1825899` |
+| Setup and hold buffers at the global route | -- | margin of 10 ps after the tree only: setup repair stalls at -20.6 ps (the `u_chest` word pairs), 4,704 hold buffers (322 on scan inputs, 1,163 behind input ports), overflow 0 | runs/release_trial.rst, flow `b596f12` |
 | Clock routing rule | the builder's, double spacing on every layer, taken off 719 nets before the ECO reroute | `clock_tree`, double spacing on M5 to M7 only, on all 1,049 tree nets, checked by `make clock-rule` | runs/tree_plan.rst |
 | Scan order | by leaf clock net and height | by a walk of the clock tree | runs/tree_plan.rst |
 | Detailed route | 3 h 7 min at seven threads on a faster host, peak 43.8 GB | trimmed tree (without the split and the trunk): 0 markers after eight iterations, 3 h 44 min at 12 threads, peak 39,314 MB by the router's count | runs/route_tree.rst, flow `b4523d2` |
@@ -114,7 +115,8 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 
 Known so far against the targets of release 1.1:
 
-- Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps; the repairs after the tree and at the global route now aim at +10 ps (+11.6 ps after the tree in its estimate). How that reads after routing is not known. At the global route the margin made the hold repair that follows it costly: stopped unfinished, it had inserted 958 buffers and still read -40.2 ps, against 666 in all without the margin (runs/tree_plan.rst). That setting is not judged yet.
+- Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps. With the repairs' setup margin of 10 ps at the global route too, the hold repair that follows it had inserted 958 buffers and still read -40.2 ps when it was stopped (runs/tree_plan.rst). With the margin after the tree only (flow `b596f12`), the global route's setup repair stalls at -20.6 ps on paths of the `u_chest` word-pair registers, which the placement spreads over up to 154 um and which the placement estimate after the tree did not show (runs/release_trial.rst). The next change is in the placement of those registers, judged at the global route.
+- The trial release run of `b596f12` from an empty build folder reached the global route in 1 h 43 min at 12 threads and was in the detailed route when the session ended; it is a trial, not the release run (runs/release_trial.rst).
 - The ECO round has not completed on a routed database. On the trimmed tree's route the router stopped at a scan-enable pin without an access point (DRT-1231); the round now takes that pin's net's wires and routes again, and its second attempt got past that point but was still in its first pass, with 6,610 markers at 30% of the die, when it was stopped (runs/route_tree.rst).
 - A clean run does not fit one working session of six hours on this machine: synthesis to placement about 1 h, the tree and the global route about 1 h 30 min, the route 3 h 44 min, then the ECO round, the final report, the GDS and the sign-off command (about 1 h). The release run will go on from its kept build folder in a second session with no committed input changed, as release 1.1 allows; `make stage-times` records each step's wall time.
 - The north-west corner still holds the densest router markers after the first passes (runs/route_markers.rst, runs/route_tree.rst); flop padding there is untried.
