@@ -44,6 +44,7 @@ route_markers              b4523d2     detailed route, pass 1  --           --  
 route_markers              b4523d2     detailed route, pass 2  --           --             --        --        3,582     a quarter in the north-west corner; stopped in pass 3
 release_trial              b596f12     global route            -20.6        --             10.0      0         --        margin after the tree only: setup repair stalls in u_chest word pairs; 4,704 hold buffers
 release_trial              b596f12     detailed route, pass 2  --           --             --        --        3,699     34,039 after pass 1 (43 min); peak 39,452 MB
+release_trial              b596f12     detailed route          +9.1         --             6.3       --        0         7 passes, 2 h 54 min at 12 threads, peak 40.4 GB resident; ECO: 2 hold buffers
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
 Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst.

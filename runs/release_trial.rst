@@ -1,7 +1,7 @@
 Trial release run from an empty build folder
 ============================================
 
-``make signoff RECORD=1`` was started at commit ``b596f12`` from an empty build folder, on a new machine of the same kind (15 cores, 47 GB), at 11:58 UTC. The commit gives the repairs after the tree a setup margin of 10 ps and the global route's repair a margin of 0 (``GRT_SETUP_SLACK_MARGIN``), and runs the stages before the route on 12 threads instead of 8. It was meant as the release run of release 1.1 if it reached ``SIGNOFF PASS``; what the global route read (below) rules that out, and the run is kept as a trial. The session ended with the detailed route still running, so no routed database, ECO round or sign-off result of this run exists; the figures below end at the router's first iteration.
+``make signoff RECORD=1`` was started at commit ``b596f12`` from an empty build folder, on a new machine of the same kind (15 cores, 47 GB), at 11:58 UTC. The commit gives the repairs after the tree a setup margin of 10 ps and the global route's repair a margin of 0 (``GRT_SETUP_SLACK_MARGIN``), and runs the stages before the route on 12 threads instead of 8. It was meant as the release run of release 1.1 if it reached ``SIGNOFF PASS``. The global route's setup repair stalled (below), but the routed database read setup +9.1 ps and hold +6.3 ps at the ECO round's start, so the run went on. No committed input of the flow has changed since ``b596f12`` (the later commits change records and the README only). The session ended in the ECO round's detailed route; the final report, the GDS and the sign-off command of this run have not run, and the run can go on from its kept build folder.
 
 Stage times
 -----------
@@ -71,7 +71,7 @@ What it decides
 - The setup margin after the tree alone does not carry setup through the global route: the global route's repair stalls on paths that the placement estimate did not show. The cause is in the placement of the ``u_chest`` word-pair registers, and the next change is there (keeping each word pair together, or weighting those nets), judged at the global route before a route.
 - 4,704 hold buffers after the global route, against 4,392 in tree D's trial without any setup margin.
 - The stages up to the global route took 1 h 43 min at 12 threads (about 2 h 30 min in the earlier trials at 8 and 3 threads).
-- The router's first iteration is unchanged by this commit (below); the route itself did not finish in the session.
+- The router's first iteration is unchanged by this commit (below). The route converged in seven iterations, and the routed database read setup +9.1 ps (below), 29.7 ps better than the global route's estimate.
 
 First iteration of the detailed route
 -------------------------------------
@@ -94,3 +94,24 @@ The second iteration left 3,699 markers after 1 h 6 min 9 s (1 h 18 min in the t
 
   [INFO DRT-0199]   Number of violations = 3699.
   [INFO DRT-0267] cpu time = 12:48:49, elapsed time = 01:06:09, memory = 4457.26 (MB), peak = 39452.23 (MB)
+
+The route then converged: 2,252 markers after the third iteration (34 min 13 s), 47 after the fourth (14 min 53 s), 1 after the fifth (7 min 42 s), 1 after the sixth, 0 after the seventh (55 s). The router's own total was 2 h 47 min 16 s at 12 threads, the step (``5_2_route``) 2 h 54 min 34 s (10,474 s), against 3 h 44 min for the trimmed tree's route; its peak was 39,452 MB by the router's count and 40,399,080 KB resident by the step's count, 871,162 um of wire and 1,398,204 vias::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 30:59:10, elapsed time = 02:47:16, memory = 5866.53 (MB), peak = 39452.23 (MB)
+  Elapsed time: 2:54:34[h:]min:sec. CPU time: user 114124.20 sys 1780.02 (1106%). Peak memory: 40399080KB.
+
+The peak resident size is 40.4 GB in decimal units (39.45 GiB) and the router's count 39,452 MB; against the target of at most 40 GB it passes in binary units and misses by 0.4 GB in decimal ones.
+
+ECO round
+---------
+
+The ECO round (flow/eco.tcl) timed the routed database on its extracted parasitics, read for both corners::
+
+  [INFO FLW-0940] routed: worst setup slack 9.1 ps, worst hold slack 6.3 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0946] routed hold slack 6.3 ps against a margin of 8.0 ps: hold repair
+  [INFO RSZ-0046] Found 2 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 2 hold buffers.
+  [INFO FLW-0942] 4 nets rerouted: u_chest/_01600_, u_select/_0323_, net16369, u_select/net16370
+
+Setup at SS on the routed database is 29.7 ps better than the global route's repair left it, and 0.9 ps short of the release target of +10 ps. The ECO round's detailed route started at 16:46 UTC.
