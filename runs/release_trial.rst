@@ -114,4 +114,13 @@ The ECO round (flow/eco.tcl) timed the routed database on its extracted parasiti
   [INFO RSZ-0032] Inserted 2 hold buffers.
   [INFO FLW-0942] 4 nets rerouted: u_chest/_01600_, u_select/_0323_, net16369, u_select/net16370
 
-Setup at SS on the routed database is 29.7 ps better than the global route's repair left it, and 0.9 ps short of the release target of +10 ps. The ECO round's detailed route started at 16:46 UTC.
+Setup at SS on the routed database is 29.7 ps better than the global route's repair left it, and 0.9 ps short of the release target of +10 ps.
+
+The ECO round's detailed route started at 16:46 UTC. Its first iteration again walked the whole die, although only four nets had lost their wires: 30% of it after 12 min 16 s, with 5 markers and up to 36.6 GB resident::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:07:50, memory = 36588.12 (MB).
+    Completing 30% with 5 violations.
+    elapsed time = 00:12:16, memory = 17284.12 (MB).
+
+It got past the point where the trimmed tree's ECO route had stopped with DRT-1231 (about ten minutes in, runs/route_tree.rst), and it was stopped unfinished at 17:05 UTC, when the session ended. Whether it ends with no marker, and what the final report and the sign-off command read, is not known.

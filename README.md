@@ -117,7 +117,7 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 Known so far against the targets of release 1.1:
 
 - Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps. With the repairs' setup margin of 10 ps at the global route too, the hold repair that follows it had inserted 958 buffers and still read -40.2 ps when it was stopped (runs/tree_plan.rst). With the margin after the tree only (flow `b596f12`), the global route's setup repair stalls at -20.6 ps on paths of the `u_chest` word-pair registers, which the placement spreads over up to 154 um and which the placement estimate after the tree did not show (runs/release_trial.rst). The next change is in the placement of those registers, judged at the global route.
-- The run `make signoff RECORD=1` of `b596f12` from an empty build folder reached the global route in 1 h 43 min at 12 threads; its route converged to 0 markers in 2 h 54 min at 12 threads (peak 40.4 GB resident, 39,452 MB by the router's count), and the routed database read setup +9.1 ps at SS and hold +6.3 ps at FF. The ECO round inserted 2 hold buffers, and its detailed route was running when the session ended. The final report, the GDS and the sign-off command have not run; the run can go on from its kept build folder, since no committed input of the flow has changed since `b596f12` (runs/release_trial.rst).
+- The run `make signoff RECORD=1` of `b596f12` from an empty build folder reached the global route in 1 h 43 min at 12 threads; its route converged to 0 markers in 2 h 54 min at 12 threads (peak 40.4 GB resident, 39,452 MB by the router's count), and the routed database read setup +9.1 ps at SS and hold +6.3 ps at FF. The ECO round inserted 2 hold buffers; its detailed route walked the whole die in its first iteration (30% after 12 min, 5 markers, up to 36.6 GB) and was stopped unfinished when the session ended. The final report, the GDS and the sign-off command have not run; the run can go on from its kept build folder, since no committed input of the flow has changed since `b596f12` (runs/release_trial.rst).
 - The ECO round has not completed on a routed database. On the trimmed tree's route the router stopped at a scan-enable pin without an access point (DRT-1231); the round now takes that pin's net's wires and routes again, and its second attempt got past that point but was still in its first pass, with 6,610 markers at 30% of the die, when it was stopped (runs/route_tree.rst).
 - A clean run does not fit one working session of six hours on this machine: synthesis to placement about 1 h, the tree and the global route about 1 h 30 min, the route 3 h 44 min, then the ECO round, the final report, the GDS and the sign-off command (about 1 h). The release run will go on from its kept build folder in a second session with no committed input changed, as release 1.1 allows; `make stage-times` records each step's wall time.
 - The north-west corner still holds the densest router markers after the first passes (runs/route_markers.rst, runs/route_tree.rst); flop padding there is untried.
