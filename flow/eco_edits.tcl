@@ -46,10 +46,15 @@ proc eco_swaps {} {
 
 # Hold at FF to the block's margin, on the routed parasitics
 # A top that times the block flat reads hold inside it 4 to 6 ps worse than
-# the block alone, so the block keeps 8 ps. The repair adds hold buffers only
-# where the routed timing misses that, and only when it does. It runs with
-# every placed cell locked, so the buffers are the only cells that move.
-set ::eco_hold_margin 8.0
+# the block alone; release 1.1's hold target of +6 ps at FF covers that, and
+# the round's margin is that target. With 8 ps, a route that read +6.3 ps got
+# two hold buffers, and the reroute of their four nets walked the whole die
+# in the router's first iteration (30% in 12 min, runs/release_trial.rst),
+# about an hour for 1.7 ps above a met target. The repair adds hold buffers
+# only where the routed timing misses the margin, and only when it does. It
+# runs with every placed cell locked, so the buffers are the only cells that
+# move.
+set ::eco_hold_margin 6.0
 set ::eco_hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set ::eco_new_cells [expr {$::eco_hold_slack < $::eco_hold_margin}]
 utl::info FLW 946 [format "routed hold slack %.1f ps against a margin of %.1f ps: %s" \
