@@ -110,6 +110,12 @@ clock-rule-fails:
 hold-buffers:
 	HOLD_ODB=$(PLACED) $(OPENROAD) -log $(BUILD_DIR)/hold_buffers.log flow/hold_buffers.tcl
 
+# power at TT by group with the clock network's share, every clock gate open
+# and the timer's default data activity: compares clock trees by one method
+.PHONY: clock-power
+clock-power:
+	POWER_ODB=$(PLACED) $(OPENROAD) -log $(BUILD_DIR)/clock_power.log flow/clock_power.tcl
+
 # global route ahead of the clock tree: congestion and the LLR middle leg's layers
 .PHONY: route-probe
 route-probe:

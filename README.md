@@ -76,6 +76,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 | `make clock-report` | clock insertion delay and skew at SS and FF, at most 400 ps and 60 ps |
 | `make clock-rule`, `make clock-rule-fails` | the tree nets without the `clock_tree` rule, none allowed, and the same check on a database with the rule taken off one net, which must fail |
 | `make hold-buffers` | hold buffers by the kind of pin that they feed and what drives them |
+| `make clock-power` | power at TT by group on a database, with the clock network's share, every clock gate open and the timer's default data activity: a comparison of clock trees by one method, not a workload figure |
 | `make stage-times` | wall time and peak memory of every flow step, from the flow's logs; `make signoff` prints it and its own wall time at the end |
 | `make flow-ci` | the flow through global placement with its checks and the early sign-off |
 | `make report-paths` | worst setup slack overall, through the stall decoders and through the broadcast registers |
