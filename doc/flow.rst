@@ -325,11 +325,15 @@ routed database. It writes ``6_1_fill.odb``, times it from ``6_1_fill.spef``
 (FLW-0940) and, unless ``ECO_REPAIR`` is 0, makes only the edits that
 ``flow/eco_edits.tcl`` lists, each with its reason and the sign-off item that
 it serves. An edit names cells of one route, so the lists are empty until a
-route shows what it still needs. When the routed hold slack is below 8 ps
+route shows what it still needs. When the routed hold slack is below 6 ps
 (FLW-0946), the round adds hold buffers with the resizer's hold repair to
 that margin, on the routed parasitics and with every placed cell locked. A
 top that times the block flat reads hold inside it 4 to 6 ps worse than the
-block alone, so the block keeps 8 ps. Release 1.0's 81 threshold-flavour swaps and
+block alone, and release 1.1's hold target of +6 ps at FF covers that. The
+margin was 8 ps until commit ``7554f2c``: a route that read +6.3 ps then got
+two hold buffers, and the reroute of their four nets walked the whole die in
+the router's first iteration, about an hour for a target already met
+(runs/release_trial.rst). Release 1.0's 81 threshold-flavour swaps and
 three clock buffers named cells of its route (runs/closure_eco.rst,
 runs/closure_eco2.rst). Threshold-flavour swaps come first, on their own:
 they keep footprint and pins, and the stage stops (FLW-0965) if the count of
