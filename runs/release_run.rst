@@ -1,0 +1,86 @@
+Release run of release 1.1 from an empty build folder
+=====================================================
+
+``make signoff RECORD=1`` was started at commit ``7554f2c`` from an empty build folder, on a new machine of the same kind (15 cores, 47 GB; no build folder of an earlier session was on it), at 17:50 UTC. Against the trial run of ``b596f12`` (runs/release_trial.rst) the commit changes one input: the ECO round's hold margin is 6 ps, release 1.1's target, instead of 8 ps (flow/eco_edits.tcl). The trial's routed database read +6.3 ps of hold, and the margin of 8 ps then cost two hold buffers whose reroute walked the whole die. Later commits add ``make clock-power`` (flow/clock_power.tcl, project.mk), records and documents; none of them is an input of a flow stage (the stage sums in the Makefile list the inputs).
+
+Stage times
+-----------
+
+From ``make stage-times`` (the flow's own logs), on this machine:
+
+==============================  =========  ================  =====================
+Step                            Elapsed    Peak memory       Trial run (b596f12)
+==============================  =========  ================  =====================
+Synthesis (1_1 to 1_synth)      2 min 51   605 MB            4 min 24
+Floorplan (2_1 to 2_4)          1 min 22   939 MB            1 min 43
+Global placement (3_1 to 3_3)   22 min 32  1,357 MB          33 min 15
+Resize, detailed placement      4 min 55   1,342 MB          7 min 1
+Repair after placement          2 min 1    1,352 MB          3 min 2
+Clock tree (4_1_cts)            10 min 54  2,614 MB          17 min 37
+Global route (5_1_grt)          24 min 19  4,096 MB          35 min 51
+Total to the global route       1 h 8 min 54 s               1 h 42 min 53 s
+==============================  =========  ================  =====================
+
+All stages ran on 12 threads. This machine is about 1.5 times as fast as the trial's on every stage; the thread count is the same.
+
+Clock tree
+----------
+
+``make clock-report`` on ``4_cts.odb`` gives the figures of tree D (runs/tree_plan.rst) and of the trial run again: ``clk`` 337.1 to 387.1 ps at SS (mean 362.5 ps, skew 50.0 ps, PASS), ``ring_clk`` 355.9 to 366.4 ps; ``clk`` 207.4 to 251.9 ps at FF (skew 44.5 ps)::
+
+  SS clk: 17947 sinks, insertion 337.1 to 387.1 ps (mean 362.5, limit 400), skew 50.0 ps (limit 60) PASS
+  SS ring_clk: 236 sinks, insertion 355.9 to 366.4 ps (mean 359.6, limit 400), skew 10.5 ps (limit 60) PASS
+  FF clk: 17947 sinks, insertion 207.4 to 251.9 ps (mean 225.4, limit 400), skew 44.5 ps (limit 60) PASS
+  FF ring_clk: 236 sinks, insertion 209.1 to 216.2 ps (mean 212.5, limit 400), skew 7.1 ps (limit 60) PASS
+
+Release 1.0's tree, rebuilt for comparison
+------------------------------------------
+
+Release 1.0's database no longer exists, so its flow was run again from a worktree of its commit ``3c69835`` into a build folder of its own, up to its clock tree (``make cts NUM_CORES=3``, 17:52 to 18:41 UTC, beside this run). The same scripts of the current head then read both ``4_cts.odb`` files: ``make clock-report`` (release 1.0's limits of 450 ps and 120 ps given to it), ``make hold-buffers`` and the new ``make clock-power``. Release 1.0's tree figures before its ECO round's hand edits are those that its records give (319.2 to 453.9 ps at SS).
+
+=====================================  ===============================  ===============================
+Figure (``4_cts.odb``)                 Release 1.0 (``3c69835``)        Release 1.1 (this run)
+=====================================  ===============================  ===============================
+``clk`` at SS                          319.2 to 453.9 ps, skew 134.8    337.1 to 387.1 ps, skew 50.0
+``clk`` at FF                          193.5 to 267.3 ps, skew 73.8     207.4 to 251.9 ps, skew 44.5
+``ring_clk`` at SS                     378.4 to 386.2 ps                355.9 to 366.4 ps
+Hold buffers of the tree step          6,792                            3,725
+Clock network power, TT (method        28.27 mW of 443.3 mW (6.4%)      29.34 mW of 456.5 mW (6.4%)
+below)
+=====================================  ===============================  ===============================
+
+``make clock-power`` reports the timer's power groups at TT on placement estimates, with every clock toggling at its frequency, every clock gate taken as open and the timer's default data activity. Its totals are far above the workload's (the sign-off reads 77.5 mW for release 1.0), so only its ``Clock`` group, the tree's buffers, gates and the nets that they drive, is compared. Release 1.1's tree takes 1.07 mW (3.8%) more than release 1.0's stock tree by this method: it has more buffers (gate clusters of four, memory clock buffers, split leaves) and its top levels are in the low-threshold flavour. Release 1.0's hand edits of its ECO round are not in its figure.
+
+Global route
+------------
+
+Overflow 0 on every layer, the ``clock_tree`` rule on 1,049 nets (FLW-0934). The setup repair on global-route parasitics went from -116.9 ps to -19.9 ps, where it stalled from about its 100th step, and its last pass left -4.4 ps on one endpoint; the trial run's repair had stalled at -20.6 ps on the same endpoint. With the same inputs at the same thread count, the repair took a different course on this machine::
+
+       0* | ... |    +0.0% | -116.930 |    -6493.5 |    -1935.2 |     31 | u_chest/g_word_pair\[2\].value\[14\]$_DFF_P_/D
+     125* | ... |    +0.0% |  -19.943 |    -5816.5 |      -19.9 |     31 | u_chest/g_word_pair\[2\].value\[14\]$_DFF_P_/D
+    final | ... |    +0.0% |   -4.440 |    -5639.8 |       -4.4 |      1 | u_chest/g_word_pair\[2\].value\[14\]$_DFF_P_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 503 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 979 hold buffers.
+
+Hold buffers after the tree and the global route (``make hold-buffers`` on ``5_1_grt.odb``), against release 1.0's tree step read by the same script:
+
+==========================  ===================================  ==========================
+Kind                        Release 1.0, tree step (rebuilt)     Release 1.1, tree and
+                            of 6,792 + 474 at its global route   global route
+==========================  ===================================  ==========================
+feeding scan inputs         1,954                                322
+feeding data inputs         941                                  938
+feeding logic inputs        3,807                                3,245
+feeding memory inputs       399                                  229
+behind input ports          1,157                                1,163
+total                       6,792 (7,266 with the global route)  4,704
+==========================  ===================================  ==========================
+
+::
+
+  hold buffers 4704
+  feeding: scan_input 322, data_input 938, logic_input 3245, memory_input 229, output_port 0
+  behind: input_port 1163, register 1687, memory 0, logic 1854, none 0
+
+Release 1.0's 474 buffers of its global route were not counted by kind: that step of release 1.0 was not run again.
