@@ -63,24 +63,29 @@ Overflow 0 on every layer, the ``clock_tree`` rule on 1,049 nets (FLW-0934). The
   [INFO RSZ-0046] Found 503 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 979 hold buffers.
 
-Hold buffers after the tree and the global route (``make hold-buffers`` on ``5_1_grt.odb``), against release 1.0's tree step read by the same script:
+Hold buffers after the tree and the global route (``make hold-buffers`` on ``5_1_grt.odb``), against release 1.0's flow run again to its global route from the worktree (``make grt NUM_CORES=2``, 19:10 to 20:00 UTC, beside this run's detailed route) and read by the same script:
 
-==========================  ===================================  ==========================
-Kind                        Release 1.0, tree step (rebuilt)     Release 1.1, tree and
-                            of 6,792 + 474 at its global route   global route
-==========================  ===================================  ==========================
-feeding scan inputs         1,954                                322
-feeding data inputs         941                                  938
-feeding logic inputs        3,807                                3,245
-feeding memory inputs       399                                  229
-behind input ports          1,157                                1,163
-total                       6,792 (7,266 with the global route)  4,704
-==========================  ===================================  ==========================
+==========================  ==========================  ==========================
+Kind                        Release 1.0 (rebuilt)       Release 1.1 (this run)
+==========================  ==========================  ==========================
+feeding scan inputs         2,262                       322
+feeding data inputs         945                         938
+feeding logic inputs        4,304                       3,245
+feeding memory inputs       400                         229
+behind input ports          1,167                       1,163
+total                       7,518                       4,704
+of them after the tree      6,792                       3,725
+==========================  ==========================  ==========================
 
 ::
 
+  release 1.1:
   hold buffers 4704
   feeding: scan_input 322, data_input 938, logic_input 3245, memory_input 229, output_port 0
   behind: input_port 1163, register 1687, memory 0, logic 1854, none 0
+  release 1.0, rebuilt:
+  hold buffers 7518
+  feeding: scan_input 2262, data_input 945, logic_input 4304, memory_input 400, output_port 0
+  behind: input_port 1167, register 3945, memory 0, logic 2406, none 0
 
-Release 1.0's 474 buffers of its global route were not counted by kind: that step of release 1.0 was not run again.
+The script counts the cells that the resizer names ``holdN``. For release 1.1 its count equals the sum of the resizer's own lines (3,725 + 979). For release 1.0 the resizer's lines give 6,792 + 474 = 7,266, the figure that release 1.0's records give, and the script counts 7,518 on the rebuilt database; the 252 between them were not traced. Either way the tree and the global route of release 1.1 insert about 2,600 to 2,800 fewer hold buffers, most of them on scan inputs (1,940 fewer) and logic inputs behind registers; the buffers behind the element and LLR input ports (about 1,160) are the same in both, since they come from the ports' budgets and not from the tree.
