@@ -89,3 +89,41 @@ of them after the tree      6,792                       3,725
   behind: input_port 1167, register 3945, memory 0, logic 2406, none 0
 
 The script counts the cells that the resizer names ``holdN``. For release 1.1 its count equals the sum of the resizer's own lines (3,725 + 979). For release 1.0 the resizer's lines give 6,792 + 474 = 7,266, the figure that release 1.0's records give, and the script counts 7,518 on the rebuilt database; the 252 between them were not traced. Either way the tree and the global route of release 1.1 insert about 2,600 to 2,800 fewer hold buffers, most of them on scan inputs (1,940 fewer) and logic inputs behind registers; the buffers behind the element and LLR input ports (about 1,160) are the same in both, since they come from the ports' budgets and not from the tree.
+
+Detailed route
+--------------
+
+The route repeats the trial's iteration by iteration, on this faster machine, at 12 threads (``ROUTE_CORES``) with jemalloc:
+
+=========  ========  =============  ====================  ========================
+Iteration  Markers   Elapsed        Trial run (b596f12)   Router's peak (MB)
+=========  ========  =============  ====================  ========================
+1          34,039    28 min 25 s    43 min 19 s           38,635
+2          3,699     37 min 49 s    1 h 6 min 9 s         39,503
+3          2,252     23 min 38 s    34 min 13 s           39,503
+4          47        12 min 4 s     14 min 53 s           39,503
+5          1         5 min 25 s     7 min 42 s            39,503
+6          1         0 s            --                    39,503
+7          0         38 s           55 s                  39,503
+=========  ========  =============  ====================  ========================
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 19:51:42, elapsed time = 01:48:04, memory = 5814.89 (MB), peak = 39503.01 (MB)
+  Elapsed time: 1:52:58[h:]min:sec. CPU time: user 73454.55 sys 967.83 (1097%). Peak memory: 40451084KB.
+
+871,162 um of wire and 1,398,204 vias, as in the trial. The step (``5_2_route``) took 1 h 52 min 58 s; its peak was 39,503 MB by the router's count and 40,451,084 KB resident by the step's count: 38.6 GiB, or 40.5 GB in decimal units. Against the target of at most 40 GB it passes in binary units and misses by 0.5 GB in decimal ones; the router's own count (39,503 MB, in units of 2^20 bytes) is the one the target was set against in release 1.0's records (43.8 GB then).
+
+The first iteration's 34,039 markers, by layer and rule, are those of the trial (runs/release_trial.rst) to the marker: two thirds on M2, mostly end-of-line keep-out and the router's rechecks, which its later iterations clear (runs/route_markers.rst).
+
+ECO round
+---------
+
+::
+
+  [INFO FLW-0940] routed: worst setup slack 9.1 ps, worst hold slack 6.3 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0946] routed hold slack 6.3 ps against a margin of 6.0 ps: no new cells
+  [INFO FLW-0945] swapped: worst setup slack 9.1 ps, worst hold slack 6.3 ps, 141632 nets keep their wires
+
+The routed database, timed from its own extraction with the SPEF read for each corner, meets the hold target (+6.3 ps at FF) and misses the setup target by 0.9 ps (+9.1 ps at SS, target +10). The round makes no edit: its swap list is empty, and no hold buffer is needed at the margin of 6 ps. The routed wires stand as the router left them, so no clock net loses its rule or its wires.
