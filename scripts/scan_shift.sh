@@ -29,12 +29,17 @@ for vt in L SL R; do
     done
 done
 yosys -q -l "$out/cells.log" -p "$commands write_verilog -noattr $out/cells.v" > /dev/null
+# The clock gate's model is written for the low-threshold cell. The tree's
+# trim swaps some gates to the super-low-threshold flavour, which has the same
+# function and pins, so its model is the same one under that cell's name.
+sed 's/\bICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_SL/' sim/cells/ICGx1_ASAP7_75t_L.v > "$out/ICGx1_ASAP7_75t_SL.v"
+gates="sim/cells/ICGx1_ASAP7_75t_L.v $out/ICGx1_ASAP7_75t_SL.v"
 memories=$(python3 -c 'import json; print(" ".join(m["model"] for m in json.load(open("design.json"))["macros"]))')
 
 case $simulator in
 icarus)
     iverilog -g2005 -o "$out/scan_shift.vvp" -s scan_shift_tb \
-        tb/scan_shift_tb.v "$netlist" "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.v $memories
+        tb/scan_shift_tb.v "$netlist" "$out/cells.v" $gates $memories
     timeout "$limit" vvp -n "$out/scan_shift.vvp" +chains="$chains" | tee "$out/scan_shift.log"
     ;;
 verilator)
@@ -44,7 +49,7 @@ verilator)
     verilator --binary --timing -j 2 -O1 -Wno-LATCH -Wno-PINMISSING \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         --top-module scan_shift_tb --Mdir "$out/verilator" -o scan_shift \
-        tb/scan_shift_tb.v "$netlist" "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.v $memories > "$out/verilator.log"
+        tb/scan_shift_tb.v "$netlist" "$out/cells.v" $gates $memories > "$out/verilator.log"
     timeout "$limit" "$out/verilator/scan_shift" +chains="$chains" | tee "$out/scan_shift.log"
     ;;
 *)
