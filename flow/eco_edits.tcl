@@ -55,6 +55,21 @@ proc eco_swaps {} {
 # runs with every placed cell locked, so the buffers are the only cells that
 # move.
 set ::eco_hold_margin 6.0
+
+# In the shift mode one tester clock drives clk and ring_clk, so the capture
+# paths between the ring node and the register bank have a hold check there.
+# The functional constraints bound that crossing by a maximum delay and leave
+# its hold out, so no repair of the flow sees it; the ring_clk root delay
+# (FLW-0932) balances the two ends on the tree's placement estimate. On the
+# routed database of runs/release_run.rst the register bank's clock came
+# 51 ps after the ring node's at FF, and the sign-off read hold -9.6 ps in
+# shift at FF on 14 such endpoints. This round times those paths for hold
+# too: ring_clk's period is nine times clk's, so both clocks have an edge at 0
+# and the hold check is the shift mode's (-9.61 ps here, as the sign-off).
+# Hold buffers on these paths cost the functional mode nothing, since there
+# the crossing is bounded to 900 ps.
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set ::eco_hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set ::eco_new_cells [expr {$::eco_hold_slack < $::eco_hold_margin}]
 utl::info FLW 946 [format "routed hold slack %.1f ps against a margin of %.1f ps: %s" \
