@@ -127,3 +127,76 @@ ECO round
   [INFO FLW-0945] swapped: worst setup slack 9.1 ps, worst hold slack 6.3 ps, 141632 nets keep their wires
 
 The routed database, timed from its own extraction with the SPEF read for each corner, meets the hold target (+6.3 ps at FF) and misses the setup target by 0.9 ps (+9.1 ps at SS, target +10). The round makes no edit: its swap list is empty, and no hold buffer is needed at the margin of 6 ps. The routed wires stand as the router left them, so no clock net loses its rule or its wires.
+
+Final report, GDS and sign-off of ``7554f2c``
+---------------------------------------------
+
+The final report read the same slack (FLW-0960: setup +9.1 ps, hold +6.3 ps); the final report step took 8 min 18 s and the GDS 16 s. ``make signoff RECORD=1`` ended at 21:53:24 UTC, 4 h 2 min 55 s after its start in the empty build folder: the flow 3 h 17 min 20 s by the steps' own times (11,840 s), the sign-off command and the own checks beside it 45 min 10 s (2,710 s)::
+
+  SIGNOFF FAIL sanok_csi (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  sign-off command and own checks: 2710 s elapsed
+  sign-off command exit 1, own checks exit 2
+
+The sign-off's one failure::
+
+  FAIL  slack        35 of 36 items passed, 582 s
+        fail hold/shift/FF: -0.009613 ns (at least 0), u_ring/main_addr[10]$_DFFE_PP_/QN to u_regs/access_addr[10]$_DFFE_PP_/D; 14 of 55707 endpoints miss, by 0.08021 ns in all
+
+and two of the own checks failed: ``scan-shift`` and ``clock-report`` (below). Every other check passed, DRC on the run's draw among them. Figures of the sign-off's report (``report.json``; the run's ``runs/signoff.csv`` was not committed, since the run failed):
+
+=====================================  ==========================  ==========================
+Figure                                 Release 1.0 (``3c69835``)   This run (``7554f2c``)
+=====================================  ==========================  ==========================
+setup, SS, ``func``                    +14.3 ps                    +9.1 ps
+hold, FF, ``func``                     +1.5 ps                     +6.3 ps
+hold, FF, ``shift``                    met                         -9.6 ps (14 endpoints)
+power at TT, workload test             77.518 mW                   77.523 mW
+ of it the clock network               not reported then           13.40 mW (17.3%)
+placed cells                           143,699                     142,166
+cell area                              20,584 um2                  20,392 um2
+clock skew, sign-off's figure          --                          108.8 ps
+``clk`` port registers, farthest from  30.5 ps (window 45.2)       34.5 ps at SS, 28.4 at TT,
+the mean                                                           25.8 at FF (window 45.2)
+clock slew at TT                       57.5 ps                     39.6 ps
+static IR drop                         1.48% (VSS)                 1.48% (10.4 mV)
+wire, vias                             865,440 um                  871,162 um, 1,398,204
+=====================================  ==========================  ==========================
+
+Shift-mode hold between the ring node and the register bank
+-----------------------------------------------------------
+
+In the shift mode one tester clock drives ``clk`` and ``ring_clk``, and capture paths run between the ring node and the register bank. The functional constraints bound that crossing by a maximum delay of 900 ps and leave its hold out, and flow/repair.sdc, which every repair of the flow reads, is built on them, so no repair ever saw these paths: they are held by the ``ring_clk`` root delay (FLW-0932), which matches the two ends' mean arrivals on the tree's placement estimate. A scratch session on ``6_final.odb`` with the functional constraints, the SPEF at FF and the two hold exceptions of the crossing taken away (``unset_path_exceptions -hold``) read the sign-off's figure exactly::
+
+  u_regs/access_addr[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  247.20  237.59   -9.61 (VIOLATED)
+  ...
+                 182.71  182.71   clock network delay (propagated)      (ring_clk, at u_ring/main_addr[10])
+                 233.97  233.97   clock network delay (propagated)      (clk, at u_regs/access_addr[10])
+
+14 endpoints miss, all of them ``u_regs/access_addr`` and ``access_data`` bits and the flag: the register bank's clock arrives 51 ps after the ring node's at FF on the routed database. Since ``ring_clk``'s period (8,138 ps) is nine times ``clk``'s, both clocks have an edge at 0 in the functional constraints, and that hold check is the shift mode's. Commit ``8a39e8c`` takes the two exceptions away in the ECO round only, so that its hold repair buffers those paths to the round's margin; in the functional mode the buffers cost nothing, since the crossing is bounded to 900 ps there.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` failed to compile the final netlist: the tree's trim (flow/clock_trim.tcl) swaps 10 of the 351 clock gates to ``ICGx1_ASAP7_75t_SL``, and the simulation had a model of the ``_L`` cell only::
+
+  %Error-MODMISSING: build/sanok_csi/results/asap7/sanok_csi/base/6_final.v:297249:2: Cannot find file containing module: 'ICGx1_ASAP7_75t_SL'
+
+Commit ``cb7a7fc`` gives the simulation the same model under the other flavour's name (the cells have the same function and pins), and ``make scan-shift`` on the same final netlist then passed::
+
+  SCAN SHIFT PASS after 4626 shift cycles
+
+Clock skew after routing
+------------------------
+
+``make clock-report`` on ``6_final.odb`` (the SPEF of the final report, the database read with its hierarchy) failed at SS::
+
+  SS clk: 17947 sinks, insertion 313.6 to 431.0 ps (mean 359.0, limit 400), skew 117.4 ps (limit 60) FAIL
+  SS ring_clk: 236 sinks, insertion 346.5 to 356.2 ps (mean 350.3, limit 400), skew 9.7 ps (limit 60) PASS
+
+The same tree read 337.1 to 387.1 ps (skew 50.0 ps) on its placement estimate (above), and the sign-off's own figure on the routed database is 108.8 ps. A scratch session grouped the 17,947 register clock pins by leaf net and compared each leaf's mean arrival at SS on ``4_cts.odb`` (placement estimate, clock wires at M5's resistance) with ``6_final.odb`` (the SPEF): every leaf of the ungated register tree arrives 20 to 35 ps earlier after routing, and the gated branches 40 to 59 ps later, the latest being ``u_cov_acc/g_read[1]`` (367 ps estimated, 426 ps routed), the ``u_select`` and ``u_lane`` branches next. The clock path of ``u_cov_acc/g_read[1].value[53]`` stage by stage, estimate against route::
+
+  clkbuf_1_1_0_clk        25.7   45.2 ps
+  clkbuf_2_2_0_clk        28.9   51.2 ps
+  u_cov_acc/g_read[1].u_gate/u_icg (GCLK)   32.2   56.2 ps
+
+The gate tree's upper nets and the nets into the clock gates take about 20 ps of wire delay each once routed, which the estimate does not see; the register tree's first levels come out a little faster. The tree was balanced, trimmed and judged on that estimate (runs/tree_plan.rst), and was never read on a routed database before this run. The skew target (60 ps) and the insertion target (400 ps) are therefore missed on the final database, and ``make clock-report`` fails; the sign-off's clock checks (port window, clock slew) pass. Next: judge and trim the tree on routed or global-route parasitics of the clock nets; at the ECO, only threshold-flavour swaps on the late gated branches could act without a reroute, and by the estimate of the trunk's swap (about 5 ps a level) they would not reach 60 ps.
