@@ -37,6 +37,17 @@ proc report_routed_timing {id when} {
   return [expr {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $caps > 0}]
 }
 
+# markers after the router's last iteration, from its log; empty when the log
+# has no count
+proc eco_route_markers {log} {
+  set fh [open $log]
+  set text [read $fh]
+  close $fh
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+  if {[llength $counts] == 0} { return "" }
+  return [lindex $counts end]
+}
+
 read_routed_parasitics
 
 # The constraints ask the timer for the mean clock arrival at the registers,
@@ -180,13 +191,12 @@ if {$::eco_new_cells} {
     global_route -end_incremental
   }
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
-  set markers 0
-  if {[file exists $drc_report]} {
-    set fh [open $drc_report]
-    set markers [regexp -all -line {^violation type:} [read $fh]]
-    close $fh
-  } else {
-    utl::error FLW 967 "the ECO route wrote no marker report ($drc_report)"
+  # The router writes its marker report only when markers are left, so the
+  # count is read from its own last line of each iteration (DRT-0199) in the
+  # round's log. A log without that line fails the round.
+  set markers [eco_route_markers $route_log]
+  if {$markers eq ""} {
+    utl::error FLW 967 "the ECO route's log ($route_log) gives no marker count"
   }
   if {$markers > 0} {
     utl::error FLW 968 "the ECO route left $markers markers ($drc_report)"
