@@ -200,3 +200,24 @@ The same tree read 337.1 to 387.1 ps (skew 50.0 ps) on its placement estimate (a
   u_cov_acc/g_read[1].u_gate/u_icg (GCLK)   32.2   56.2 ps
 
 The gate tree's upper nets and the nets into the clock gates take about 20 ps of wire delay each once routed, which the estimate does not see; the register tree's first levels come out a little faster. The tree was balanced, trimmed and judged on that estimate (runs/tree_plan.rst), and was never read on a routed database before this run. The skew target (60 ps) and the insertion target (400 ps) are therefore missed on the final database, and ``make clock-report`` fails; the sign-off's clock checks (port window, clock slew) pass. Next: judge and trim the tree on routed or global-route parasitics of the clock nets; at the ECO, only threshold-flavour swaps on the late gated branches could act without a reroute, and by the estimate of the trunk's swap (about 5 ps a level) they would not reach 60 ps.
+
+ECO round of ``8a39e8c``
+------------------------
+
+``make signoff RECORD=1`` at ``8a39e8c`` was started at 21:29 UTC in the same build folder. The content sums redid only the ECO round and what follows it::
+
+  [INFO FLW-0940] routed: worst setup slack 9.1 ps, worst hold slack 6.3 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0946] routed hold slack -9.6 ps against a margin of 6.0 ps: hold repair
+  [INFO RSZ-0046] Found 15 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 15 hold buffers.
+  [INFO FLW-0942] 30 nets rerouted: u_ring/_0023_, u_ring/_0026_, ... u_ring/net16383
+
+With the crossing's hold exceptions taken away, the round read the sign-off's -9.6 ps and buffered 15 endpoints. The router's first iteration walked the whole die for the 30 nets (25 min 32 s, 33 markers, peak 43,332 MB by the router's count) and its second cleared them (26 min 12 s, 0 markers); the router's total was 51 min 45 s, the step's 1 h 1 min 15 s at a peak of 44,372,536 KB resident::
+
+  [INFO DRT-0199]   Number of violations = 33.
+  [INFO DRT-0267] cpu time = 04:36:48, elapsed time = 00:25:32, memory = 7480.84 (MB), peak = 43332.55 (MB)
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 05:00:38, elapsed time = 00:26:12, memory = 7994.23 (MB), peak = 43332.55 (MB)
+  [ERROR FLW-0967] the ECO route wrote no marker report (.../5_eco_drc.rpt)
+
+The round then stopped: the router writes its marker report only when markers are left, and the round took the missing file for a route that could not be judged. This was the first ECO reroute of the flow to end. Commit ``5728b87`` reads the count from the router's own last ``Number of violations`` line in the round's log instead, and still fails when the log has none (tried on the round's log, 0; on a copy without those lines, no count; on a log whose last count is 5, 5). The sign-off command ran beside this ECO round's first half, so the router's peak here was reached with the sign-off's processes of the earlier run still resident (5.9 GB in swap at the time).
