@@ -333,7 +333,11 @@ block alone, and release 1.1's hold target of +6 ps at FF covers that. The
 margin was 8 ps until commit ``7554f2c``: a route that read +6.3 ps then got
 two hold buffers, and the reroute of their four nets walked the whole die in
 the router's first iteration, about an hour for a target already met
-(runs/release_trial.rst). Release 1.0's 81 threshold-flavour swaps and
+(runs/release_trial.rst). The round also times the crossing between the ring
+node and the register bank for hold, as the shift mode does, where one tester
+clock drives both: the functional constraints, and so every repair of the
+flow, leave that hold out, and on the release run's route the sign-off read
+-9.6 ps there in shift at FF (runs/release_run.rst). Release 1.0's 81 threshold-flavour swaps and
 three clock buffers named cells of its route (runs/closure_eco.rst,
 runs/closure_eco2.rst). Threshold-flavour swaps come first, on their own:
 they keep footprint and pins, and the stage stops (FLW-0965) if the count of
@@ -350,7 +354,9 @@ net before this reroute, because with them the router read 2,562 markers on
 routed wires that the sign-off's checks pass, most of them at the tree's pin
 vias on M1 to M3, where the ``clock_tree`` rule keeps the kit's spacing. The
 router runs to its own iteration limit, the stage fails if it leaves a marker
-(FLW-0968), and the fill goes back with the masters that it had. The result is
+(FLW-0968) or if its log gives no marker count (FLW-0967; the router writes
+its marker report only when markers are left), and the fill goes back with
+the masters that it had. The result is
 ``6_1_fill.odb``, timed again the same way (FLW-0943), from which the final
 report writes ``6_final.odb``. ``flow/final_pre.tcl`` gives M8 and M9 their
 resistance for the final report's drop analysis, which the platform leaves
