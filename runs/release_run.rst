@@ -162,6 +162,19 @@ static IR drop                         1.48% (VSS)                 1.48% (10.4 m
 wire, vias                             865,440 um                  871,162 um, 1,398,204
 =====================================  ==========================  ==========================
 
+Own checks of that run on ``6_final.odb`` other than the two that failed::
+
+  clock tree nets 1049, without the clock_tree rule 0                 (make clock-rule)
+  clock tree nets 1049, without the clock_tree rule 1                 (make clock-rule-fails, must fail: it does)
+  cells 141030: LVT 112704, SLVT 28326, RVT 0; SLVT share 20.1% (limit 28%)
+  worst slack max 9.13
+  stall worst setup slack 130.1 ps at u_cov_acc/g_multiplier[0].u_gate_high/u_icg/ENA
+  broadcast (from) worst setup slack 75.5 ps at u_lane[1].u_lane/weight_re[7]$_DFF_P_/D
+  broadcast (to) worst setup slack 366.6 ps at u_lane[1].u_lane/input_valid$_SDFF_PP0_/D
+  scan: 18177 of 18177 scan flops on 8 chains, 2272 to 2273 flops each
+  check_floorplan: pass
+  FOURSTATE PASS
+
 Shift-mode hold between the ring node and the register bank
 -----------------------------------------------------------
 
