@@ -212,7 +212,14 @@ The same tree read 337.1 to 387.1 ps (skew 50.0 ps) on its placement estimate (a
   clkbuf_2_2_0_clk        28.9   51.2 ps
   u_cov_acc/g_read[1].u_gate/u_icg (GCLK)   32.2   56.2 ps
 
-The gate tree's upper nets and the nets into the clock gates take about 20 ps of wire delay each once routed, which the estimate does not see; the register tree's first levels come out a little faster. The tree was balanced, trimmed and judged on that estimate (runs/tree_plan.rst), and was never read on a routed database before this run. The skew target (60 ps) and the insertion target (400 ps) are therefore missed on the final database, and ``make clock-report`` fails; the sign-off's clock checks (port window, clock slew) pass. Next: judge and trim the tree on routed or global-route parasitics of the clock nets; at the ECO, only threshold-flavour swaps on the late gated branches could act without a reroute, and by the estimate of the trunk's swap (about 5 ps a level) they would not reach 60 ps.
+The gate tree's upper nets and the nets into the clock gates take about 20 ps of wire delay each once routed, which the estimate does not see; the register tree's first levels come out a little faster. The tree was balanced, trimmed and judged on that estimate (runs/tree_plan.rst), and was never read on a routed database before this run. The skew target (60 ps) and the insertion target (400 ps) are therefore missed on the final database, and ``make clock-report`` fails; the sign-off's clock checks (port window, clock slew) pass. A what-if in a scratch session on a copy of ``6_final.odb`` with its SPEF at SS walked the tree up from every ``clk`` register, gave each clock cell the mean arrival of the registers below it, swapped the low-threshold cells whose registers average more than a threshold above the mean to the super-low-threshold flavour (``replace_cell``, same footprint and pins, so no wire changes), and timed again with the same SPEF::
+
+  before: clk 313.6 to 431.0 ps, mean 359.0, skew 117.4
+  swap L to SL where the cell's sinks average over mean+30 (273 cells): clk 313.6 to 405.2 ps, mean 356.2, skew 91.6
+  swap L to SL where the cell's sinks average over mean+15 (249 cells): clk 313.6 to 396.1 ps, mean 354.2, skew 82.5
+  swap L to SL where the cell's sinks average over mean+0 (895 cells): clk 313.6 to 396.1 ps, mean 343.9, skew 82.6
+
+(the counts are cumulative). Swaps alone would bring the insertion under 400 ps and the skew to about 82 ps; the remaining 22 ps is the early side, the ungated register tree, which a swap cannot slow down with the two flavours that the flow uses. The what-if did not time setup or hold with the swaps. Next: balance and trim the tree on global-route or routed parasitics of the clock nets, and judge it on a routed database.
 
 ECO round of ``8a39e8c``
 ------------------------
