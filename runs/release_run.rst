@@ -241,3 +241,18 @@ With the crossing's hold exceptions taken away, the round read the sign-off's -9
   [ERROR FLW-0967] the ECO route wrote no marker report (.../5_eco_drc.rpt)
 
 The round then stopped: the router writes its marker report only when markers are left, and the round took the missing file for a route that could not be judged. This was the first ECO reroute of the flow to end. Commit ``5728b87`` reads the count from the router's own last ``Number of violations`` line in the round's log instead, and still fails when the log has none (tried on the round's log, 0; on a copy without those lines, no count; on a log whose last count is 5, 5). The sign-off command ran beside this ECO round's first half, so the router's peak here was reached with the sign-off's processes of the earlier run still resident (5.9 GB in swap at the time).
+
+ECO round of ``5728b87``
+------------------------
+
+``make signoff RECORD=1`` at ``5728b87`` was started at 22:35 UTC in the same build folder; the content sums again redid only the ECO round and what follows it, and the round repeated the previous one to the marker (15 hold buffers, 30 nets; 33 markers after the first iteration, 0 after the second)::
+
+  [INFO DRT-0199]   Number of violations = 33.
+  [INFO DRT-0267] cpu time = 05:21:48, elapsed time = 00:27:58, memory = 10488.58 (MB), peak = 43305.78 (MB)
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 05:14:43, elapsed time = 00:27:21, memory = 10105.79 (MB), peak = 43305.78 (MB)
+  [INFO FLW-0969] ECO route: no marker left
+  [INFO FLW-0943] after the ECO: worst setup slack 9.2 ps, worst hold slack 6.3 ps, 0 slew and 0 capacitance violations
+  Elapsed time: 1:07:31[h:]min:sec. CPU time: user 41122.32 sys 835.27 (1035%). Peak memory: 44345116KB.
+
+The hold figure after the round includes the crossing's paths. The round's reroute took 55 min 20 s at 12 threads for 30 nets, two passes over the whole die, and peaked at 43,306 MB by the router's count (44.3 GB resident), above the target of 40 GB and above the route's own peak (39,503 MB): the router's memory in its first iteration does not follow the number of nets to route.
