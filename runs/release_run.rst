@@ -256,3 +256,19 @@ ECO round of ``5728b87``
   Elapsed time: 1:07:31[h:]min:sec. CPU time: user 41122.32 sys 835.27 (1035%). Peak memory: 44345116KB.
 
 The hold figure after the round includes the crossing's paths. The round's reroute took 55 min 20 s at 12 threads for 30 nets, two passes over the whole die, and peaked at 43,306 MB by the router's count (44.3 GB resident), above the target of 40 GB and above the route's own peak (39,503 MB): the router's memory in its first iteration does not follow the number of nets to route.
+
+Views of the final database of ``5728b87``
+------------------------------------------
+
+``make views NUM_CORES=2``, then ``make views-check`` and ``make views-check-fails``, ran from ``6_final.odb`` beside the sign-off command (23:53 to 00:21 UTC); every view was written, every read-back check passed, and ``views-check-fails`` caught every planted fault (``views-check-fails: every planted fault was caught``). From the wrapper against flat timing (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv``), worst port of each kind, the resets left out:
+
+=========================================  ==========================  ==========================
+Figure                                     SS                          FF
+=========================================  ==========================  ==========================
+flat hold at the inputs, at the budgets    +12.6 ps (``elem_tuser[0]``)  +4.5 ps (``ring_in_data[13]``)
+flat hold at the outputs                   +73.7 ps (``llr_out_data[5]``)  +28.3 ps (``llr_out_data[5]``)
+wrapper less flat, hold at the inputs      up to +24.2 ps (``scan_in[7]``)  up to +16.5 ps (``scan_in[7]``)
+wrapper less flat, setup at the outputs    down to -74.6 ps (``rpt_tdata[22]``)  down to -42.1 ps (``rpt_tdata[58]``)
+=========================================  ==========================  ==========================
+
+The Liberty models' clock tree arcs of these views were not read for this record.
