@@ -311,6 +311,45 @@ Rows that name closure_eco2 come from the release run of release 1.0 (runs/closu
      - 225.1 ps against a limit of 60 ps
      - signoff_first, ``66dfb69``
 
+Release 1.1 in progress
+-----------------------
+
+The block handed over is release 1.0, and every figure above is release 1.0's unless a row says otherwise. Release 1.1 rebuilds the back end from the clock tree on with the same RTL, outline, pins, port budgets and constraints; it is not released yet, because its routed ``clk`` skew misses the project's own target (Implementation flow, section Clock tree; runs/release_run.rst). What a top planned on release 1.0 should expect to change, as the release run of release 1.1 read it on its final database (``make views`` rebuilt every view from it, and their checks passed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0, signed off
+     - Release 1.1 release run
+   * - ``clk`` insertion delay and skew at SS, registers and memory clock pins, ``make clock-report``
+     - 313.3 to 425.4 ps, mean 365.4 ps, skew 112.1 ps
+     - 313.6 to 431.0 ps, mean 359.0 ps, skew 117.4 ps (the sign-off's own skew figure 108.8 ps)
+   * - ``clk`` mean arrival at the port registers, SS, TT, FF, sign-off
+     - 341.1, 255.8, 207.4 ps
+     - 335.1, 257.3, 214.2 ps
+   * - farthest ``clk`` port register from that mean, SS, TT, FF (window 45.2 ps)
+     - 30.5, 24.3, 21.2 ps
+     - 34.5, 28.4, 25.8 ps, ``u_report/head_valid`` early at each corner
+   * - ``ring_clk`` mean arrival at the port registers, SS, TT, FF, sign-off
+     - 353.5, 264.0, 213.6 ps
+     - 329.2, 244.3, 195.4 ps
+   * - Clock slew at the register clock pins, TT
+     - 57.5 ps
+     - 39.6 ps
+   * - Worst setup and hold slack
+     - setup +14.3 ps at SS; hold +1.5 ps at FF
+     - setup +9.2 ps at SS; hold +6.3 ps at FF in both modes (sign-off, runs/release_run.rst, ``5728b87``)
+   * - Hold at the boundary, flat block at the port budgets, worst input port
+     - not recorded
+     - +12.6 ps at SS (``elem_tuser[0]``), +4.5 ps at FF (``ring_in_data[13]``)
+   * - Liberty models against flat timing, wrapper less flat, worst port of any group
+     - SS: hold at the inputs up to +25.6 ps, setup at the outputs down to -74.6 ps; FF: +15.6 ps and -40.4 ps
+     - SS: hold at the inputs up to +24.2 ps (``scan_in[7]``), setup at the outputs down to -74.6 ps (``rpt_tdata[22]``); FF: +16.5 ps (``scan_in[7]``) and -42.1 ps (``rpt_tdata[58]``)
+
+The mean ``clk`` arrival at the port registers, against which the top balances the ``clk`` pin, moves by -6.0 ps at SS, +1.5 ps at TT and +6.8 ps at FF, and the ``ring_clk`` mean by -24.3, -19.7 and -18.2 ps. The port budgets are unchanged.
+
 Status
 ------
 
@@ -318,3 +357,4 @@ The release run passed every check of the sign-off and the block's own checks; s
 
 - Hold at FF has 1.5 ps of margin inside the block, on a scan path, and the clock slew at TT 2.5 ps. Flat timing of the block inside the top can read hold a few ps worse than the block alone.
 - The Liberty models leave the on-chip derates out of their arcs (section Clocks): keep the hold margins given there, or time the block flat with the netlist and the SPEF.
+- Release 1.1 (section Release 1.1 in progress) keeps the port budgets; its flat hold at the inputs at FF, with the budgets' minimum input delay of 0, is +4.5 ps at the worst port (``ring_in_data[13]``).

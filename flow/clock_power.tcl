@@ -9,34 +9,8 @@
 # method, on databases of the same stage.
 set ::env(LIBRARY_CORNER) TT
 source [file join [file dirname [info script]] libraries.tcl]
-read_db -hier $::env(POWER_ODB)
-set ::clock_tree_built 1
-read_sdc constraints/sanok_csi_func.sdc
-set_propagated_clock [all_clocks]
-
-# extracted parasitics once routed (the SPEF beside the database, as the
-# final report writes it), placement estimates before
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  set spef [file rootname $::env(POWER_ODB)].spef
-  if {![file exists $spef]} {
-    puts "no parasitics: $spef is missing"
-    exit 1
-  }
-  read_spef $spef
-  set source "SPEF"
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set source "placement estimate"
-}
+source [file join [file dirname [info script]] timed_database.tcl]
+set source [read_timed_database $::env(POWER_ODB)]
 
 report_power -digits 4
 # design_power gives internal, switching, leakage and total power for the

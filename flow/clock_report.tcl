@@ -5,33 +5,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 # read flat before, lost the gated branches' buffers' parasitics (STA-1648),
 # and the skew at SS of the closure build after its ECO round read 119.6 ps
 # where it is 123.4 ps (runs/closure_eco.rst).
-read_db -hier $::env(CLOCK_ODB)
-set ::clock_tree_built 1
-read_sdc constraints/sanok_csi_func.sdc
-set_propagated_clock [all_clocks]
-
-# extracted parasitics once routed, placement estimates before
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  # The timer never reads what extract_parasitics keeps in the database, so
-  # the routed layout is timed with the SPEF that the final report wrote.
-  set spef [file rootname $::env(CLOCK_ODB)].spef
-  if {![file exists $spef]} {
-    puts "no parasitics: $spef is missing"
-    exit 1
-  }
-  read_spef $spef
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] timed_database.tcl]
+read_timed_database $::env(CLOCK_ODB)
 
 # Registers and memory clock pins are the sinks. Clock gates are left out,
 # since they stand inside the tree.

@@ -45,6 +45,9 @@ route_markers              b4523d2     detailed route, pass 2  --           --  
 release_trial              b596f12     global route            -20.6        --             10.0      0         --        margin after the tree only: setup repair stalls in u_chest word pairs; 4,704 hold buffers
 release_trial              b596f12     detailed route, pass 2  --           --             --        --        3,699     34,039 after pass 1 (43 min); peak 39,452 MB
 release_trial              b596f12     detailed route          +9.1         --             6.3       --        0         7 passes, 2 h 54 min at 12 threads, peak 40.4 GB resident; ECO: 2 hold buffers
+release_run                7554f2c     global route            -4.4         --             10.0      0         --        from an empty folder on a faster machine: 1 h 9 min to here, 4,704 hold buffers
+release_run                7554f2c     sign-off                +9.1         --             -9.6      --        0         4 h 3 min from empty; SIGNOFF FAIL (shift hold at FF); clk skew 117.4 ps routed
+release_run                5728b87     sign-off                +9.2         --             6.3       --        0         ECO: 15 hold buffers, 30 nets; SIGNOFF PASS; own clock-report fails (117.4 ps)
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst.

@@ -272,3 +272,64 @@ wrapper less flat, setup at the outputs    down to -74.6 ps (``rpt_tdata[22]``) 
 =========================================  ==========================  ==========================
 
 The Liberty models' clock tree arcs of these views were not read for this record.
+
+Sign-off of ``5728b87``
+-----------------------
+
+The final report read setup +9.2 ps and hold +6.3 ps (FLW-0960). ``make signoff RECORD=1`` at ``5728b87`` ended at 00:38:19 UTC, 2 h 3 min after its start in the kept folder (ECO round 1 h 7 min 31 s, final report and GDS, sign-off command and own checks 46 min 37 s)::
+
+  SIGNOFF PASS sanok_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  sign-off command and own checks: 2797 s elapsed
+  sign-off command exit 0, own checks exit 2
+
+The sign-off command passes every check, DRC on the run's draw and the slack check in both modes at every corner (36 of 36 items); runs/signoff.csv is that run's record. Of the own checks, all pass except ``make clock-report``::
+
+  SS clk: 17947 sinks, insertion 313.6 to 431.0 ps (mean 359.0, limit 400), skew 117.4 ps (limit 60) FAIL
+  SS ring_clk: 236 sinks, insertion 346.4 to 356.2 ps (mean 350.3, limit 400), skew 9.8 ps (limit 60) PASS
+
+and at FF, read in a session of its own since the check stops at SS::
+
+  FF clk: 17947 sinks, insertion 193.8 to 286.4 ps (mean 229.0, limit 400), skew 92.6 ps (limit 60) FAIL
+  FF ring_clk: 236 sinks, insertion 203.5 to 211.2 ps (mean 207.4, limit 400), skew 7.7 ps (limit 60) PASS
+
+The other own checks::
+
+  clock tree nets 1049, without the clock_tree rule 0                 (make clock-rule; clock-rule-fails fails as it must)
+  cells 141045: LVT 112719, SLVT 28326, RVT 0; SLVT share 20.1% (limit 28%)
+  worst slack max 9.17
+  stall worst setup slack 130.1 ps at u_cov_acc/g_multiplier[0].u_gate_high/u_icg/ENA
+  broadcast (from) worst setup slack 75.5 ps at u_lane[1].u_lane/weight_re[7]$_DFF_P_/D
+  broadcast (to) worst setup slack 366.3 ps at u_lane[1].u_lane/input_valid$_SDFF_PP0_/D
+  SCAN SHIFT PASS after 4626 shift cycles
+  scan: 18177 of 18177 scan flops on 8 chains, 2272 to 2273 flops each
+
+Figures of the sign-off's report against release 1.0's release run:
+
+=====================================  ==========================  ==========================
+Figure                                 Release 1.0 (``3c69835``)   This run (``5728b87``)
+=====================================  ==========================  ==========================
+setup, SS                              +14.3 ps                    +9.2 ps (``func``), +401.6 ps (``shift``)
+hold, FF                               +1.5 ps                     +6.3 ps in both modes
+power at TT, workload test             77.518 mW                   77.523 mW
+ of it the clock network               not reported then           13.40 mW (17.3%)
+placed cells (sign-off's count)        --                          142,181
+cells (``make vt-share``)              143,699                     141,045
+cell area                              20,584 um2                  20,394 um2
+hold buffers                           7,266                       4,719 (4,704 + 15)
+clock skew, sign-off's figure          --                          108.8 ps
+``clk`` port registers, farthest from  30.5 ps (window 45.2)       34.5 ps at SS, 28.4 at TT,
+the mean                                                           25.8 at FF (window 45.2)
+clock slew at TT                       57.5 ps                     39.6 ps
+static IR drop, worse rail             1.48%                       1.48% (10.4 mV)
+wire, vias                             865,440 um                  871,174 um, 1,398,269
+=====================================  ==========================  ==========================
+
+What it decides
+---------------
+
+- A clean ``make signoff`` of this flow runs from an empty folder to its verdict in about 4 h on this machine (route 1 h 53 min at 12 threads); the ECO round costs another hour whenever it adds cells, since its reroute walks the whole die twice.
+- The planned tree gives the hold buffers (4,719 against 7,266), the clock slew (39.6 ps) and the rule on every tree net that release 1.1 asks for, and the same power, but its balance holds only on the placement estimate: routed, ``clk`` skew is 117.4 ps at SS. The tree has to be balanced and judged on routed clock parasitics; the swap what-if above bounds what an ECO can do.
+- The shift-mode crossing between the ring node and the register bank needs a hold check in the flow's repairs; the ECO round now gives it one.
+- Release 1.1 is not done: ``make clock-report`` fails, and setup at SS is +9.2 ps against +10.
+
+After the run, flow/clock_report.tcl and flow/clock_power.tcl were given one reader of the database, its constraints and its parasitics (flow/timed_database.tcl), in place of two copies of it. Run again on the same databases, they gave the figures above unchanged (``SS clk: 17947 sinks, insertion 313.6 to 431.0 ps (mean 359.0, limit 400), skew 117.4 ps (limit 60) FAIL`` on ``6_final.odb``; ``clock network 29.340 mW of 456.452 mW`` on ``4_cts.odb``).

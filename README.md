@@ -8,7 +8,7 @@ The final database of release 1.0 (runs/closure_eco2.rst, flow `f377a00`) as the
 
 ## Targets and results
 
-RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and commit of each are named. The release run is `make signoff RECORD=1` at commit `3c69835` (runs/closure_eco2.rst), recorded in runs/signoff.csv: **`SIGNOFF PASS`**, with every own check passing. It ran from the kept build folder: the route of `46632aa`, whose inputs have not changed since (the content sums show it), then the ECO stage of `f377a00`, the final report, the GDS and the whole sign-off run.
+RTL frozen at commit `0732cec`. Figures from the flow at that RTL; the stage and commit of each are named. The release run is `make signoff RECORD=1` at commit `3c69835` (runs/closure_eco2.rst), recorded in runs/signoff.csv as of that commit (the file now holds the sign-off of release 1.1's release run, below): **`SIGNOFF PASS`**, with every own check passing. It ran from the kept build folder: the route of `46632aa`, whose inputs have not changed since (the content sums show it), then the ECO stage of `f377a00`, the final report, the GDS and the whole sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,43 +88,44 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signoff/pending is empty. The first full pass (runs/signoff_first.rst), the closure route (runs/closure_route.rst), the closure build's first sign-off run (runs/signoff_closure.rst) and the first ECO round (runs/closure_eco.rst) tell how it got there. What is left, none of it failing a check:
 
 - Margins: hold at FF +1.5 ps, on a scan path inside `u_lane[1]` (flat timing of a block inside a top can read hold a few ps worse); clock slew at TT 57.5 ps against 60 ps; setup at SS +14.3 ps.
-- The ECO round of release 1.0 took the clock tree's non-default rule (double spacing) off the tree's 719 nets before its reroute, since the router applied it to the pin vias that it read back and reported 2,562 markers that the sign-off's checks do not find (runs/closure_eco2.rst). Wires that the router reworked on those nets follow the kit's spacing only; how many it reworked was not counted. The current head keeps its own `clock_tree` rule through the ECO round; no ECO round has completed with it yet (runs/route_tree.rst).
+- The ECO round of release 1.0 took the clock tree's non-default rule (double spacing) off the tree's 719 nets before its reroute, since the router applied it to the pin vias that it read back and reported 2,562 markers that the sign-off's checks do not find (runs/closure_eco2.rst). Wires that the router reworked on those nets follow the kit's spacing only; how many it reworked was not counted. The current head keeps its own `clock_tree` rule through the ECO round: after the release run's ECO reroute all 1,049 tree nets carry it (`make clock-rule`, runs/release_run.rst).
 - The detailed router needs about 39 GB at its peak whatever its thread count (39,314 MB over the whole route of the trimmed tree at 12 threads, 37.8 GB in a first iteration at seven; runs/route_memory.rst, runs/route_tree.rst), so only light work can run beside it. With jemalloc its resident size falls back between batches of workers. Its batches are checkerboard colours of the die's workers, each worker holding its data until the batch ends; the router has no option for their size.
 - The block has 134,369 cells after synthesis, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). It stays within the sign-off bound of 150,000 cells after synthesis.
 - The mutation check passes with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable from the ports by a bench check inside the design (runs/mutants.rst).
 - The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 25.6 ps better than flat timing at SS (doc/integration.rst, section Clocks).
-- A clean checkout has not been built end to end in one run: the release run went on from the kept build folder (the closure route of `46632aa`, whose inputs have not changed). That folder, with the signed-off database, did not survive a change of machine. A rebuild from a clean checkout of `a1feabc` gave every figure of the closure route again up to the router's first iteration (35,157 violations) and was stopped there (runs/rebuild_clean.rst). On this machine the router's first two iterations over the whole die take about 50 and 80 minutes at 12 threads (runs/route_markers.rst), so a clean `make signoff` still takes longer than a working session. CI builds every clean checkout through global placement.
+- Release 1.0 was not built from a clean checkout end to end; its folder, with the signed-off database, did not survive a change of machine (runs/rebuild_clean.rst). The current head was: `make signoff RECORD=1` at `7554f2c` ran from an empty build folder to its verdict in 4 h 3 min on this machine (runs/release_run.rst).
 - flow/extract.tcl's last comment said that a flat reading of the flow's SPEF loses the gated branches' buffers, which runs/closure_eco2.rst shows it does not. The file is an input of the ECO and final stages, so the comment was corrected only after the release run, in the commit after it; no ECO or final stage has run with the corrected file.
 
 ## Work toward release 1.1
 
-Release 1.1 is to keep release 1.0's function and limits and to give the block a clock tree and route by plan: `clk` skew of at most 60 ps and insertion of at most 400 ps at SS, hold at FF of at least +6 ps, at most 5,400 hold buffers, the clock tree's routing rule kept to the end, no more power than release 1.0, and a clean `make signoff RECORD=1`. The commits after release 1.0 change the flow from the clock tree on. No database of the current head has been routed or signed off yet; the signed-off block is release 1.0 below.
+Release 1.1 is to keep release 1.0's function and limits and to give the block a clock tree and route by plan (doc/flow.rst, Clock tree). Its release run, `make signoff RECORD=1` from an empty build folder, was started at `7554f2c` and reached its verdict in 4 h 3 min on this machine (runs/release_run.rst): `SIGNOFF FAIL` on one check, hold in the shift mode at FF (-9.6 ps between the ring node and the register bank), and two own checks failed, the shift simulation (a clock-gate model missing) and the clock report. The ECO round was changed for the first (commit `8a39e8c`, then `5728b87`, after that round's first reroute stopped on a missing marker report) and the shift simulation for the second (`cb7a7fc`). `make signoff RECORD=1` at `5728b87` went on from the same build folder, where the content sums redid only the ECO round and what follows it, since no input of an earlier stage had changed. Its ECO round buffered the 15 crossing endpoints and rerouted 30 nets, and the run ended at 00:38 UTC with `SIGNOFF PASS` (28 checks passed; runs/signoff.csv) and every own check passing except `make clock-report`: the routed `clk` skew misses the target. Release 1.1 is therefore not done, and the block handed over is still release 1.0 below.
 
-| Item | Release 1.0 | Current head, judged so far | Run |
+| Target of release 1.1 | Release 1.0 (`3c69835`) | Release run: stages to the route at `7554f2c`, ECO round on at `5728b87` | Status |
 |---|---|---|---|
-| Clock tree | stock builder's tree, hand patches in the ECO round | gate clusters of four within 30 um, memory clock pins on their own buffers, far leaves split, the top four levels in the low-threshold flavour, trim of the branches outside 27 ps of the mean (doc/flow.rst, Clock tree) | runs/tree_plan.rst |
-| `clk` at SS, tree's placement estimate | 319.2 to 453.9 ps (134.7 ps of skew) | 337.1 to 387.1 ps (50.0 ps) | runs/tree_plan.rst, flow `4ef8ad8` |
-| `clk` skew at FF, same estimate | -- | 44.5 ps | runs/tree_plan.rst, flow `4ef8ad8` |
-| Clock pin slew at TT, same estimate | 57.5 ps after routing | 39.2 ps, no register over 54 ps | runs/tree_plan.rst, flow `2f89422` |
-| Hold buffers after the tree and the global route | 7,266 | 4,392 (292 on scan inputs, 1,192 behind input ports), overflow 0 | runs/tree_plan.rst, flow `4ef8ad8` |
-| Setup after the tree's repair | -- | +11.6 ps with the repairs' setup margin of 10 ps (+2.1 ps without) | runs/tree_plan.rst, flow `1825899` |
-| Setup and hold buffers at the global route | -- | margin of 10 ps after the tree only: setup repair stalls at -20.6 ps (the `u_chest` word pairs), 4,704 hold buffers (322 on scan inputs, 1,163 behind input ports), overflow 0 | runs/release_trial.rst, flow `b596f12` |
-| Clock routing rule | the builder's, double spacing on every layer, taken off 719 nets before the ECO reroute | `clock_tree`, double spacing on M5 to M7 only, on all 1,049 tree nets, checked by `make clock-rule` | runs/tree_plan.rst |
-| Scan order | by leaf clock net and height | by a walk of the clock tree | runs/tree_plan.rst |
-| Detailed route | 3 h 7 min at seven threads on a faster host, peak 43.8 GB | trimmed tree (without the split and the trunk): 0 markers after eight iterations, 3 h 44 min at 12 threads, peak 39,314 MB by the router's count | runs/route_tree.rst, flow `b4523d2` |
-| Routed setup and hold, flow's extraction | -- | trimmed tree: setup +8.4 ps at SS, hold +4.1 ps at FF before the ECO round | runs/route_tree.rst |
-| Detailed route, head | -- | 0 markers after seven iterations, 2 h 54 min at 12 threads, peak 40.4 GB resident; setup +9.1 ps at SS, hold +6.3 ps at FF before the ECO round | runs/release_trial.rst, flow `b596f12` |
+| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below |
+| Hold at FF at least +6 ps, both modes | +1.5 ps | +6.3 ps at FF in both modes (before the ECO round's crossing buffers: -9.6 ps in `shift`) | met |
+| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed |
+| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed |
+| Every port register inside the sign-off's window with 10 ps to spare | 30.5 ps of 45.2 ps at SS | 34.5 ps at SS (10.7 ps to spare), 28.4 ps at TT, 25.8 ps at FF | met |
+| Clock pin slew at most 54 ps at TT | 57.5 ps | 39.6 ps | met |
+| At most 5,400 hold buffers, tree, global route and ECO | 7,266 (7,518 by `make hold-buffers` on a rebuild) | 4,704 + 15 in the ECO round = 4,719; on scan inputs 322 against 2,262 | met |
+| Clock tree nets all on their routing rule, ECO included; a check that fails once | rule taken off 719 nets | `clock_tree` rule on all 1,049 tree nets of the final database (`make clock-rule`; `make clock-rule-fails` fails as it must) | met |
+| Power at TT on the workload test at most 77.5 mW, clock share before and after | 77.518 mW; clock share not reported then | 77.523 mW; clock network 13.40 mW (17.3%). By one method on both trees (`make clock-power`, every gate open): 28.27 mW for release 1.0's tree, 29.34 mW for release 1.1's | equal at the target's 77.5 mW; 4 uW above release 1.0's 77.518 mW at full precision |
+| Cells and cell area before and after | 143,699 cells, 20,584 um2 | 141,045 cells by `make vt-share` (142,181 placed by the sign-off's count), 20,394 um2 of cell area | reported |
+| SLVT share at most 28% | 19.6% | 20.1% (28,326 of 141,045 cells) | met |
+| IR drop at most 3% a rail | 1.48% | 1.48% (10.4 mV), the worse rail | met |
+| Die unchanged at 305.9 x 152.9 um | 305.9 x 152.9 um | 305.9 x 152.9 um | met |
+| Stall and broadcast lines in every run record | -- | final database: stall +130.1 ps, broadcast +75.5 ps from and +366.3 ps to the lane registers; global route of the trial: +71.4, +75.2 and +334.5 ps | reported |
+| Router's peak memory at most 40 GB | 43.8 GB (route), 47.2 GB (ECO reroute) | route 39,503 MB by the router's count, 40,451,084 KB resident (38.6 GiB, 40.5 GB decimal); ECO reroute of 30 nets 43,306 MB by the router's count (44.3 GB resident) | route met in binary units, missed by 0.5 GB in decimal ones; ECO reroute missed |
+| Clean `make signoff` within one working session, wall time by stage | never built clean | 4 h 3 min from the empty folder to the verdict at `7554f2c` (flow 3 h 17 min, route 1 h 53 min at 12 threads, sign-off 45 min) | met for that run; the runs at `8a39e8c` and `5728b87` went on from its folder |
 
-Known so far against the targets of release 1.1:
+Known against the targets:
 
-- Setup at SS read +8.4 ps on the trimmed tree's route, short of +10 ps. With the repairs' setup margin of 10 ps at the global route too, the hold repair that follows it had inserted 958 buffers and still read -40.2 ps when it was stopped (runs/tree_plan.rst). With the margin after the tree only (flow `b596f12`), the global route's setup repair stalls at -20.6 ps on paths of the `u_chest` word-pair registers, which the placement spreads over up to 154 um and which the placement estimate after the tree did not show (runs/release_trial.rst). The next change is in the placement of those registers, judged at the global route.
-- The run `make signoff RECORD=1` of `b596f12` from an empty build folder reached the global route in 1 h 43 min at 12 threads; its route converged to 0 markers in 2 h 54 min at 12 threads (peak 40.4 GB resident, 39,452 MB by the router's count), and the routed database read setup +9.1 ps at SS and hold +6.3 ps at FF. The ECO round inserted 2 hold buffers; its detailed route walked the whole die in its first iteration (30% after 12 min, 5 markers, up to 36.6 GB) and was stopped unfinished when the session ended. The final report, the GDS and the sign-off command have not run; the run can go on from its kept build folder, since no committed input of the flow has changed since `b596f12` (runs/release_trial.rst).
-- The ECO round has not completed on a routed database. On the trimmed tree's route the router stopped at a scan-enable pin without an access point (DRT-1231); the round now takes that pin's net's wires and routes again, and its second attempt got past that point but was still in its first pass, with 6,610 markers at 30% of the die, when it was stopped (runs/route_tree.rst).
-- A clean run does not fit one working session of six hours on this machine: synthesis to placement about 1 h, the tree and the global route about 1 h 30 min, the route 3 h 44 min, then the ECO round, the final report, the GDS and the sign-off command (about 1 h). The release run will go on from its kept build folder in a second session with no committed input changed, as release 1.1 allows; `make stage-times` records each step's wall time.
-- The north-west corner still holds the densest router markers after the first passes (runs/route_markers.rst, runs/route_tree.rst); flop padding there is untried.
-- Power at TT, the clock network's share of it, hold at FF on the final database, the views and the integration notes of release 1.1 are not measured yet. Release 1.0's clock power was not recorded, and its database does not exist any more, so the clock share before can only come from rebuilding it.
-
-`make clock-report` holds release 1.1's limits (400 ps and 60 ps at SS). Release 1.0's tree (425.4 ps and 112.1 ps) passed the limits of its own commit (450 ps and 120 ps) and would fail these.
+- Clock skew and insertion. The tree was balanced, trimmed and judged on the placement estimate, with clock wires at M5's resistance (runs/tree_plan.rst), and had not been read on a routed database before the release run. Routed, every leaf of the ungated register tree arrives 20 to 35 ps earlier and the gated branches 40 to 59 ps later than estimated: the upper nets of the gate tree and the nets into the clock gates each take about 20 ps of wire delay, which the estimate does not see (runs/release_run.rst). Next: balance and trim the tree on global-route or routed parasitics of its nets. Threshold-flavour swaps on the late branches, the only edit that needs no reroute, would not reach 60 ps by the estimate of the trunk's swap.
+- Setup at SS stays short of +10 ps after three settings: +8.4 ps with no margin (trimmed tree), unfinished with a margin of 10 ps at the global route too (its hold repair ran long), and +9.1 ps with the margin after the tree only. What limits it is the placement of the `u_chest` word-pair registers, spread over up to 154 um, which only the global route's wires show (runs/release_trial.rst). It is not on signoff/pending, since the sign-off's slack check passes at its own limit of 0 and a pending row on a passing check fails the run.
+- Shift-mode hold between the ring node and the register bank: the flow's repairs read the functional constraints, which leave that crossing's hold out, and the routed tree clocks the register bank 51 ps after the ring node at FF (runs/release_run.rst). The ECO round now times those paths for hold too.
+- The ECO reroute of 30 nets took two passes over the whole die, 28 and 27 min at 12 threads, and peaked at 43,306 MB, above the route's own peak: the router's memory in its first pass does not follow the number of nets to route (runs/release_run.rst). The ECO round therefore reroutes only when a sign-off item needs new cells.
+- The ECO round's first completed reroute stopped on the missing marker report (the router writes none when no marker is left); the round now reads the count from the router's log (commit `5728b87`).
 
 ## Release 1.0
 
