@@ -98,7 +98,7 @@ The block is signed off (release run at `3c69835`, runs/closure_eco2.rst); signo
 
 ## Work toward release 1.1
 
-Release 1.1 is to keep release 1.0's function and limits and to give the block a clock tree and route by plan (doc/flow.rst, Clock tree). Its release run, `make signoff RECORD=1` from an empty build folder, was started at `7554f2c` and reached its verdict in 4 h 3 min on this machine (runs/release_run.rst): `SIGNOFF FAIL` on one check, hold in the shift mode at FF (-9.6 ps between the ring node and the register bank), and two own checks failed, the shift simulation (a clock-gate model missing) and the clock report. The ECO round was changed for the first (commit `8a39e8c`, then `5728b87`, after that round's first reroute stopped on a missing marker report) and the shift simulation for the second (`cb7a7fc`). `make signoff RECORD=1` at `5728b87` went on from the same build folder, where the content sums redid only the ECO round and what follows it, since no input of an earlier stage had changed. Its ECO round buffered the 15 crossing endpoints and rerouted 30 nets, and the run ended at 00:38 UTC with `SIGNOFF PASS` (28 checks passed; runs/signoff.csv) and every own check passing except `make clock-report`: the routed `clk` skew misses the target. Release 1.1 is therefore not done, and the block handed over is still release 1.0 below.
+Release 1.1 is to keep release 1.0's function and limits and to give the block a clock tree and route by plan (doc/flow.rst, Clock tree). Its release run, `make signoff RECORD=1` from an empty build folder, was started at `7554f2c` and reached its verdict in 4 h 3 min on this machine (runs/release_run.rst): `SIGNOFF FAIL` on one check, hold in the shift mode at FF (-9.6 ps between the ring node and the register bank), and two own checks failed, the shift simulation (a clock-gate model missing) and the clock report. The ECO round was changed for the first (commit `8a39e8c`, then `5728b87`, after that round's first reroute stopped on a missing marker report) and the shift simulation for the second (`cb7a7fc`). `make signoff RECORD=1` at `5728b87` went on from the same build folder, where the content sums redid only the ECO round and what follows it, since no input of an earlier stage had changed. Its ECO round buffered the 15 crossing endpoints and rerouted 30 nets, and the run ended at 00:38 UTC with `SIGNOFF PASS` (28 checks passed; runs/signoff.csv) and every own check passing except `make clock-report`: the routed `clk` skew misses the target. Release 1.1 is therefore not done, and the block handed over is still release 1.0 below. Its final database is drawn in runs/release_run_routed.png and, by unit, in runs/release_run_units.png.
 
 | Target of release 1.1 | Release 1.0 (`3c69835`) | Release run: stages to the route at `7554f2c`, ECO round on at `5728b87` | Status |
 |---|---|---|---|
