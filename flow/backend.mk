@@ -38,7 +38,7 @@ export CAP_MARGIN  = 20
 
 # routing: the layer settings of the floorplan stage stay in the database
 # until this hook replaces them
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_pre.tcl
 
 # detailed route and ECO settings
