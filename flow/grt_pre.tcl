@@ -27,3 +27,8 @@ proc clock_balance_parasitics {} {
 global_route -start_incremental
 clock_balance::run $clock_balance_width $clock_balance_ceiling $clock_balance_guard $clock_balance_rounds clock_balance_parasitics
 global_route -end_incremental
+# The edits above were made outside the repairs' own incremental mode, so the
+# estimator still lists their nets as changed, and the stage's repair_design
+# stopped on that list (EST-0104, inconsistent parasitics state). A placement
+# estimate clears it; the stage estimates from its own global route next.
+estimate_parasitics -placement
