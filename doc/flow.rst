@@ -192,6 +192,9 @@ memories         each of the six memory clock pins gets its own ``BUFx12``, a le
 ``ring_clk``     its own three-level tree, delayed at the root by ``BUFx12``  in scan both ports carry the tester clock
                  buffers to the register bank's mean arrival                  across the ring handshake
 lockup latches   ``DLLx1`` on the launching flop's leaf net, beside that flop the leaf keeps its length and slew
+balance at the   flavour swaps, ``BUFx2`` delay buffers and late cells moved  ``flow/clock_balance.tcl``: the global
+global route     above their buffer, on the global route's estimate, before   route's estimate foretells the routed
+                 that stage's repairs                                         arrivals, the placement estimate doesn't
 ================ ============================================================ ============================================
 
 Clock wires run on M5 to M7, and the tree is built for that:
@@ -263,6 +266,24 @@ two directions. It then reads the constraints again with
 ``::clock_tree_built`` set so that the port budgets follow the tree, and
 repairs setup and hold at SS and FF together with a hold margin of 10 ps. The
 stock repair inside the clock tree step is skipped.
+
+The tree is balanced once more at the start of the global route stage
+(``flow/grt_pre.tcl``, runs/clock_balance.rst). On the release run's route the
+placement estimate had foretold the routed register arrivals poorly
+(correlation 0.365, 18.3 ps standard deviation about a fitted line), since a
+few clock nets in the congested estimator and accumulator regions detour and
+change layer, while the global route's estimate of the same tree correlated at
+0.978 (4.1 ps). So the hook runs the pin access and a global route first,
+estimates the parasitics from it, and ``flow/clock_balance.tcl`` walks the
+tree from the root in rounds against a window of 56 ps of that estimate
+(about 42 ps routed): late cells go to the low-threshold flavour or, already
+there, move to the net that drives their buffer (a buffer left without loads
+is taken out), and early cells go back to LVT or get a ``BUFx2`` ahead of them.
+The stage then routes the whole design again and repairs the data paths
+against the balanced tree, so setup and hold are repaired on the clock
+arrivals that the route will give. ``flow/clock_arrivals.tcl`` and
+``scripts/clock_fidelity.py`` measure how well an estimate foretells the
+routed arrivals.
 
 Repair reads ``flow/repair.sdc``, which is the ``func`` constraints with
 ``scan_en`` free again. Hold is the same at any clock period, so the scan
