@@ -316,6 +316,8 @@ Release 1.1 in progress
 
 The block handed over is release 1.0, and every figure above is release 1.0's unless a row says otherwise. Release 1.1 rebuilds the back end from the clock tree on with the same RTL, outline, pins, port budgets and constraints; it is not released yet, because its routed ``clk`` skew misses the project's own target (Implementation flow, section Clock tree; runs/release_run.rst). What a top planned on release 1.0 should expect to change, as the release run of release 1.1 read it on its final database (``make views`` rebuilt every view from it, and their checks passed):
 
+The tree is since balanced again at the global route (Implementation flow, section Clock tree; runs/clock_balance.rst). On the first route of the balanced tree the ``clk`` registers arrive at SS from 303.1 to 365.5 ps (skew 62.4 ps), so a top should expect the block's ``clk`` latency to come down by about 65 ps at its late end and its spread to halve in the next release; no view has been written from that route, and the table below is the release run's.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35

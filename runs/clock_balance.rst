@@ -125,4 +125,32 @@ route. By the fit, 77.5 ps reads as about 58 ps routed.
 
 The detailed route at 12 threads left 34,329 markers after its first
 iteration (27 min 41 s, peak 38,536 MB; the release run's: 34,039) and 3,559
-after the second.
+after the second. The route ended after 1 h 51 min 29 s (``Elapsed``
+line of the stage), 0 markers, 40,421,400 KB peak resident (the release
+run's: 40,451,084 KB).
+
+Routed, on the route stage's database and the ECO round's extraction of it
+(``flow/clock_arrivals.tcl``, then ``scripts/clock_fidelity.py`` against the
+global route database's estimate)::
+
+  17941 registers
+  estimate 332.4 to 409.9 ps (spread 77.5)
+  routed   303.1 to 365.5 ps (spread 62.4)
+  routed = 0.863 x estimate + 15.9 ps; residual sd 3.97 ps, -15.1 to 10.4 ps; correlation 0.950
+
+The registers' skew went from 117.4 to 62.4 ps and the latest arrival from
+431.0 to 365.5 ps. 454 registers arrive before 308 ps (the earliest,
+``u_lane[3].u_lane/staging``) and 222 after 360 ps (the latest,
+``u_cov_acc/g_word[1]``), so the 2.4 ps above the target are not one branch.
+
+The ECO round read the routed database::
+
+  [INFO FLW-0940] routed: worst setup slack 2.4 ps, worst hold slack -1.0 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0946] routed hold slack -1.0 ps against a margin of 6.0 ps: hold repair
+  [INFO RSZ-0032] Inserted 14 hold buffers.
+
+Setup at SS binds on one endpoint only, ``u_cov_acc/g_word[0].value[32]``
+(+2.42 ps; the next endpoint is at +15.29 ps): from
+``u_cov_acc/write_proc[1]`` through a buffer tree of fanout 22 to 43, with an
+``OA21x2`` that drives 34.7 fF at 177 ps of slew on the way. The release run
+had +9.2 ps on the ``u_chest`` word pairs.

@@ -102,10 +102,10 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 
 | Target of release 1.1 | Release 1.0 (`3c69835`) | Release run: stages to the route at `7554f2c`, ECO round on at `5728b87` | Status |
 |---|---|---|---|
-| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below |
+| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below; +2.4 ps on the balanced tree's route (`aff70ea`), one endpoint |
 | Hold at FF at least +6 ps, both modes | +1.5 ps | +6.3 ps at FF in both modes (before the ECO round's crossing buffers: -9.6 ps in `shift`) | met |
-| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed |
-| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed |
+| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed; 62.4 ps for the registers on the route of the tree balanced at the global route (`aff70ea`, runs/clock_balance.rst) |
+| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed in the release run; 303.1 to 365.5 ps on the balanced tree's route (`aff70ea`), not yet in a release run |
 | Every port register inside the sign-off's window with 10 ps to spare | 30.5 ps of 45.2 ps at SS | 34.5 ps at SS (10.7 ps to spare), 28.4 ps at TT, 25.8 ps at FF | met |
 | Clock pin slew at most 54 ps at TT | 57.5 ps | 39.6 ps | met |
 | At most 5,400 hold buffers, tree, global route and ECO | 7,266 (7,518 by `make hold-buffers` on a rebuild) | 4,704 + 15 in the ECO round = 4,719; on scan inputs 322 against 2,262 | met |
@@ -118,6 +118,8 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 | Stall and broadcast lines in every run record | -- | final database: stall +130.1 ps, broadcast +75.5 ps from and +366.3 ps to the lane registers; global route of the trial: +71.4, +75.2 and +334.5 ps | reported |
 | Router's peak memory at most 40 GB | 43.8 GB (route), 47.2 GB (ECO reroute) | route 39,503 MB by the router's count, 40,451,084 KB resident (38.6 GiB, 40.5 GB decimal); ECO reroute of 30 nets 43,306 MB by the router's count (44.3 GB resident) | route met in binary units, missed by 0.5 GB in decimal ones; ECO reroute missed |
 | Clean `make signoff` within one working session, wall time by stage | never built clean | 4 h 3 min from the empty folder to the verdict at `7554f2c` (flow 3 h 17 min, route 1 h 53 min at 12 threads, sign-off 45 min) | met for that run; the runs at `8a39e8c` and `5728b87` went on from its folder |
+
+Balance at the global route (runs/clock_balance.rst). The placement estimate on which the tree was balanced foretold the routed register arrivals with a correlation of 0.365; the global route's estimate of the same tree with one of 0.978. So the global route stage now balances the tree on its own estimate before its repairs (flow/grt_pre.tcl, flow/clock_balance.tcl). `make signoff RECORD=1` at `aff70ea`, from the release run's build folder (the clock tree stage's database came out byte for byte the same), gave a route whose `clk` registers arrive at SS from 303.1 to 365.5 ps (skew 62.4 ps, against 117.4 ps before; insertion now inside 400 ps), read by flow/clock_arrivals.tcl on the route stage's database and the ECO round's extraction. Routed setup at SS fell to +2.4 ps, on one endpoint (`u_cov_acc/g_word[0].value[32]`; the next is at +15.3 ps), and the global route stage left 947 hold buffers (release run: 979). That run's ECO round, final report and sign-off were still going when this was written; their figures are in runs/clock_balance.rst when they are in at all.
 
 Known against the targets:
 
