@@ -263,7 +263,10 @@ proc clock_balance::legalise {} {
 }
 
 # parasitics: the command that estimates them after each round
-proc clock_balance::run {width ceiling guard rounds parasitics} {
+# wiring: 1 to allow the edits that change nets (delay buffers, moves above a
+# buffer), 0 for flavour swaps alone, which keep every wire of a routed
+# database
+proc clock_balance::run {width ceiling guard rounds parasitics {wiring 1}} {
   variable tree_children
   variable tree_root_cells
   set sinks [build_tree]
@@ -291,7 +294,7 @@ proc clock_balance::run {width ceiling guard rounds parasitics} {
         set kind [flavour $name]
         set way ""
         if {[info exists direction($name)]} { set way $direction($name) }
-        if {$first < $low && $last + $guard <= $high && $way ne "fast"} {
+        if {$first < $low && $last + $guard <= $high && $way ne "fast" && ($kind eq "SL" || $wiring)} {
           if {$kind eq "SL"} {
             swap $name L
             lappend changes [list $name slow swap]
@@ -311,7 +314,7 @@ proc clock_balance::run {width ceiling guard rounds parasitics} {
           lappend changes [list $name fast swap]
           continue
         }
-        if {$last > $high && $way ne "slow"} {
+        if {$last > $high && $way ne "slow" && $wiring} {
           set gain [bypass_gain $name]
           if {$gain ne "" && $first - $gain >= $low} {
             set edit [expr {[bypass $name] ? "removed" : "bypass"}]

@@ -39,9 +39,27 @@ proc eco_loads {driver {cells {}}} {
 # Release 1.0's edits (81 threshold-flavour swaps and three clock buffers,
 # runs/closure_eco.rst and runs/closure_eco2.rst) named cells of its route and
 # served its tree's skew, clock slew and hold. The planned tree and the trim
-# of flow/clock_trim.tcl take their place, so the lists start empty. An edit
-# goes in only for a sign-off item that the new route still misses.
+# of flow/clock_trim.tcl take their place, so no list names cells.
+#
+# The clk tree's last balance, on the routed parasitics, by threshold flavour
+# alone (flow/clock_balance.tcl with its wiring edits off), so no wire
+# changes. The tree was balanced on the global route's estimate, which
+# foretold the routed arrivals with a residual of -15.1 to +10.4 ps about its
+# fitted line; on the route of aff70ea the registers read 303.1 to 365.5 ps
+# at SS (62.4 ps against the 60 ps target), and in a scratch session on that
+# database and its extraction seven swaps took the clock pins to 303.8 to
+# 359.8 ps (55.9 ps) and setup at SS from +2.4 to +7.0 ps
+# (runs/clock_balance.rst). The window is the target's 60 ps less 4 ps, with
+# 3 ps of guard for a swap's own step. The hold decision below is taken
+# after it, on the swapped tree.
+set ::eco_balance_width 56.0
+set ::eco_balance_ceiling 398.0
+set ::eco_balance_guard 3.0
+source [file join [file dirname [info script]] clock_balance.tcl]
 proc eco_swaps {} {
+  proc eco_balance_parasitics {} {}
+  clock_balance::run $::eco_balance_width $::eco_balance_ceiling $::eco_balance_guard 10 eco_balance_parasitics 0
+  eco_hold_decision
 }
 
 # Hold at FF to the block's margin, on the routed parasitics
@@ -70,10 +88,12 @@ set ::eco_hold_margin 6.0
 # the crossing is bounded to 900 ps.
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set ::eco_hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-set ::eco_new_cells [expr {$::eco_hold_slack < $::eco_hold_margin}]
-utl::info FLW 946 [format "routed hold slack %.1f ps against a margin of %.1f ps: %s" \
-  $::eco_hold_slack $::eco_hold_margin [expr {$::eco_new_cells ? "hold repair" : "no new cells"}]]
+proc eco_hold_decision {} {
+  set ::eco_hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set ::eco_new_cells [expr {$::eco_hold_slack < $::eco_hold_margin}]
+  utl::info FLW 946 [format "routed hold slack %.1f ps against a margin of %.1f ps: %s" \
+    $::eco_hold_slack $::eco_hold_margin [expr {$::eco_new_cells ? "hold repair" : "no new cells"}]]
+}
 
 proc eco_insertions {} {
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose

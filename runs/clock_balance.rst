@@ -154,3 +154,26 @@ Setup at SS binds on one endpoint only, ``u_cov_acc/g_word[0].value[32]``
 ``u_cov_acc/write_proc[1]`` through a buffer tree of fanout 22 to 43, with an
 ``OA21x2`` that drives 34.7 fF at 177 ps of slew on the way. The release run
 had +9.2 ps on the ``u_chest`` word pairs.
+
+A last balance on the routed parasitics
+---------------------------------------
+
+With the tree this close, flavour swaps alone can close the rest without a
+wire changed. ``flow/clock_balance.tcl`` takes its wiring edits off on
+request, and a scratch session on the route stage's database with its
+extraction (SS only; window 56 ps, ceiling 398 ps, guard 3 ps) made seven
+swaps in two rounds::
+
+  [INFO FLW-0903] clock balance, before: 17947 clk sinks at 303.1 to 365.5 ps (mean 333.5), spread 62.4 ps
+  [INFO FLW-0905] clock balance round 0: window 303.7 to 359.7 ps, 6 edits (0 delay buffers), 0 undone
+  [INFO FLW-0903] clock balance, round 1: 17947 clk sinks at 303.8 to 359.8 ps (mean 333.2), spread 55.9 ps
+  [INFO FLW-0906] clock balance: 7 flavour swaps, 0 delay buffers kept, 0 cells moved above their buffer, 0 buffers so left without loads taken out
+
+The sinks here are the registers and the six memory clock pins, as
+``make clock-report`` counts them. Setup at SS went from +2.42 to +7.04 ps on
+the same endpoint, and the next endpoints stayed at +15.4 ps and above. The
+ECO round now makes this balance first (``flow/eco_edits.tcl``) and takes its
+hold decision after it; the same scratch session, sourcing that file, gave the
+same seven swaps and ran ``repair_timing -hold`` after them without the
+estimator's EST-0104. The flow run above had already started its ECO round
+with the earlier file, so this balance has not yet been through a flow run.
