@@ -155,6 +155,15 @@ Setup at SS binds on one endpoint only, ``u_cov_acc/g_word[0].value[32]``
 ``OA21x2`` that drives 34.7 fF at 177 ps of slew on the way. The release run
 had +9.2 ps on the ``u_chest`` word pairs.
 
+The ECO round of that run, with the file of ``aff70ea`` (no swaps), read
+hold -1.0 ps and inserted 14 hold buffers, rerouting 36 nets. Its reroute's
+first iteration, which in the release run's ECO round left 27 markers over the
+whole die, stood at 17,888 at 80% this time (24 at 20%, 6,570 at 30%,
+12,661 at 60%; 5_eco_route.log). Why was not found. The run was stopped
+there at 07:12 UTC, before the end of that iteration, since its final report
+and sign-off could not have ended within the working session; the flow
+stages up to the route stand in the build folder.
+
 A last balance on the routed parasitics
 ---------------------------------------
 
