@@ -365,12 +365,24 @@ they keep footprint and pins, and the stage stops (FLW-0965) if the count of
 nets with wires changes under them. New cells follow: the fill is removed,
 every placed cell is locked while the new ones are legalized inside the global
 router's incremental mode, and only the nets whose pins changed lose their
-wires. On the trimmed tree's route the router then found no access point for
-an untouched scan-enable pin in the north-west corner and stopped (DRT-1231,
-runs/route_tree.rst). When it stops so, the pin's net loses its wires and the
-route runs again, up to three times (FLW-0971); the router's output of the
-round is kept in ``5_eco_route.log``, since the error's message names no pin. ``flow/route_layers.tcl`` is read again there, so new clock nets take
-the ``clock_tree`` rule. Release 1.0 took the builder's rules off every clock
+wires. The placed database is then written (``6_1_eco_placed.odb``) and
+routed in an openroad process of its own, which runs ``flow/eco.tcl`` again
+with ``ECO_ROUTE_DB`` set: it loads that database as the route stage loads its
+own, routes, checks the markers, puts the fill back, writes ``6_1_fill.odb``
+and times it (FLW-0943). Run inside the round's own session, the router's
+peak came on top of the timer and parasitics (44.3 GB in release 1.0's round,
+43.3 GB on the balanced tree's, against 40.4 GB in the route stage). On the
+trimmed tree's route and on the balanced tree's, the router found no access
+point for an untouched scan-enable pin in the north-west corner and stopped
+(DRT-1231, runs/route_tree.rst, runs/eco_route.rst). Routed again in the same
+session, its first iteration counted the markers of a route from nothing: the
+failed route had left the session's database without its wires. Now, when the
+route process stops so, the pin's net loses its wires in the round's session,
+which still holds the placed database intact, and a new route process starts
+from the rewritten database, up to three times (FLW-0971, FLW-0972); the
+router's output is kept in ``5_eco_route.log``, since the error's message
+names no pin. ``flow/route_layers.tcl`` is read again there, so new clock nets
+take the ``clock_tree`` rule. Release 1.0 took the builder's rules off every clock
 net before this reroute, because with them the router read 2,562 markers on
 routed wires that the sign-off's checks pass, most of them at the tree's pin
 vias on M1 to M3, where the ``clock_tree`` rule keeps the kit's spacing. The

@@ -1,9 +1,13 @@
 # ECO round on the routed database. The flow's density-fill step has just
-# copied 5_route to 6_1_fill; this hook rewrites 6_1_fill.
-
-# Cells added by the repairs after global routing join their supplies here.
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# copied 5_route to 6_1_fill; this hook rewrites 6_1_fill. When the round
+# adds cells, their nets are routed in a process of its own that runs this
+# file again with ECO_ROUTE_DB set (the end of this file).
+set ::flow_dir [file dirname [info script]]
+if {![info exists ::env(ECO_ROUTE_DB)]} {
+  # Cells added by the repairs after global routing join their supplies here.
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 
 # This session never calls extract_parasitics. It would drop the detailed
 # router's patch wires from the database that is repaired and written, and it
@@ -48,14 +52,54 @@ proc eco_route_markers {log} {
   return [lindex $counts end]
 }
 
-read_routed_parasitics
-
 # The constraints ask the timer for the mean clock arrival at the registers,
 # so they are read once the parasitics are in place, as in the sign-off.
-set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
+proc read_block_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(BLOCK_SDC)
+  set_propagated_clock [all_clocks]
+}
 
+# The end of the round on a routed database: supplies, the database that the
+# flow goes on from, and its timing on its own extraction.
+proc eco_finish {} {
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  read_routed_parasitics
+  report_routed_timing 943 "after the ECO"
+}
+
+# The ECO route process. It loads the placed database that the round wrote,
+# as the flow's route stage loads its own, routes the nets without wires,
+# checks the router's markers, puts the fill back and ends the round. A
+# router error ends the process with the error, and the round reads it.
+if {[info exists ::env(ECO_ROUTE_DB)]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design [file tail $::env(ECO_ROUTE_DB)] 5_route.sdc
+  source [file join $::flow_dir route_layers.tcl]
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  set route_log $::env(REPORTS_DIR)/5_eco_route.log
+  tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
+  # The router writes its marker report only when markers are left, so the
+  # count is read from its own last line of each iteration (DRT-0199) in the
+  # round's log. A log without that line fails the round.
+  set markers [eco_route_markers $route_log]
+  if {$markers eq ""} {
+    utl::error FLW 967 "the ECO route's log ($route_log) gives no marker count"
+  }
+  if {$markers > 0} {
+    utl::error FLW 968 "the ECO route left $markers markers ($drc_report)"
+  }
+  utl::info FLW 969 "ECO route: no marker left"
+  filler_placement $::env(ECO_FILL_MASTERS)
+  read_block_constraints
+  eco_finish
+  return
+}
+
+read_routed_parasitics
+read_block_constraints
 report_routed_timing 940 routed
 
 if {$::env(ECO_REPAIR) == 0} {
@@ -162,24 +206,45 @@ if {$::eco_new_cells} {
   # the round fails if it leaves any marker. The routed database is written
   # first, so that a failure can be read.
   # The layers are those of set_routing_layers in flow/route_layers.tcl.
-  # On the trimmed tree's route the router found no access point for an
-  # untouched scan-enable pin in the north-west corner and stopped (DRT-1231,
-  # runs/route_tree.rst); the nets of the cells beside the new ones, routed
-  # again with them, did not include it. When the router stops so, that pin's
-  # net loses its wires too and the route runs again, up to three times.
+  #
+  # The route runs in a process of its own (this file, with ECO_ROUTE_DB
+  # set), which loads the placed database as the route stage loads its own.
+  # Run inside this process, the router's peak came on top of the timer and
+  # the parasitics: 44.3 GB in release 1.0's ECO route and 43.3 GB on the
+  # balanced tree's, against 40.4 GB in the route stage; this process holds
+  # about 4.4 GB while the route process runs (runs/eco_route.rst).
+  # On the trimmed tree's route and on the balanced tree's, the router
+  # stopped in its first iteration on an untouched scan-enable pin in the
+  # north-west corner (DRT-1231: none of the pin's access points lies in the
+  # router's box while its wire meets the pin inside it). Routed again in
+  # the same process, the router's first iteration counted the markers of a
+  # route from nothing (6,570 at 30% against the route stage's 6,610): the
+  # failed route had left the session's database without its wires. So the
+  # placed database is written before each attempt; when the route process
+  # stops on that error, the net of the pin that it names loses its wires
+  # here and the route runs again from the rewritten database, up to three
+  # times. The router's error names no pin, so the pin is read from the
+  # route's own log (5_eco_route.log).
   set block [ord::get_db_block]
-  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-  # The error's message names no pin, so the router's output is kept in a
-  # file of its own and the pin is read from there.
   set route_log $::env(REPORTS_DIR)/5_eco_route.log
+  set placed_db $::env(RESULTS_DIR)/6_1_eco_placed.odb
+  set ::env(ECO_FILL_MASTERS) $fill_masters
   for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]
+    orfs_write_db $placed_db
+    file delete $route_log
+    set ::env(ECO_ROUTE_DB) $placed_db
+    set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+      -exit [file join $::flow_dir eco.tcl] >@ stdout 2>@ stderr} message]
+    unset ::env(ECO_ROUTE_DB)
     if {!$failed} break
-    set fh [open $route_log]
-    set found [regexp {Pin (\S+) does not have access point} [read $fh] -> pin]
-    close $fh
+    set found 0
+    if {[file exists $route_log]} {
+      set fh [open $route_log]
+      set found [regexp {Pin (\S+) does not have access point} [read $fh] -> pin]
+      close $fh
+    }
     if {$attempt > 3 || !$found} {
-      error $message
+      utl::error FLW 972 "the ECO route process failed (attempt $attempt): $message"
     }
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -190,22 +255,7 @@ if {$::eco_new_cells} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     global_route -end_incremental
   }
-  orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
-  # The router writes its marker report only when markers are left, so the
-  # count is read from its own last line of each iteration (DRT-0199) in the
-  # round's log. A log without that line fails the round.
-  set markers [eco_route_markers $route_log]
-  if {$markers eq ""} {
-    utl::error FLW 967 "the ECO route's log ($route_log) gives no marker count"
-  }
-  if {$markers > 0} {
-    utl::error FLW 968 "the ECO route left $markers markers ($drc_report)"
-  }
-  utl::info FLW 969 "ECO route: no marker left"
-  filler_placement $fill_masters
+  # The route process has written 6_1_fill and timed it.
+  return
 }
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-read_routed_parasitics
-report_routed_timing 943 "after the ECO"
+eco_finish

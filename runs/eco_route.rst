@@ -1,0 +1,63 @@
+ECO route in a process of its own
+=================================
+
+Why
+---
+
+The ECO round of the balanced tree's route (``aff70ea``, runs/clock_balance.rst) added 14 hold buffers, and 36 nets lost their wires. Its detailed route, run inside the round's own openroad session, stopped in the first pass of its first iteration::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:05:36, memory = 36547.66 (MB).
+  [ERROR DRT-1231] Pin u_chest/g_accumulate\[2\].g_slot\[0\].value\[26\]$_DFF_P_/SE does not have access point
+  [WARNING FLW-0971] ECO route, attempt 1: no access point at u_chest/g_accumulate\[2\].g_slot\[0\].value\[26\]$_DFF_P_/SE, so net10815 is routed again
+
+The trimmed tree's ECO route had stopped in the same way on the flop beside it, ``g_slot[9].value[11]`` (runs/route_tree.rst). The round's retry, in the same session, then counted these markers in its first pass::
+
+    Completing 30% with 6570 violations.
+    Completing 60% with 12661 violations.
+    Completing 80% with 17888 violations.
+
+The route stage of the same commit, which routes from nothing, counted 6,610, 12,721 and 17,836 at the same points of its first pass. The retry was routing the whole design again: after the failed route, the session's database no longer held the wires. That run was stopped at 80% (07:12 UTC, runs/clock_balance.rst). Its session peaked at 43,303 MB by the router's count, against 38,536 MB in the route stage, since the round's timer and parasitics stay loaded.
+
+What was read
+-------------
+
+Scratch sessions on that commit's routed database (``5_route.odb``) and on the round's placed database, with the same 14 buffers:
+
+- ``pin_access`` gave every signal pin a preferred access point in both (495,919 and 495,955 pins, none without). The SE pin of that flop (``SDFHx1_ASAP7_75t_L`` at (35.694, 141.480) um, R0) keeps its preferred point at (1.215, 0.045) um from the cell's corner, on M1, in both.
+- The SE pin has an M2 shape from x = 35.905 to 36.923 um and M1 shapes at both ends. The routed wire of ``net10815`` meets it on M2 at x = 35.910 um, the west end; the preferred point is at x = 36.909 um, the east end. A line of the router's gcell grid (570 nm pitch, x = 36.480 um) lies between them.
+- In the router's source (its worker's net set-up), DRT-1231 is raised when none of a pin's access points lies inside the worker's box, for a pin that a wire of the net meets inside that box. Why this session's access points for that pin differ from those that the route stage's wire used was not found: an attempt to list every pin's access points from the database failed, since the database's lists of all access points per pin are not reachable from Tcl or Python in this build.
+
+What changed (flow/eco.tcl)
+---------------------------
+
+The round writes the placed database (``6_1_eco_placed.odb``) and routes it in an openroad process of its own, which runs ``flow/eco.tcl`` again with ``ECO_ROUTE_DB`` set: it loads the database as the route stage does, routes, checks the markers (FLW-0967, FLW-0968, FLW-0969), puts the fill back, writes ``6_1_fill.odb`` and times it (FLW-0943). When that process stops on DRT-1231, the round's session, which still holds the placed database with its wires, takes the wires of the named pin's net, writes the database again and starts a new route process, up to three times (FLW-0971; FLW-0972 when the process fails otherwise).
+
+Trial
+-----
+
+The changed round on the same routed database (ORFS ``do-6_1_fill`` on the kept build folder of ``aff70ea`` with the new file, 10 threads), from 08:30 UTC: the flavour balance (7 swaps, setup +2.4 to +7.0 ps, spread 62.4 to 55.9 ps), hold -1.0 ps at FF, 14 hold buffers, 36 nets without wires, as in the flow run. The route process loaded the database at 3,117 MB (the round's session had started its router at 7,280 MB). Its first attempt stopped on the same pin, after finishing the pass up to 50%::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:06:11, memory = 31689.11 (MB).
+  [ERROR DRT-1231] Pin u_chest/g_accumulate\[2\].g_slot\[0\].value\[26\]$_DFF_P_/SE does not have access point
+    Completing 50% with 24 violations.
+    elapsed time = 00:14:08, memory = 38064.44 (MB).
+  Error: eco.tcl, 99 DRT-1231
+  [WARNING FLW-0971] ECO route, attempt 1: no access point at u_chest/g_accumulate\[2\].g_slot\[0\].value\[26\]$_DFF_P_/SE, so net10815 is routed again
+
+The second attempt, from the rewritten database::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:05:40, memory = 31685.67 (MB).
+    Completing 30% with 24 violations.
+    elapsed time = 00:08:51, memory = 12383.05 (MB).
+
+It passed the failing pin's box without the error and counted 24 markers at 30%, the count of the first attempt there, not the 6,570 of a route from nothing: the wires were kept. The round's session held 4,373,460 KB resident meanwhile. The trial was stopped there at 09:11 UTC, to leave the memory to the release run's route; whether the second attempt ends with no marker was not seen.
+
+The end of the route process (load, marker check, fill, supplies, ``6_1_fill.odb``, extraction and FLW-0943) was run once on its own, with the router replaced by a stub that prints a zero count, on the placed database of the trial: it placed 163,181 fill cells, wrote the database and timed it (hold -10.0 ps there, since the stub left the 36 nets without wires). That run first stopped on ``No fillers found for SLVTN`` (DPL-0050) when given the low-threshold fill cells alone; the round passes the masters that the routed database had, of both flavours.
+
+Open
+----
+
+The second attempt was not run to its end; another pin may stop it later in its first pass, which the round allows for three times. The cause of the access-point difference is not found.
