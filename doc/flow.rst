@@ -360,8 +360,12 @@ clock drives both: the functional constraints, and so every repair of the
 flow, leave that hold out, and on the release run's route the sign-off read
 -9.6 ps there in shift at FF (runs/release_run.rst). Release 1.0's 81 threshold-flavour swaps and
 three clock buffers named cells of its route (runs/closure_eco.rst,
-runs/closure_eco2.rst). Threshold-flavour swaps come first, on their own:
-they keep footprint and pins, and the stage stops (FLW-0965) if the count of
+runs/closure_eco2.rst). Threshold-flavour swaps come first, on their own: the
+tree's last balance (flow/clock_balance.tcl with its wiring edits off), then,
+while setup at SS is below release 1.1's +10 ps, every low-threshold cell of
+the worst path's data cells takes its super-low-threshold twin, a round that
+does not better the worst slack being taken back (FLW-0907, FLW-0908). Both
+keep footprint and pins, and the stage stops (FLW-0965) if the count of
 nets with wires changes under them. New cells follow: the fill is removed,
 every placed cell is locked while the new ones are legalized inside the global
 router's incremental mode, and only the nets whose pins changed lose their

@@ -56,9 +56,63 @@ set ::eco_balance_width 56.0
 set ::eco_balance_ceiling 398.0
 set ::eco_balance_guard 3.0
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Setup at SS to release 1.1's target of +10 ps, by threshold flavour alone.
+# On the worst path below the target, every low-threshold cell of the data
+# path (the launching register left out) that has a super-low-threshold twin
+# takes it; a round that does not better the worst setup slack is taken back,
+# and the step stops there. No wire changes, and the hold decision below sees
+# the result.
+set ::eco_setup_target 10.0
+set ::eco_setup_rounds 20
+proc eco_setup_swaps {} {
+  set swapped 0
+  set start [expr {[sta::worst_slack_cmd max] * 1e12}]
+  for {set round 0} {$round < $::eco_setup_rounds} {incr round} {
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$worst >= $::eco_setup_target} break
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    # the path end is read before any swap: a swap rebuilds the timing graph
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set points [get_property $path_end points]
+    # the path's first point is the launching register's clock pin or a port
+    set launch [get_cells -quiet -of_objects [get_property [lindex $points 0] pin]]
+    if {[llength $launch]} { set launch [get_full_name $launch] }
+    # the cells are chosen from the path before any of them is swapped
+    set changed {}
+    foreach point [lrange $points 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell eq $launch} continue
+      set from [get_property [get_cells $cell] ref_name]
+      if {![regexp {^(.*)_L$} $from -> base]} continue
+      if {[llength [get_lib_cells -quiet */${base}_SL]] == 0} continue
+      lappend changed [list $cell $from ${base}_SL]
+    }
+    foreach change $changed {
+      replace_cell [get_cells [lindex $change 0]] [lindex $change 2]
+    }
+    set after [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {[llength $changed] == 0 || $after <= $worst} {
+      foreach change $changed {
+        replace_cell [get_cells [lindex $change 0]] [lindex $change 1]
+      }
+      break
+    }
+    incr swapped [llength $changed]
+    utl::info FLW 908 [format "setup swaps, round %d: worst setup slack %.1f to %.1f ps at %s, %d cells: %s" \
+      $round $worst $after $endpoint [llength $changed] \
+      [join [lmap change $changed {lindex $change 0}] {, }]]
+  }
+  utl::info FLW 907 [format "setup swaps: %d cells to the super-low threshold, worst setup slack %.1f to %.1f ps (target %.1f ps)" \
+    $swapped $start [expr {[sta::worst_slack_cmd max] * 1e12}] $::eco_setup_target]
+}
+
 proc eco_swaps {} {
   proc eco_balance_parasitics {} {}
   clock_balance::run $::eco_balance_width $::eco_balance_ceiling $::eco_balance_guard 10 eco_balance_parasitics 0
+  eco_setup_swaps
   eco_hold_decision
 }
 

@@ -61,3 +61,13 @@ Open
 ----
 
 The second attempt was not run to its end; another pin may stop it later in its first pass, which the round allows for three times. The cause of the access-point difference is not found.
+
+Setup swaps
+-----------
+
+Setup at SS on the balanced tree's route was +2.4 ps, and +7.0 ps after the round's flavour balance, against release 1.1's +10 ps; the worst path ends at ``u_cov_acc/g_word[0].value[32]`` (runs/clock_balance.rst). The round now swaps, while the worst setup slack is below 10 ps, every low-threshold cell of the worst path's data cells (the launching register left out) to its super-low-threshold twin, and takes a round back that does not better the worst slack (flow/eco_edits.tcl, FLW-0907, FLW-0908). In a scratch session on that route's database and extraction (SS libraries only, the functional constraints of the repairs), after the balance::
+
+  [INFO FLW-0908] setup swaps, round 0: worst setup slack 7.0 to 15.4 ps at u_cov_acc/g_word[0].value[32]$_DFF_P_/D, 10 cells: u_cov_acc/place8906, u_cov_acc/wire15337, u_cov_acc/load_slew15336, u_cov_acc/place8905, u_cov_acc/place8903, u_cov_acc/_37085_, u_cov_acc/_37086_, u_cov_acc/_37087_, u_cov_acc/_37103_, u_cov_acc/_37104_
+  [INFO FLW-0907] setup swaps: 10 cells to the super-low threshold, worst setup slack 7.0 to 15.4 ps (target 10.0 ps)
+
+A first form read the path's end after the swaps and crashed the timer (signal 6 in its property lookup), since a swap rebuilds the timing graph; the path's end and cells are now read before any swap. Hold at FF after the swaps was not read in that session (it loads the SS libraries only); the round's hold decision follows them.
