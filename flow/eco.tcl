@@ -95,7 +95,10 @@ if {[info exists ::env(ECO_ROUTE_DB)]} {
   filler_placement $::env(ECO_FILL_MASTERS)
   read_block_constraints
   eco_finish
-  return
+  # This file is the process's own script here, where a return outside a
+  # procedure is an error: it failed the release run's route process after
+  # that process had written and timed 6_1_fill (runs/eco_route.rst).
+  exit 0
 }
 
 read_routed_parasitics
