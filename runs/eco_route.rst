@@ -71,3 +71,34 @@ Setup at SS on the balanced tree's route was +2.4 ps, and +7.0 ps after the roun
   [INFO FLW-0907] setup swaps: 10 cells to the super-low threshold, worst setup slack 7.0 to 15.4 ps (target 10.0 ps)
 
 A first form read the path's end after the swaps and crashed the timer (signal 6 in its property lookup), since a swap rebuilds the timing graph; the path's end and cells are now read before any swap. Hold at FF after the swaps was not read in that session (it loads the SS libraries only); the round's hold decision follows them.
+
+Flow run
+--------
+
+``make signoff RECORD=1`` was started at ``234700f`` at 07:46 UTC from an empty build folder. Its global route database came out byte for byte that of ``aff70ea`` (``cmp`` of ``5_1_grt.odb``), and its route took 1 h 43 min 36 s at 12 threads with 0 markers and 40,435,160 KB peak resident. Synthesis to placement took 37 min, the clock tree 13 min 54 s and the global route 52 min 40 s. The two commits above (``159611e``, ``676c432``) change only ``flow/eco.tcl``, ``flow/eco_edits.tcl`` and documents, which no stage before the ECO round reads (their content sums are those of ``eco.sum`` alone), and were made before the run reached that round, so the round ran with them. Its log (``6_1_fill.log``)::
+
+  [INFO FLW-0940] routed: worst setup slack 2.4 ps, worst hold slack -1.0 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0906] clock balance: 7 flavour swaps, 0 delay buffers kept, 0 cells moved above their buffer, 0 buffers so left without loads taken out
+  [INFO FLW-0907] setup swaps: 10 cells to the super-low threshold, worst setup slack 7.0 to 15.4 ps (target 10.0 ps)
+  [INFO FLW-0946] routed hold slack -1.0 ps against a margin of 6.0 ps: hold repair
+  [INFO RSZ-0032] Inserted 14 hold buffers.
+  [WARNING FLW-0971] ECO route, attempt 1: no access point at u_chest/g_accumulate\[2\].g_slot\[0\].value\[26\]$_DFF_P_/SE, so net10815 is routed again
+  [WARNING FLW-0971] ECO route, attempt 2: no access point at u_lane\[3\].u_lane/offset_rank2\[5\]$_DFF_P_/SE, so net11247 is routed again
+  [INFO DRT-0199]   Number of violations = 72.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 08:43:58, elapsed time = 00:47:56, memory = 4654.66 (MB), peak = 39089.89 (MB)
+  [INFO FLW-0969] ECO route: no marker left
+  [INFO FLW-0943] after the ECO: worst setup slack 15.4 ps, worst hold slack 1.9 ps, 0 slew and 0 capacitance violations
+  Error: eco.tcl, 99 invoked "return" outside of a proc.
+  [ERROR FLW-0972] the ECO route process failed (attempt 3): child process exited abnormally
+
+The second attempt stopped on another scan-enable pin, in ``u_lane[3]``, at the end of its first pass; the third routed to no marker in four iterations (the first two each walked the whole die, 21 and 24 min), with the router's peak at 39,090 MB and 40,028,052 KB resident for the step. The route process had then written ``6_1_fill.odb`` and timed it, and failed on its last line: a ``return`` outside a procedure, which the stub trial above did not meet, since there the file was sourced from another script. The step took 1 h 38 min 49 s and the run stopped with the error at 12:52 UTC, 5 h 6 min after its start. The line is now ``exit 0`` (checked on a two-line script: ``return`` there exits with status 1, ``exit 0`` with 0).
+
+Hold at FF after the round is +1.9 ps against the +6 ps target: the resizer placed the 14 buffers for 6 ps on the parasitics of the new nets without wires, and the routed wires took 4.1 ps of it back.
+
+Continuation
+------------
+
+The database that the route process wrote is the one that the corrected file would have written, since the correction is the line after it. The run was therefore continued from the build folder by hand, with no flow input changed: the ORFS step that copies the constraints (``do-6_1_fill.sdc``) was run, ``eco.sum`` was rewritten for the corrected file and ``6_1_fill.odb`` touched, so that ``make signoff`` (without ``RECORD``, so runs/signoff.csv keeps the release run's record) went on with the final report, the GDS and the sign-off from 13:40 UTC. This is not the clean run that release 1.1 asks for.

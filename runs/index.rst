@@ -52,6 +52,9 @@ clock_balance              aff70ea     global route            -10.9        --  
 clock_balance              aff70ea     detailed route          +2.4         --             -1.0      --        0         clk registers 303.1 to 365.5 ps routed, skew 62.4 ps; 1 h 51 min, 40.4 GB resident
 clock_balance              aff70ea     ECO round               --           --             --        --        17,888    14 hold buffers, 36 nets; reroute at 80% of its first pass, stopped (release run: 27)
 eco_route                  (trial)     ECO round, scratch      +7.0         --             -1.0      --        24        route in its own process: attempt 1 DRT-1231, attempt 2 kept the wires (24 at 30%), stopped
+eco_route                  234700f     global route            -10.9        --             10.0      0         --        clean run from an empty folder: grt database byte for byte that of aff70ea
+eco_route                  234700f     detailed route          +2.4         --             -1.0      --        0         1 h 43 min 36 s at 12 threads, 40,435,160 KB peak resident
+eco_route                  676c432     ECO round               +15.4        --             +1.9      --        0         10 setup swaps, 14 hold buffers; attempt 3 routed, process failed on its last line
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
 Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst.

@@ -119,7 +119,9 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 | Router's peak memory at most 40 GB | 43.8 GB (route), 47.2 GB (ECO reroute) | route 39,503 MB by the router's count, 40,451,084 KB resident (38.6 GiB, 40.5 GB decimal); ECO reroute of 30 nets 43,306 MB by the router's count (44.3 GB resident) | route met in binary units, missed by 0.5 GB in decimal ones; ECO reroute missed |
 | Clean `make signoff` within one working session, wall time by stage | never built clean | 4 h 3 min from the empty folder to the verdict at `7554f2c` (flow 3 h 17 min, route 1 h 53 min at 12 threads, sign-off 45 min) | met for that run; the runs at `8a39e8c` and `5728b87` went on from its folder |
 
-Balance at the global route (runs/clock_balance.rst). The placement estimate on which the tree was balanced foretold the routed register arrivals with a correlation of 0.365; the global route's estimate of the same tree with one of 0.978. So the global route stage now balances the tree on its own estimate before its repairs (flow/grt_pre.tcl, flow/clock_balance.tcl). `make signoff RECORD=1` at `aff70ea`, from the release run's build folder (the clock tree stage's database came out byte for byte the same), gave a route whose `clk` registers arrive at SS from 303.1 to 365.5 ps (skew 62.4 ps, against 117.4 ps before; insertion now inside 400 ps), read by flow/clock_arrivals.tcl on the route stage's database and the ECO round's extraction. Routed setup at SS fell to +2.4 ps, on one endpoint (`u_cov_acc/g_word[0].value[32]`; the next is at +15.3 ps), and the global route stage left 947 hold buffers (release run: 979). On that route, flavour swaps alone, with no wire changed, took the clock pins to 303.8 to 359.8 ps (55.9 ps) and setup to +7.0 ps in a scratch session (seven swaps); the ECO round now makes that balance first (commit `ec8431d`), but no flow run has been through it yet, since the run above had started its ECO round before it. That run's ECO round inserted 14 hold buffers and rerouted 36 nets, and its reroute's first pass stood at 17,888 markers at 80% of the die (the release run's ECO reroute: 27 after that pass); the cause was not found, and the run was stopped there, so it has no final database or sign-off. A new release run from an empty build folder is next.
+Balance at the global route (runs/clock_balance.rst). The placement estimate on which the tree was balanced foretold the routed register arrivals with a correlation of 0.365; the global route's estimate of the same tree with one of 0.978. So the global route stage now balances the tree on its own estimate before its repairs (flow/grt_pre.tcl, flow/clock_balance.tcl). `make signoff RECORD=1` at `aff70ea`, from the release run's build folder (the clock tree stage's database came out byte for byte the same), gave a route whose `clk` registers arrive at SS from 303.1 to 365.5 ps (skew 62.4 ps, against 117.4 ps before; insertion now inside 400 ps), read by flow/clock_arrivals.tcl on the route stage's database and the ECO round's extraction. Routed setup at SS fell to +2.4 ps, on one endpoint (`u_cov_acc/g_word[0].value[32]`; the next is at +15.3 ps), and the global route stage left 947 hold buffers (release run: 979). On that route, flavour swaps alone, with no wire changed, took the clock pins to 303.8 to 359.8 ps (55.9 ps) and setup to +7.0 ps in a scratch session (seven swaps); the ECO round now makes that balance first (commit `ec8431d`), but no flow run has been through it yet, since the run above had started its ECO round before it. That run's ECO round inserted 14 hold buffers and rerouted 36 nets, and its reroute's first pass stood at 17,888 markers at 80% of the die (the release run's ECO reroute: 27 after that pass); the cause was not found, and the run was stopped there, so it has no final database or sign-off. 
+
+Clean run and the ECO route (runs/eco_route.rst). `make signoff RECORD=1` started at `234700f` from an empty build folder reproduced `aff70ea`'s global route byte for byte and routed in 1 h 43 min 36 s (0 markers, 40,435,160 KB peak resident). Before it reached its ECO round, that round was changed twice, in files that no earlier stage reads: its route now runs in an openroad process of its own, and on the router's DRT-1231 stop (no access point for an untouched scan-enable pin) the round takes that pin's net's wires and starts a new route process from its intact database (`159611e`); the in-session retry had routed from nothing, since the failed route had left the session without wires. And setup swaps after the flavour balance take the worst path's data cells to the super-low threshold while setup at SS is below +10 ps (`676c432`). In the run: 7 balance swaps, 10 setup swaps (setup +7.0 to +15.4 ps), 14 hold buffers; the route stopped on DRT-1231 twice, on two different pins, and the third attempt routed to no marker (router peak 39,090 MB). The route process then failed on its own last line (a `return` outside a procedure, now `exit 0`, `75659b0`), after writing and timing the database: setup +15.4 ps at SS, hold +1.9 ps at FF. The run was continued by hand from that database to the final report, the GDS and the sign-off, without `RECORD`; the record says how, and it is not the clean run that release 1.1 needs.
 
 Known against the targets:
 
