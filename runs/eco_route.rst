@@ -102,3 +102,21 @@ Continuation
 ------------
 
 The database that the route process wrote is the one that the corrected file would have written, since the correction is the line after it. The run was therefore continued from the build folder by hand, with no flow input changed: the ORFS step that copies the constraints (``do-6_1_fill.sdc``) was run, ``eco.sum`` was rewritten for the corrected file and ``6_1_fill.odb`` touched, so that ``make signoff`` (without ``RECORD``, so runs/signoff.csv keeps the release run's record) went on with the final report, the GDS and the sign-off from 13:40 UTC. This is not the clean run that release 1.1 asks for.
+
+Sign-off of the continued run
+-----------------------------
+
+``make signoff`` (no ``RECORD``) from 13:40 UTC at ``062d091``: the final report (451 s), the GDS and, side by side, the sign-off command and the own checks (2,250 s). Stage times of the whole run, from the flow's logs (``make stage-times``): synthesis to placement 2,316 s, clock tree 833 s, global route 3,159 s, route 6,216 s (39,487 MB), fill 12 s, ECO round 5,929 s (39,089 MB), final report 451 s. From the sign-off command's report::
+
+  SIGNOFF PASS sanok_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  setup_slack_func_SS_ns 0.015361   hold_slack_func_FF_ns 0.002034   hold_slack_shift_FF_ns 0.002034
+  power_mw 77.693   clock_power_mw 13.501   ir_drop_pct 1.48
+
+From ``make clock-report`` (build/signoff/own_clock-report.log)::
+
+  SS clk: 17947 sinks, insertion 303.8 to 359.8 ps (mean 333.2, limit 400), skew 56.0 ps (limit 60) PASS
+  SS ring_clk: 236 sinks, insertion 346.6 to 357.0 ps (mean 350.2, limit 400), skew 10.4 ps (limit 60) PASS
+  FF clk: 17947 sinks, insertion 190.0 to 253.8 ps (mean 210.3, limit 400), skew 63.8 ps (limit 60) FAIL
+  FF ring_clk: 236 sinks, insertion 203.7 to 211.8 ps (mean 207.2, limit 400), skew 8.1 ps (limit 60) PASS
+
+The own checks passed except ``make clock-report``, which holds the 60 ps limit at FF too and fails there on 63.8 ps. Against release 1.1's targets: setup at SS +15.4 ps (met), hold at FF +2.0 ps (missed, target +6), ``clk`` skew at SS 56.0 ps and insertion 303.8 to 359.8 ps (met), total power 77.693 mW (missed, release 1.0 77.518 mW; clock network 13.50 mW). Hold buffers, clock slew at TT, SLVT share and port windows were not read from this run. ``make views`` was not run on it.

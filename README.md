@@ -102,10 +102,10 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 
 | Target of release 1.1 | Release 1.0 (`3c69835`) | Release run: stages to the route at `7554f2c`, ECO round on at `5728b87` | Status |
 |---|---|---|---|
-| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below; +2.4 ps on the balanced tree's route (`aff70ea`), one endpoint |
-| Hold at FF at least +6 ps, both modes | +1.5 ps | +6.3 ps at FF in both modes (before the ECO round's crossing buffers: -9.6 ps in `shift`) | met |
-| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed; 62.4 ps for the registers on the route of the tree balanced at the global route (`aff70ea`, runs/clock_balance.rst) |
-| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed in the release run; 303.1 to 365.5 ps on the balanced tree's route (`aff70ea`), not yet in a release run |
+| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below; +15.4 ps at SS by the sign-off on the run continued by hand from `234700f`/`676c432` (runs/eco_route.rst), after the ECO round's setup swaps; not a clean run |
+| Hold at FF at least +6 ps, both modes | +1.5 ps | +6.3 ps at FF in both modes (before the ECO round's crossing buffers: -9.6 ps in `shift`) | met in the release run; +2.0 ps at FF on the continued run of runs/eco_route.rst (missed) |
+| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed in the release run; 56.0 ps at SS on the continued run of runs/eco_route.rst (met there; `make clock-report` still fails, on 63.8 ps at FF) |
+| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed in the release run; 303.8 to 359.8 ps on the continued run of runs/eco_route.rst |
 | Every port register inside the sign-off's window with 10 ps to spare | 30.5 ps of 45.2 ps at SS | 34.5 ps at SS (10.7 ps to spare), 28.4 ps at TT, 25.8 ps at FF | met |
 | Clock pin slew at most 54 ps at TT | 57.5 ps | 39.6 ps | met |
 | At most 5,400 hold buffers, tree, global route and ECO | 7,266 (7,518 by `make hold-buffers` on a rebuild) | 4,704 + 15 in the ECO round = 4,719; on scan inputs 322 against 2,262 | met |
