@@ -346,26 +346,44 @@ routed database. It writes ``6_1_fill.odb``, times it from ``6_1_fill.spef``
 (FLW-0940) and, unless ``ECO_REPAIR`` is 0, makes only the edits that
 ``flow/eco_edits.tcl`` lists, each with its reason and the sign-off item that
 it serves. An edit names cells of one route, so the lists are empty until a
-route shows what it still needs. When the routed hold slack is below 6 ps
+route shows what it still needs. When the routed hold slack is below 10 ps
 (FLW-0946), the round adds hold buffers with the resizer's hold repair to
 that margin, on the routed parasitics and with every placed cell locked. A
 top that times the block flat reads hold inside it 4 to 6 ps worse than the
 block alone, and release 1.1's hold target of +6 ps at FF covers that. The
-margin was 8 ps until commit ``7554f2c``: a route that read +6.3 ps then got
-two hold buffers, and the reroute of their four nets walked the whole die in
-the router's first iteration, about an hour for a target already met
-(runs/release_trial.rst). The round also times the crossing between the ring
+repair times the new nets before they have wires, and in the clean run at
+``234700f`` their routed wires took back 4.1 ps of a 6 ps margin (hold +1.9 ps
+at FF after the reroute, runs/eco_route.rst), so the margin is the target
+plus 4 ps. It was 8 ps until commit ``7554f2c`` and 6 ps after: a route that
+read +6.3 ps then got two hold buffers, and the reroute of their four nets
+walked the whole die in the router's first iteration, about an hour for a
+target already met (runs/release_trial.rst); that reroute now runs in a
+process of its own. The round also times the crossing between the ring
 node and the register bank for hold, as the shift mode does, where one tester
 clock drives both: the functional constraints, and so every repair of the
 flow, leave that hold out, and on the release run's route the sign-off read
 -9.6 ps there in shift at FF (runs/release_run.rst). Release 1.0's 81 threshold-flavour swaps and
 three clock buffers named cells of its route (runs/closure_eco.rst,
 runs/closure_eco2.rst). Threshold-flavour swaps come first, on their own: the
-tree's last balance (flow/clock_balance.tcl with its wiring edits off), then,
-while setup at SS is below release 1.1's +10 ps, every low-threshold cell of
+tree's last balance (flow/clock_balance.tcl with its wiring edits off), then
+the same balance on the fast corner's arrivals (FLW-0909, FLW-0912 to
+FLW-0914), whose swaps are taken back, the last first, while they push the
+slow corner's spread over 58 ps or its latest sink over the ceiling: the
+project's clock report holds 60 ps at FF too, and the clean run at
+``234700f`` read 56.0 ps at SS but 63.8 ps at FF after the slow corner's
+balance alone. Then, while setup at SS is below release 1.1's +10 ps, every low-threshold cell of
 the worst path's data cells takes its super-low-threshold twin, a round that
-does not better the worst slack being taken back (FLW-0907, FLW-0908). Both
-keep footprint and pins, and the stage stops (FLW-0965) if the count of
+does not better the worst slack being taken back (FLW-0907, FLW-0908). Last,
+for power at TT, every super-low-threshold data cell whose worst setup slack
+at SS is at least 120 ps takes its low-threshold twin; the swaps are taken
+back along every path that they push below the setup target, and all of them
+if they add a slew or capacitance violation (FLW-0915 to FLW-0917). A slower
+cell can only lengthen the paths through it, so hold can only gain. On the
+clock tree stage's database of ``40eef4f``, with placement estimates, 25,350
+of 27,472 such cells qualified, worst setup at SS went from +11.2 to +10.1 ps,
+and the power that the timer reads at SS without activity fell from 399 to
+362 mW (leakage 3.76 to 2.39 mW); the sign-off's figure at TT on the workload
+decides. These swaps keep footprint and pins, and the stage stops (FLW-0965) if the count of
 nets with wires changes under them. New cells follow: the fill is removed,
 every placed cell is locked while the new ones are legalized inside the global
 router's incremental mode, and only the nets whose pins changed lose their

@@ -57,6 +57,137 @@ set ::eco_balance_ceiling 398.0
 set ::eco_balance_guard 3.0
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# The fast corner's spread of the same sinks
+# The balance above reads arrival_max_rise, which in this session, with both
+# corners loaded, is the slow corner's late arrival. The project's clock
+# report holds the same 60 ps at FF too, where it reads the late arrival in a
+# session of that corner alone, and the clean run at 234700f read 56.0 ps at
+# SS but 63.8 ps at FF after the slow corner's balance (runs/eco_route.rst): a
+# flavour swap moves a branch by a different share of its delay at each
+# corner. So after the slow corner's balance a second one balances the fast
+# corner's late arrivals (report_arrival -scene fast, whose max field is the
+# figure that the clock report reads; arrival_min_rise is the early one, on
+# other slews and derates) to the same window width, again by flavour alone.
+# Each of its calls is one round of flow/clock_balance.tcl; its swaps are
+# logged, and when the slow corner's spread then exceeds its limit or its
+# latest sink the ceiling, the swaps are taken back one at a time, the last
+# first, until the slow corner holds; a call that leaves the fast spread no
+# smaller is taken back whole, and the pass stops there.
+set ::eco_fast_calls 6
+set ::eco_slow_limit 58.0
+set ::eco_arrival_property arrival_max_rise
+# late rising arrival of a clock pin at the fast corner
+proc eco_fast_arrival {pin} {
+  # with_output_to_variable runs its body at the top level
+  set ::eco_report_pin $pin
+  with_output_to_variable text { report_arrival -scene fast $::eco_report_pin }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> value]} {
+    utl::error FLW 918 "no rising clk arrival at the fast corner for [get_full_name $pin]: $text"
+  }
+  return $value
+}
+proc eco_arrival {pin} {
+  if {$::eco_arrival_property eq "fast"} { return [eco_fast_arrival $pin] }
+  return [get_property $pin $::eco_arrival_property]
+}
+proc clock_balance::arrivals {arrival_name} {
+  variable tree_sinks
+  variable tree_root_cells
+  upvar $arrival_name arrival
+  array unset arrival
+  foreach root $tree_root_cells {
+    foreach pin $tree_sinks($root) {
+      if {![info exists arrival($pin)]} {
+        set arrival($pin) [eco_arrival [get_pins $pin]]
+      }
+    }
+  }
+  set values {}
+  foreach pin [array names arrival] { lappend values $arrival($pin) }
+  return $values
+}
+if {[info commands clock_balance::swap_unlogged] eq ""} {
+  rename clock_balance::swap clock_balance::swap_unlogged
+}
+proc clock_balance::swap {name to} {
+  if {[info exists ::eco_swap_log]} {
+    lappend ::eco_swap_log [list $name [get_property [get_cells $name] ref_name]]
+  }
+  clock_balance::swap_unlogged $name $to
+}
+# first and last arrival of the clk sinks, slow and fast
+proc eco_spans {} {
+  clock_balance::build_tree
+  set slow {}
+  set fast {}
+  foreach root $::clock_balance::tree_root_cells {
+    foreach name $::clock_balance::tree_sinks($root) {
+      if {[info exists seen($name)]} continue
+      set seen($name) 1
+      set pin [get_pins $name]
+      lappend slow [get_property $pin arrival_max_rise]
+      lappend fast [eco_fast_arrival $pin]
+    }
+  }
+  set slow [lsort -real $slow]
+  set fast [lsort -real $fast]
+  return [list [lindex $slow 0] [lindex $slow end] [lindex $fast 0] [lindex $fast end]]
+}
+# the slow corner holds when its spread is within the limit, or no wider than
+# before the call, and its latest sink within the ceiling
+proc eco_slow_holds {spans allowed} {
+  lassign $spans slow_low slow_high
+  return [expr {$slow_high - $slow_low <= $allowed && $slow_high <= $::eco_balance_ceiling}]
+}
+proc eco_take_back {log} {
+  # the log holds each swap with the master before it, in order
+  foreach entry [lreverse $log] {
+    lassign $entry name master
+    replace_cell [get_cells $name] $master
+  }
+}
+proc eco_balance_fast {} {
+  set spans [eco_spans]
+  lassign $spans slow_low slow_high fast_low fast_high
+  utl::info FLW 909 [format "fast corner before its balance: clk sinks at %.1f to %.1f ps (%.1f ps); slow corner %.1f to %.1f ps (%.1f ps)" \
+    $fast_low $fast_high [expr {$fast_high - $fast_low}] $slow_low $slow_high [expr {$slow_high - $slow_low}]]
+  for {set call 0} {$call < $::eco_fast_calls} {incr call} {
+    set fast_spread [expr {$fast_high - $fast_low}]
+    if {$fast_spread <= $::eco_balance_width} break
+    set allowed [expr {max($::eco_slow_limit, $slow_high - $slow_low)}]
+    set ::eco_swap_log {}
+    set ::eco_arrival_property fast
+    clock_balance::run $::eco_balance_width 1e6 $::eco_balance_guard 1 eco_balance_parasitics 0
+    set ::eco_arrival_property arrival_max_rise
+    set log $::eco_swap_log
+    unset ::eco_swap_log
+    if {[llength $log] == 0} break
+    set spans [eco_spans]
+    set kept [llength $log]
+    while {![eco_slow_holds $spans $allowed] && $kept > 0} {
+      incr kept -1
+      eco_take_back [list [lindex $log $kept]]
+      set spans [eco_spans]
+    }
+    lassign $spans slow_low slow_high new_low new_high
+    if {$kept == 0 || $new_high - $new_low >= $fast_spread} {
+      eco_take_back [lrange $log 0 [expr {$kept - 1}]]
+      utl::info FLW 912 [format "fast corner balance call %d: its %d swaps taken back (fast spread %.1f ps after them, slow corner %.1f ps)" \
+        $call [llength $log] [expr {$new_high - $new_low}] [expr {$slow_high - $slow_low}]]
+      break
+    }
+    set fast_low $new_low
+    set fast_high $new_high
+    utl::info FLW 913 [format "fast corner balance call %d: %d of %d swaps kept; fast corner %.1f to %.1f ps (%.1f ps), slow corner %.1f to %.1f ps (%.1f ps)" \
+      $call $kept [llength $log] $fast_low $fast_high [expr {$fast_high - $fast_low}] \
+      $slow_low $slow_high [expr {$slow_high - $slow_low}]]
+  }
+  set spans [eco_spans]
+  lassign $spans slow_low slow_high fast_low fast_high
+  utl::info FLW 914 [format "fast corner after its balance: clk sinks at %.1f to %.1f ps (%.1f ps); slow corner %.1f to %.1f ps (%.1f ps)" \
+    $fast_low $fast_high [expr {$fast_high - $fast_low}] $slow_low $slow_high [expr {$slow_high - $slow_low}]]
+}
+
 # Setup at SS to release 1.1's target of +10 ps, by threshold flavour alone.
 # On the worst path below the target, every low-threshold cell of the data
 # path (the launching register left out) that has a super-low-threshold twin
@@ -109,24 +240,109 @@ proc eco_setup_swaps {} {
     $swapped $start [expr {[sta::worst_slack_cmd max] * 1e12}] $::eco_setup_target]
 }
 
+# Power at TT to release 1.0's figure, by threshold flavour alone.
+# The clean run at 234700f read 77.693 mW at TT against release 1.0's
+# 77.518 mW (runs/eco_route.rst); its leakage was 1.17 mW, most of it in the
+# super-low-threshold cells (20% of the cells). A super-low-threshold data
+# cell whose worst setup slack at SS is above the floor below takes its
+# low-threshold twin. A slower cell only lengthens the paths through it, so
+# hold can only gain. The swaps are then taken back, path by path, from every
+# endpoint whose setup slack they took below the round's setup target (or
+# below the slack it had before, when that was less), and all of them when
+# they add a slew or capacitance violation. Cells of the clock tree, clock
+# gates, registers and latches are left as they are.
+set ::eco_power_floor 120.0
+set ::eco_power_rounds 30
+proc eco_power_swaps {} {
+  set tree {}
+  clock_balance::build_tree
+  foreach name [array names ::clock_balance::tree_children] { dict set tree $name 1 }
+  set start [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set floor [expr {min($start, $::eco_setup_target)}]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set candidates 0
+  set swapped {}
+  foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_SL$} $master -> base]} continue
+    if {[regexp {^(SDF|DFF|ICG|DLL|DHL|TAP|FILL|DECAP)} $master]} continue
+    set name [get_full_name $cell]
+    if {[dict exists $tree $name]} continue
+    incr candidates
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    if {$worst < $::eco_power_floor} continue
+    if {[llength [get_lib_cells -quiet */${base}_L]] == 0} continue
+    lappend swapped [list $name $master ${base}_L]
+  }
+  foreach change $swapped {
+    replace_cell [get_cells [lindex $change 0]] [lindex $change 2]
+  }
+  set kept [dict create]
+  foreach change $swapped { dict set kept [lindex $change 0] [lindex $change 1] }
+  set first [llength $swapped]
+  # setup: the swapped cells of each failing path go back
+  for {set round 0} {$round < $::eco_power_rounds} {incr round} {
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$worst >= $floor} break
+    set back 0
+    set undo {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $floor] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 0} continue
+        set name [get_full_name $cell]
+        if {[dict exists $kept $name]} {
+          lappend undo [list $name [dict get $kept $name]]
+          dict unset kept $name
+          incr back
+        }
+      }
+    }
+    foreach entry $undo { replace_cell [get_cells [lindex $entry 0]] [lindex $entry 1] }
+    utl::info FLW 915 [format "power swaps, round %d: worst setup slack %.1f ps (floor %.1f ps), %d cells taken back" \
+      $round $worst $floor $back]
+    if {$back == 0} break
+  }
+  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  if {$worst < $floor || [sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $caps} {
+    dict for {name master} $kept { replace_cell [get_cells $name] $master }
+    utl::info FLW 916 [format "power swaps taken back whole: worst setup slack %.1f ps (floor %.1f ps), %d slew and %d capacitance violations (before: %d and %d)" \
+      $worst $floor [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $slews $caps]
+    set kept [dict create]
+  }
+  utl::info FLW 917 [format "power swaps: %d of %d super-low-threshold data cells had %.0f ps of setup slack at SS; %d kept at the low threshold; worst setup slack %.1f to %.1f ps" \
+    $first $candidates $::eco_power_floor [dict size $kept] $start [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 proc eco_swaps {} {
   proc eco_balance_parasitics {} {}
   clock_balance::run $::eco_balance_width $::eco_balance_ceiling $::eco_balance_guard 10 eco_balance_parasitics 0
+  eco_balance_fast
   eco_setup_swaps
+  eco_power_swaps
   eco_hold_decision
 }
 
 # Hold at FF to the block's margin, on the routed parasitics
 # A top that times the block flat reads hold inside it 4 to 6 ps worse than
-# the block alone; release 1.1's hold target of +6 ps at FF covers that, and
-# the round's margin is that target. With 8 ps, a route that read +6.3 ps got
-# two hold buffers, and the reroute of their four nets walked the whole die
-# in the router's first iteration (30% in 12 min, runs/release_trial.rst),
-# about an hour for 1.7 ps above a met target. The repair adds hold buffers
-# only where the routed timing misses the margin, and only when it does. It
-# runs with every placed cell locked, so the buffers are the only cells that
-# move.
-set ::eco_hold_margin 6.0
+# the block alone; release 1.1's hold target of +6 ps at FF covers that. The
+# repair adds hold buffers only where the routed timing misses the margin,
+# and only when it does, with every placed cell locked, so the buffers are
+# the only cells that move. It times the new nets before they have wires: in
+# the clean run at 234700f (runs/eco_route.rst) it placed 14 buffers for the
+# 6 ps target, and their routed wires took 4.1 ps back (hold +1.9 ps at FF
+# after the reroute). The margin is therefore the target plus 4 ps. (With
+# 8 ps on an earlier route that read +6.3 ps, two buffers' reroute walked the
+# whole die in the router's first iteration, runs/release_trial.rst; the
+# route now runs in its own process and that cost is the route's, not an
+# edit's.)
+set ::eco_hold_margin 10.0
 
 # In the shift mode one tester clock drives clk and ring_clk, so the capture
 # paths between the ring node and the register bank have a hold check there.
