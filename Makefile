@@ -116,12 +116,16 @@ $(ROUTED): $(GLOBAL_ROUTED) $(SUMS)/drt.sum
 	$(ORFS_BACK_END) NUM_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO round on the routed database runs in the density-fill step and
-# writes its result as 6_1_fill. Its detailed route takes the route's threads.
+# writes its result as 6_1_fill. Its detailed route takes the route's threads
+# and runs in a process of its own, which alone gets jemalloc: the round's
+# own session, which swaps cells and times them, stopped on signal 11 under
+# jemalloc at 12 threads in four sessions of four on one database, and ran
+# through without it at 12 and at 6 threads (runs/release_run_11.rst).
 ECO_DONE = $(RESULTS)/6_1_fill.odb
 eco: $(ECO_DONE)
 $(ECO_DONE): $(ROUTED) $(SUMS)/eco.sum
 	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
-	$(ORFS_BACK_END) NUM_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC) POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl do-6_1_fill do-6_1_fill.sdc
+	$(ORFS_BACK_END) NUM_CORES=$(ROUTE_CORES) ECO_ROUTE_PRELOAD=$(JEMALLOC) POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl do-6_1_fill do-6_1_fill.sdc
 
 FINAL = $(RESULTS)/6_final.odb
 finish: $(FINAL)

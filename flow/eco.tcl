@@ -236,8 +236,13 @@ if {$::eco_new_cells} {
     orfs_write_db $placed_db
     file delete $route_log
     set ::env(ECO_ROUTE_DB) $placed_db
+    # the route process alone runs with jemalloc (ECO_ROUTE_PRELOAD, from
+    # the Makefile): this session, which swaps cells and times them, stopped
+    # on signal 11 under it at 12 threads (runs/release_run_11.rst)
+    if {[info exists ::env(ECO_ROUTE_PRELOAD)]} { set ::env(LD_PRELOAD) $::env(ECO_ROUTE_PRELOAD) }
     set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
       -exit [file join $::flow_dir eco.tcl] >@ stdout 2>@ stderr} message]
+    unset -nocomplain ::env(LD_PRELOAD)
     unset ::env(ECO_ROUTE_DB)
     if {!$failed} break
     set found 0
