@@ -55,6 +55,9 @@ eco_route                  (trial)     ECO round, scratch      +7.0         --  
 eco_route                  234700f     global route            -10.9        --             10.0      0         --        clean run from an empty folder: grt database byte for byte that of aff70ea
 eco_route                  234700f     detailed route          +2.4         --             -1.0      --        0         1 h 43 min 36 s at 12 threads, 40,435,160 KB peak resident
 eco_route                  676c432     ECO round               +15.4        --             +1.9      --        0         10 setup swaps, 14 hold buffers; attempt 3 routed, process failed on its last line
+release_run_11             40eef4f     detailed route          +2.4         --             -1.0      --        0         empty folder to route 3 h 21 min; route 1 h 47 min at 12 threads, peak 39,490 MB
+release_run_11             fd11e87     ECO round               +15.4        --             --        --        --        fast-corner balance 63.7 to 62.6 ps; signal 11 after the setup swaps (jemalloc, 12 threads)
+release_run_11             af29274     ECO round               +15.4        --             +3.5      --        0         16 hold buffers, 188 nets; 25,422 power swaps; attempt 3 routed (DRT-1231 twice), 2 h 9 min
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst.

@@ -58,3 +58,29 @@ the same, power swaps at one thread             12       yes       signal 11 in 
 Every session under jemalloc at 12 threads stopped, at different places; none without it did. The sessions that ran through gave the same figures (25,422 of 27,531 cells swapped, setup +15.4 ps at SS, hold +0.8 ps at FF, no slew or capacitance violation). So the round's own session now runs with the C library's allocator, and only its route process gets jemalloc (``ECO_ROUTE_PRELOAD``, ``af29274``). The cause inside the tool was not looked for.
 
 ``make signoff RECORD=1`` was started again at ``af29274`` at 19:20 on the same build folder; the content sums redid only the ECO round (``eco.sum changed``) and what follows it.
+
+The ECO round at af29274
+------------------------
+
+The round's session ran through. From its log (``6_1_fill.log``)::
+
+  [INFO FLW-0940] routed: worst setup slack 2.4 ps, worst hold slack -1.0 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0914] fast corner after its balance: clk sinks at 190.0 to 252.6 ps (62.6 ps); slow corner 303.8 to 359.4 ps (55.6 ps)
+  [INFO FLW-0907] setup swaps: 10 cells to the super-low threshold, worst setup slack 7.0 to 15.4 ps (target 10.0 ps)
+  [INFO FLW-0917] power swaps: 25422 of 27531 super-low-threshold data cells had 120 ps of setup slack at SS; 25422 kept at the low threshold; worst setup slack 15.4 to 15.4 ps
+  [INFO FLW-0946] routed hold slack 0.8 ps against a margin of 10.0 ps: hold repair
+  [INFO RSZ-0032] Inserted 16 hold buffers.
+  [INFO FLW-0942] 188 nets rerouted: ...
+  [WARNING FLW-0971] ECO route, attempt 1: no access point at u_chest/g_accumulate\[2\].g_slot\[0\].value\[26\]$_DFF_P_/SE, so net10815 is routed again
+  [WARNING FLW-0971] ECO route, attempt 2: no access point at u_lane\[3\].u_lane/offset_rank2\[5\]$_DFF_P_/SE, so net11247 is routed again
+  [INFO FLW-0969] ECO route: no marker left
+  [INFO FLW-0943] after the ECO: worst setup slack 15.4 ps, worst hold slack 3.5 ps, 0 slew and 0 capacitance violations
+
+The route process stopped on the same two pins as in runs/eco_route.rst, in the same order; the third attempt's iterations left 214, 10, 11 and 0 markers in 1 h 2 min, with the router at 39,079 MB at its peak by its own count. The whole round took 7,765 s (2 h 9 min).
+
+Against the targets, on the round's own timing of the routed parasitics:
+
+- Hold at FF +3.5 ps, against +6 ps: missed. The 10 ps margin was met by the repair on wireless new nets, and their routed wires took 6.5 ps back (4.1 ps of 6 ps in the run before). Whether the worst endpoint after the round is one that the repair buffered was not read.
+- ``clk`` spread at FF 62.6 ps by the round's reading, against the 60 ps that ``make clock-report`` holds there: missed after three attempts (README, open items). At SS 55.6 ps and at most 359.4 ps: met.
+- Setup at SS +15.4 ps: met. The power swaps changed no setup figure (the worst path holds no cell with 120 ps of slack).
+- Power: the 25,422 swaps leave about 2,100 super-low-threshold data cells; the sign-off's power figure at TT decides.

@@ -123,8 +123,12 @@ Balance at the global route (runs/clock_balance.rst). The placement estimate on 
 
 Clean run and the ECO route (runs/eco_route.rst). `make signoff RECORD=1` started at `234700f` from an empty build folder reproduced `aff70ea`'s global route byte for byte and routed in 1 h 43 min 36 s (0 markers, 40,435,160 KB peak resident). Before it reached its ECO round, that round was changed twice, in files that no earlier stage reads: its route now runs in an openroad process of its own, and on the router's DRT-1231 stop (no access point for an untouched scan-enable pin) the round takes that pin's net's wires and starts a new route process from its intact database (`159611e`); the in-session retry had routed from nothing, since the failed route had left the session without wires. And setup swaps after the flavour balance take the worst path's data cells to the super-low threshold while setup at SS is below +10 ps (`676c432`). In the run: 7 balance swaps, 10 setup swaps (setup +7.0 to +15.4 ps), 14 hold buffers; the route stopped on DRT-1231 twice, on two different pins, and the third attempt routed to no marker (router peak 39,090 MB). The route process then failed on its own last line (a `return` outside a procedure, now `exit 0`, `75659b0`), after writing and timing the database: setup +15.4 ps at SS, hold +1.9 ps at FF. The run was continued by hand from that database to the final report, the GDS and the sign-off, without `RECORD`; the record says how, and it is not the clean run that release 1.1 needs.
 
+Release run at `40eef4f` and `af29274` (runs/release_run_11.rst). The machine had been replaced, so `make signoff RECORD=1` started at `40eef4f` from an empty build folder and reached the routed database in 3 h 21 min (route 1 h 47 min at 12 threads, 0 markers, router peak 39,490 MB). Before its ECO round began, the round was changed for three missed targets (`fd11e87`, in files that no earlier stage reads): a hold margin of 10 ps, a flavour balance of the fast corner after the slow one, and power swaps of super-low-threshold data cells with 120 ps of setup slack at SS to the low threshold. The round's session then stopped on signal 11; five scratch sessions on the run's database showed that every session under jemalloc at 12 threads stops and none without it does, so only the round's route process keeps jemalloc now (`af29274`), and the run went on from the same folder, where the content sums redid only the ECO round. On the routed parasitics the round read: fast-corner `clk` spread 63.7 to 62.6 ps (flavour swaps alone gain no more; slow corner 55.6 ps), setup +15.4 ps at SS after 10 setup swaps, 25,422 of 27,531 super-low-threshold data cells swapped to the low threshold with setup unchanged at +15.4 ps, hold +0.8 ps at FF before 16 hold buffers (188 nets rerouted). Its route process stopped on DRT-1231 on the same two scan-enable pins as in runs/eco_route.rst, and the third attempt was Its route process stopped on DRT-1231 on the same two scan-enable pins as in runs/eco_route.rst, and the third attempt routed to no marker (214, 10, 11 and 0 markers by iteration, 1 h 2 min, router peak 39,079 MB by its count). The round took 2 h 9 min (7,765 s). After it: setup +15.4 ps at SS and hold +3.5 ps at FF on the routed parasitics (FLW-0943), against +1.9 ps with the 6 ps margin: the routed wires of the new nets took 6.5 ps of the 10 ps margin back, so the hold target of +6 ps is still missed on the round's own timing. The final report, the GDS and the sign-off were started after it; what they gave is in runs/release_run_11.rst.
+
 Known against the targets:
 
+- `make clock-report` at FF: the check holds 60 ps at both corners, and the routed `clk` registers spread over 63.7 ps at FF where SS reads 55.9 ps. Three attempts: the balance at the global route (SS), the ECO round's flavour balance on the routed parasitics (SS, 62.4 to 55.9 ps) and its fast-corner balance (63.7 to 62.6 ps at FF, runs/release_run_11.rst). Flavour swaps keep every wire, and the late fast-corner sinks sit under cells whose other sinks are early; a delay buffer or a move would need the clock nets rerouted. The check is an own check, not one of the sign-off command's, so it has no row in signoff/pending; the target itself (60 ps at SS) is met on the routed database.
+- The ECO route stops on DRT-1231 at the same two scan-enable pins (`u_chest/g_accumulate[2].g_slot[0].value[26]` and `u_lane[3].u_lane/offset_rank2[5]`) in every run on this route, and each stop costs a whole first pass (runs/eco_route.rst, runs/release_run_11.rst). The cause of the access-point difference between the route and the ECO sessions was not found.
 - Clock skew and insertion. The tree was balanced, trimmed and judged on the placement estimate, with clock wires at M5's resistance (runs/tree_plan.rst), and had not been read on a routed database before the release run. Routed, every leaf of the ungated register tree arrives 20 to 35 ps earlier and the gated branches 40 to 59 ps later than estimated: the upper nets of the gate tree and the nets into the clock gates each take about 20 ps of wire delay, which the estimate does not see (runs/release_run.rst). Next: balance and trim the tree on global-route or routed parasitics of its nets. Threshold-flavour swaps on the late branches, the only edit that needs no reroute, would not reach 60 ps by the estimate of the trunk's swap.
 - Setup at SS stays short of +10 ps after three settings: +8.4 ps with no margin (trimmed tree), unfinished with a margin of 10 ps at the global route too (its hold repair ran long), and +9.1 ps with the margin after the tree only. What limits it is the placement of the `u_chest` word-pair registers, spread over up to 154 um, which only the global route's wires show (runs/release_trial.rst). It is not on signoff/pending, since the sign-off's slack check passes at its own limit of 0 and a pending row on a passing check fails the run.
 - Shift-mode hold between the ring node and the register bank: the flow's repairs read the functional constraints, which leave that crossing's hold out, and the routed tree clocks the register bank 51 ps after the ring node at FF (runs/release_run.rst). The ECO round now times those paths for hold too.
