@@ -84,3 +84,8 @@ Against the targets, on the round's own timing of the routed parasitics:
 - ``clk`` spread at FF 62.6 ps by the round's reading, against the 60 ps that ``make clock-report`` holds there: missed after three attempts (README, open items). At SS 55.6 ps and at most 359.4 ps: met.
 - Setup at SS +15.4 ps: met. The power swaps changed no setup figure (the worst path holds no cell with 120 ps of slack).
 - Power: the 25,422 swaps leave about 2,100 super-low-threshold data cells; the sign-off's power figure at TT decides.
+
+The final database
+------------------
+
+The final report and the GDS followed the round (``6_final.odb``, 21:40). runs/release_run_11_routed.png is the final report's routing picture of it (``final_routing.webp.png``, scaled to 1,400 pixels wide by ImageMagick).
