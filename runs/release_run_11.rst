@@ -89,3 +89,21 @@ The final database
 ------------------
 
 The final report and the GDS followed the round (``6_final.odb``, 21:40). runs/release_run_11_routed.png is the final report's routing picture of it (``final_routing.webp.png``, scaled to 1,400 pixels wide by ImageMagick).
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` at ``af29274`` went on from the final database to its verdict at 22:27 UTC (the sign-off command and the own checks side by side, 2,787 s)::
+
+    SIGNOFF PASS sanok_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  clock-report  build/signoff/own_clock-report.log
+    sign-off command exit 0, own checks exit 2
+
+The record (runs/signoff.csv, written by ``--record``): setup +13.0 ps (0.013027 ns, release 1.0 +14.3), hold +7.4 ps at FF (0.007409 ns, in both modes by the sign-off's own reports; release 1.0 +1.5), power 76.428 mW at TT on the workload test (release 1.0 77.518 mW), cell area 20,401.7 um2 (release 1.0 20,584), wire length 869,624 um. Every own check passed but ``make clock-report``, which read at SS::
+
+    SS clk: 17947 sinks, insertion 303.8 to 364.6 ps (mean 333.5, limit 400), skew 60.9 ps (limit 60) FAIL
+    SS ring_clk: 236 sinks, insertion 346.6 to 356.9 ps (mean 350.2, limit 400), skew 10.3 ps (limit 60) PASS
+
+and stopped there, so FF was not read. The ECO round had read the slow corner at 303.8 to 359.4 ps before its reroute; the latest sink moved 5.2 ps later between that reading and the final database. Which sink and why (the reroute's search and repair touching clock wires, or a cell that the power swaps reached on a clock path) was not read. ``make vt-share``: SLVT 2.1% (2,954 of 141,100 cells; 20.1% before). ``make report-paths``: stall +117.5 ps, broadcast +70.6 ps from and +364.4 ps to the lane registers. The sign-off's routing check notes that nets with a non-default rule were held to the LEF's spacing; ``make clock-rule`` passed.
+
+Against release 1.1's targets: setup, hold, power, SLVT share, insertion (364.6 ps) and the router's peak (39,490 MB in the route, 39,079 MB in the ECO route) met; ``clk`` skew at SS missed by 0.9 ps; hold buffers by pin kind, clock slew at TT, the port windows beyond the sign-off's ``clocks`` check (16 of 16 passed) and the clock network's share of the power were not read; ``make views`` was not run. The run is not one clean run: it went from the empty folder to the route at ``40eef4f``, and the ECO round, changed twice on the way, ran at ``af29274`` on the same folder.

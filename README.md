@@ -123,7 +123,7 @@ Balance at the global route (runs/clock_balance.rst). The placement estimate on 
 
 Clean run and the ECO route (runs/eco_route.rst). `make signoff RECORD=1` started at `234700f` from an empty build folder reproduced `aff70ea`'s global route byte for byte and routed in 1 h 43 min 36 s (0 markers, 40,435,160 KB peak resident). Before it reached its ECO round, that round was changed twice, in files that no earlier stage reads: its route now runs in an openroad process of its own, and on the router's DRT-1231 stop (no access point for an untouched scan-enable pin) the round takes that pin's net's wires and starts a new route process from its intact database (`159611e`); the in-session retry had routed from nothing, since the failed route had left the session without wires. And setup swaps after the flavour balance take the worst path's data cells to the super-low threshold while setup at SS is below +10 ps (`676c432`). In the run: 7 balance swaps, 10 setup swaps (setup +7.0 to +15.4 ps), 14 hold buffers; the route stopped on DRT-1231 twice, on two different pins, and the third attempt routed to no marker (router peak 39,090 MB). The route process then failed on its own last line (a `return` outside a procedure, now `exit 0`, `75659b0`), after writing and timing the database: setup +15.4 ps at SS, hold +1.9 ps at FF. The run was continued by hand from that database to the final report, the GDS and the sign-off, without `RECORD`; the record says how, and it is not the clean run that release 1.1 needs.
 
-Release run at `40eef4f` and `af29274` (runs/release_run_11.rst). The machine had been replaced, so `make signoff RECORD=1` started at `40eef4f` from an empty build folder and reached the routed database in 3 h 21 min (route 1 h 47 min at 12 threads, 0 markers, router peak 39,490 MB). Before its ECO round began, the round was changed for three missed targets (`fd11e87`, in files that no earlier stage reads): a hold margin of 10 ps, a flavour balance of the fast corner after the slow one, and power swaps of super-low-threshold data cells with 120 ps of setup slack at SS to the low threshold. The round's session then stopped on signal 11; five scratch sessions on the run's database showed that every session under jemalloc at 12 threads stops and none without it does, so only the round's route process keeps jemalloc now (`af29274`), and the run went on from the same folder, where the content sums redid only the ECO round. On the routed parasitics the round read: fast-corner `clk` spread 63.7 to 62.6 ps (flavour swaps alone gain no more; slow corner 55.6 ps), setup +15.4 ps at SS after 10 setup swaps, 25,422 of 27,531 super-low-threshold data cells swapped to the low threshold with setup unchanged at +15.4 ps, hold +0.8 ps at FF before 16 hold buffers (188 nets rerouted). Its route process stopped on DRT-1231 on the same two scan-enable pins as in runs/eco_route.rst, and the third attempt was Its route process stopped on DRT-1231 on the same two scan-enable pins as in runs/eco_route.rst, and the third attempt routed to no marker (214, 10, 11 and 0 markers by iteration, 1 h 2 min, router peak 39,079 MB by its count). The round took 2 h 9 min (7,765 s). After it: setup +15.4 ps at SS and hold +3.5 ps at FF on the routed parasitics (FLW-0943), against +1.9 ps with the 6 ps margin: the routed wires of the new nets took 6.5 ps of the 10 ps margin back, so the hold target of +6 ps is still missed on the round's own timing. The final report, the GDS and the sign-off were started after it; what they gave is in runs/release_run_11.rst.
+Release run at `40eef4f` and `af29274` (runs/release_run_11.rst). The machine had been replaced, so `make signoff RECORD=1` started at `40eef4f` from an empty build folder and reached the routed database in 3 h 21 min (route 1 h 47 min at 12 threads, 0 markers, router peak 39,490 MB). Before its ECO round began, the round was changed for three missed targets (`fd11e87`, in files that no earlier stage reads): a hold margin of 10 ps, a flavour balance of the fast corner after the slow one, and power swaps of super-low-threshold data cells with 120 ps of setup slack at SS to the low threshold. The round's session then stopped on signal 11; five scratch sessions on the run's database showed that every session under jemalloc at 12 threads stops and none without it does, so only the round's route process keeps jemalloc now (`af29274`), and the run went on from the same folder, where the content sums redid only the ECO round. On the routed parasitics the round read: fast-corner `clk` spread 63.7 to 62.6 ps (flavour swaps alone gain no more; slow corner 55.6 ps), setup +15.4 ps at SS after 10 setup swaps, 25,422 of 27,531 super-low-threshold data cells swapped to the low threshold with setup unchanged at +15.4 ps, hold +0.8 ps at FF before 16 hold buffers (188 nets rerouted). Its route process stopped on DRT-1231 on the same two scan-enable pins as in runs/eco_route.rst, and the third attempt was Its route process stopped on DRT-1231 on the same two scan-enable pins as in runs/eco_route.rst, and the third attempt routed to no marker (214, 10, 11 and 0 markers by iteration, 1 h 2 min, router peak 39,079 MB by its count). The round took 2 h 9 min (7,765 s). After it: setup +15.4 ps at SS and hold +3.5 ps at FF on the routed parasitics (FLW-0943), against +1.9 ps with the 6 ps margin: the routed wires of the new nets took 6.5 ps of the 10 ps margin back, so the hold target of +6 ps is still missed on the round's own timing. The final report, the GDS and the sign-off followed: `SIGNOFF PASS` (28 checks passed), setup +13.0 ps at SS, hold +7.4 ps at FF in both modes, power 76.428 mW at TT (release 1.0: 77.518 mW), SLVT 2.1%, cell area 20,401.7 um2 (runs/signoff.csv). Every own check passed but `make clock-report`: `clk` skew 60.9 ps at SS (303.8 to 364.6 ps), 0.9 ps over the target, after the round's own reading of 55.6 ps before its reroute; the cause was not read. Release 1.1 is therefore still not done; the build folder with this final database was kept.
 
 Known against the targets:
 
