@@ -102,17 +102,17 @@ Release 1.1 is to keep release 1.0's function and limits and to give the block a
 
 | Target of release 1.1 | Release 1.0 (`3c69835`) | Release run: stages to the route at `7554f2c`, ECO round on at `5728b87` | Status |
 |---|---|---|---|
-| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below; +15.4 ps at SS by the sign-off on the run continued by hand from `234700f`/`676c432` (runs/eco_route.rst), after the ECO round's setup swaps; not a clean run |
-| Hold at FF at least +6 ps, both modes | +1.5 ps | +6.3 ps at FF in both modes (before the ECO round's crossing buffers: -9.6 ps in `shift`) | met in the release run; +2.0 ps at FF on the continued run of runs/eco_route.rst (missed) |
-| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed in the release run; 56.0 ps at SS on the continued run of runs/eco_route.rst (met there; `make clock-report` still fails, on 63.8 ps at FF) |
-| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed in the release run; 303.8 to 359.8 ps on the continued run of runs/eco_route.rst |
+| Setup at SS at least +10 ps, both modes | +14.3 ps | +9.2 ps at SS in `func`, +401.6 ps in `shift` | missed after three settings (+8.4 ps, unfinished, +9.1 ps): below; +15.4 ps at SS by the sign-off on the run continued by hand from `234700f`/`676c432` (runs/eco_route.rst), after the ECO round's setup swaps; not a clean run; +13.0 ps by the sign-off at `af29274` (runs/release_run_11.rst, met) |
+| Hold at FF at least +6 ps, both modes | +1.5 ps | +6.3 ps at FF in both modes (before the ECO round's crossing buffers: -9.6 ps in `shift`) | met in the release run; +2.0 ps at FF on the continued run of runs/eco_route.rst (missed); +7.4 ps at FF in both modes by the sign-off at `af29274` (runs/release_run_11.rst, met) |
+| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 117.4 ps on the routed database; 50.0 ps on the tree's placement estimate; the sign-off's own figure 108.8 ps | missed in the release run; 56.0 ps at SS on the continued run of runs/eco_route.rst (met there; `make clock-report` still fails, on 63.8 ps at FF); 60.9 ps at SS at `af29274` (runs/release_run_11.rst, missed by 0.9 ps) |
+| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 313.6 to 431.0 ps routed (337.1 to 387.1 ps estimated) | missed in the release run; 303.8 to 359.8 ps on the continued run of runs/eco_route.rst; 303.8 to 364.6 ps at `af29274` (met) |
 | Every port register inside the sign-off's window with 10 ps to spare | 30.5 ps of 45.2 ps at SS | 34.5 ps at SS (10.7 ps to spare), 28.4 ps at TT, 25.8 ps at FF | met |
 | Clock pin slew at most 54 ps at TT | 57.5 ps | 39.6 ps | met |
 | At most 5,400 hold buffers, tree, global route and ECO | 7,266 (7,518 by `make hold-buffers` on a rebuild) | 4,704 + 15 in the ECO round = 4,719; on scan inputs 322 against 2,262 | met |
 | Clock tree nets all on their routing rule, ECO included; a check that fails once | rule taken off 719 nets | `clock_tree` rule on all 1,049 tree nets of the final database (`make clock-rule`; `make clock-rule-fails` fails as it must) | met |
-| Power at TT on the workload test at most 77.5 mW, clock share before and after | 77.518 mW; clock share not reported then | 77.523 mW; clock network 13.40 mW (17.3%). By one method on both trees (`make clock-power`, every gate open): 28.27 mW for release 1.0's tree, 29.34 mW for release 1.1's | equal at the target's 77.5 mW; 4 uW above release 1.0's 77.518 mW at full precision |
+| Power at TT on the workload test at most 77.5 mW, clock share before and after | 77.518 mW; clock share not reported then | 77.523 mW; clock network 13.40 mW (17.3%). By one method on both trees (`make clock-power`, every gate open): 28.27 mW for release 1.0's tree, 29.34 mW for release 1.1's | equal at the target's 77.5 mW; 4 uW above release 1.0's 77.518 mW at full precision; 76.428 mW at `af29274` after the ECO round's power swaps (runs/release_run_11.rst, met; clock share not read) |
 | Cells and cell area before and after | 143,699 cells, 20,584 um2 | 141,045 cells by `make vt-share` (142,181 placed by the sign-off's count), 20,394 um2 of cell area | reported |
-| SLVT share at most 28% | 19.6% | 20.1% (28,326 of 141,045 cells) | met |
+| SLVT share at most 28% | 19.6% | 20.1% (28,326 of 141,045 cells) | met; 2.1% (2,954 of 141,100) at `af29274` |
 | IR drop at most 3% a rail | 1.48% | 1.48% (10.4 mV), the worse rail | met |
 | Die unchanged at 305.9 x 152.9 um | 305.9 x 152.9 um | 305.9 x 152.9 um | met |
 | Stall and broadcast lines in every run record | -- | final database: stall +130.1 ps, broadcast +75.5 ps from and +366.3 ps to the lane registers; global route of the trial: +71.4, +75.2 and +334.5 ps | reported |
