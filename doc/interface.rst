@@ -51,7 +51,7 @@ Bits                  Content
 
 The elements of one OFDM symbol arrive in subcarrier order, starting at the lowest subcarrier of the band, ``12 * N_RB`` beats in all, and ``elem_tlast`` marks the last one. A subframe has 14 symbols (normal cyclic prefix). The first beat of each subframe carries ``elem_tuser[0] = 1``, the subframe number in ``elem_tuser[4:1]`` (0 to 9) and the system frame number in ``elem_tuser[14:5]`` (0 to 1023). On every other beat ``elem_tuser`` is ignored. After a reset the block ignores beats until the first beat with ``elem_tuser[0] = 1``. A symbol with more or fewer beats than ``12 * N_RB`` is taken as it comes: positions are counted from the start of the symbol, and ``elem_tlast`` always ends it.
 
-``elem_tready`` is registered. It is low while the ``clk`` domain is in reset and while the selected-element FIFO is too full to take the beats that may already be on their way. The input never drops an accepted beat.
+``elem_tready`` is registered. It is low from at most four ``clk`` edges after ``rst_n`` falls until the reset has ended, and while the selected-element FIFO is too full to take the beats that may already be on their way. The input never drops an accepted beat.
 
 LLR bus
 -------
@@ -61,7 +61,7 @@ LLR bus
 Report stream
 -------------
 
-The report port is an AXI4-Stream master of 64-bit words. A report has one or two words, and ``rpt_tlast`` marks its last word. ``rpt_tdata``, ``rpt_tvalid`` and ``rpt_tlast`` come from a two-entry output stage and stay stable while ``rpt_tvalid`` is high and ``rpt_tready`` is low. ``rpt_tready`` may be held low for any time. The search engine then stalls, and the element input fills and lowers ``elem_tready``.
+The report port is an AXI4-Stream master of 64-bit words. A report has one or two words, and ``rpt_tlast`` marks its last word. ``rpt_tdata``, ``rpt_tvalid`` and ``rpt_tlast`` come from a two-entry output stage and stay stable while ``rpt_tvalid`` is high and ``rpt_tready`` is low. ``rpt_tready`` may be held low for any time. The search engine then stalls, and the element input fills and lowers ``elem_tready``. The stream is reset only by both resets together. A reset of the ``clk`` domain alone is not a reset of the stream, whose sink keeps running.
 
 A periodic report is one word. An aperiodic report is two words. Word 0 of either:
 
@@ -74,7 +74,7 @@ Bits           Content
 ``[9:4]``      Wideband hypothesis (0 to 47)
 ``[11:10]``    Wideband co-phase (0 to 3 for rank 1, 0 or 1 for rank 2)
 ``[15:12]``    Wideband CQI (0 to 15)
-``[31:16]``    ``SUBFRAME`` value of the subframe start at which the later of the two measured occasions was taken
+``[31:16]``    ``SUBFRAME`` value of the subframe start at which the later of the two measured occasions was taken, counting that start (1 for the first start after a reset)
 ``[47:32]``    Wideband metric of the chosen hypothesis, signed
 ``[52:48]``    Number of subbands searched
 ``[63:53]``    Zero
@@ -116,7 +116,7 @@ A frame whose destination is not this node is forwarded unchanged, with one cycl
 
 The node starts a response only when its forwarding buffer is empty and ``ring_in_valid`` is low, so a response is never cut and no forwarded frame loses a word. While the response is sent, arriving words wait in the forwarding buffer, which holds four words. The buffer empties again by leaving out idle cycles beyond the one that must separate two frames. Frames may therefore arrive back to back with one idle cycle at any time.
 
-On a ring without other traffic an access takes at most 12 ring cycles from the last word of the request to the first word of its response. Frames passing through the node can delay the response further, because it waits for the forwarding buffer to empty. A request that arrives while an earlier access of this node is outstanding, or while its response has not been sent, is answered with a busy error response. The node holds one busy response. A further request in that time is removed from the ring without a response. Accesses to this node that start at least 16 ring cycles after the last word of the previous response never meet either case. The ring clock is asynchronous to ``clk``, and the block works at any ratio of the two frequencies. The bounds in ring cycles given here, 12 to a response and 16 of spacing, hold at 122.88 MHz against 1105.92 MHz. With a faster ring clock they take more ring cycles.
+On a ring without other traffic a register access takes at most 12 ring cycles from the last word of the request to the first word of its response. Frames passing through the node can delay the response further, because it waits for the forwarding buffer to empty. A request that arrives while an earlier access of this node is outstanding, or before the last word of its response has been sent, is answered with a busy error response. The node holds one busy response. A further request while that busy response is unsent is removed from the ring without a response. Accesses to this node that start at least 16 ring cycles after the last word of the previous response never meet either case. The ring clock is asynchronous to ``clk``, and the block works at any ratio of the two frequencies. The bounds in ring cycles given here, 12 to a response and 16 of spacing, hold at 122.88 MHz against 1105.92 MHz. With a faster ring clock they take more ring cycles.
 
 After its own reset the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for one cycle, so the tail of a frame that the reset cut is never taken as a frame. ``ring_out_valid`` is low during the ring reset, from at most four ``ring_clk`` edges after ``ring_rst_n`` falls, which is the reset synchronizer's delay, until the reset has ended. A request that starts in the first ring cycle after the reset is answered.
 
@@ -135,7 +135,7 @@ Address    Name              Type  Reset    Content
 0x0002     ``SB_SIZE``       RW    8        ``[3:0]`` resource blocks per subband, 1 to 8
 0x0003     ``NUM_SB``        RO    13       ``[4:0]`` subbands, the ceiling of N_RB / SB_SIZE
 0x0004     ``CQI_OFFSET``    RW    176      ``[9:0]`` metric offset of the CQI scale
-0x0005     ``APERIODIC``     RW    0        write ``[15] = 1`` with ``[1:0]`` = process to request a report; read ``[3:0]`` requests not yet answered
+0x0005     ``APERIODIC``     RW    0        write ``[15] = 1`` with ``[1:0]`` = process to request a report; a write with ``[15]`` = 0 is accepted and requests nothing; read ``[3:0]`` requests not yet answered
 0x0006     ``STATUS``        RO    0        ``[3:0]`` CSI-RS occasion complete, ``[7:4]`` CSI-IM occasion complete, ``[11:8]`` search started and not reported, ``[12]`` stall
 0x0007     ``SUBFRAME``      RO    0        ``[15:0]`` count of subframe starts since reset
 =========  ================  ====  =======  ================================================
@@ -181,9 +181,9 @@ In test both clock ports carry the tester clock at 100 MHz. ``scan_en`` is 1 whi
 Resets
 ------
 
-Both resets are asynchronous inputs, synchronized inside the block, and act synchronously. At power-up both must be asserted together for at least four cycles of each clock.
+Both resets are asynchronous inputs, synchronized inside the block, and act synchronously. At power-up both must be asserted together for at least four cycles of each clock. A reset of one domain alone is asserted for at least four cycles of its clock.
 
-A reset of the ``clk`` domain alone clears all control state in that domain, configuration included, and leaves the memories as they are. ``elem_tready`` is low during it. A report whose first word has already been taken is finished: its second word stays on offer until taken, and then ``rpt_tvalid`` stays low until the reset ends. Every other report word in the output stage is dropped. The ring keeps forwarding frames. Accesses to the register bank are answered with error code 2 while the ``clk`` domain is in reset and until the ring node has seen that the reset happened. An access that was outstanding when the reset came is answered with error code 2 and is either done completely or not at all. The first access after that completes normally.
+A reset of the ``clk`` domain alone clears all control state in that domain, configuration included, and leaves the memories as they are. ``elem_tready`` is low during it. A report whose first word has already been taken is finished: its second word stays on offer until taken, and then ``rpt_tvalid`` stays low until the reset ends. Every other report word in the output stage is dropped from at most four ``clk`` edges after ``rst_n`` falls. The ring keeps forwarding frames. Accesses to the register bank are answered with error code 2 while the ``clk`` domain is in reset and until the ring node has seen that the reset happened. An access that was outstanding when the reset came is answered with error code 2 and is either done completely or not at all. The first access after that completes normally.
 
 A reset of the ``ring_clk`` domain alone clears the ring node. ``ring_out_valid`` is low during it, a frame that was being forwarded is cut, and a response not yet sent is lost. The ``clk`` domain keeps its configuration and carries on. An access that was in progress in the register bank finishes there, and both sides of the handshake end idle.
 

@@ -251,7 +251,7 @@ With the Gram matrix split into 4x4 blocks ``[[A, B], [B^H, D]]``, beam m gives 
 Lane
 ----
 
-Lane l evaluates hypothesis ``h = pass * LANES + l`` in each pass. It has two weight paths, one for beam m and one for beam m' (rank 2 only). Because ``m' = m + 8``, the weight of the second path is the first path's turned by ``j^d`` with ``d = (k mod 4) - (i mod 4)``, exactly in the rounded table too, so the second path takes the first path's product, turns it by quarters and keeps its own accumulators. These are gated off in rank-1 passes. The complex product uses three real 24x12 multiplies. Each forms its partial-product rows and reduces them to a sum and a carry word in one register stage, merges those in a second and adds them in a third. Wide adds, the accumulators included, are split into carry-select chunks of 11 to 14 bits. The former's products are built the same way, and its antenna sum is kept as a sum and a carry word and resolved in two stages.
+Lane l evaluates hypothesis ``h = pass * LANES + l`` in each pass. It has two weight paths, one for beam m and one for beam m' (rank 2 only). Because ``m' = m + 8``, the weight of the second path is the first path's turned by ``j^d`` with ``d = (k mod 4) - (i mod 4)``, exactly in the rounded table too, so the second path takes the first path's product, turns it by quarters before the shift and keeps its own accumulators. These are gated off in rank-1 passes. The complex product uses three real 24x12 multiplies. Each forms its partial-product rows and reduces them to a sum and a carry word in one register stage, merges those in a second and adds them in a third. Wide adds, the accumulators included, are split into carry-select chunks of 11 to 14 bits. The former's products are built the same way, and its antenna sum is kept as a sum and a carry word and resolved in two stages.
 
 For entry (i, k) the weight is ``u = w(t)`` with ``t = m * ((k mod 4) - (i mod 4)) mod 32``, from the table ``w(t) = (round(2047 cos(2 pi t / 32)), round(2047 sin(2 pi t / 32)))`` of 12-bit values. The product ``p = (G * u) >> 11`` (complex product, each part shifted) is added into one of two 36-bit accumulators:
 
@@ -271,7 +271,7 @@ Selector
 
 The selector takes the four metrics of every lane after each pass, lane 0 first. For hypothesis h of process p it adds them into word ``{p, h}`` of ``u_rpt`` (co-phase n in bits ``[16n+15:16n]``, 16-bit signed). On the first subband of a search it writes them without reading. It keeps the subband's best (h, n), the largest metric with ties going to the lowest ``4h + n``, over n = 0 to 3 for rank 1 and n = 0, 1 for rank 2. After the subband it writes word ``{p, 48 + sb}``: best h in ``[5:0]``, n in ``[7:6]``, subband CQI in ``[11:8]``, best metric in ``[31:16]``, zero elsewhere.
 
-On the last subband it keeps, in the same way, the best wideband sum W over the sums as they are written. Rank is 1 for h below 32 and 2 otherwise. The CQI is the number of k from 1 to 15 for which ``W >= T(k) * NUM_SB * rank``, and the subband CQI the number for which ``M >= T(k) * rank``, with the thresholds
+On the last subband it keeps, in the same way, the best wideband sum W over the sums as they are written. Rank is 1 for h below 32 and 2 otherwise. The CQI is the number of k from 1 to 15 for which ``W >= T(k) * NUM_SB * rank``, and the subband CQI the number for which ``M >= T(k) * rank``, with the rank of that subband's best hypothesis, with the thresholds
 
 ``T = -36, -25, -12, 1, 13, 23, 31, 43, 55, 62, 75, 87, 99, 112, 121``
 
