@@ -1516,6 +1516,17 @@ module sanok_csi_tb;
     end
   endtask
 
+  // symbols of other lengths before the pilot symbols, beats back to back
+  task test_short_symbols;
+    begin
+      ready_mode = READY_MOSTLY;
+      load_case("short_symbols");
+      configure;
+      run_case(100000);
+      $display("short_symbols: %0d cycles of elem_tready low with a beat on offer", elem_backpressure);
+    end
+  endtask
+
   // clk reset alone
   task test_reset_clk;
     reg got;
@@ -2204,6 +2215,8 @@ module sanok_csi_tb;
       test_plain("im_after_rs");
     else if (test_name == "shared")
       test_plain("shared");
+    else if (test_name == "short_symbols")
+      test_short_symbols;
     else if (test_name == "reset_clk")
       test_reset_clk;
     else if (test_name == "reset_ring")

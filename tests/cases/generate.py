@@ -38,6 +38,7 @@ class Case:
         self.description = description
         self.beats = []
         self.sent = []
+        self.lengths = {}
         self.variants = chip.timing_variants()
 
     # configuration
@@ -72,8 +73,12 @@ class Case:
         delay = self.rng.uniform(0.02, 0.2)
         return taps[0][:, :, None] + 0.6 * taps[1][:, :, None] * np.exp(2j * np.pi * delay * rb)[None, None, :]
 
-    def subframe(self, n, requests=(), symbols=14):
-        """Appends one subframe; requests are (symbol, position, process)."""
+    def subframe(self, n, requests=(), symbols=14, lengths=None):
+        """Appends one subframe; requests are (symbol, position, process).
+
+        lengths maps a symbol to its number of beats when that differs from 12 * N_RB. A short symbol
+        keeps its first beats, and a long one continues with background beats above the band.
+        """
         subframe = n % 10
         sfn = (n // 10) % 1024
         width = 12 * self.n_rb
@@ -101,10 +106,15 @@ class Case:
         grid = np.clip(np.rint(grid.real), -32767, 32767) + 1j * np.clip(np.rint(grid.imag), -32767, 32767)
         marks = {(l, k): q for l, k, q in requests}
         first = len(self.beats)
+        lengths = lengths or {}
         for l in range(symbols):
-            for k in range(width):
-                samples = [(int(grid[l, k, a].real), int(grid[l, k, a].imag)) for a in range(4)]
-                beat = chip.Beat(units.pack_element(samples), int(k == width - 1))
+            length = lengths.get(l, width)
+            for k in range(length):
+                if k < width:
+                    samples = [(int(grid[l, k, a].real), int(grid[l, k, a].imag)) for a in range(4)]
+                else:
+                    samples = [tuple(int(v) for v in self.rng.integers(-400, 401, size=2)) for a in range(4)]
+                beat = chip.Beat(units.pack_element(samples), int(k == length - 1))
                 if l == 0 and k == 0:
                     beat.user = 1 | (subframe << 1) | (sfn << 5)
                 if (l, k) in marks:
@@ -112,6 +122,7 @@ class Case:
                     beat.request_process = marks[(l, k)]
                 self.beats.append(beat)
         self.sent.append((n, first, [q for _, _, q in requests]))
+        self.lengths[n] = lengths
 
     def add_pilots(self, grid, process, subframe, rb, kr):
         registers = process.registers
@@ -181,6 +192,9 @@ class Case:
             text = "  n %4d  beat %6d" % (n, first)
             if requests:
                 text += "  requests for process %s" % ", ".join(str(q) for q in requests)
+            if self.lengths[n]:
+                text += "  beats of symbol %s" % ", ".join(
+                    "%d: %d" % (l, length) for l, length in sorted(self.lengths[n].items()))
             lines.append(text)
         suspended = [p for _, kind, p in result.trace if kind == "suspend"]
         if suspended:
@@ -343,7 +357,26 @@ def window():
     return case
 
 
-CASES = [small, im_after_rs, shared, preempt, stall, workload, window]
+def short_symbols():
+    processes = [
+        Process(0, 13, 0, 0, 5, 0, 0, amplitude=3200, noise=150, interference=(800, 1100, 700, 900)),
+        Process(3, 14, 0, 1, 6, 0, 1, amplitude=2800, noise=150, interference=(1200, 700, 900, 1000)),
+        Process(4, 15, 0, 2, 9, 0, 2, amplitude=3600, noise=150, interference=(600, 900, 1300, 800)),
+        None]
+    case = Case("short_symbols", 89, 6, 8, 170, processes,
+                "Three processes with CSI-RS and CSI-IM in every fifth subframe, at offsets 0, 1 and 2, in symbols "
+                "5 and 6, 9 and 10, and 12 and 13. In every subframe the symbol before the pilot symbols of its "
+                "process has another length than 12 * N_RB, from 1 to 90 beats. Meant for elements sent back to back.")
+    lengths = (1, 24, 56, 2, 40, 66, 6, 50, 12, 90, 56, 1)
+    for index, length in enumerate(lengths):
+        p = index % 3
+        l0 = units.first_symbol(processes[p].registers["rs_config"])
+        case.subframe(5 * (index // 3) + p, lengths={l0 - 1: length})
+    case.variants = chip.timing_variants(reports=(10, 60))
+    return case
+
+
+CASES = [small, im_after_rs, shared, preempt, stall, workload, window, short_symbols]
 
 
 def main(names):
