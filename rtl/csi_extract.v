@@ -87,18 +87,23 @@ module csi_extract (
     reg [7:0]   in_user;
     reg         in_valid;
     reg         in_ready;
+    reg         waiting;
 
+    // A symbol that ends while the scrambling state is still being prepared leaves the beat behind
+    // it in this register, and that beat is held until the state is loaded.
     always @(posedge clk) begin
-        in_data <= elem_tdata;
-        in_last <= elem_tlast;
-        in_user <= elem_tuser[7:0];
+        if (!waiting) begin
+            in_data <= elem_tdata;
+            in_last <= elem_tlast;
+            in_user <= elem_tuser[7:0];
+        end
     end
 
     always @(posedge clk) begin
         if (rst) begin
             in_valid <= 1'b0;
             in_ready <= 1'b0;
-        end else begin
+        end else if (!waiting) begin
             in_valid <= elem_tvalid;
             in_ready <= elem_tready;
         end
@@ -106,7 +111,7 @@ module csi_extract (
 
     reg synced;
 
-    wire beat = in_valid & in_ready;
+    wire beat = in_valid & in_ready & ~waiting;
     wire start = beat & in_user[0];
     wire counted = beat & (synced | in_user[0]);
 
@@ -308,8 +313,8 @@ module csi_extract (
     end
 
     // scrambling state preparation
-    // The next symbol's state is ready at most 58 cycles after a symbol starts, which any
-    // symbol of 72 or more beats covers. A shorter symbol before a pilot symbol gets wrong bits.
+    // The state for the symbol after next is prepared in at most 58 cycles from the load. A symbol
+    // that ends sooner waits for it with the input held, so symbols of 12 * N_RB beats never wait.
     reg        prepare_go;
     reg [3:0]  prepare_stage;
     reg [6:0]  prepare_steps;
@@ -330,8 +335,19 @@ module csi_extract (
         .x1_state(x1_start)
     );
     wire        stepping = prepare_steps[6:1] != 6'd0;
+    wire        preparing = prepare_go | (|prepare_stage) | stepping;
     wire        symbol_end = counted & in_last;
     wire        block_step = counted & block_end;
+    wire        load = (symbol_end | waiting) & ~preparing;
+    wire        waiting_next = (symbol_end | waiting) & preparing;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            waiting <= 1'b0;
+        end else begin
+            waiting <= waiting_next;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -339,7 +355,7 @@ module csi_extract (
             prepare_stage <= 4'd0;
             prepare_steps <= 7'd0;
         end else begin
-            prepare_go <= counted & (in_last | in_user[0]);
+            prepare_go <= load | (counted & in_user[0]);
             prepare_stage <= {prepare_stage[2:0], prepare_go};
             if (prepare_go) begin
                 prepare_steps <= 7'd0;
@@ -351,8 +367,9 @@ module csi_extract (
         end
     end
 
+    // taken at the go, because a one-beat symbol can step the symbol count in the next cycle
     always @(posedge clk) begin
-        if (prepare_stage[0]) begin
+        if (prepare_go) begin
             prepare_factor <= factor_next;
         end
     end
@@ -366,7 +383,7 @@ module csi_extract (
     end
 
     always @(posedge clk) begin
-        if (symbol_end) begin
+        if (load) begin
             x1_running <= x1_prepared;
         end else if (block_step) begin
             x1_running <= x1_step2(x1_running);
@@ -414,7 +431,7 @@ module csi_extract (
             end
 
             always @(posedge clk) begin
-                if (symbol_end) begin
+                if (load) begin
                     x2_running <= x2_prepared;
                 end else if (block_step) begin
                     x2_running <= x2_step2(x2_running);
@@ -511,7 +528,7 @@ module csi_extract (
             head_full <= 1'b0;
         end else begin
             fill <= fill_next;
-            elem_tready <= fill_next <= 4'd4;
+            elem_tready <= (fill_next <= 4'd4) & ~waiting_next;
             if (write_valid) begin
                 write_pointer <= write_pointer + 4'd1;
             end
