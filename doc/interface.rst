@@ -35,7 +35,7 @@ Port                   Dir     Width  Clock       Function
 ``scan_out``           out     8                  Scan chain outputs
 =====================  ======  =====  ==========  ==============================================
 
-Every input is registered at the block's edge before any logic, except ``rpt_tready``, which loads the report output stage directly, and the ring inputs, which pass a node-identifier compare and a small multiplexer on their way to the ring output register so that forwarding takes one cycle. Every output leaves from a register. The port budgets are given in the Sanok-CSI plan, section Clocks and timing.
+Every input is registered at the block's edge before any logic, except ``rpt_tready``, which loads the report output stage directly, and the ring inputs, which pass a node-identifier compare and a small multiplexer on their way to the ring output register so that forwarding takes one cycle. The element input register has a hold enable, which keeps a beat while a short symbol waits (section Element input). Every output leaves from a register. The port budgets are given in the Sanok-CSI plan, section Clocks and timing.
 
 Element input
 -------------
@@ -51,7 +51,7 @@ Bits                  Content
 
 The elements of one OFDM symbol arrive in subcarrier order, starting at the lowest subcarrier of the band, ``12 * N_RB`` beats in all, and ``elem_tlast`` marks the last one. A subframe has 14 symbols (normal cyclic prefix). The first beat of each subframe carries ``elem_tuser[0] = 1``, the subframe number in ``elem_tuser[4:1]`` (0 to 9) and the system frame number in ``elem_tuser[14:5]`` (0 to 1023). On every other beat ``elem_tuser`` is ignored. After a reset the block ignores beats until the first beat with ``elem_tuser[0] = 1``. A symbol with more or fewer beats than ``12 * N_RB`` is taken as it comes: positions are counted from the start of the symbol, and ``elem_tlast`` always ends it.
 
-``elem_tready`` is registered. It is low while the ``clk`` domain is in reset and while the selected-element FIFO is too full to take the beats that may already be on their way. The input never drops an accepted beat.
+``elem_tready`` is registered. It is low while the ``clk`` domain is in reset and while the selected-element FIFO is too full to take the beats that may already be on their way. It can also be low for up to 57 cycles after an ``elem_tlast`` that comes fewer than ``6 + (110 - N_RB) / 2`` cycles after the ``elem_tlast`` or subframe start before it, while the scrambling state of the next symbol is prepared. Symbols of ``12 * N_RB`` beats are never held back in this way. The input never drops an accepted beat.
 
 LLR bus
 -------
