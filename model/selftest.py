@@ -122,12 +122,17 @@ def test_selector():
     check("cqi top", units.cqi(121, 1), 15)
     check("cqi low", units.cqi(-37, 1), 0)
     check("cqi scaled", units.cqi(2 * 16 * 13, 32), 5)
-    check("wrap sums", units.accumulate([[32000] * 4] * 48, [[1000] * 4] * 48)[0][0], 33000 - 65536)
+    check("saturate sums high", units.accumulate([[32000] * 4] * 48, [[1000] * 4] * 48)[0][0], 32767)
+    check("saturate sums low", units.accumulate([[-30870] * 4] * 48, [[-2058] * 4] * 48)[0][0], -32768)
     check("differential", [units.differential_code(s, 7) for s in (7, 8, 9, 12, 6, 0)], [0, 1, 2, 2, 3, 3])
     word0 = units.report_word0(3, 1, (37, 1, 2, 9, -5), 0x1234, 13)
     check("word 0", word0, 3 | 4 | 8 | (37 << 4) | (1 << 10) | (9 << 12) | (0x1234 << 16) | (0xFFFB << 32) | (13 << 48))
     word1 = units.report_word1([(0, 0, 9, 0), (0, 0, 10, 0), (0, 0, 3, 0)], 9)
     check("word 1", word1, 0 | (1 << 2) | (3 << 4))
+
+    # no signal at the largest offsets: rank-2 sums of 16 subbands go below -32768
+    silent = units.subband_metrics([(0, 0)] * 36, 1013)
+    check("dead channel", units.select([silent] * 16)[0], (0, 0, 1, 0, -16208))
 
 
 def test_pilot_path():

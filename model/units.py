@@ -344,10 +344,10 @@ def metric_word(metrics):
 
 
 def accumulate(sums, metrics):
-    """Wideband sums after one more subband, wrapping at 16 bits."""
+    """Wideband sums after one more subband, saturating at 16 bits."""
     if sums is None:
         return [list(row) for row in metrics]
-    return [[wrap(sums[h][n] + metrics[h][n], 16) for n in range(4)] for h in range(HYPOTHESES)]
+    return [[clamp(sums[h][n] + metrics[h][n], 16) for n in range(4)] for h in range(HYPOTHESES)]
 
 
 def select(per_subband):

@@ -251,11 +251,17 @@ module csi_select #(
     end
 
     // sums, or the subband word
+    // The sums saturate, because 16 rank-2 metrics at a CQI_OFFSET above 1008
+    // can add up below -32768 and would wrap to a winning positive sum.
     wire [63:0] sums;
     genvar n;
     generate
         for (n = 0; n < 4; n = n + 1) begin : g_sum
-            assign sums[16*n +: 16] = add_old[16*n +: 16] + add_metric[16*n +: 16];
+            wire [15:0] old_part = add_old[16*n +: 16];
+            wire [15:0] metric_part = add_metric[16*n +: 16];
+            wire [15:0] total = old_part + metric_part;
+            wire overflow = (old_part[15] == metric_part[15]) & (total[15] != old_part[15]);
+            assign sums[16*n +: 16] = overflow ? {old_part[15], {15{~old_part[15]}}} : total;
         end
     endgenerate
 

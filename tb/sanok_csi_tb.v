@@ -1516,6 +1516,21 @@ module sanok_csi_tb;
     end
   endtask
 
+  // no signal at the two largest offsets, a clk reset between them to clear the subframe count
+  task test_dead_channel;
+    begin
+      ready_mode = READY_MOSTLY;
+      load_case("dead_channel");
+      configure;
+      run_case(100000);
+      clk_reset_pulse(12);
+      repeat (300) @(negedge clk);
+      load_case("dead_channel_max");
+      configure;
+      run_case(100000);
+    end
+  endtask
+
   // clk reset alone
   task test_reset_clk;
     reg got;
@@ -2210,6 +2225,8 @@ module sanok_csi_tb;
       test_reset_ring;
     else if (test_name == "ring")
       test_ring;
+    else if (test_name == "dead_channel")
+      test_dead_channel;
     else begin
       $display("BENCH FAIL: unknown test %0s", test_name);
       stop_run;

@@ -39,6 +39,7 @@ class Case:
         self.beats = []
         self.sent = []
         self.variants = chip.timing_variants()
+        self.background = 400
 
     # configuration
 
@@ -95,8 +96,9 @@ class Case:
                 if registers["im_config"] not in im_done:
                     im_done.add(registers["im_config"])
                     self.add_interference(grid, process, kr)
-        background = (self.rng.integers(-400, 401, size=grid.shape)
-                      + 1j * self.rng.integers(-400, 401, size=grid.shape))
+        level = self.background
+        background = (self.rng.integers(-level, level + 1, size=grid.shape)
+                      + 1j * self.rng.integers(-level, level + 1, size=grid.shape))
         grid = np.where(grid == 0, background, grid)
         grid = np.clip(np.rint(grid.real), -32767, 32767) + 1j * np.clip(np.rint(grid.imag), -32767, 32767)
         marks = {(l, k): q for l, k, q in requests}
@@ -343,7 +345,26 @@ def window():
     return case
 
 
-CASES = [small, im_after_rs, shared, preempt, stall, workload, window]
+def dead(name, cqi_offset):
+    silent = Process(0, 9, 1, 0, 1, 1, 0, amplitude=0, noise=0, interference=(0, 0, 0, 0))
+    case = Case(name, 83, 16, 1, cqi_offset, [silent, None, None, None],
+                "One process on 16 subbands with every input sample 0 and CQI_OFFSET %d. Each rank-2 "
+                "wideband sum falls below -32768 and saturates, so the report gives a rank-1 hypothesis "
+                "and CQI 0." % cqi_offset)
+    case.background = 0
+    case.subframe(0)
+    return case
+
+
+def dead_channel():
+    return dead("dead_channel", 1013)
+
+
+def dead_channel_max():
+    return dead("dead_channel_max", 1023)
+
+
+CASES = [small, im_after_rs, shared, preempt, stall, workload, window, dead_channel, dead_channel_max]
 
 
 def main(names):
