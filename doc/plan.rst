@@ -104,7 +104,7 @@ The lane count is the top-level parameter ``LANES``, which takes 4, 6 or 8 so th
 Number formats
 --------------
 
-All arithmetic is two's complement. A rescale drops low bits, which is a floor for signed values (an arithmetic shift right), everywhere except at the estimator output, which rounds half up and saturates. Widths are chosen so that no sum overflows in normal use. Where a value can still leave its width, this manual gives a clamp, or the value wraps as a register of that width does (the descrambled pilot of the input pair -32768, -32768, and the wideband sums in ``u_rpt`` for rank 2 at a very large ``CQI_OFFSET``).
+All arithmetic is two's complement. A rescale drops low bits, which is a floor for signed values (an arithmetic shift right), everywhere except at the estimator output, which rounds half up and saturates. Widths are chosen so that no sum overflows in normal use. Where a value can still leave its width, this manual gives a clamp, or the value wraps as a register of that width does (the descrambled pilot of the input pair -32768, -32768).
 
 ===============================  ================  ================================================
 Quantity                         Format            Where
@@ -119,7 +119,8 @@ Gram entry                       24-bit signed     ``u_gram``
 Beam weight                      12-bit signed     ``csi_lane`` table
 Lane accumulator                 36-bit signed     ``csi_lane``
 Log metric                       10-bit unsigned   ``csi_lane``
-Hypothesis metric                16-bit signed     ``csi_lane`` to ``csi_select``, ``u_rpt``
+Hypothesis metric                16-bit signed     ``csi_lane`` to ``csi_select``
+Wideband sum                     16-bit signed     ``csi_select``, ``u_rpt``
 ===============================  ================  ================================================
 
 Element positions
@@ -269,13 +270,15 @@ M is roughly 16 log2 of the signal-to-interference ratio per layer (the 32 charg
 Selector
 --------
 
-The selector takes the four metrics of every lane after each pass, lane 0 first. For hypothesis h of process p it adds them into word ``{p, h}`` of ``u_rpt`` (co-phase n in bits ``[16n+15:16n]``, 16-bit signed). On the first subband of a search it writes them without reading. It keeps the subband's best (h, n), the largest metric with ties going to the lowest ``4h + n``, over n = 0 to 3 for rank 1 and n = 0, 1 for rank 2. After the subband it writes word ``{p, 48 + sb}``: best h in ``[5:0]``, n in ``[7:6]``, subband CQI in ``[11:8]``, best metric in ``[31:16]``, zero elsewhere.
+The selector takes the four metrics of every lane after each pass, lane 0 first. For hypothesis h of process p it adds them into word ``{p, h}`` of ``u_rpt`` (co-phase n in bits ``[16n+15:16n]``, 16-bit signed). On the first subband of a search it writes them without reading. Each sum is clamped to [-32768, 32767] as it is written. It keeps the subband's best (h, n), the largest metric with ties going to the lowest ``4h + n``, over n = 0 to 3 for rank 1 and n = 0, 1 for rank 2. After the subband it writes word ``{p, 48 + sb}``: best h in ``[5:0]``, n in ``[7:6]``, subband CQI in ``[11:8]``, best metric in ``[31:16]``, zero elsewhere.
 
 On the last subband it keeps, in the same way, the best wideband sum W over the sums as they are written. Rank is 1 for h below 32 and 2 otherwise. The CQI is the number of k from 1 to 15 for which ``W >= T(k) * NUM_SB * rank``, and the subband CQI the number for which ``M >= T(k) * rank``, with the thresholds
 
 ``T = -36, -25, -12, 1, 13, 23, 31, 43, 55, 62, 75, 87, 99, 112, 121``
 
 which are 16 log2 of the usual signal-to-interference ratios at which CQI 1 to 15 reach a 10% block error rate. The result ``(p, h, n, rank, CQI, W)`` goes to the arbiter, as a level held until taken. A further result waits until the previous one has been taken. The CQIs take one threshold per cycle. The co-phases 2 and 3 of a rank-2 hypothesis are added as zero, so those fields of its sums stay zero.
+
+The log metric is at most 16 * 34 + 15 = 559, so a metric lies between -1023 and 559 for rank 1 and between -2078 and 1086 for rank 2. Over 16 subbands the rank-1 sums stay within -16368 and 8944, and a rank-2 sum can fall to -33248 when ``CQI_OFFSET`` is above 1008. Only the last addition of such a sum can leave the 16-bit range. The clamp then holds it at -32768, below every rank-1 sum, so it is never chosen. The CQI limits ``T(k) * NUM_SB * rank`` lie between -1152 and 3872.
 
 Arbiter
 -------
