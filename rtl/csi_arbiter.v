@@ -8,6 +8,8 @@ module csi_arbiter (
     input  wire [15:0] subframe_count,
     input  wire [3:0]  rs_complete,
     input  wire [3:0]  im_complete,
+    input  wire [3:0]  rs_drop,
+    input  wire [3:0]  im_drop,
 
     // occasions already taken are searched whatever the enable
     /* verilator lint_off UNUSEDSIGNAL */
@@ -273,6 +275,12 @@ module csi_arbiter (
                 end
                 if (~stall & im_complete[i]) begin
                     im_done_q[i] <= 1'b1;
+                end
+                if (rs_drop[i]) begin
+                    rs_done_q[i] <= 1'b0;
+                end
+                if (im_drop[i]) begin
+                    im_done_q[i] <= 1'b0;
                 end
                 if ((state[i] == COLLECTING) & rs_done_q[i] & im_done_q[i]) begin
                     state[i] <= READY;

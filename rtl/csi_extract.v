@@ -24,8 +24,13 @@ module csi_extract (
     input  wire [27:0]  im_offset,
 
     input  wire [3:0]   proc_release,
+    input  wire [3:0]   rs_done,
+    input  wire [3:0]   im_done,
     output reg  [3:0]   rs_take,
     output reg  [3:0]   im_take,
+    output reg  [3:0]   rs_drop,
+    output reg  [3:0]   im_drop,
+    output wire [3:0]   proc_held,
     output reg  [15:0]  subframe_count,
     output wire [63:0]  overruns,
 
@@ -215,10 +220,24 @@ module csi_extract (
     reg [3:0] im_held;
     reg [3:0] rs_active;
     reg [3:0] im_active;
+    reg [3:0] rs_tail;
+    reg [3:0] im_tail;
     reg [63:0] overrun_count;
 
-    wire [3:0] rs_busy = rs_held & ~proc_release;
-    wire [3:0] im_busy = im_held & ~proc_release;
+    // occasions that can no longer complete, and unpaired ones of a disabled process
+    wire [3:0] rs_second_end;
+    wire [3:0] im_second_end;
+    wire [3:0] rs_tail_now;
+    wire [3:0] im_tail_now;
+    wire [3:0] rs_lost = rs_active & ~rs_tail_now & (rs_second_end | {4{start}});
+    wire [3:0] im_lost = im_active & ~im_tail_now & (im_second_end | {4{start}});
+    wire [3:0] rs_unpaired = rs_held & ~proc_enable & rs_done & ~im_held;
+    wire [3:0] im_unpaired = im_held & ~proc_enable & im_done & ~rs_held;
+    wire [3:0] rs_dropped = rs_lost | rs_unpaired;
+    wire [3:0] im_dropped = im_lost | im_unpaired;
+
+    wire [3:0] rs_busy = rs_held & ~proc_release & ~rs_dropped;
+    wire [3:0] im_busy = im_held & ~proc_release & ~im_dropped;
     wire [3:0] rs_falls;
     wire [3:0] im_falls;
 
@@ -257,19 +276,28 @@ module csi_extract (
             im_active <= 4'd0;
             rs_take <= 4'd0;
             im_take <= 4'd0;
+            rs_drop <= 4'd0;
+            im_drop <= 4'd0;
             subframe_count <= 16'd0;
         end else begin
             rs_held <= rs_busy | rs_take_now;
             im_held <= im_busy | im_take_now;
             rs_take <= rs_take_now;
             im_take <= im_take_now;
+            rs_drop <= rs_dropped;
+            im_drop <= im_dropped;
             if (start) begin
                 rs_active <= rs_take_now;
                 im_active <= im_take_now;
                 subframe_count <= subframe_count + 16'd1;
+            end else begin
+                rs_active <= rs_active & ~rs_second_end;
+                im_active <= im_active & ~im_second_end;
             end
         end
     end
+
+    assign proc_held = rs_held | im_held;
 
     // pattern positions, loaded every cycle from the configuration
     reg [63:0] rs_position;
@@ -448,6 +476,25 @@ module csi_extract (
 
             assign rs_select[p] = in_band & rs_active[p] & (rs_first_symbol | rs_second_symbol) & (|rs_hit);
             assign im_select[p] = in_band & im_active[p] & im_known[p] & (im_first_symbol | im_second_symbol) & im_hit;
+            assign rs_second_end[p] = symbol_end & rs_second_symbol;
+            assign im_second_end[p] = symbol_end & im_second_symbol;
+            assign rs_tail_now[p] = rs_tail[p] | (rs_select[p] & rs_second_symbol);
+            assign im_tail_now[p] = im_tail[p] | (im_select[p] & im_second_symbol);
+
+            always @(posedge clk) begin
+                if (rst | start) begin
+                    rs_tail[p] <= 1'b0;
+                    im_tail[p] <= 1'b0;
+                end else begin
+                    if (rs_select[p] & rs_second_symbol) begin
+                        rs_tail[p] <= 1'b1;
+                    end
+                    if (im_select[p] & im_second_symbol) begin
+                        im_tail[p] <= 1'b1;
+                    end
+                end
+            end
+
             assign pair_now[2*p +: 2] = {rs_hit[3] | rs_hit[2], rs_hit[3] | rs_hit[1]};
             assign half_now[p] = rs_select[p] ? rs_second_symbol : im_second_symbol;
         end
@@ -456,8 +503,10 @@ module csi_extract (
     reg symbol_selected;
 
     // a selected last beat carries the marker in its own entry, so a beat never needs two entries
+    // A subframe start ends a cut symbol as its elem_tlast would. The start beat is never
+    // selected, so its entry is a bare marker that completes an occasion cut in its second symbol.
     wire selected = |{rs_select, im_select};
-    wire marker_now = symbol_end & (symbol_selected | selected);
+    wire marker_now = (symbol_end | start) & (symbol_selected | selected);
 
     always @(posedge clk) begin
         if (rst) begin

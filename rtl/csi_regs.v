@@ -38,6 +38,7 @@ module csi_regs #(
     input  wire [3:0]   aperiodic_pending,
     input  wire [3:0]   rs_done,
     input  wire [3:0]   im_done,
+    input  wire [3:0]   proc_held,
     input  wire         stall,
     input  wire [15:0]  subframe_count,
     input  wire [63:0]  overruns,
@@ -114,7 +115,7 @@ module csi_regs #(
     wire       rpt_space = (access_addr[15:10] == 6'b001000);
 
     // fields of the addressed process, taken a cycle ahead of the decode
-    reg        enabled;
+    reg        locked;
     reg [2:0]  rs_period_now;
     reg [6:0]  rs_offset_now;
     reg [2:0]  im_period_now;
@@ -141,7 +142,7 @@ module csi_regs #(
 
     always @(posedge clk) begin
         if (access_state == SELECT) begin
-            enabled <= proc_enable[proc_index];
+            locked <= proc_enable[proc_index] | proc_held[proc_index];
             rs_period_now <= rs_period[3 * proc_index +: 3];
             rs_offset_now <= rs_offset[7 * proc_index +: 7];
             im_period_now <= im_period[3 * proc_index +: 3];
@@ -165,7 +166,8 @@ module csi_regs #(
 
     wire [7:0] field_sb_span = {access_data[3:0], 4'd0};
     wire [7:0] sb_span = {sb_size, 4'd0};
-    wire       any_enabled = |proc_enable;
+    // the geometry stays fixed from an occasion taken until its search has been reported
+    wire       geometry_locked = (|proc_enable) | (|proc_held);
 
     reg [3:0] started;
 
@@ -189,12 +191,12 @@ module csi_regs #(
                 end
                 3'd1: begin
                     read_next = {9'd0, n_rb};
-                    refuse_next = access_write & (any_enabled | (access_data[6:0] < 7'd6) | (access_data[6:0] > 7'd110)
+                    refuse_next = access_write & (geometry_locked | (access_data[6:0] < 7'd6) | (access_data[6:0] > 7'd110)
                                                   | ({1'b0, access_data[6:0]} > sb_span));
                 end
                 3'd2: begin
                     read_next = {12'd0, sb_size};
-                    refuse_next = access_write & (any_enabled | (access_data[3:0] < 4'd1) | (access_data[3:0] > 4'd8)
+                    refuse_next = access_write & (geometry_locked | (access_data[3:0] < 4'd1) | (access_data[3:0] > 4'd8)
                                                   | ({1'b0, n_rb} > field_sb_span));
                 end
                 3'd3: begin
@@ -203,7 +205,7 @@ module csi_regs #(
                 end
                 3'd4: begin
                     read_next = {6'd0, cqi_offset};
-                    refuse_next = access_write & any_enabled;
+                    refuse_next = access_write & geometry_locked;
                 end
                 3'd5: begin
                     read_next = {12'd0, aperiodic_pending};
@@ -224,30 +226,30 @@ module csi_regs #(
                     refuse_next = 1'b0;
                 end
                 4'h1: begin
-                    refuse_next = access_write & (enabled | (access_data[2:0] > 3'd4));
+                    refuse_next = access_write & (locked | (access_data[2:0] > 3'd4));
                 end
                 4'h2: begin
-                    refuse_next = access_write & (enabled | (access_data[8:0] > 9'd503));
+                    refuse_next = access_write & (locked | (access_data[8:0] > 9'd503));
                 end
                 4'h3: begin
-                    refuse_next = access_write & (enabled | (access_data[2:0] > 3'd4)
+                    refuse_next = access_write & (locked | (access_data[2:0] > 3'd4)
                                                   | (rs_offset_now >= period_length(access_data[2:0])));
                 end
                 4'h4: begin
-                    refuse_next = access_write & (enabled | (access_data[6:0] >= period_length(rs_period_now)));
+                    refuse_next = access_write & (locked | (access_data[6:0] >= period_length(rs_period_now)));
                 end
                 4'h5: begin
-                    refuse_next = access_write & (enabled | (access_data[3:0] > 4'd9));
+                    refuse_next = access_write & (locked | (access_data[3:0] > 4'd9));
                 end
                 4'h6: begin
-                    refuse_next = access_write & (enabled | (access_data[2:0] > 3'd4)
+                    refuse_next = access_write & (locked | (access_data[2:0] > 3'd4)
                                                   | (im_offset_now >= period_length(access_data[2:0])));
                 end
                 4'h7: begin
-                    refuse_next = access_write & (enabled | (access_data[6:0] >= period_length(im_period_now)));
+                    refuse_next = access_write & (locked | (access_data[6:0] >= period_length(im_period_now)));
                 end
                 4'h8: begin
-                    refuse_next = access_write & enabled;
+                    refuse_next = access_write & locked;
                 end
                 4'h9, 4'hA: begin
                     refuse_next = access_write;

@@ -203,6 +203,7 @@ module sanok_csi #(
     wire [3:0]  aperiodic_pending;
     wire [3:0]  rs_done;
     wire [3:0]  im_done;
+    wire [3:0]  proc_held;
     wire [15:0] subframe_count;
     wire [63:0] overruns;
 
@@ -248,6 +249,7 @@ module sanok_csi #(
         .aperiodic_pending(aperiodic_pending),
         .rs_done(rs_done),
         .im_done(im_done),
+        .proc_held(proc_held),
         .stall(stall_arbiter),
         .subframe_count(subframe_count),
         .overruns(overruns),
@@ -265,6 +267,8 @@ module sanok_csi #(
     wire [3:0]   proc_release;
     wire [3:0]   rs_take;
     wire [3:0]   im_take;
+    wire [3:0]   rs_drop;
+    wire [3:0]   im_drop;
     wire         head_valid;
     wire [127:0] head_data;
     wire [3:0]   head_rs_mask;
@@ -299,8 +303,13 @@ module sanok_csi #(
         .im_period(im_period),
         .im_offset(im_offset),
         .proc_release(proc_release),
+        .rs_done(rs_done),
+        .im_done(im_done),
         .rs_take(rs_take),
         .im_take(im_take),
+        .rs_drop(rs_drop),
+        .im_drop(im_drop),
+        .proc_held(proc_held),
         .subframe_count(subframe_count),
         .overruns(overruns),
         .head_valid(head_valid),
@@ -597,6 +606,8 @@ module sanok_csi #(
         .subframe_count(subframe_count),
         .rs_complete(rs_complete),
         .im_complete(im_complete),
+        .rs_drop(rs_drop),
+        .im_drop(im_drop),
         .proc_enable(proc_enable),
         .delay(delay),
         .num_sb(num_sb),
