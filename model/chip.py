@@ -33,13 +33,16 @@ def num_sb(config):
     return -(-config["n_rb"] // config["sb_size"])
 
 
-def register_write(config, address, data):
-    """Applies one ring write as the register bank does, or raises RefusedWrite."""
+def register_write(config, address, data, held=(False, False, False, False)):
+    """Applies one ring write as the register bank does, or raises RefusedWrite.
+
+    held[p] tells whether process p holds an occasion.
+    """
     any_enabled = any(p["enable"] for p in config["processes"])
     if address in GLOBAL_REGISTERS:
         name = GLOBAL_REGISTERS[address]
-        if any_enabled:
-            raise RefusedWrite("global register locked while a process is enabled")
+        if any_enabled or any(held):
+            raise RefusedWrite("global register locked while a process is enabled or holds an occasion")
         if name == "cqi_offset":
             config[name] = data & 0x3FF
             return
@@ -61,8 +64,8 @@ def register_write(config, address, data):
         offset = address & 0xF
         name = PROCESS_REGISTERS[offset]
         value = data & PROCESS_MASKS[offset]
-        if offset != 0 and process["enable"]:
-            raise RefusedWrite("process registers locked while enabled")
+        if offset != 0 and (process["enable"] or held[(address >> 4) - 1]):
+            raise RefusedWrite("process registers locked while enabled or holding an occasion")
         limit = PROCESS_LIMITS[offset]
         if name.endswith("offset"):
             limit = units.PERIODS[process[name.replace("offset", "period")]] - 1
@@ -85,23 +88,26 @@ def config_from_writes(writes):
 # element stream
 
 class Beat:
-    __slots__ = ("data", "last", "user", "request", "request_process")
+    __slots__ = ("data", "last", "user", "request", "request_process", "write", "write_code")
 
-    def __init__(self, data, last=0, user=0, request=0, request_process=0):
+    def __init__(self, data, last=0, user=0, request=0, request_process=0, write=0, write_code=0):
         self.data = data
         self.last = last
         self.user = user
         self.request = request
         self.request_process = request_process
+        self.write = write
+        self.write_code = write_code
 
     def encode(self):
         return (self.data | (self.last << 128) | (self.user << 129)
-                | (self.request << 144) | (self.request_process << 145))
+                | (self.request << 144) | (self.request_process << 145)
+                | (self.write << 147) | (self.write_code << 155))
 
     @classmethod
     def decode(cls, value):
         return cls(value & ((1 << 128) - 1), (value >> 128) & 1, (value >> 129) & 0x7FFF,
-                   (value >> 144) & 1, (value >> 145) & 3)
+                   (value >> 144) & 1, (value >> 145) & 3, (value >> 147) & 0xFF, (value >> 155) & 3)
 
 
 class Subframe:
@@ -112,10 +118,16 @@ class Subframe:
         self.subframe = subframe
         self.sfn = sfn
         self.symbols = {}
+        self.cut = None
+        self.end = None
 
 
 def parse_stream(beats):
-    """Subframes as the extractor counts them; symbols[l] = (first beat, tlast beat)."""
+    """Subframes as the extractor counts them.
+
+    symbols[l] = (first beat, tlast beat). A symbol that the next subframe start
+    cuts is kept as cut = (l, first beat, last beat), and end is that start beat.
+    """
     subframes = []
     count = 0
     current = None
@@ -123,6 +135,10 @@ def parse_stream(beats):
     first = 0
     for i, beat in enumerate(beats):
         if beat.user & 1:
+            if current is not None:
+                current.end = i
+                if first < i and symbol < 14:
+                    current.cut = (symbol, first, i - 1)
             count = (count + 1) & 0xFFFF
             current = Subframe(len(subframes), i, count, (beat.user >> 1) & 0xF, beat.user >> 5)
             subframes.append(current)
@@ -138,13 +154,40 @@ def parse_stream(beats):
     return subframes
 
 
-def occasion_marker(subframe, config_code):
-    """Beat of the marker that completes an occasion, None if it never completes."""
-    last_symbol = units.first_symbol(config_code) + 1
-    span = subframe.symbols.get(last_symbol)
-    if span is None or units.first_symbol(config_code) not in subframe.symbols:
+def symbol_span(subframe, symbol):
+    """(first beat, last beat, beat that ends the symbol), None if it never began or never ends."""
+    if symbol in subframe.symbols:
+        first, last = subframe.symbols[symbol]
+        return first, last, last
+    if subframe.cut is not None and subframe.cut[0] == symbol:
+        return subframe.cut[1], subframe.cut[2], subframe.end
+    return None
+
+
+def occasion_end(subframe, positions, n_rb, symbol):
+    """("complete" or "drop", beat) for an occasion whose second symbol is symbol.
+
+    An occasion completes at the end of its second symbol when the process has an
+    element there, and is dropped otherwise. None while the symbol has not ended.
+    """
+    span = symbol_span(subframe, symbol)
+    if span is None:
+        if subframe.end is None:
+            return None
+        return "drop", subframe.end
+    first, last, end = span
+    for i in range(first, last + 1):
+        k = i - first
+        if k // 12 < n_rb and k % 12 in positions:
+            return "complete", end
+    return "drop", end
+
+
+def occasion_beats(subframe, symbol):
+    span = symbol_span(subframe, symbol)
+    if span is None:
         return None
-    return span[1]
+    return span[0], span[1]
 
 
 def rs_pilots(beats, subframe, process, n_rb):
@@ -152,7 +195,10 @@ def rs_pilots(beats, subframe, process, n_rb):
     positions = units.rs_positions(process["rs_config"])
     pilots = []
     for half in range(2):
-        first, last = subframe.symbols[l0 + half]
+        span = occasion_beats(subframe, l0 + half)
+        if span is None:
+            continue
+        first, last = span
         bits = symbol_bits(process["rs_id"], n_rb, subframe.subframe, l0 + half)
         for i in range(first, last + 1):
             k = i - first
@@ -170,7 +216,10 @@ def im_elements(beats, subframe, process, n_rb):
     positions = units.im_positions(process["im_config"])
     elements = []
     for half in range(2):
-        first, last = subframe.symbols[l0 + half]
+        span = occasion_beats(subframe, l0 + half)
+        if span is None:
+            continue
+        first, last = span
         for i in range(first, last + 1):
             k = i - first
             if k // 12 < n_rb and k % 12 in positions:
@@ -199,37 +248,70 @@ def timing_variants(searches=((200, 80), (240, 100), (320, 150), (480, 300), (56
     return variants
 
 
-class Search:
-    def __init__(self, process, rs_subframe, im_subframe, count, aperiodic):
+class Occasion:
+    def __init__(self, process, kind, subframe, config):
         self.process = process
-        self.rs_subframe = rs_subframe
-        self.im_subframe = im_subframe
-        self.count = count
-        self.aperiodic = aperiodic
+        self.kind = kind
+        self.subframe = subframe
+        self.settings = dict(config["processes"][process])
+        self.n_rb = config["n_rb"]
+        self.sb_size = config["sb_size"]
+        self.fate = "held"
 
     def key(self):
-        return (self.process, self.rs_subframe, self.im_subframe, self.count, self.aperiodic)
+        return (self.kind, self.subframe, self.fate)
 
 
-def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
-    """Occasions taken, searches and aperiodic answers for one timing.
+class Search:
+    def __init__(self, process, rs, im, count, aperiodic, geometry):
+        self.process = process
+        self.rs = rs
+        self.im = im
+        self.rs_subframe = rs.subframe
+        self.im_subframe = im.subframe
+        self.count = count
+        self.aperiodic = aperiodic
+        self.geometry = geometry
 
-    Returns the searches of each process in order, the overrun counts and a
-    trace of subband commands, suspensions and results.
+    def key(self):
+        return (self.process, self.rs_subframe, self.im_subframe, self.count, self.aperiodic,
+                num_sb(self.geometry))
+
+
+class Schedule:
+    def __init__(self):
+        self.searches = [[] for _ in range(4)]
+        self.occasions = [[] for _ in range(4)]
+        self.overruns = [0] * 4
+        self.codes = {}
+        self.trace = []
+
+    def key(self):
+        return ([[s.key() for s in row] for row in self.searches],
+                [[o.key() for o in row] for row in self.occasions],
+                self.overruns, sorted(self.codes.items()))
+
+
+def schedule(config, beats, subframes, timing=NOMINAL_TIMING, stream_writes=()):
+    """Occasions taken and dropped, searches, aperiodic answers and the outcome of
+    the writes made during the stream, for one timing.
+
+    stream_writes[w - 1] is the (address, data) that a beat with write index w sends.
     """
-    sb_count = num_sb(config)
+    config = dict(config, processes=[dict(process) for process in config["processes"]])
     processes = config["processes"]
     beat_cycles = timing["beat_cycles"]
     request_cycles = timing["request_cycles"]
+    out = Schedule()
 
-    request_beats = [i for i, beat in enumerate(beats) if beat.request]
+    ring_beats = [i for i, beat in enumerate(beats) if beat.request or beat.write]
     beat_time = []
     delay = 0
-    next_request = 0
+    next_ring = 0
     for i in range(len(beats)):
-        if next_request < len(request_beats) and request_beats[next_request] == i:
-            delay += request_cycles
-            next_request += 1
+        if next_ring < len(ring_beats) and ring_beats[next_ring] == i:
+            delay += request_cycles * (beats[i].request + (beats[i].write != 0))
+            next_ring += 1
         beat_time.append(i * beat_cycles + delay)
 
     events = []
@@ -239,8 +321,11 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
         sequence[0] += 1
         heapq.heappush(events, (time, order, sequence[0], kind, payload))
 
-    for i in request_beats:
-        post(beat_time[i] - request_cycles / 2, 1, "request", beats[i].request_process)
+    for i in ring_beats:
+        if beats[i].request:
+            post(beat_time[i] - request_cycles / 2, 1, "request", beats[i].request_process)
+        if beats[i].write:
+            post(beat_time[i] - request_cycles / 2, 1, "write", beats[i].write)
     for subframe in subframes:
         post(beat_time[subframe.start], 2, "start", subframe)
 
@@ -249,12 +334,11 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
     done = [{"rs": False, "im": False} for _ in range(4)]
     flag = [False] * 4
     deadline = [0] * 4
+    take_count = [0] * 4
     next_subband = [0] * 4
-    overruns = [0] * 4
-    searches = [[] for _ in range(4)]
-    trace = []
-    count_now = [0]
+    geometry = [None] * 4
     core = {"current": None, "busy_until": 0.0, "decision_pending": False}
+    other = {"rs": "im", "im": "rs"}
 
     def wake(time):
         if not core["decision_pending"]:
@@ -278,11 +362,26 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
                 best = q
         return best
 
+    def drop(p, kind_name):
+        held[p][kind_name].fate = "dropped"
+        held[p][kind_name] = None
+        done[p][kind_name] = False
+
+    def settle(p):
+        # a disabled process keeps no complete occasion without a partner
+        if processes[p]["enable"]:
+            return
+        for kind_name in ("rs", "im"):
+            if done[p][kind_name] and held[p][other[kind_name]] is None:
+                drop(p, kind_name)
+
     while events:
         time, _, _, kind, payload = heapq.heappop(events)
         if kind == "release":
             p = payload
             state[p] = "collecting"
+            for kind_name in ("rs", "im"):
+                held[p][kind_name].fate = "searched"
             held[p] = {"rs": None, "im": None}
             done[p] = {"rs": False, "im": False}
             next_subband[p] = 0
@@ -290,9 +389,22 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
             flag[payload] = True
             if core["current"] is not None or choose(False) is not None:
                 wake(time)
+        elif kind == "write":
+            address, data = stream_writes[payload - 1]
+            try:
+                register_write(config, address, data,
+                               [held[p]["rs"] is not None or held[p]["im"] is not None for p in range(4)])
+                out.codes[payload] = 0
+            except RefusedWrite:
+                out.codes[payload] = 3
+            if address == APERIODIC and data & 0x8000:
+                flag[data & 3] = True
+                if core["current"] is not None or choose(False) is not None:
+                    wake(time)
+            for p in range(4):
+                settle(p)
         elif kind == "start":
             subframe = payload
-            count_now[0] = subframe.count
             for p, process in enumerate(processes):
                 if not process["enable"]:
                     continue
@@ -303,22 +415,39 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
                     if not falls:
                         continue
                     if held[p][kind_name] is not None:
-                        overruns[p] = min(overruns[p] + 1, 0xFFFF)
+                        out.overruns[p] = min(out.overruns[p] + 1, 0xFFFF)
                         continue
-                    held[p][kind_name] = subframe.index
-                    marker = occasion_marker(subframe, process[kind_name + "_config"])
-                    if marker is not None:
-                        post(beat_time[marker] + timing["complete_latency"], 3, "complete",
-                             (p, kind_name, subframe.index))
-        elif kind == "complete":
-            p, kind_name, index = payload
-            if held[p][kind_name] != index:
+                    occasion = Occasion(p, kind_name, subframe.index, config)
+                    out.occasions[p].append(occasion)
+                    held[p][kind_name] = occasion
+                    take_count[p] = subframe.count
+                    code = process[kind_name + "_config"]
+                    positions = units.rs_positions(code) if kind_name == "rs" else units.im_positions(code)
+                    end = occasion_end(subframe, positions, config["n_rb"], units.first_symbol(code) + 1)
+                    if end is None:
+                        continue
+                    if end[0] == "complete":
+                        post(beat_time[end[1]] + timing["complete_latency"], 3, "complete", occasion)
+                    else:
+                        post(beat_time[end[1]], 1, "drop", occasion)
+        elif kind == "drop":
+            occasion = payload
+            p = occasion.process
+            if held[p][occasion.kind] is not occasion:
                 continue
-            done[p][kind_name] = True
+            drop(p, occasion.kind)
+            settle(p)
+        elif kind == "complete":
+            occasion = payload
+            p = occasion.process
+            if held[p][occasion.kind] is not occasion:
+                continue
+            done[p][occasion.kind] = True
             if done[p]["rs"] and done[p]["im"] and state[p] == "collecting":
                 state[p] = "ready"
-                deadline[p] = (count_now[0] + processes[p]["delay"]) & 0xFFFF
+                deadline[p] = (take_count[p] + processes[p]["delay"]) & 0xFFFF
                 wake(time)
+            settle(p)
         elif kind == "decide":
             core["decision_pending"] = False
             current = core["current"]
@@ -329,48 +458,49 @@ def schedule(config, beats, subframes, timing=NOMINAL_TIMING):
                     rival = choose(True)
                     if rival is not None:
                         state[current] = "suspended"
-                        trace.append((time, "suspend", current))
+                        out.trace.append((time, "suspend", current))
                         chosen = rival
             else:
                 chosen = choose(False)
             if chosen is None:
                 continue
             p = chosen
-            trace.append((time, "issue", p))
+            out.trace.append((time, "issue", p))
             state[p] = "searching"
             core["current"] = p
             subband = next_subband[p]
+            if subband == 0:
+                geometry[p] = dict(n_rb=config["n_rb"], sb_size=config["sb_size"],
+                                   cqi_offset=config["cqi_offset"])
             next_subband[p] += 1
             finish = time + timing["subband_cycles"]
             core["busy_until"] = finish
-            if subband == sb_count - 1:
+            if subband == num_sb(geometry[p]) - 1:
                 state[p] = "waiting"
                 core["current"] = None
                 post(finish + timing["search_tail"], 0, "result", p)
             wake(finish - timing["start_latency"])
         elif kind == "result":
             p = payload
-            rs_index = held[p]["rs"]
-            im_index = held[p]["im"]
-            count = subframes[max(rs_index, im_index)].count
-            searches[p].append(Search(p, rs_index, im_index, count, flag[p]))
-            trace.append((time, "result", p))
+            rs = held[p]["rs"]
+            im = held[p]["im"]
+            count = subframes[max(rs.subframe, im.subframe)].count
+            out.searches[p].append(Search(p, rs, im, count, flag[p], geometry[p]))
+            out.trace.append((time, "result", p))
             words = 2 if flag[p] else 1
             flag[p] = False
             state[p] = "reporting"
             post(time + words * timing["report_cycles"], 0, "release", p)
-    return searches, overruns, trace
+    return out
 
 
-def robust_schedule(config, beats, subframes, variants):
+def robust_schedule(config, beats, subframes, variants, stream_writes=()):
     """Schedule at nominal timing and check that no timing variant differs."""
-    searches, overruns, trace = schedule(config, beats, subframes)
-    expected = [[s.key() for s in row] for row in searches]
+    nominal = schedule(config, beats, subframes, NOMINAL_TIMING, stream_writes)
     for variant in variants:
-        other, other_overruns, _ = schedule(config, beats, subframes, variant)
-        if [[s.key() for s in row] for row in other] != expected or other_overruns != overruns:
+        if schedule(config, beats, subframes, variant, stream_writes).key() != nominal.key():
             raise ValueError("case depends on timing: %r" % (variant,))
-    return searches, overruns, trace
+    return nominal
 
 
 # memories and datapath
@@ -473,31 +603,41 @@ class Result:
         self.details = [[] for _ in range(4)]
 
 
-def run(config, beats, variants=()):
+def run(config, beats, variants=(), stream_writes=()):
     """Report words of every process: reports[p] = [(word, tlast), ...]."""
     subframes = parse_stream(beats)
-    searches, overruns, trace = robust_schedule(config, beats, subframes, variants)
+    plan = robust_schedule(config, beats, subframes, variants, stream_writes)
     result = Result()
-    result.trace = trace
-    result.searches = searches
-    result.overruns = overruns
-    n_rb = config["n_rb"]
-    sb_size = config["sb_size"]
+    result.trace = plan.trace
+    result.searches = plan.searches
+    result.overruns = plan.overruns
+    result.codes = plan.codes
     for p in range(4):
-        process = config["processes"][p]
-        for search in searches[p]:
-            write_estimates(result.memories, p, rs_pilots(beats, subframes[search.rs_subframe], process, n_rb), sb_size)
-            write_covariance(result.memories, p, im_elements(beats, subframes[search.im_subframe], process, n_rb), sb_size)
-            reports, wideband, subbands = search_report(result.memories, config, search)
+        # every occasion taken writes its sums as it arrives, and a search follows its later occasion
+        steps = [((o.subframe, 0, 0), o) for o in plan.occasions[p]]
+        steps += [((max(s.rs_subframe, s.im_subframe), 1, i), s) for i, s in enumerate(plan.searches[p])]
+        for _, step in sorted(steps, key=lambda item: item[0]):
+            if isinstance(step, Occasion):
+                subframe = subframes[step.subframe]
+                if step.kind == "rs":
+                    write_estimates(result.memories, p, rs_pilots(beats, subframe, step.settings, step.n_rb),
+                                    step.sb_size)
+                else:
+                    write_covariance(result.memories, p, im_elements(beats, subframe, step.settings, step.n_rb),
+                                     step.sb_size)
+                continue
+            search_config = dict(config, **step.geometry)
+            reports, wideband, subbands = search_report(result.memories, search_config, step)
             result.reports[p].extend(reports)
-            result.details[p].append((search, wideband, subbands))
+            result.details[p].append((step, wideband, subbands))
     return result
 
 
 # case files
 
-def read_hex(path, terminator):
-    values = []
+def read_hex(path, terminator, groups=1):
+    """Values up to the terminator line, or a list of the first groups runs of them."""
+    runs = [[]]
     with open(path) as handle:
         for line in handle:
             line = line.split("//")[0].strip()
@@ -505,15 +645,22 @@ def read_hex(path, terminator):
                 continue
             value = int(line, 16)
             if value == terminator:
-                break
-            values.append(value)
-    return values
+                if len(runs) == groups:
+                    break
+                runs.append([])
+                continue
+            runs[-1].append(value)
+    runs += [[] for _ in range(groups - len(runs))]
+    return runs[0] if groups == 1 else runs
 
 
 def load_case(folder):
-    writes = [(value >> 16, value & 0xFFFF) for value in read_hex(os.path.join(folder, "config.hex"), ALL_ONES_CONFIG)]
+    """Writes before the stream, the beats, and the writes made during the stream."""
+    before, during = read_hex(os.path.join(folder, "config.hex"), ALL_ONES_CONFIG, 2)
+    writes = [(value >> 16, value & 0xFFFF) for value in before]
+    stream_writes = [(value >> 16, value & 0xFFFF) for value in during]
     beats = [Beat.decode(value) for value in read_hex(os.path.join(folder, "elements.hex"), ALL_ONES_BEAT)]
-    return writes, beats
+    return writes, beats, stream_writes
 
 
 def expected_lines(result):
@@ -538,9 +685,12 @@ def main(arguments):
     if len(arguments) != 1:
         print("usage: python3 -m model.chip [--memories] tests/cases/<case>")
         return 2
-    writes, beats = load_case(arguments[0])
+    writes, beats, stream_writes = load_case(arguments[0])
     config = config_from_writes(writes)
-    result = run(config, beats)
+    result = run(config, beats, stream_writes=stream_writes)
+    for index in sorted(result.codes):
+        address, data = stream_writes[index - 1]
+        print("write %d  0x%04x = 0x%04x  code %d" % (index, address, data, result.codes[index]))
     for p in range(4):
         for search, wideband, subbands in result.details[p]:
             h, n, rank, wideband_cqi, value = wideband

@@ -200,6 +200,14 @@ def test_registers():
         failures.append("CQI_OFFSET was not locked")
     except chip.RefusedWrite:
         pass
+    chip.register_write(config, 0x0010, 0)
+    for address, data in ((0x0001, 8), (0x0011, 2)):
+        try:
+            chip.register_write(config, address, data, held=(True, False, False, False))
+            failures.append("write 0x%04x = %d was not locked by a held occasion" % (address, data))
+        except chip.RefusedWrite:
+            pass
+    chip.register_write(config, 0x0021, 2, held=(True, False, False, False))
     check("occasion 5", units.occasion_falls(0, 2, 7, 3), True)
     check("occasion 20", units.occasion_falls(2, 13, 3, 5), True)
     check("occasion 80", units.occasion_falls(4, 73, 3, 7), True)

@@ -38,6 +38,8 @@ class Case:
         self.description = description
         self.beats = []
         self.sent = []
+        self.stream_writes = []
+        self.first_writes = None
         self.variants = chip.timing_variants()
 
     # configuration
@@ -63,6 +65,12 @@ class Case:
             writes.append((base, 1))
         return writes
 
+    def change(self, p, **registers):
+        """New register values for the subframes that follow, written during the stream."""
+        if self.first_writes is None:
+            self.first_writes = self.writes()
+        self.processes[p].registers.update(registers)
+
     # element data
 
     def channel(self):
@@ -72,8 +80,9 @@ class Case:
         delay = self.rng.uniform(0.02, 0.2)
         return taps[0][:, :, None] + 0.6 * taps[1][:, :, None] * np.exp(2j * np.pi * delay * rb)[None, None, :]
 
-    def subframe(self, n, requests=(), symbols=14):
-        """Appends one subframe; requests are (symbol, position, process)."""
+    def subframe(self, n, requests=(), symbols=14, writes=(), lengths=None):
+        """Appends one subframe; requests are (symbol, position, process), writes are
+        (symbol, position, address, data), and lengths[l] cuts symbol l to that many beats."""
         subframe = n % 10
         sfn = (n // 10) % 1024
         width = 12 * self.n_rb
@@ -100,16 +109,24 @@ class Case:
         grid = np.where(grid == 0, background, grid)
         grid = np.clip(np.rint(grid.real), -32767, 32767) + 1j * np.clip(np.rint(grid.imag), -32767, 32767)
         marks = {(l, k): q for l, k, q in requests}
+        write_marks = {}
+        for l, k, address, data in writes:
+            assert (l, k) not in marks and (l, k) not in write_marks
+            self.stream_writes.append((address, data))
+            write_marks[(l, k)] = len(self.stream_writes)
+        lengths = lengths or {}
         first = len(self.beats)
         for l in range(symbols):
-            for k in range(width):
+            length = lengths.get(l, width)
+            for k in range(length):
                 samples = [(int(grid[l, k, a].real), int(grid[l, k, a].imag)) for a in range(4)]
-                beat = chip.Beat(units.pack_element(samples), int(k == width - 1))
+                beat = chip.Beat(units.pack_element(samples), int(k == length - 1))
                 if l == 0 and k == 0:
                     beat.user = 1 | (subframe << 1) | (sfn << 5)
                 if (l, k) in marks:
                     beat.request = 1
                     beat.request_process = marks[(l, k)]
+                beat.write = write_marks.get((l, k), 0)
                 self.beats.append(beat)
         self.sent.append((n, first, [q for _, _, q in requests]))
 
@@ -147,13 +164,20 @@ class Case:
     def write(self):
         folder = os.path.join(HERE, self.name)
         os.makedirs(folder, exist_ok=True)
-        writes = self.writes()
+        writes = self.first_writes or self.writes()
         config = chip.config_from_writes(writes)
-        result = chip.run(config, self.beats, self.variants)
+        result = chip.run(config, self.beats, self.variants, self.stream_writes)
+        for beat in self.beats:
+            if beat.write:
+                beat.write_code = result.codes[beat.write]
         with open(os.path.join(folder, "config.hex"), "w") as handle:
             for address, data in writes:
                 handle.write("%04x%04x\n" % (address, data))
             handle.write("ffffffff\n")
+            if self.stream_writes:
+                for address, data in self.stream_writes:
+                    handle.write("%04x%04x\n" % (address, data))
+                handle.write("ffffffff\n")
         with open(os.path.join(folder, "elements.hex"), "w") as handle:
             for beat in self.beats:
                 handle.write("%040x\n" % beat.encode())
@@ -182,6 +206,14 @@ class Case:
             if requests:
                 text += "  requests for process %s" % ", ".join(str(q) for q in requests)
             lines.append(text)
+        if self.stream_writes:
+            lines.append("")
+            lines.append("writes during the stream (index, beat, address, data, response code):")
+            for i, beat in enumerate(self.beats):
+                if beat.write:
+                    address, data = self.stream_writes[beat.write - 1]
+                    lines.append("  %d  beat %6d  0x%04x = 0x%04x  code %d" % (
+                        beat.write, i, address, data, beat.write_code))
         suspended = [p for _, kind, p in result.trace if kind == "suspend"]
         if suspended:
             lines.append("preempted at nominal timing: process %s" % ", ".join(str(p) for p in suspended))
@@ -343,7 +375,54 @@ def window():
     return case
 
 
-CASES = [small, im_after_rs, shared, preempt, stall, workload, window]
+def lost_occasion():
+    case = Case("lost_occasion", 83, 6, 8, 176, [
+        Process(1, 29, 0, 0, 0, 0, 0, amplitude=3000, noise=150, interference=(800, 1000, 700, 900)),
+        None, None, None],
+        "Symbol 10 of n 0 is a single beat, so the CSI-RS occasion there has no element in its second "
+        "symbol and is dropped. ENABLE is cleared and set again in n 1, which drops the complete CSI-IM "
+        "occasion of n 0. Both occasions of n 5 are taken and reported.")
+    case.subframe(0, symbols=11, lengths={10: 1})
+    case.subframe(1, symbols=1, writes=[(0, 1, 0x0010, 0), (0, 2, 0x0010, 1)])
+    case.subframe(5, symbols=11)
+    case.variants = chip.timing_variants(reports=(10, 60))
+    return case
+
+
+def reconfigure():
+    case = Case("reconfigure", 89, 6, 8, 176, [
+        Process(0, 17, 1, 0, 5, 1, 5, amplitude=3000, noise=150, interference=(900, 700, 1100, 800)),
+        None, None, None],
+        "The CSI-RS occasion of n 0 completes. In n 1 ENABLE is cleared, which drops it, RS_CONFIG and "
+        "RS_ID are changed and ENABLE is set again. The CSI-IM occasion of n 5 waits for the CSI-RS "
+        "occasion of n 10, taken with the new configuration.")
+    case.subframe(0, symbols=7)
+    case.change(0, rs_config=2, rs_id=321)
+    case.subframe(1, symbols=1, writes=[(0, 1, 0x0010, 0), (0, 2, 0x0011, 2), (0, 3, 0x0012, 321),
+                                        (0, 4, 0x0010, 1)])
+    case.subframe(5, symbols=7)
+    case.subframe(10, symbols=11)
+    case.variants = chip.timing_variants(reports=(10, 60))
+    return case
+
+
+def geometry_lock():
+    im = (800, 1200, 900, 700)
+    case = Case("geometry_lock", 97, 6, 2, 176, [
+        Process(0, 5, 1, 0, 5, 1, 0, delay=0, amplitude=3000, noise=150, interference=im),
+        Process(0, 5, 1, 0, 5, 1, 0, delay=200, amplitude=3000, noise=150, interference=im),
+        None, None],
+        "Processes 0 and 1 share their occasions in n 0 and are disabled after its start beat. Both are "
+        "ready at its end, process 0 is searched first, and a write of N_RB 8 at the start of n 1 is "
+        "refused because both still hold their occasions. Both report 3 subbands.")
+    case.subframe(0, symbols=7, writes=[(0, 1, 0x0010, 0), (0, 2, 0x0020, 0)])
+    case.subframe(1, symbols=1, writes=[(0, 0, 0x0001, 8)])
+    case.variants = chip.timing_variants(reports=(10, 60))
+    return case
+
+
+CASES = [small, im_after_rs, shared, preempt, stall, workload, window, lost_occasion, reconfigure,
+         geometry_lock]
 
 
 def main(names):
