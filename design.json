@@ -78,7 +78,8 @@
       "+test=preempt",
       "+test=im_after_rs",
       "+test=shared",
-      "+test=window"
+      "+test=window",
+      "+test=occasions"
     ]
   },
   "spec": "doc/plan.rst",

@@ -217,6 +217,7 @@ module sanok_csi_tb;
   integer expect_count [0:3];
   integer taken_count [0:3];
   integer config_total;
+  integer stream_total;
   integer elem_total;
 
   // report stream
@@ -385,6 +386,11 @@ module sanok_csi_tb;
   integer aperiodic_process;
   integer aperiodic_index;
   integer aperiodic_done_index;
+  reg stream_pending;
+  integer stream_write;
+  reg [1:0] stream_code;
+  integer stream_index;
+  integer stream_done_index;
   reg extra_symbols;
   reg extra_offered;
   integer extra_left;
@@ -438,6 +444,14 @@ module sanok_csi_tb;
           aperiodic_pending = 1'b1;
           aperiodic_process = beat[146:145];
           aperiodic_index = elem_index;
+        end
+        elem_tvalid = 1'b0;
+      end else if (beat[154:147] != 8'd0 && stream_done_index != elem_index) begin
+        if (!stream_pending) begin
+          stream_pending = 1'b1;
+          stream_write = beat[154:147];
+          stream_code = beat[156:155];
+          stream_index = elem_index;
         end
         elem_tvalid = 1'b0;
       end else if (elem_random[6:0] < elem_gap_percent) begin
@@ -1055,6 +1069,23 @@ module sanok_csi_tb;
     end
   end
 
+  // register writes of the element stream
+  initial begin
+    #(0.5);
+    forever begin
+      wait (stream_pending === 1'b1);
+      if (stream_write > stream_total) begin
+        $display("BENCH FAIL: case %0s, beat %0d asks for write %0d of %0d", case_name, stream_index, stream_write,
+                 stream_total);
+        stop_run;
+      end
+      write_expect(config_lines[config_total + stream_write][31:16], config_lines[config_total + stream_write][15:0],
+                   stream_code);
+      stream_done_index = stream_index;
+      stream_pending = 1'b0;
+    end
+  end
+
   // stall status, read during long backpressure
   integer stall_seen;
   integer stall_polls;
@@ -1124,6 +1155,8 @@ module sanok_csi_tb;
     reg [71:0] line;
     begin
       case_name = name;
+      for (i = 0; i < CONFIG_DEPTH; i = i + 1)
+        config_lines[i] = 32'hffffffff;
       $sformat(path, "tests/cases/%0s/config.hex", name);
       $readmemh(path, config_lines);
       $sformat(path, "tests/cases/%0s/elements.hex", name);
@@ -1137,6 +1170,10 @@ module sanok_csi_tb;
       for (i = 0; i < CONFIG_DEPTH && config_total < 0; i = i + 1)
         if (config_lines[i] === 32'hffffffff)
           config_total = i;
+      stream_total = -1;
+      for (i = config_total + 1; i < CONFIG_DEPTH && stream_total < 0; i = i + 1)
+        if (config_lines[i] === 32'hffffffff)
+          stream_total = i - config_total - 1;
       elem_total = -1;
       for (i = 0; i < ELEM_DEPTH && elem_total < 0; i = i + 1)
         if (elem_lines[i] === {160{1'b1}})
@@ -1202,6 +1239,7 @@ module sanok_csi_tb;
       extra_done_index = -1;
       symbols_seen = 0;
       aperiodic_done_index = -1;
+      stream_done_index = -1;
       elem_run = 1'b1;
     end
   endtask
@@ -1513,6 +1551,48 @@ module sanok_csi_tb;
       load_case(name);
       configure;
       run_case(300000);
+    end
+  endtask
+
+  // held occasions and the locks, one case per part, each from power-up
+  integer parts_run;
+
+  task occasions_part(input [8*16-1:0] name);
+    begin
+      if (parts_run > 0)
+        power_up;
+      parts_run = parts_run + 1;
+      ready_mode = READY_MOSTLY;
+      load_case(name);
+      configure;
+      run_case(40000);
+    end
+  endtask
+
+  task test_occasions;
+    integer part;
+    begin
+      if (!$value$plusargs("part=%d", part))
+        part = 0;
+      parts_run = 0;
+
+      if (part == 0 || part == 1)
+        occasions_part("lost_occasion");
+
+      if (part == 0 || part == 2)
+        occasions_part("reconfigure");
+
+      // the lock ends with the last report
+      if (part == 0 || part == 3) begin
+        occasions_part("geometry_lock");
+        write_expect(ADDR_N_RB, 16'd8, CODE_OK);
+        read_expect(ADDR_NUM_SB, 16'd4);
+      end
+
+      if (parts_run == 0) begin
+        $display("BENCH FAIL: no part %0d in test occasions", part);
+        stop_run;
+      end
     end
   endtask
 
@@ -2143,6 +2223,12 @@ module sanok_csi_tb;
     aperiodic_process = 0;
     aperiodic_index = -1;
     aperiodic_done_index = -1;
+    stream_pending = 1'b0;
+    stream_write = 0;
+    stream_code = CODE_OK;
+    stream_index = -1;
+    stream_done_index = -1;
+    stream_total = 0;
     extra_symbols = 1'b0;
     extra_offered = 1'b0;
     extra_left = 0;
@@ -2210,6 +2296,8 @@ module sanok_csi_tb;
       test_reset_ring;
     else if (test_name == "ring")
       test_ring;
+    else if (test_name == "occasions")
+      test_occasions;
     else begin
       $display("BENCH FAIL: unknown test %0s", test_name);
       stop_run;
