@@ -140,7 +140,7 @@ Address    Name              Type  Reset    Content
 0x0007     ``SUBFRAME``      RO    0        ``[15:0]`` count of subframe starts since reset
 =========  ================  ====  =======  ================================================
 
-A write to ``N_RB``, ``SB_SIZE`` or ``CQI_OFFSET`` is refused while any process is enabled, and a write to ``N_RB`` or ``SB_SIZE`` is refused when it would make ``NUM_SB`` larger than 16.
+A write to ``N_RB``, ``SB_SIZE`` or ``CQI_OFFSET`` is refused while any process is enabled or holds an occasion (section Shared resources), so a search always uses the geometry of its occasions. A write to ``N_RB`` or ``SB_SIZE`` is also refused when it would make ``NUM_SB`` larger than 16.
 
 Process registers, at 0x0010 + 0x10 * p for process p (0 to 3):
 
@@ -160,7 +160,7 @@ Offset   Name               Type  Reset  Content
 0xA      ``OVERRUNS``       RO    0      ``[15:0]`` occasions not measured because the process was busy, saturating
 =======  =================  ====  =====  ==============================================
 
-Registers 0x1 to 0x8 of a process are locked while its ``ENABLE`` is 1. A write of a period code is refused when the offset is not below the new period, so the offset is written first when the period shrinks.
+Registers 0x1 to 0x8 of a process are locked while its ``ENABLE`` is 1 or it holds an occasion, so no occasion is measured or paired under a configuration other than the one it was taken with. A write of a period code is refused when the offset is not below the new period, so the offset is written first when the period shrinks.
 
 Memory windows, read only:
 
@@ -199,4 +199,6 @@ The following cases are defined. Where a case is not listed, the order is free a
 - In ``u_est_lo`` and ``u_est_hi`` the estimator has priority over the former. In ``u_cov`` the covariance accumulator has priority over the former, and both over the ring.
 - A new occasion of a process that starts while the process is being searched is not taken (first case).
 - An aperiodic request for a process that is searched, suspended, ready or waiting for its result is answered from that search, which then runs at the aperiodic priority. A request for a process that is collecting is answered from its next search. A second request for the same process before the first is answered is merged with it.
-- Configuration of a process is locked while it is enabled. Clearing ``ENABLE`` stops the extractor from taking new occasions of the process. Occasions already taken complete, and a process whose occasions are complete is searched and reported.
+- A process holds an occasion from the subframe start at which the occasion is taken until the arbiter has composed the report of its search, or until the occasion is dropped. The locks of section Registers keep the configuration and the geometry of its occasions for that time.
+- Clearing ``ENABLE`` stops the extractor from taking new occasions of the process. Occasions already taken complete, and a process whose occasions are complete is searched and reported.
+- An occasion is dropped, and its bit in ``STATUS`` cleared, when its second symbol ends without an element of the process or the subframe ends before that symbol (a subframe start ends the symbol in progress). While ``ENABLE`` is 0, a complete occasion is dropped when the process holds no occasion of the other kind. A drop is not counted in ``OVERRUNS``, and the next occasion of that kind can be taken.

@@ -154,7 +154,16 @@ A CSI-RS occasion of process p falls in subframe n when ``(n - RS_OFFSET) mod T 
 Taking occasions
 ----------------
 
-At each subframe start the extractor decides, for each enabled process, whether it takes that subframe's CSI-RS occasion and its CSI-IM occasion. It takes an occasion when one falls in the subframe and the process holds no occasion of that kind. It then holds it until the arbiter releases the process after its report. A release that comes with a subframe start acts first, so that subframe's occasion can be taken. An occasion that falls while the process holds one is skipped and counted in ``OVERRUNS``, once for each kind. An occasion is complete at the marker of its second symbol, and only a process that had elements in that symbol completes there. A symbol after the fourteenth of a subframe is never selected. A process therefore has at most one CSI-RS and one CSI-IM occasion in hand, and its memory words are never written while it is searched. The CSI-IM occasion may come before or after the CSI-RS occasion, in the same or a later subframe. The search uses the first complete occasion of each kind taken since the process was last released.
+At each subframe start the extractor decides, for each enabled process, whether it takes that subframe's CSI-RS occasion and its CSI-IM occasion. It takes an occasion when one falls in the subframe and the process holds no occasion of that kind. It then holds it until the arbiter releases the process after its report, or until the occasion is dropped. A release or a drop that comes with a subframe start acts first, so that subframe's occasion can be taken. An occasion that falls while the process holds one is skipped and counted in ``OVERRUNS``, once for each kind. An occasion is complete at the marker of its second symbol, and only a process that had elements in that symbol completes there. A subframe start that arrives inside a symbol ends the symbol as its ``elem_tlast`` would, and the start beat, which is never selected, carries the marker entry. A symbol after the fourteenth of a subframe is never selected.
+
+An occasion is dropped in these cases:
+
+- its second symbol ends without an element of the process, or the next subframe start comes before that symbol, so it can never complete,
+- the process is disabled, the occasion is complete and the process holds no occasion of the other kind, so it can never have a partner.
+
+A drop frees the occasion as a release does, without a count in ``OVERRUNS``, and the arbiter clears its complete flag. A disabled process therefore finishes a pair of which it has taken both occasions. A dropped occasion may have written half-0 sums to ``u_est_lo``, ``u_est_hi`` or ``u_cov``. The next occasion of that kind writes the half-0 word of each subband in which it has elements before it reads the word back, so with whole symbols those sums reach no report.
+
+A process has at most one CSI-RS and one CSI-IM occasion in hand, and its memory words are never written while it is searched. The CSI-IM occasion may come before or after the CSI-RS occasion, in the same or a later subframe. The search uses the two occasions that the process holds when it becomes ready.
 
 Scrambling
 ----------
@@ -176,7 +185,7 @@ without the factor of 1/sqrt(2), as a 17-bit value. The one input pair that give
 Selected-element FIFO
 ---------------------
 
-The extractor writes one entry per selected beat, whatever the number of processes that select it, and one marker entry at the ``elem_tlast`` of a symbol in which any process selected an element. When the last beat of the symbol is itself selected, its entry also carries the marker, so a beat never needs two entries. An entry holds:
+The extractor writes one entry per selected beat, whatever the number of processes that select it, and one marker entry at the end of a symbol in which any process selected an element. When the last beat of the symbol is itself selected, its entry also carries the marker, so a beat never needs two entries. An entry holds:
 
 - the four-antenna element (128 bits),
 - a CSI-RS mask and a CSI-IM mask, one bit per process,
