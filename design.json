@@ -79,7 +79,8 @@
       "+test=im_after_rs",
       "+test=shared",
       "+test=window",
-      "+test=short_symbols"
+      "+test=short_symbols",
+      "+test=occasions"
     ]
   },
   "spec": "doc/plan.rst",
