@@ -1565,6 +1565,21 @@ module sanok_csi_tb;
     end
   endtask
 
+  // held occasions and the locks, one case per part, each from power-up
+  integer parts_run;
+
+  task occasions_part(input [8*16-1:0] name);
+    begin
+      if (parts_run > 0)
+        power_up;
+      parts_run = parts_run + 1;
+      ready_mode = READY_MOSTLY;
+      load_case(name);
+      configure;
+      run_case(40000);
+    end
+  endtask
+
   task test_occasions;
     integer part;
     begin
