@@ -285,8 +285,12 @@ module csi_regs #(
                     ack <= 1'b1;
                     access_state <= DONE;
                 end
+                // A ring reset drops the request while the read waits, and the
+                // ring node may raise it again for a new access, so give up here.
                 WINDOW: begin
-                    if (window_rpt ? ring_rpt_gnt : ring_cov_gnt) begin
+                    if (~request) begin
+                        access_state <= IDLE;
+                    end else if (window_rpt ? ring_rpt_gnt : ring_cov_gnt) begin
                         access_state <= FETCH;
                     end
                 end

@@ -53,13 +53,14 @@ module csi_ring_node #(
         .sync_out(reset_flag)
     );
 
-    // nothing is taken until the ring has been idle once after reset
+    // Nothing is taken until the ring has been idle once. The last cycle of the
+    // reset counts, so that a frame can start in the first cycle after it.
     reg armed;
     reg previous_valid;
 
     always @(posedge ring_clk) begin
         if (ring_rst) begin
-            armed <= 1'b0;
+            armed <= ~ring_in_valid;
             previous_valid <= 1'b0;
         end else begin
             armed <= armed | ~ring_in_valid;

@@ -112,6 +112,7 @@ module sanok_csi_tb;
 
   // run control
   reg [8*16-1:0] test_name;
+  reg [8*16-1:0] step_name;
   integer seed;
   integer failures;
   real watchdog_ns;
@@ -484,6 +485,9 @@ module sanok_csi_tb;
   reg [15:0] background_header;
   reg cut_window;
   reg sending_forward;
+  integer tx_hold_cycle;
+  integer pulse_assert_cycle;
+  integer pulse_release_cycle;
 
   // frames for other nodes, in the order sent
   reg [15:0] forward_word [0:FORWARD_WORDS-1];
@@ -508,12 +512,23 @@ module sanok_csi_tb;
 
   always @(negedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+
+    // ring reset on exact edges
+    if (ring_cycle == pulse_assert_cycle) begin
+      ring_rst_n = 1'b0;
+      ring_assert_cycle = ring_cycle;
+    end
+    if (ring_cycle == pulse_release_cycle) begin
+      ring_rst_n = 1'b1;
+      ring_release_cycle = ring_cycle;
+    end
+
     ring_monitor_step;
     ring_random = shuffle(ring_random);
     if (tx_gap_left > 0) begin
       ring_in_valid = 1'b0;
       tx_gap_left = tx_gap_left - 1;
-    end else if (tx_read != tx_write) begin
+    end else if (tx_read != tx_write && ring_cycle >= tx_hold_cycle) begin
       ring_in_valid = 1'b1;
       ring_in_data = tx_word[tx_read % TX_DEPTH];
       if (tx_first[tx_read % TX_DEPTH]) begin
@@ -1356,6 +1371,16 @@ module sanok_csi_tb;
     end
   endtask
 
+  // A word driven at the negative edge of cycle release_cycle + 2 is sampled at the third ring_clk edge
+  // after ring_rst_n rises, the first one at which the node is out of reset.
+  task automatic exact_ring_reset(input integer cycles, output integer release_cycle);
+    begin
+      pulse_assert_cycle = ring_cycle + 2;
+      pulse_release_cycle = pulse_assert_cycle + cycles;
+      release_cycle = pulse_release_cycle;
+    end
+  endtask
+
   task close_cut_window;
     begin
       wait_ring(8);
@@ -1786,6 +1811,185 @@ module sanok_csi_tb;
     end
   endtask
 
+  // requests and frames for other nodes from the first ring cycle out of reset
+  task test_first_cycle;
+    reg got;
+    reg [15:0] id;
+    reg [15:0] data;
+    reg [15:0] head;
+    reg [15:0] answer;
+    integer first_cycle;
+    integer frame_number;
+    integer release_cycle;
+    integer cycles;
+    reg background_before;
+    begin
+      read_value(ADDR_ID, id);
+      ring_acquire;
+      background_before = background;
+      background = 1'b0;
+      wait_spacing;
+      while (tx_read != tx_write || tx_gap_left > 0)
+        @(negedge ring_clk);
+      wait_ring(8);
+
+      for (cycles = 4; cycles <= 7; cycles = cycles + 1) begin
+        if (step_name != "first_forward") begin
+          exact_ring_reset(cycles, release_cycle);
+          tx_hold_cycle = release_cycle + 2;
+          push_request(6'd0, OP_READ, ADDR_ID, 16'h0000, 2, frame_number);
+          wait_response(60, got, head, answer, data, first_cycle);
+          if (!got || head != header(6'd0, OP_RESPONSE, 6'd1) || answer != ADDR_ID || data != id) begin
+            $display("BENCH FAIL %0.3f ns: read of ID from the first ring cycle after a ring reset of %0d cycles answered %b %h %h %h",
+                     $realtime, cycles, got, head, answer, data);
+            stop_run;
+          end
+          wait_ring(ACCESS_SPACING);
+        end
+
+        if (step_name != "first_read") begin
+          exact_ring_reset(cycles, release_cycle);
+          tx_hold_cycle = release_cycle + 2;
+          push_word(header(6'd7, OP_WRITE, 6'd9), 1'b1, 1'b0, 1);
+          push_word(16'h1230 + cycles, 1'b0, 1'b0, 1);
+          push_word(16'h5678, 1'b0, 1'b1, 1);
+          wait_ring(cycles + 20);
+          if (forward_matched != forward_frames) begin
+            $display("BENCH FAIL %0.3f ns: frame for node 7 from the first ring cycle after a ring reset of %0d cycles was not forwarded",
+                     $realtime, cycles);
+            stop_run;
+          end
+        end
+      end
+
+      // a header sampled at the last edge in reset is lost with its frame
+      exact_ring_reset(4, release_cycle);
+      tx_hold_cycle = release_cycle + 1;
+      push_request(6'd0, OP_READ, ADDR_ID, 16'h0000, 2, frame_number);
+      wait_response(60, got, head, answer, data, first_cycle);
+      if (got) begin
+        $display("BENCH FAIL %0.3f ns: read of ID sampled at the last edge of the ring reset answered %h %h %h",
+                 $realtime, head, answer, data);
+        stop_run;
+      end
+
+      $display("reset_ring: requests and frames from the first ring cycle after the reset served");
+      quiet_after = ring_cycle + ACCESS_SPACING;
+      background = background_before;
+      ring_release;
+    end
+  endtask
+
+  // A window read waits while rpt_tready holds the search engine stalled. A ring reset then drops its
+  // request, and the next access must be done as it is answered.
+  task automatic window_reset_access(input [15:0] window, input we, input [15:0] address, input [15:0] wdata,
+                                     input [15:0] expected);
+    reg got;
+    reg [15:0] status;
+    reg [15:0] data;
+    reg [15:0] head;
+    reg [15:0] answer;
+    integer limit;
+    integer first_cycle;
+    integer frame_number;
+    integer release_cycle;
+    integer waited;
+    begin
+      ready_mode = READY_LOW;
+      status = 16'h0000;
+      limit = ring_cycle + 20000;
+      while (!status[12] && ring_cycle < limit) begin
+        read_value(ADDR_STATUS, status);
+        wait_ring(20);
+      end
+      if (!status[12]) begin
+        $display("BENCH FAIL %0.3f ns: no stall with rpt_tready low", $realtime);
+        stop_run;
+      end
+
+      ring_acquire;
+      wait_spacing;
+      push_request(6'd0, OP_READ, window, 16'h0000, 2, frame_number);
+      wait_response(40, got, head, answer, data, first_cycle);
+      if (got) begin
+        $display("BENCH FAIL %0.3f ns: window read of %h answered during the stall", $realtime, window);
+        stop_run;
+      end
+
+      ring_random = shuffle(ring_random);
+      exact_ring_reset(4 + ring_random[1:0], release_cycle);
+      while (ring_cycle < release_cycle + 2)
+        @(negedge ring_clk);
+      push_request(6'd0, we ? OP_WRITE : OP_READ, address, wdata, we ? 3 : 2, frame_number);
+      waited = 100 + ring_random[15:8] % 201;
+      wait_ring(waited);
+      ready_mode = READY_MOSTLY;
+      wait_response(RING_TIMEOUT, got, head, answer, data, first_cycle);
+      if (!got || head != header(6'd0, OP_RESPONSE, 6'd1) || answer != address || data != expected) begin
+        $display("BENCH FAIL %0.3f ns: %s of %h after a ring reset during a waiting window read answered %b %h %h %h",
+                 $realtime, we ? "write" : "read", address, got, head, answer, data);
+        stop_run;
+      end
+      quiet_after = ring_cycle + ACCESS_SPACING;
+      ring_release;
+
+      if (we) begin
+        read_value(address, data);
+        if (data != wdata) begin
+          $display("BENCH FAIL %0.3f ns: %h reads %h after its write of %h was answered", $realtime, address, data,
+                   wdata);
+          stop_run;
+        end
+      end
+      $display("reset_ring: %s of %h after a ring reset during a window read of %h done, stall ended after %0d ring cycles",
+               we ? "write" : "read", address, window, waited);
+    end
+  endtask
+
+  // the small case stalls once its last search ends with rpt_tready low
+  task window_wait_case(input we);
+    reg [15:0] data;
+    reg [15:0] spare_delay;
+    integer spare;
+    integer p;
+    begin
+      power_up;
+      background = 1'b0;
+      ready_mode = READY_LOW;
+      load_case("small");
+      configure;
+      spare = -1;
+      for (p = 3; p >= 0; p = p - 1) begin
+        read_value(process_address(p, OFFSET_ENABLE), data);
+        if (data == 16'h0000)
+          spare = p;
+      end
+      read_value(process_address(spare, OFFSET_DELAY), spare_delay);
+      start_elements;
+
+      if (we)
+        window_reset_access(16'h2000, 1'b1, process_address(spare, OFFSET_DELAY), spare_delay ^ 16'h005a,
+                            spare_delay ^ 16'h005a);
+      else
+        window_reset_access(16'h1000, 1'b0, ADDR_N_RB, 16'h0000, config_n_rb(0));
+
+      ready_mode = READY_MOSTLY;
+      wait_elements(elem_total, 200000);
+      wait_reports(200000);
+      elem_run = 1'b0;
+      finish_case;
+    end
+  endtask
+
+  task test_window_wait;
+    begin
+      if (step_name != "window_read")
+        window_wait_case(1'b1);
+      if (step_name != "window_write")
+        window_wait_case(1'b0);
+    end
+  endtask
+
   function [15:0] config_n_rb(input dummy);
     integer i;
     begin
@@ -2089,6 +2293,8 @@ module sanok_csi_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("step=%s", step_name))
+      step_name = "all";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     llr_random = 32'h2545f491 ^ seed;
@@ -2160,6 +2366,9 @@ module sanok_csi_tb;
     background_gap = 12;
     cut_window = 1'b0;
     sending_forward = 1'b0;
+    tx_hold_cycle = 0;
+    pulse_assert_cycle = -1;
+    pulse_release_cycle = -1;
     forward_frames = 0;
     forward_words = 0;
     forward_matched = 0;
@@ -2206,8 +2415,15 @@ module sanok_csi_tb;
       test_plain("shared");
     else if (test_name == "reset_clk")
       test_reset_clk;
-    else if (test_name == "reset_ring")
+    else if (test_name == "reset_ring" && (step_name == "first_read" || step_name == "first_forward"))
+      test_first_cycle;
+    else if (test_name == "reset_ring" && (step_name == "window_write" || step_name == "window_read"))
+      test_window_wait;
+    else if (test_name == "reset_ring" && step_name == "all") begin
       test_reset_ring;
+      test_first_cycle;
+      test_window_wait;
+    end
     else if (test_name == "ring")
       test_ring;
     else begin
