@@ -84,8 +84,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # crossings between clk and ring_clk
 # The clocks are asynchronous. Control bits cross through two-flop
-# synchronizers, and the handshake holds address and data stable while the
-# request is up, so every path from ring_clk to clk is bounded to 0.9 ns.
+# synchronizers. The ring node holds address and data while its request is up,
+# and the register bank takes them only when it starts an access and ends every
+# access once the request falls, so every path from ring_clk to clk is bounded
+# to 0.9 ns.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

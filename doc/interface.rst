@@ -118,7 +118,7 @@ The node starts a response only when its forwarding buffer is empty and ``ring_i
 
 On a ring without other traffic an access takes at most 12 ring cycles from the last word of the request to the first word of its response. Frames passing through the node can delay the response further, because it waits for the forwarding buffer to empty. A request that arrives while an earlier access of this node is outstanding, or while its response has not been sent, is answered with a busy error response. The node holds one busy response. A further request in that time is removed from the ring without a response. Accesses to this node that start at least 16 ring cycles after the last word of the previous response never meet either case. The ring clock is asynchronous to ``clk``, and the block works at any ratio of the two frequencies. The bounds in ring cycles given here, 12 to a response and 16 of spacing, hold at 122.88 MHz against 1105.92 MHz. With a faster ring clock they take more ring cycles.
 
-After its own reset the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for one cycle, so the tail of a frame that the reset cut is never taken as a frame. ``ring_out_valid`` is low during the ring reset, from at most four ``ring_clk`` edges after ``ring_rst_n`` falls, which is the reset synchronizer's delay, until the reset has ended. A request that starts in the first ring cycle after the reset is answered.
+After its own reset the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for one cycle, so the tail of a frame that the reset cut is never taken as a frame. The last cycle of the reset counts as such a cycle. ``ring_out_valid`` is low during the ring reset, from at most four ``ring_clk`` edges after ``ring_rst_n`` falls, which is the reset synchronizer's delay, until the reset has ended. The node leaves its reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, which is again the synchronizer's delay, and first samples the ring at the third edge. A frame whose first word is sampled at the second edge or earlier is lost. A request whose first word is sampled at the third edge, the first ring cycle after the reset, is answered, and a frame for another node that starts there is forwarded.
 
 Registers
 ---------
@@ -185,7 +185,7 @@ Both resets are asynchronous inputs, synchronized inside the block, and act sync
 
 A reset of the ``clk`` domain alone clears all control state in that domain, configuration included, and leaves the memories as they are. ``elem_tready`` is low during it. A report whose first word has already been taken is finished: its second word stays on offer until taken, and then ``rpt_tvalid`` stays low until the reset ends. Every other report word in the output stage is dropped. The ring keeps forwarding frames. Accesses to the register bank are answered with error code 2 while the ``clk`` domain is in reset and until the ring node has seen that the reset happened. An access that was outstanding when the reset came is answered with error code 2 and is either done completely or not at all. The first access after that completes normally.
 
-A reset of the ``ring_clk`` domain alone clears the ring node. ``ring_out_valid`` is low during it, a frame that was being forwarded is cut, and a response not yet sent is lost. The ``clk`` domain keeps its configuration and carries on. An access that was in progress in the register bank finishes there, and both sides of the handshake end idle.
+A reset of the ``ring_clk`` domain alone clears the ring node. ``ring_out_valid`` is low during it, a frame that was being forwarded is cut, and a response not yet sent is lost. The ``clk`` domain keeps its configuration and carries on. A window read that still waits for its memory when the ring node's request falls is dropped, and any other access in progress finishes in the register bank. Both sides of the handshake then end idle, and the next access is done as it is answered. This needs ``ring_rst_n`` to be held low for at least one ``ring_clk`` cycle and at least eight ``clk`` cycles.
 
 Shared resources
 ----------------

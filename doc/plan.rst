@@ -391,7 +391,9 @@ A ``clk`` reset sets a sticky flag that crosses to the ring node through a synch
 
 The report output stage keeps a mark that its head word is the second word of a report whose first word has been taken. A ``clk`` reset clears the stage except for a marked word, which stays on offer until taken. ``rpt_tvalid`` is otherwise low during the reset. The ``ring_clk`` reset is also synchronized into the ``clk`` domain, and while both resets are asserted the output stage and its mark are cleared without condition. At power-up both resets are asserted together, so the stage starts empty.
 
-After a ``ring_clk`` reset the ring node waits for ``ring_in_valid`` low before it forwards or decodes. The register bank sees its request fall, finishes or abandons the access, and drops its acknowledgement, so both sides end idle.
+After a ``ring_clk`` reset the ring node waits for ``ring_in_valid`` low before it forwards or decodes. It loads that condition from the last cycle of the reset, so a frame can start in the first ring cycle after it.
+
+Only three states of the register bank's access sequence wait: idle for a request, the window state for the memory grant, and the done state for the request to fall. The window state returns to idle without an acknowledgement when the request falls. Every other state lasts one cycle, so an access that is not waiting for a grant finishes, raises its acknowledgement at most six ``clk`` cycles after the request falls, and drops it once the bank sees the request low. The ring node raises a new request only while its synchronized acknowledgement is low, and after a reset of N ring cycles it first samples that acknowledgement N + 1 ring cycles after its request fell. A ring reset must therefore last at least eight ``clk`` cycles, so that the acknowledgement of an access cut by the reset has risen before that sample and is waited out rather than taken by the new access. Both sides then end idle.
 
 Floorplan
 ---------

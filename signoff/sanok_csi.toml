@@ -66,9 +66,9 @@ reason = "the ring handshake: request and reset flag into clk, acknowledge and f
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.we", "u_ring.wdata", "u_ring.main_addr"]
-reason = "held by the ring node while its request is up, and sampled by the register bank only after the synchronized request"
+reason = "held by the ring node while its request is up, and taken by the register bank only when it starts an access on the synchronized request. The bank ends every access once the request falls, a ring reset included, so each access runs on the values of its own request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.err"]
-reason = "held by the register bank while its acknowledge is up, and sampled by the ring node only after the synchronized acknowledge"
+reason = "held by the register bank while its acknowledge is up, and sampled by the ring node only after the synchronized acknowledge. A window read cut by a ring reset raises no acknowledge, and any other access cut by it raises its acknowledge before the ring node can start a new request, because the reset lasts at least eight clk cycles. The ring node waits that acknowledge out and never takes it for the new access"
