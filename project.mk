@@ -29,11 +29,15 @@ test:
 # placement quality, and the two passes take most of the placement time.
 CI_BUILD_DIR = build/ci
 CI_FLOW = BUILD_DIR=$(CI_BUILD_DIR) ORFS_SETTINGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
-.PHONY: ci-test ci-flow
+.PHONY: ci-test ci-flow ci-bench
 ci:
-	$(MAKE) --no-print-directory -j3 ci-test ci-flow bench-checks
+	$(MAKE) --no-print-directory -j3 ci-test ci-flow ci-bench
 
 # Each side runs its own steps one at a time.
+ci-bench:
+	$(MAKE) -j1 --no-print-directory bench-checks
+	$(MAKE) -j1 --no-print-directory frozen-bench
+
 ci-test:
 	$(MAKE) -j1 --no-print-directory test
 	$(MAKE) -j1 --no-print-directory fourstate fourstate-fails
@@ -41,6 +45,15 @@ ci-test:
 ci-flow:
 	$(MAKE) -j1 --no-print-directory flow-ci $(CI_FLOW)
 	$(MAKE) -j1 --no-print-directory check-floorplan-fails PLACED=$(CI_BUILD_DIR)/results/asap7/sanok_csi/base/3_3_place_gp.odb LEGAL=0 $(CI_FLOW)
+
+# The bench steps that show the defects mended since the RTL of 0732cec must
+# each fail on that RTL, and the same steps on the current RTL must not.
+.PHONY: frozen-bench frozen-bench-fails
+frozen-bench:
+	scripts/frozen_bench.sh 0732cec
+
+frozen-bench-fails:
+	! FROZEN_BUILD=build/frozen_current scripts/frozen_bench.sh rtl
 
 .PHONY: fourstate fourstate-fails
 
