@@ -53,7 +53,8 @@ frozen-bench:
 	scripts/frozen_bench.sh 0732cec
 
 frozen-bench-fails:
-	! FROZEN_BUILD=build/frozen_current scripts/frozen_bench.sh rtl
+	$(MAKE) --no-print-directory bench
+	! FROZEN_BUILD=build/frozen_current FROZEN_SIM=build/bench/obj/sim scripts/frozen_bench.sh rtl
 
 .PHONY: fourstate fourstate-fails
 

@@ -24,8 +24,10 @@ steps=(
     "+test=occasions +part=5"
 )
 
-# the RTL under test
-if [ -d "$source" ]; then
+# the RTL under test, or a bench already built from it (FROZEN_SIM)
+if [ -n "${FROZEN_SIM:-}" ]; then
+    rtl=
+elif [ -d "$source" ]; then
     rtl=$source
 else
     git rev-parse --verify -q "$source^{commit}" >/dev/null || { echo "frozen bench: no commit $source"; exit 1; }
@@ -35,7 +37,7 @@ else
 fi
 
 # design.json's files with rtl/ taken from the source
-python3 - "$build" "$rtl" <<'EOF' || exit 1
+[ -n "${FROZEN_SIM:-}" ] || python3 - "$build" "$rtl" <<'EOF' || exit 1
 import json, os, sys
 build, rtl = sys.argv[1:]
 design = json.load(open("design.json"))
@@ -52,24 +54,26 @@ for name in ["sim/cells/ICGx1_ASAP7_75t_L.v"] + models + design["bench"]["files"
         files.append(name)
 open(build + "/files.txt", "w").write("\n".join(files) + "\n")
 open(build + "/top.txt", "w").write(design["bench"]["top"] + "\n")
-open(build + "/period.txt", "w").write("%s\n" % design["clocks"][0]["period_ns"])
 EOF
 
-verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique \
+sim=${FROZEN_SIM:-$build/obj/sim}
+[ -n "${FROZEN_SIM:-}" ] || verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique \
     --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module "$(cat "$build/top.txt")" \
     --Mdir "$build/obj" -o sim $(cat "$build/files.txt") > "$build/build.log" 2>&1
-if [ ! -x "$build/obj/sim" ]; then
+if [ ! -x "$sim" ]; then
     grep -m 20 '%Error' "$build/build.log"
     echo "frozen bench: build failed, see $build/build.log"
     exit 1
 fi
+
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # each step must end without BENCH PASS, on a BENCH FAIL of its own
 missed=0
 for plusargs in "${steps[@]}"; do
     name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
     log="$build/logs/$name.log"
-    timeout 600 "$build/obj/sim" +verilator+seed+1 $plusargs +period_ns=$(cat "$build/period.txt") > "$log" 2>&1
+    timeout 600 "$sim" +verilator+seed+1 $plusargs +period_ns=$period > "$log" 2>&1
     status=$?
     if grep -q '^BENCH FAIL' "$log" && ! grep -q '^BENCH PASS' "$log"; then
         printf '%-40s caught\n' "$name"
