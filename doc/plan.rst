@@ -423,4 +423,4 @@ Flops and clock buffers are LVT. SLVT is used by timing repair only, for at most
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0732cec``. The first pass through the clock tree, routing and sign-off called for no change to it, and the benches cover 99.5% of its lines and 98.4% of its branches (the coverage check of the test command). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit ``451a0dd``. It mends six defects of the RTL of ``0732cec`` that were shown at the block's ports: the first ring cycle after a ring reset, short symbols at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while an occasion is held, wrapping wideband sums, and a ring reset during a waiting window read. Each has a bench step that fails on ``0732cec`` (``make frozen-bench``). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
