@@ -93,3 +93,5 @@ The global route stage ended with no overflow, setup +0.1 ps at SS on its estima
     [INFO FLW-0906] clock balance: 14 flavour swaps, 9 delay buffers kept, 0 cells moved above their buffer, 0 buffers so left without loads taken out
 
 These are the global route's estimates. The clock report on the routed database decides the skew and insertion targets (the run at ``40eef4f`` read 303.8 to 364.6 ps there). The stages took 21 min longer than in that run, with the bench builds and CI beside them.
+
+The detailed route started at 12:48 UTC and was stopped unfinished at 14:30, when the session's work was landed; no routed database of the mended RTL exists.
