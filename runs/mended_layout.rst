@@ -30,3 +30,15 @@ The round began at 20:00. On the routed parasitics and its own extraction (``6_1
   [INFO FLW-0942] 94 nets rerouted: scan_en, scan_in[0], scan_in[1], scan_in[3], ...
 
 The routed ``clk`` spread was 60.1 ps at SS before the round's balance (the run at ``40eef4f``: 62.4 ps) and 41.0 ps at FF (63.7 ps there); the fast corner's pass found nothing to do. The worst setup path before the swaps ends in ``u_cov_acc`` (``g_proc[0].g_part[2].value[60]``), the unit whose wideband sums now saturate, as at the global route.
+
+The route process ran once: no DRT-1231 stop this time (the runs at ``40eef4f`` and ``af29274`` stopped twice on scan-enable pins). Its iterations left 144, 2 and 0 markers in 1 h 39 min (the first 49 min), with the router at 39,255 MB at its peak by its own count; the whole round took 7,828 s (2 h 10 min)::
+
+  [INFO FLW-0969] ECO route: no marker left
+  [INFO FLW-0943] after the ECO: worst setup slack 15.8 ps, worst hold slack 10.0 ps, 0 slew and 0 capacitance violations
+
+These are the round's own timing on its own extraction; the sign-off's figures decide.
+
+Stopped before the final report
+-------------------------------
+
+The final report stage (``6_final``) had begun its extraction at 22:06 when the run was stopped at 22:08, so that the session's work could be landed within its time: at this machine's speed the final report, the GDS and the sign-off run with the own checks take about 65 minutes more. ``6_1_fill.odb`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the final report. No final database, GDS, sign-off verdict, own check, picture or view of the mended RTL exists yet.
