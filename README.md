@@ -10,7 +10,7 @@ The final database of release 1.0 (runs/closure_eco2.rst, flow `f377a00`) as the
 
 Release 1.0 (commit `3c69835`, RTL of `0732cec`) is the signed-off block that chip integration has: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing (runs/closure_eco2.rst). Its figures are in the first table below.
 
-The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet**: its run from an empty build folder reached the global route (runs/function_fixes.rst), its detailed route then ended with no marker in 3 h 29 min, its ECO round routed its 47 hold buffers with no marker left (setup +15.8 ps, hold +10.0 ps by the round's own timing), and the run was stopped at the start of the final report at the landing time (runs/mended_layout.rst). The routed database read setup +0.6 ps at SS and hold -0.1 ps at FF before the ECO round, and `clk` 324.2 to 384.3 ps at SS (spread 60.1 ps) and 41.0 ps of spread at FF. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
+The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet**: its run from an empty build folder reached the global route (runs/function_fixes.rst), its detailed route then ended with no marker in 3 h 29 min, its ECO round routed its 47 hold buffers with no marker left (setup +15.8 ps, hold +10.0 ps by the round's own timing), and the run was stopped at the start of the final report, at the end of the session's working time (runs/mended_layout.rst). The routed database read setup +0.6 ps at SS and hold -0.1 ps at FF before the ECO round, and `clk` 324.2 to 384.3 ps at SS (spread 60.1 ps) and 41.0 ps of spread at FF. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
 
 ## Targets and results of release 1.0
 
