@@ -150,7 +150,7 @@ Resets
 A reset of one domain alone is allowed. Its full effect is given in the Sanok-CSI interface manual, section Resets, and these are its consequences for the top:
 
 - A ``clk`` reset alone clears the configuration, which must be written again over the ring, and leaves the memories as they are. ``elem_tready`` is low during it. A report whose first word has been taken is finished, and other report words are dropped. The ring keeps forwarding, and accesses to this node are answered with error code 2 until the ring node has seen the reset.
-- A ``ring_clk`` reset alone clears the ring node and keeps the configuration. ``ring_rst_n`` must be held low for at least one ``ring_clk`` cycle and at least eight ``clk`` cycles. ``ring_out_valid`` is low from at most four ``ring_clk`` edges after ``ring_rst_n`` falls until the reset ends, a frame being forwarded is cut, and a response not yet sent is lost. The nodes downstream see the cut frame. The node leaves its reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, which is the reset synchronizer's delay. A frame whose first word is sampled at that edge or earlier is lost, and one whose first word is sampled at the next edge is taken or forwarded. This reset is best given while the ring carries no traffic, or to the whole ring at once.
+- A ``ring_clk`` reset alone clears the ring node and keeps the configuration. ``ring_rst_n`` must be held low for at least four ``ring_clk`` cycles and at least eight ``clk`` cycles. ``ring_out_valid`` is low from at most four ``ring_clk`` edges after ``ring_rst_n`` falls until the reset ends, a frame being forwarded is cut, and a response not yet sent is lost. The nodes downstream see the cut frame. The node leaves its reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, which is the reset synchronizer's delay. A frame whose first word is sampled at that edge or earlier is lost, and one whose first word is sampled at the next edge is taken or forwarded. This reset is best given while the ring carries no traffic, or to the whole ring at once.
 
 Configuration ring
 ------------------

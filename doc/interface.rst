@@ -51,7 +51,7 @@ Bits                  Content
 
 The elements of one OFDM symbol arrive in subcarrier order, starting at the lowest subcarrier of the band, ``12 * N_RB`` beats in all, and ``elem_tlast`` marks the last one. A subframe has 14 symbols (normal cyclic prefix). The first beat of each subframe carries ``elem_tuser[0] = 1``, the subframe number in ``elem_tuser[4:1]`` (0 to 9) and the system frame number in ``elem_tuser[14:5]`` (0 to 1023). On every other beat ``elem_tuser`` is ignored. After a reset the block ignores beats until the first beat with ``elem_tuser[0] = 1``. A symbol with more or fewer beats than ``12 * N_RB`` is taken as it comes: positions are counted from the start of the symbol, and ``elem_tlast`` always ends it.
 
-``elem_tready`` is registered. It is low from at most four ``clk`` edges after ``rst_n`` falls until the reset has ended, and while the selected-element FIFO is too full to take the beats that may already be on their way. It can also be low for up to 57 cycles after an ``elem_tlast`` that comes fewer than ``6 + (110 - N_RB) / 2`` cycles after the ``elem_tlast`` or subframe start before it, while the scrambling state of the next symbol is prepared. Symbols of ``12 * N_RB`` beats are never held back in this way. The input never drops an accepted beat.
+``elem_tready`` is registered. It is low from at most four ``clk`` edges after ``rst_n`` falls until the reset has ended, and while the selected-element FIFO is too full to take the beats that may already be on their way. It can also be low after an ``elem_tlast`` that comes fewer than ``6 + (110 - N_RB) / 2`` cycles after the subframe start or the end of the symbol before it (of its wait, if that symbol waited), while the scrambling state of the next symbol is prepared: for up to ``6 + (110 - N_RB) / 2`` cycles, at most 58. Symbols of ``12 * N_RB`` beats are never held back in this way. The input never drops an accepted beat.
 
 LLR bus
 -------
@@ -181,11 +181,11 @@ In test both clock ports carry the tester clock at 100 MHz. ``scan_en`` is 1 whi
 Resets
 ------
 
-Both resets are asynchronous inputs, synchronized inside the block, and act synchronously. At power-up both must be asserted together for at least four cycles of each clock. A reset of one domain alone is asserted for at least four cycles of its clock.
+Both resets are asynchronous inputs, synchronized inside the block, and act synchronously. At power-up both must be asserted together for at least four cycles of each clock. A reset of the ``clk`` domain alone is asserted for at least four ``clk`` cycles.
 
 A reset of the ``clk`` domain alone clears all control state in that domain, configuration included, and leaves the memories as they are. ``elem_tready`` is low during it. A report whose first word has already been taken is finished: its second word stays on offer until taken, and then ``rpt_tvalid`` stays low until the reset ends. Every other report word in the output stage is dropped from at most four ``clk`` edges after ``rst_n`` falls. The ring keeps forwarding frames. Accesses to the register bank are answered with error code 2 while the ``clk`` domain is in reset and until the ring node has seen that the reset happened. An access that was outstanding when the reset came is answered with error code 2 and is either done completely or not at all. The first access after that completes normally.
 
-A reset of the ``ring_clk`` domain alone clears the ring node. ``ring_out_valid`` is low during it, a frame that was being forwarded is cut, and a response not yet sent is lost. The ``clk`` domain keeps its configuration and carries on. A window read that still waits for its memory when the ring node's request falls is dropped, and any other access in progress finishes in the register bank. Both sides of the handshake then end idle, and the next access is done as it is answered. This needs ``ring_rst_n`` to be held low for at least one ``ring_clk`` cycle and at least eight ``clk`` cycles.
+A reset of the ``ring_clk`` domain alone clears the ring node. ``ring_out_valid`` is low during it, a frame that was being forwarded is cut, and a response not yet sent is lost. The ``clk`` domain keeps its configuration and carries on. A window read that still waits for its memory when the ring node's request falls is dropped, and any other access in progress finishes in the register bank. Both sides of the handshake then end idle, and the next access is done as it is answered. This needs ``ring_rst_n`` to be held low for at least four ``ring_clk`` cycles and at least eight ``clk`` cycles.
 
 Shared resources
 ----------------

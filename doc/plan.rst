@@ -175,9 +175,9 @@ The pilot sequence is that of 3GPP TS 36.211, section 6.10.5.1. In symbol l of s
 
 taken modulo 2^31, with the usual generators ``x1(i+31) = x1(i+3) + x1(i)`` and ``x2(i+31) = x2(i+3) + x2(i+2) + x2(i+1) + x2(i)`` modulo 2, ``x1`` starting at 1 followed by 30 zeros, ``x2`` at ``c_init``, and ``c(i) = x1(i + 1600) + x2(i + 1600)``. Resource block rb of the band uses the bits ``c0 = c(2m)`` and ``c1 = c(2m+1)`` with ``m = rb + (110 - N_RB) / 2`` (integer division). All ports of the process use the same pair in that block.
 
-The extractor prepares the generator state for each pilot symbol of each process during the previous symbol: it loads ``x2`` advanced by 1600 steps with a constant matrix applied to ``c_init``, the matching constant for ``x1``, and then advances both by ``2 * (110 - N_RB) / 2`` steps. The state is loaded at the ``elem_tlast`` of the previous symbol, and the preparation for the symbol after it starts in the next cycle. During the symbol it advances both by two steps at the start of every resource block after the first. The pilot symbols are never the first symbol of a subframe, so the previous symbol always exists.
+The extractor prepares the generator state for each pilot symbol of each process during the previous symbol: it loads ``x2`` advanced by 1600 steps with a constant matrix applied to ``c_init``, the matching constant for ``x1``, and then advances both by ``2 * (110 - N_RB) / 2`` steps. The state is loaded at the ``elem_tlast`` of the previous symbol, and the preparation for the symbol after it starts in the next cycle. A subframe start beat starts it again. During the symbol it advances both by two steps at the start of every resource block after the first. The pilot symbols are never the first symbol of a subframe, so the previous symbol always exists.
 
-The next state is ready ``6 + (110 - N_RB) / 2`` cycles after a load, at most 58 cycles for six resource blocks, so a symbol of ``12 * N_RB`` beats never waits for it. A symbol that ends sooner, as the interface allows, waits: the load is delayed until the preparation is done, ``elem_tready`` is held low, and the input register keeps the one beat that was already past the port. That beat is counted once the state is loaded. The slot and symbol numbers of a preparation are taken in its first cycle, before a beat of the next symbol can move them.
+The next state is ready ``6 + (110 - N_RB) / 2`` cycles after a load or a start beat, at most 58 cycles for six resource blocks, so a symbol of ``12 * N_RB`` beats never waits for it. A symbol that ends sooner, as the interface allows, waits: the load is delayed until the preparation is done, ``elem_tready`` is held low, and the input register keeps the one beat that was already past the port. That beat is counted once the state is loaded. The slot and symbol numbers of a preparation are taken in its first cycle, before a beat of the next symbol can move them.
 
 The descrambled pilot of one antenna is ``y = x * (a - j b)`` with ``a = 1 - 2 c0`` and ``b = 1 - 2 c1``, that is
 
