@@ -150,19 +150,24 @@ checks:
 		$(OPENROAD) -log $(BUILD_DIR)/checks_$$mode.log flow/checks.tcl || exit 1; \
 	done
 
-check-floorplan:
-	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk --legal $(LEGAL)
+SYNTH_AREA = $(shell awk '$$1 == "area_um2" {print $$2}' $(BUILD_DIR)/synth_cells.txt 2>/dev/null)
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py --legal $(LEGAL)
 
-# The floorplan check must fail on a rotated memory and on a square outline.
+check-floorplan:
+	$(CHECK_FLOORPLAN) --odb $(PLACED) --config flow/config.mk --synth-area "$(SYNTH_AREA)"
+
+# The floorplan check must fail on a rotated memory, on a square outline and
+# on an outline too small for the synthesized area.
 check-floorplan-fails:
 	printf '%s\n' 'import odb' 'db = odb.dbDatabase.create()' 'odb.read_db(db, "$(PLACED)")' \
 		'memory = db.getChip().getBlock().findInst("u_est_hi/u_macro")' \
 		'memory.setPlacementStatus("PLACED")' 'memory.setOrient("R90")' 'memory.setPlacementStatus("FIRM")' \
 		'odb.write_db(db, "$(BUILD_DIR)/rotated_memory.odb")' > $(BUILD_DIR)/rotate_memory.py
 	openroad -python -no_splash -exit $(BUILD_DIR)/rotate_memory.py
-	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(BUILD_DIR)/rotated_memory.odb --config flow/config.mk --legal $(LEGAL)
-	sed 's/^export CORE_ASPECT_RATIO.*/export CORE_ASPECT_RATIO = 1.0/' flow/config.mk > $(BUILD_DIR)/square.mk
-	! openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config $(BUILD_DIR)/square.mk --legal $(LEGAL)
+	! $(CHECK_FLOORPLAN) --odb $(BUILD_DIR)/rotated_memory.odb --config flow/config.mk --synth-area "$(SYNTH_AREA)"
+	sed 's/^export DIE_AREA.*/export DIE_AREA = 0 0 216.3 216.3/' flow/config.mk > $(BUILD_DIR)/square.mk
+	! $(CHECK_FLOORPLAN) --odb $(PLACED) --config $(BUILD_DIR)/square.mk --synth-area "$(SYNTH_AREA)"
+	! $(CHECK_FLOORPLAN) --odb $(PLACED) --config flow/config.mk --synth-area 24000
 
 early:
 	signoff run signoff/sanok_csi.toml --early $(PLACED)

@@ -35,8 +35,8 @@ Target                           Result
 ``make views``                   hand-off views for the modem top
 ``make flow-ci``                 through global placement, then the flow checks, the floorplan check and ``signoff run --early``
 ``make early``                   ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
-``make check-floorplan``         floorplan targets on ``PLACED``
-``make check-floorplan-fails``   the floorplan check on a rotated memory, which must fail
+``make check-floorplan``         floorplan targets on ``PLACED``, the outline against ``DIE_AREA`` and the synthesized area
+``make check-floorplan-fails``   the floorplan check on a rotated memory, a square outline and too small a core, each of which must fail
 ``make image``                   placement picture of ``PLACED``, drawn by KLayout
 ``make unit-map``                placement picture of ``PLACED`` coloured by unit
 ``make route-picture``           the final report's drawing of the routed layout, scaled down by ImageMagick into ``ROUTE_PICTURE``

@@ -412,7 +412,7 @@ Only three states of the register bank's access sequence wait: idle for a reques
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long east to west, sized for 52% utilization at the floorplan. Synthesis at four lanes gives 22,928 um2 of cells and memories (5,197 um2 of it the five memories), so the core is 44,092 um2, which at 2:1 is 297.2 by 148.5 um. With core margins of 2.16 um north and south and 4.32 um east and west, the die is 305.9 by 152.9 um. The front end holds 54% of the cell area. From west to east the die holds the front end (extractor, estimator, covariance accumulator, former), a wall of the three 256x128 macros, the Gram memory, the lane field, and the selector and report unit with ``u_rpt``. The 256x128 macros (16.72 by 84 um) stand flush with the south edge of the core and leave a band of 64 um along the north edge for the ring node, the register bank, part of the former and the routing that crosses the macro wall. The wall starts where the front end's share of the width left by the memories and their channels ends, 118 um from the west edge of the core. Macros are placed in R0 or MY only, with their pin edge (M4) facing the unit that uses them most and a channel of at least 10 um at every pin edge. ``u_gram`` stands at mid-height at the west end of the lane field with its pins facing east. Half the lanes lie north of the LLR corridor and half south, with the broadcast stages between them. ``u_rpt`` stands flush with the south edge at the east end.
+The outline is a 2:1 rectangle, long east to west, sized for 52% utilization at the floorplan, and fixed so that an RTL change moves no pin. The die is 305.892 by 152.946 um. With core margins of 2.16 um north and south and 4.32 um east and west, the core is 297.252 by 148.626 um (44,180 um2), and its rows cover 297.216 by 148.5 um. Synthesis of the frozen RTL at four lanes gives 22,976 um2 of cells and memories (5,197 um2 of it the five memories), 52.0% of the core. The front end holds 54% of the cell area. From west to east the die holds the front end (extractor, estimator, covariance accumulator, former), a wall of the three 256x128 macros, the Gram memory, the lane field, and the selector and report unit with ``u_rpt``. The 256x128 macros (16.72 by 84 um) stand flush with the south edge of the core and leave a band of 64 um along the north edge for the ring node, the register bank, part of the former and the routing that crosses the macro wall. The wall starts where the front end's share of the width left by the memories and their channels ends, 118 um from the west edge of the core. Macros are placed in R0 or MY only, with their pin edge (M4) facing the unit that uses them most and a channel of at least 10 um at every pin edge. ``u_gram`` stands at mid-height at the west end of the lane field with its pins facing east. Half the lanes lie north of the LLR corridor and half south, with the broadcast stages between them. ``u_rpt`` stands flush with the south edge at the east end.
 
 The LLR corridor is a band of about 40 um at mid-height, with the LLR pins on both edges inside it. The first stage is fenced within 15 um of the west edge and the second within 15 um of the east edge, so the middle leg of about 205 um has a whole cycle. Over the macros only M6 runs east to west, so the middle leg runs on M6 with M7 for jogs only. Only the two fences are closed to other cells.
 

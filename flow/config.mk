@@ -26,12 +26,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-# Margins of 2.16 um put the core edge on both the row grid and the M4 track
-# grid, so memories snapped to their pin tracks stay flush with the south edge.
-# Twice that at the sides keeps die and core both at 2:1.
-export CORE_MARGIN       = 2.16 2.16 4.32 4.32
+# The outline is fixed, so that an RTL change moves no pin. It is the 2:1
+# outline at 52% of the synthesized area. Margins of 2.16 um put the core
+# edge on both the row grid and the M4 track grid, so memories snapped to
+# their pin tracks stay flush with the south edge. Twice that at the sides
+# keeps die and core both at 2:1.
+export DIE_AREA  = 0 0 305.892 152.946
+export CORE_AREA = 4.32 2.16 301.572 150.786
 
 # Setup repair is left to the stages after placement, where wire loads are
 # known. The stock repair at the floorplan ran for many minutes without them.

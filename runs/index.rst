@@ -61,7 +61,8 @@ release_run_11             af29274     ECO round               +15.4        --  
 function_fixes             dd94be9     bench                   --           --             --        --        --        ten steps on the RTL of 0732cec, each alone: 10 of 10 fail there, all pass at the head
 function_fixes             451a0dd     global route            +0.1         --             10.0      0         --        mended RTL from an empty folder: 1 h 55 min to here; 4,290 + 51 hold buffers; clk 372.7 to 428.5 ps (estimate)
 mended_layout              451a0dd     detailed route          +0.6         --             -0.1      --        0         from the kept global route; 3 h 29 min at 12 threads, peak 39,580 MB; clk 324.2 to 384.3 ps routed
-mended_layout              451a0dd     ECO round               +15.8        --             +10.0     --        0         6 setup swaps, 47 hold buffers, 94 nets; one route attempt, no DRT-1231; 2 h 10 min; stopped before the final report
+mended_layout              451a0dd     ECO round               +15.8        --             +10.0     --        0         6 setup swaps, 47 hold buffers, 94 nets; one route attempt, no DRT-1231; 2 h 10 min
+mended_layout              5b37396     sign-off                +15.8        --             +10.0     --        0         SIGNOFF FAIL on the die alone (46,880 um2, at most 46,800); every own check passes; clk skew 56.5 ps at SS
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
 Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst.

@@ -1,5 +1,5 @@
-Layout of the mended RTL: route and ECO round
-=============================================
+Layout of the mended RTL: route, ECO round and sign-off
+========================================================
 
 What was run
 ------------
@@ -38,7 +38,38 @@ The route process ran once: no DRT-1231 stop this time (the runs at ``40eef4f`` 
 
 These are the round's own timing on its own extraction; the sign-off's figures decide.
 
-Stopped before the final report
--------------------------------
+Final report and sign-off
+-------------------------
 
-The final report stage (``6_final``) had begun its extraction at 22:06 when the run was stopped at 22:08, so that the session's work could be landed within its time: at this machine's speed the final report, the GDS and the sign-off run with the own checks take about 65 minutes more. ``6_1_fill.odb`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the final report. No final database, GDS, sign-off verdict, own check, picture or view of the mended RTL exists yet.
+``make signoff RECORD=1`` was started again at ``5b37396`` at 02:18 UTC on the kept build folder. Every stage's content sum was unchanged, so it began at the final report (987 s, ``FLW-0960``: setup +15.8 ps, hold +10.0 ps) and the GDS (40 s). The sign-off command and the own checks then took 4,886 s. The ``rtl`` check finished last, 4,835 s after the start. ``make views NUM_CORES=2``, ``make views-check`` and ``make views-check-fails`` ran beside it, and all passed.
+
+The verdict::
+
+  FAIL  goals        1 of 2 items passed, 0 s
+          fail die_area_um2: 46880 (at most 46800)
+  SIGNOFF FAIL sanok_csi (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check of the command passed, and so did every own check, ``make clock-report`` included:
+
+  ===========================================  ==============================================
+  Figure                                       Value
+  ===========================================  ==============================================
+  Setup, SS, ``func``                          +15.8 ps, into ``u_cov_acc``
+  Hold, FF, both modes                         +10.0 ps, a scan path in ``u_extract``
+  ``clk`` at SS (``make clock-report``)        331.2 to 387.6 ps, skew 56.5 ps
+  ``clk`` at FF                                204.6 to 247.7 ps, skew 43.1 ps
+  ``ring_clk`` at SS and FF                    388.8 to 395.5 ps, 229.9 to 234.2 ps
+  Farthest ``clk`` port register, SS, TT, FF   21.6, 15.7, 12.9 ps from the mean (window 45.2)
+  Clock slew at the register pins, TT          51.3 ps (limit 60)
+  Static IR drop                               VDD 1.33% (9.28 mV), VSS 1.49% (10.4 mV)
+  Power at TT on the workload test             76.75 mW
+  Cells, SLVT share                            141,666, 2.1% (``make vt-share``)
+  Stall and broadcast paths                    +102.1 ps; +78.0 ps from and +297.0 ps to
+  ===========================================  ==============================================
+
+Cause of the failure
+--------------------
+
+The die was 306.202 by 153.101 um against 305.892 by 152.946 um in every earlier layout. The floorplan sized the core for 52% of the synthesized area (``CORE_UTILIZATION``), and the mended RTL synthesizes to 22,976 um2 of cells and memories against 22,928 um2 before, so the outline grew by 95 um2. The limit is the outline of the RTL freeze. The floorplan check did not compare the die with it, and the die size was not read before the sign-off.
+
+The floorplan now sets the outline (``DIE_AREA``, ``CORE_AREA`` in flow/config.mk) to the one of the earlier layouts, so that an RTL change moves neither the die nor a pin. The mended RTL fills 52.0% of that core, the starting utilization of the plan. ``make check-floorplan`` now fails when the die is not ``DIE_AREA``, when ``DIE_AREA`` is not 2:1, or when the synthesized area is not 52% of the core within half a point, and ``make check-floorplan-fails`` shows each of the last two failing. On this run's final database the check fails as it should (``the die [0.0, 0.0, 306.202, 153.101] is not DIE_AREA [0.0, 0.0, 305.892, 152.946]``). The layout has to be built again from the floorplan. The figures above belong to this failed layout only, and runs/signoff.csv holds its recorded figures until the next sign-off run.

@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--legal", type=int, default=1, help="0 before detailed placement")
+    parser.add_argument("--synth-area", type=float, required=True,
+                        help="cell and memory area of the synthesized netlist, um2")
     arguments = parser.parse_args()
 
     config = settings(arguments.config)
@@ -90,10 +92,25 @@ def main():
     core = box_um(block.getCoreArea(), unit)
 
     # settings
-    if float(config.get("CORE_UTILIZATION", 0)) != UTILIZATION:
-        fail(f"CORE_UTILIZATION is {config.get('CORE_UTILIZATION')}, the target is {UTILIZATION}")
-    if abs(float(config.get("CORE_ASPECT_RATIO", 0)) - 1 / ASPECT) > 1e-6:
-        fail(f"CORE_ASPECT_RATIO is {config.get('CORE_ASPECT_RATIO')}, the outline must be {ASPECT:g}:1")
+    outline = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        try:
+            outline[name] = [float(value) for value in config[name].split()]
+        except (KeyError, ValueError):
+            fail(f"{name} is not given as four numbers")
+    if len(outline) == 2:
+        die_set, core_set = outline["DIE_AREA"], outline["CORE_AREA"]
+        if any(abs(a - b) > 0.001 for a, b in zip(die_set, die)):
+            fail(f"the die {die} is not DIE_AREA {die_set}")
+        width, height = die_set[2] - die_set[0], die_set[3] - die_set[1]
+        if abs(width / height - ASPECT) > 1e-3:
+            fail(f"DIE_AREA is {width:.3f} x {height:.3f} um, not {ASPECT:g}:1")
+        width, height = core_set[2] - core_set[0], core_set[3] - core_set[1]
+        starting = 100 * arguments.synth_area / (width * height)
+        print(f"starting utilization: {starting:.2f}% ({arguments.synth_area:.0f} um2 synthesized, "
+              f"core set to {width:.3f} x {height:.3f} um)")
+        if abs(starting - UTILIZATION) >= 0.5:
+            fail(f"starting utilization {starting:.2f}% is not {UTILIZATION}%")
     if config.get("MAX_ROUTING_LAYER") != "M7":
         fail(f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, signals must stay on M1 to M7")
 
@@ -118,7 +135,7 @@ def main():
             cell_area += area
             cells.append(inst)
     print(f"utilization: {100 * (cell_area + macro_area) / core_area:.1f}% "
-          f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2; set {config.get('CORE_UTILIZATION')}%)")
+          f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
 
     # macros
     outlines = {inst.getName(): box_um(inst.getBBox(), unit) for inst in macros}
