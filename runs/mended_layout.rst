@@ -11,7 +11,7 @@ The synthesis stage had read that file before ``d145072`` (it started at 10:42, 
 Detailed route
 --------------
 
-The route stage took 12,542 s (3 h 29 min; ``make stage-times``) and ended with no marker. By the router's own lines (``5_2_route.log``): 34,840 markers after the first iteration (53 min), 3,989 after the second (1 h 13 min), 2,562, 76, 7, 7 and 0 after the next five; peak 39,580 MB by its own count (40,530,552 KB resident by the flow's), 37 h 6 min of CPU. The run at ``40eef4f`` (runs/release_run_11.rst) took 6,451 s for its route, 24 min for the first iteration, with 34,329 and 3,559 markers after the first two. This route ran with nothing beside it, and its first iteration made the same kind of work on a placement of nearly the same size; why it took about twice as long was not read.
+The route stage took 12,542 s (3 h 29 min; ``make stage-times``) and ended with no marker. By the router's own lines (``5_2_route.log``): 34,840 markers after the first iteration (53 min), 3,989 after the second (1 h 13 min), 2,562, 76, 7, 7 and 0 after the next five; peak 39,580 MB by its own count (40,530,552 KB resident by the flow's), 37 h 6 min of CPU. The run at ``40eef4f`` (runs/release_run_11.rst) took 6,451 s for its route, 24 min for the first iteration, with 34,329 and 3,559 markers after the first two. This route ran with nothing beside it, and its first iteration made the same kind of work on a placement of nearly the same size. The single-threaded synthesis of this build took 344 s against 138 s there, and its clock tree stage 1,791 s against 803 s, so the whole machine ran about 2 to 2.5 times slower; what slowed it was not read.
 
 ECO round
 ---------
