@@ -117,8 +117,8 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 ## Open items
 
 - No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its first layout failed the sign-off on the die area alone (runs/mended_layout.rst), and the layout with the fixed outline needs its detailed route, ECO round and sign-off, about 7 h of runs on this machine. The flow's steps ran 2 to 2.5 times slower than in the run at `40eef4f` (synthesis 344 s against 138 s, the clock tree 1,791 s against 803 s, on nearly the same RTL), about the factor of the route's 3 h 29 min against 1 h 47 min. What slowed the machine was not read.
-- `make clock-report`: `clk` skew 60.9 ps at SS at `af29274` against 60 ps, and 62.6 ps at FF by the ECO round's reading (the check holds 60 ps at both corners). Three attempts were made: the balance at the global route, the ECO round's flavour balance at SS and its fast-corner balance (runs/release_run_11.rst). The latest sink moved 5.2 ps in the ECO reroute, and why was not read. The check is an own check, so it has no row in signoff/pending.
-- The ECO route stops on DRT-1231 (no access point) at the same two scan-enable pins in every run on that route, and each stop costs a first pass of about 20 minutes (runs/eco_route.rst, runs/release_run_11.rst). The cause was not found.
+- `make clock-report`: `clk` skew 60.9 ps at SS at `af29274` against 60 ps, and 62.6 ps at FF by the ECO round's reading (the check holds 60 ps at both corners). Three attempts were made: the balance at the global route, the ECO round's flavour balance at SS and its fast-corner balance (runs/release_run_11.rst). The latest sink moved 5.2 ps in the ECO reroute, and why was not read. The check is an own check, so it has no row in signoff/pending. On the mended RTL's first layout it passed (56.5 ps at SS, 43.1 ps at FF, runs/mended_layout.rst).
+- The ECO route stops on DRT-1231 (no access point) at the same two scan-enable pins in every run on that route, and each stop costs a first pass of about 20 minutes (runs/eco_route.rst, runs/release_run_11.rst). The cause was not found. The ECO route of the mended RTL's first layout did not stop.
 - A clean `make signoff RECORD=1` takes about 6 h 20 min on this machine (3 h 21 min to the route, 2 h 9 min in the ECO round, about 50 min to the verdict), more than one working session.
 - Not read on the last layout: hold buffers by pin kind, clock pin slew at TT, port windows, the clock network's power share. `make views` has not been run on it, and doc/integration.rst gives release 1.0's figures.
 - Weaknesses of the mended RTL that no bench step covers are listed in runs/function_fixes.rst.
