@@ -49,7 +49,7 @@ The verdict::
           fail die_area_um2: 46880 (at most 46800)
   SIGNOFF FAIL sanok_csi (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every other check of the command passed, and so did every own check, ``make clock-report`` included:
+runs/mended_layout_routed.png is the final report's drawing of this layout (``make route-picture``). Every other check of the command passed, and so did every own check, ``make clock-report`` included:
 
   ===========================================  ==============================================
   Figure                                       Value
