@@ -36,7 +36,13 @@ At the global route (``5_1_grt.log``) the tree was balanced on the route's estim
 
 Setup repair then began at -164.3 ps (``u_chest/g_word_pair[3].value[2]``, 39 endpoints) and ended at +0.7 ps (``u_cov_acc/g_proc[2].g_part[1].value[63]``) with 36 cells resized and 8 buffers. Hold repair found 433 endpoints, the worst -83.7 ps, and ended at +10.0 ps, the margin, with 1,012 buffers. Setup was not read again after the hold buffers. Global route usage was 50.3% on M2 and 48.3% on M3, with no overflow on any layer.
 
-Against the first layout of the mended RTL (runs/function_fixes.rst) this tree came out later and wider before the balance (mean 432.3 against 398.0 ps, spread 150.0 against 90.7 ps), its balance made more edits (44 swaps and 19 moves against 14 swaps), and its global route needed 1,012 hold buffers against 51. The clock tree stage put in 621 fewer hold buffers (3,669 against 4,290), so the total rose by 391. Which branches came out late, and why this placement gave them, was not read. On the fit of flow/clock_balance.tcl (routed = 0.751 x global route + 55.2 ps), the balanced tree should route at about 351 to 391 ps at SS, inside the 400 ps of ``make clock-report``; the first layout routed 7 ps later at its late end than that fit gave (384.3 against 377.0 ps), which here would be 398 ps.
+Against the first layout of the mended RTL (runs/function_fixes.rst) this tree came out later and wider before the balance (mean 432.3 against 398.0 ps, spread 150.0 against 90.7 ps), its balance made more edits (44 swaps and 19 moves against 14 swaps), and its global route needed 1,012 hold buffers against 51. The clock tree stage put in 621 fewer hold buffers (3,669 against 4,290), so the total rose by 391. Which branches came out late, and why this placement gave them, was not read. ``make hold-buffers`` on the global route database counts 4,681 hold buffers, under the 5,400 that release 1.1 allows::
+
+  hold buffers 4681
+  feeding: scan_input 294, data_input 656, logic_input 3435, memory_input 315, output_port 0
+  behind: input_port 930, register 1779, memory 0, logic 1972, none 0
+
+On the fit of flow/clock_balance.tcl (routed = 0.751 x global route + 55.2 ps), the balanced tree should route at about 351 to 391 ps at SS, inside the 400 ps of ``make clock-report``; the first layout routed 7 ps later at its late end than that fit gave (384.3 against 377.0 ps), which here would be 398 ps.
 
 Not done
 --------
