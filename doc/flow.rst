@@ -74,12 +74,11 @@ keep their module path (for example ``u_llr/stage1_data[0]``).
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle sized for 52% utilization of the synthesized cell
-area plus the memory area. For a core area *A* the core is sqrt(2\ *A*) wide and
-half that tall. At the planned 9,100 um2 of cells and 5,200 um2 of memories,
-*A* is 27,500 um2 and the core 235 by 117 um. The core margin is 2.16 um at the
-north and south edges and 4.32 um at the east and west edges, so the die is 2:1
-as well and the core edge lies on both the row grid and the M4 track grid.
+The outline is the one derived in the Sanok-CSI plan, section Floorplan, set as
+``DIE_AREA`` and ``CORE_AREA`` so that a change of the synthesized area moves
+neither the die nor a pin. The core margin is 2.16 um at the north and south
+edges and 4.32 um at the east and west edges, so the die is 2:1 as well and the
+core edge lies on both the row grid and the M4 track grid.
 
 ================================ =========================================
 Item                             Size
@@ -449,7 +448,8 @@ when ``check_power_grid`` fails on VDD or VSS, and after detailed placement when
 so ``check_power_grid`` then judges the grid alone (``-floorplanning``).
 ``flow/connect.tcl`` connects the supplies of cells added by placement after
 global placement, resizing and detailed placement. ``scripts/check_floorplan.py`` holds the database and
-``flow/config.mk`` to the floorplan targets: 52% utilization set, 2:1 die and
+``flow/config.mk`` to the floorplan targets: the die as ``DIE_AREA`` sets it,
+2:1, with the synthesized area 52% of ``CORE_AREA`` within half a point, a 2:1
 core, signals on M1 to M7 and supply pins on M9, the pin edges above, the memory
 orientations, the south-edge flush of the 256x128 memories and ``u_rpt``, a
 10 um channel without rows at every pin edge (and without cells once legalized),
