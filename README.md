@@ -88,6 +88,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | the plan (specification), the interface manual, the design review, the flow and the integration notes |
 | `runs/` | run records, pictures and the table of runs |
+| `eco/` | ECO edits of earlier layouts that the current layout doesn't need, kept with the commit at which they run: `eco/release_1.0/eco_edits.tcl` holds release 1.0's 81 threshold-flavour swaps and three clock buffers, sourced by `make eco` at `f377a00` (release 1.0, `3c69835`); nothing in the current flow or CI reads it |
 
 ## Make targets
 
