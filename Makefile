@@ -50,7 +50,7 @@ $(SUMS)/place.sum: FORCE
 $(SUMS)/cts.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/leaf_split.tcl flow/clock_trunk.tcl flow/clock_trim.tcl flow/stitch.tcl flow/setup.tcl flow/repair.sdc constraints/sanok_csi_func.sdc)
 $(SUMS)/route.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/route_layers.tcl flow/grt_pre.tcl flow/clock_balance.tcl)
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/route_layers.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/clock_balance.tcl)
 $(SUMS)/drt.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk,$(ROUTE_CORES) $(JEMALLOC))
 $(SUMS)/eco.sum: FORCE

@@ -1,7 +1,6 @@
 # Before the global route: layers and the clock tree's routing rule, then the
 # tree's balance on the global route's own estimate (flow/clock_balance.tcl).
-# The stage's global route that follows routes the whole design again, with
-# the balance's delay buffers.
+# The stage goes on from the route that the balance read (end of this file).
 source [file join [file dirname [info script]] route_layers.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
@@ -32,3 +31,30 @@ global_route -end_incremental
 # stopped on that list (EST-0104, inconsistent parasitics state). A placement
 # estimate clears it; the stage estimates from its own global route next.
 estimate_parasitics -placement
+
+# The stage's own pin access and global route would route every net again
+# from scratch, and on the fixed outline that route took other paths for the
+# clock trunk: the written database's estimate spread the clk registers over
+# 392.0 to 522.7 ps where the balance had left 394.4 to 447.2 ps, and the
+# detailed route followed it to 332.0 to 443.0 ps (runs/fixed_outline.rst).
+# So the stage's next pin access and full global route keep the routes above,
+# and its incremental routes run as usual. The stage's last hook,
+# flow/grt_post.tcl, reads the tree again on the route as written. It is set
+# here, not in flow/backend.mk, so that only the global route's content sum
+# covers it.
+set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [info script]] grt_post.tcl]
+rename pin_access grt_pin_access
+proc pin_access {args} {
+  utl::info FLW 973 "pin access of the clock balance's route kept"
+  rename pin_access ""
+  rename grt_pin_access pin_access
+}
+rename global_route grt_global_route
+proc global_route {args} {
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    return [grt_global_route {*}$args]
+  }
+  utl::info FLW 974 "global route of the clock balance kept"
+  rename global_route ""
+  rename grt_global_route global_route
+}

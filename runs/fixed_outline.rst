@@ -44,6 +44,39 @@ Against the first layout of the mended RTL (runs/function_fixes.rst) this tree c
 
 On the fit of flow/clock_balance.tcl (routed = 0.751 x global route + 55.2 ps), the balanced tree should route at about 351 to 391 ps at SS, inside the 400 ps of ``make clock-report``; the first layout routed 7 ps later at its late end than that fit gave (384.3 against 377.0 ps), which here would be 398 ps.
 
+Detailed route
+--------------
+
+``make eco`` was started at ``b3d5459`` at 09:47 UTC on the kept build folder, 12 threads, ``ROUTE_CORES`` = 12, jemalloc for the router, nothing beside it. Every stage's content sum up to the global route was unchanged, so it began at the detailed route. The route took 12,556 s (3 h 29 min) and ended with no marker: 34,890 markers after the first iteration (48 min), then 3,814, 2,442, 43, 4, 4 and 0, at 39,650 MB at its peak by the router's own count.
+
+The ECO round's first reading of the routed database, on its own extraction (``6_1_fill.log``)::
+
+  [INFO FLW-0940] routed: worst setup slack 16.6 ps, worst hold slack -2.9 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0903] clock balance, before: 17964 clk sinks at 332.0 to 443.0 ps (mean 378.7), spread 111.0 ps
+  [INFO FLW-0903] clock balance, round 5: 17964 clk sinks at 343.1 to 420.7 ps (mean 374.1), spread 77.6 ps
+  [INFO FLW-0906] clock balance: 614 flavour swaps, 0 delay buffers kept, 0 cells moved above their buffer, 0 buffers so left without loads taken out
+  [INFO FLW-0909] fast corner before its balance: clk sinks at 218.4 to 307.4 ps (89.0 ps); slow corner 343.1 to 420.7 ps (77.6 ps)
+
+The routed tree spread over 111.0 ps at SS against the 40 to 45 ps that the balance at the global route had foretold, and its latest sinks were 43 ps past the 400 ps of ``make clock-report``. The round's flavour balance reached 77.6 ps at SS and its fast-corner pass began at 89.0 ps, so its result could not pass ``make clock-report``. The round was stopped at 13:33 in its fast-corner pass, before any hold repair or reroute.
+
+Cause
+-----
+
+``flow/clock_arrivals.tcl`` wrote every ``clk`` register's arrival at SS on the global route database (``estimate_parasitics -global_routing`` from the guides that it keeps) and on the routed database with the round's extraction, and ``scripts/clock_fidelity.py`` compared them::
+
+  estimate 392.0 to 522.7 ps (spread 130.8)
+  routed   332.0 to 443.0 ps (spread 111.0)
+  routed = 0.627 x estimate + 101.1 ps; residual sd 10.80 ps, -19.9 to 26.5 ps; correlation 0.920
+
+The written global route database was not balanced: the balance had left 394.4 to 447.2 ps on its own route. The stage's PRE hook (``flow/grt_pre.tcl``) routed the design, balanced the tree on that route, and then handed over to the stage, whose own ``global_route`` routed every net again from scratch. That second route took other paths for the clock trunk. By the registers' ancestors, the east half of the tree (under ``clkbuf_1_1_0_clk``, 5,720 registers) reads 500.3 ps on the written estimate and 414.3 ps routed, the west half (``clkbuf_1_0_0_clk``, 8,219) 416.0 and 353.5 ps. The root's net ``clknet_0_clk`` and the east half's ``clknet_1_1_0_clk`` were routed up to the die's north edge and back: the first is 267.5 um long for a 77.1 um bounding box, the second 218.8 um for 66.3 um, where the first layout of the mended RTL routed ``clknet_0_clk`` in 122.2 um. The detailed route followed these guides. Why the global router took the north edge for them was not read; M6, the tree's only horizontal layer, carries most of the LLR middle leg and the memories' read data in the lower two thirds of the die.
+
+The fit is also worse than on the release run's route (residual 10.8 against 4.1 ps). The ungated register tree (``clkbuf_0_clk_regs``, 4,019 registers) routes 17.9 ps later than the line on average, and some of its branches 24 ps. So even the written route's own estimate would not have foretold the routed spread within the 60 ps target.
+
+Fix
+---
+
+``flow/grt_pre.tcl`` now leaves the balanced route in place: the stage's next ``pin_access`` and full ``global_route`` are skipped (``FLW-0973``, ``FLW-0974``), and its incremental routes after the repairs run as before. ``flow/grt_post.tcl``, the stage's last hook, reads the tree again on the route as written and balances it by threshold flavour alone if the repairs' incremental routes moved it out of the window, so the database that the detailed router reads carries the balanced route. The global route was started again at 13:35 with this change.
+
 Not done
 --------
 
