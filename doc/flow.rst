@@ -278,9 +278,15 @@ tree from the root in rounds against a window of 56 ps of that estimate
 (about 42 ps routed): late cells go to the low-threshold flavour or, already
 there, move to the net that drives their buffer (a buffer left without loads
 is taken out), and early cells go back to LVT or get a ``BUFx2`` ahead of them.
-The stage then routes the whole design again and repairs the data paths
-against the balanced tree, so setup and hold are repaired on the clock
-arrivals that the route will give. ``flow/clock_arrivals.tcl`` and
+The stage then goes on from that route, without routing the design again, and
+repairs the data paths against the balanced tree, so setup and hold are
+repaired on the clock arrivals that the route will give. A fresh route of the
+whole design takes other paths for some clock nets (on the fixed outline the
+trunk went round by the north edge, and the written route spread the tree over
+130.8 ps after a balance to 52.8 ps, runs/fixed_outline.rst). At the end of
+the stage ``flow/grt_post.tcl`` reads the tree on the route as written and, if
+the repairs' incremental routes moved it out of the window, balances it by
+flavour alone. ``flow/clock_arrivals.tcl`` and
 ``scripts/clock_fidelity.py`` measure how well an estimate foretells the
 routed arrivals.
 
