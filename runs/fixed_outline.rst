@@ -77,7 +77,24 @@ Fix
 
 ``flow/grt_pre.tcl`` now leaves the balanced route in place: the stage's next ``pin_access`` and full ``global_route`` are skipped (``FLW-0973``, ``FLW-0974``), and its incremental routes after the repairs run as before. ``flow/grt_post.tcl``, the stage's last hook, reads the tree again on the route as written and balances it by threshold flavour alone if the repairs' incremental routes moved it out of the window, so the database that the detailed router reads carries the balanced route. The global route was started again at 13:35 with this change.
 
+Global route with the balanced route kept
+-----------------------------------------
+
+``make grt`` ran at ``c81a31f`` from 13:35 UTC, 12 threads, from the kept clock tree database. The hook's route and balance came out as before (44 swaps, 9 delay buffers, 19 moves, 394.4 to 447.2 ps), the stage kept them (``FLW-0973``, ``FLW-0974``), and the whole stage took 2,165 s against 4,449 s. Setup repair began at -113.6 ps (-164.3 ps on the second route) and ended at +0.7 ps. Hold repair found 223 endpoints and ended at +10.0 ps with 263 buffers (1,012 on the second route). At the stage's end (``5_1_grt.log``)::
+
+  [INFO FLW-0903] clock balance, before: 17964 clk sinks at 394.4 to 448.3 ps (mean 418.0), spread 53.8 ps
+  [INFO FLW-0903] clock balance, round 0: 17964 clk sinks at 394.4 to 443.8 ps (mean 417.9), spread 49.3 ps
+  [INFO FLW-0906] clock balance: 1 flavour swaps, 0 delay buffers kept, 0 cells moved above their buffer, 0 buffers so left without loads taken out
+
+``flow/clock_arrivals.tcl`` on the written database, from its guides, reads the same: 17,958 ``clk`` registers at 394.4 to 443.8 ps (49.3 ps). The east half's top net is no longer routed round (``clknet_1_1_0_clk``: guides up to y = 89.5 um, 71 um on M5 and M6). The root's net still runs by the north edge, which delays both halves alike. ``make hold-buffers`` counts 3,932 hold buffers (3,669 from the tree stage and 263), under the 5,400 that release 1.1 allows, and ``make clock-rule`` finds all 1,126 tree nets on the rule::
+
+  hold buffers 3932
+  feeding: scan_input 249, data_input 472, logic_input 2905, memory_input 315, output_port 0
+  behind: input_port 923, register 1364, memory 0, logic 1645, none 0
+
+How far the routed tree will follow this estimate is not known. On the stopped route the fit's residual was 10.8 ps (standard deviation), and the ungated register tree routed about 18 ps later than the line.
+
 Not done
 --------
 
-The detailed route (3 h 29 min on the first layout), the ECO round (2 h 10 min), the final report and the sign-off (about 1 h 25 min) did not fit in the working time left, and were not started. ``5_1_grt.odb`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the detailed route.
+The detailed route (3 h 29 min), the ECO round (about 2 h 10 min), the final report and the sign-off (about 1 h 25 min) need about 7 h and were not started in the working time left. ``5_1_grt.odb`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the detailed route.
