@@ -92,7 +92,11 @@ Global route with the balanced route kept
   feeding: scan_input 249, data_input 472, logic_input 2905, memory_input 315, output_port 0
   behind: input_port 923, register 1364, memory 0, logic 1645, none 0
 
-How far the routed tree will follow this estimate is not known. On the stopped route the fit's residual was 10.8 ps (standard deviation), and the ungated register tree routed about 18 ps later than the line.
+How far the routed tree will follow this estimate is not known until it is routed. On the stopped route, clock pin by clock pin (arrival and slew of every pin of the tree on both parasitics), the estimate overstated two nets far more than any other: the wire delay of ``clknet_0_clk`` was 64.1 ps on the estimate and 38.6 ps routed (input slew of the next buffers 203.2 against 123.9 ps), and that of ``clknet_1_1_0_clk`` 71.5 against 50.7 ps. The next largest gap was 9.7 ps, and most nets agree within a picosecond. These are the two nets that were routed round by the north edge. A fit with a term for the registers below ``clknet_0_clk`` (13,939, the gated tree) leaves a residual of 3.3 ps (standard deviation, -10.1 to +11.9 ps)::
+
+  routed = 0.761 x estimate + 63.3 ps - 26.3 ps below clkbuf_0_clk - 3.3 ps below clkbuf_1_1_0_clk
+
+On the kept route the root's net still runs by the north edge, so the same fit, without the east half's term, gives the registers 338.9 to 396.6 ps routed (57.8 ps) before its residual. The ECO round's flavour balance will have to take up the rest for ``make clock-report``, and the margin is small. A tree whose top nets avoid the detour, for example with the root and its first buffers out of the LLR corridor, where M6 is full, was not tried.
 
 Not done
 --------
