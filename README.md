@@ -117,7 +117,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 
 ## Open items
 
-- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its first layout failed the sign-off on the die area alone (runs/mended_layout.rst). The layout on the fixed outline was routed once, with its `clk` tree spread over 111.0 ps at SS, since the detailed route followed a second global route made after the balance (runs/fixed_outline.rst). With the balanced route kept it is at the global route again and needs its detailed route, ECO round and sign-off, about 7 h of runs on this machine. How closely the routed tree will follow the balanced estimate is not known: on the stopped route the estimate's residual about its fitted line was 10.8 ps (standard deviation), against 4.1 ps on the release run's route, and the ungated register tree routed about 18 ps later than the line. The flow's steps ran 2 to 2.5 times slower than in the run at `40eef4f` (synthesis 344 s against 138 s, the clock tree 1,791 s against 803 s, on nearly the same RTL), about the factor of the route's 3 h 29 min against 1 h 47 min. What slowed the machine was not read.
+- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its first layout failed the sign-off on the die area alone (runs/mended_layout.rst). The layout on the fixed outline was routed once, with its `clk` tree spread over 111.0 ps at SS, since the detailed route followed a second global route made after the balance (runs/fixed_outline.rst). With the balanced route kept it is at the global route again and needs its detailed route, ECO round and sign-off, about 7 h of runs on this machine. How closely the routed tree will follow the balanced estimate is not known. On the stopped route the estimate overstated the delay of the two clock nets that the global route took round by the north edge, and the root's net still runs that way on the kept route. A fit that allows for it foretells 338.9 to 396.6 ps (57.8 ps) at SS before a residual of about 3 ps, so the ECO round's flavour balance has little margin for the 60 ps of `make clock-report`. The flow's steps ran 2 to 2.5 times slower than in the run at `40eef4f` (synthesis 344 s against 138 s, the clock tree 1,791 s against 803 s, on nearly the same RTL), about the factor of the route's 3 h 29 min against 1 h 47 min. What slowed the machine was not read.
 - `make clock-report`: `clk` skew 60.9 ps at SS at `af29274` against 60 ps, and 62.6 ps at FF by the ECO round's reading (the check holds 60 ps at both corners). Three attempts were made: the balance at the global route, the ECO round's flavour balance at SS and its fast-corner balance (runs/release_run_11.rst). The latest sink moved 5.2 ps in the ECO reroute, and why was not read. The check is an own check, so it has no row in signoff/pending. On the mended RTL's first layout it passed (56.5 ps at SS, 43.1 ps at FF, runs/mended_layout.rst).
 - The ECO route stops on DRT-1231 (no access point) at the same two scan-enable pins in every run on that route, and each stop costs a first pass of about 20 minutes (runs/eco_route.rst, runs/release_run_11.rst). The cause was not found. The ECO route of the mended RTL's first layout did not stop.
 - A clean `make signoff RECORD=1` takes about 6 h 20 min on this machine (3 h 21 min to the route, 2 h 9 min in the ECO round, about 50 min to the verdict), more than one working session.
