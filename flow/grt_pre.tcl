@@ -4,19 +4,44 @@
 source [file join [file dirname [info script]] route_layers.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# The window is set in the estimate's own terms. On the release run's route,
-# routed = 0.751 x estimate + 55.2 ps (runs/clock_balance.rst), so a window of
-# 56 ps reads as 42 ps routed, and a ceiling of 448 ps as 392 ps, with room
-# for the 4.1 ps standard deviation about that line inside the 60 ps skew and
-# 400 ps insertion targets.
-set clock_balance_width 56.0
-set clock_balance_ceiling 448.0
-set clock_balance_guard 8.0
-set clock_balance_rounds 12
+# The estimate takes the kit's capacitance per layer, which is that of the
+# kit's spacing. The tree's rule doubles the spacing on M5 to M7, where the
+# extraction gives its wires about 0.095 fF/um (the root's net: 27.2 fF on
+# 267.5 um, its pins included), and the kit's values overstated the long tree
+# nets by up to 25 ps. With 0.095 fF/um on M5 to M7 the estimate of the route
+# stopped on the fixed outline foretold its routed clk registers at a
+# correlation of 0.992 (routed = 1.080 x estimate - 17.1 ps, 3.5 ps standard
+# deviation), against 0.920 with the kit's values (runs/fixed_outline.rst).
+# The balance reads only clock arrivals, so the signal wires on those layers
+# don't matter here, and the kit's values come back before the repairs.
+# set_layer_rc without -resistance clears the resistance, so the kit's
+# resistance is given again.
+proc clock_balance_layers {capacitance} {
+  set kit [read [set handle [open $::env(SET_RC_TCL)]]]
+  close $handle
+  foreach layer {M5 M6 M7} {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $kit -> resistance kit_capacitance]} {
+      utl::error FLW 975 "no resistance and capacitance of $layer in $::env(SET_RC_TCL)"
+    }
+    if {$capacitance eq "kit"} { set capacitance_now $kit_capacitance } else { set capacitance_now $capacitance }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance_now
+  }
+}
+
+# The window and ceiling are in the estimate's terms, and flow/grt_post.tcl
+# reads them too: a window of 46 ps reads
+# as 49.7 ps routed and a ceiling of 375 ps as 388 ps, which leaves about
+# three standard deviations of the fit inside the 60 ps skew and 400 ps
+# insertion targets.
+set ::clock_balance_width 46.0
+set ::clock_balance_ceiling 375.0
+set ::clock_balance_guard 8.0
+set ::clock_balance_rounds 12
 
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
+clock_balance_layers 0.095
 estimate_parasitics -global_routing
 proc clock_balance_parasitics {} {
   global_route -end_incremental
@@ -24,8 +49,9 @@ proc clock_balance_parasitics {} {
   global_route -start_incremental
 }
 global_route -start_incremental
-clock_balance::run $clock_balance_width $clock_balance_ceiling $clock_balance_guard $clock_balance_rounds clock_balance_parasitics
+clock_balance::run $::clock_balance_width $::clock_balance_ceiling $::clock_balance_guard $::clock_balance_rounds clock_balance_parasitics
 global_route -end_incremental
+clock_balance_layers kit
 # The edits above were made outside the repairs' own incremental mode, so the
 # estimator still lists their nets as changed, and the stage's repair_design
 # stopped on that list (EST-0104, inconsistent parasitics state). A placement
