@@ -274,8 +274,13 @@ few clock nets in the congested estimator and accumulator regions detour and
 change layer, while the global route's estimate of the same tree correlated at
 0.978 (4.1 ps). So the hook runs the pin access and a global route first,
 estimates the parasitics from it, and ``flow/clock_balance.tcl`` walks the
-tree from the root in rounds against a window of 56 ps of that estimate
-(about 42 ps routed): late cells go to the low-threshold flavour or, already
+tree from the root in rounds against a window of 46 ps of that estimate
+(about 50 ps routed) that ends at 375 ps (about 388 ps routed). While the
+tree is read, M5 to M7 carry 0.095 fF/um, the capacitance that the extraction
+gives the tree's wires at the rule's double spacing, in place of the kit's
+values for its own spacing, which overstated the long tree nets by up to
+25 ps; with it the estimate foretold a route at a correlation of 0.992
+(runs/fixed_outline.rst). Late cells go to the low-threshold flavour or, already
 there, move to the net that drives their buffer (a buffer left without loads
 is taken out), and early cells go back to LVT or get a ``BUFx2`` ahead of them.
 The stage then goes on from that route, without routing the design again, and

@@ -98,6 +98,17 @@ How far the routed tree will follow this estimate is not known until it is route
 
 On the kept route the root's net still runs by the north edge, so the same fit, without the east half's term, gives the registers 338.9 to 396.6 ps routed (57.8 ps) before its residual. The ECO round's flavour balance will have to take up the rest for ``make clock-report``, and the margin is small. A tree whose top nets avoid the detour, for example with the root and its first buffers out of the LLR corridor, where M6 is full, was not tried.
 
+Estimate with the clock rule's capacitance
+------------------------------------------
+
+The estimate takes the kit's capacitance per layer (0.172, 0.176 and 0.147 fF/um on M5, M6 and M7), which is that of the kit's spacing. The tree's rule doubles the spacing on M5 to M7, and the extraction of the stopped route gives the root's net 27.2 fF on its 267.5 um, pins included, about 0.095 fF/um. With 0.095 fF/um on M5 to M7 (``CLOCK_PARASITICS=global_route_rule`` of ``flow/clock_arrivals.tcl``), the stopped route's global route database foretells its routed registers without a term for any branch::
+
+  estimate 323.0 to 419.8 ps (spread 96.8)
+  routed   332.0 to 443.0 ps (spread 111.0)
+  routed = 1.080 x estimate + -17.1 ps; residual sd 3.51 ps, -9.8 to 10.1 ps; correlation 0.992
+
+On the kept route of ``c81a31f`` the same estimate reads 324.0 to 382.1 ps (58.1 ps), which this line takes to 332.8 to 395.6 ps routed (62.8 ps), so that route would most likely have missed the 60 ps target. ``flow/grt_pre.tcl`` therefore reads the tree on this estimate while it balances (the kit's values come back before the repairs), with a window of 46 ps (about 50 ps routed) ending at 375 ps (about 388 ps routed), and ``flow/grt_post.tcl`` reads it the same way. ``make grt`` was started again with this at 14:43 UTC (``6d185ed``).
+
 Not done
 --------
 
