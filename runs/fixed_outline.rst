@@ -107,9 +107,20 @@ The estimate takes the kit's capacitance per layer (0.172, 0.176 and 0.147 fF/um
   routed   332.0 to 443.0 ps (spread 111.0)
   routed = 1.080 x estimate + -17.1 ps; residual sd 3.51 ps, -9.8 to 10.1 ps; correlation 0.992
 
-On the kept route of ``c81a31f`` the same estimate reads 324.0 to 382.1 ps (58.1 ps), which this line takes to 332.8 to 395.6 ps routed (62.8 ps), so that route would most likely have missed the 60 ps target. ``flow/grt_pre.tcl`` therefore reads the tree on this estimate while it balances (the kit's values come back before the repairs), with a window of 46 ps (about 50 ps routed) ending at 375 ps (about 388 ps routed), and ``flow/grt_post.tcl`` reads it the same way. ``make grt`` was started again with this at 14:43 UTC (``6d185ed``).
+On the kept route of ``c81a31f`` the same estimate reads 324.0 to 382.1 ps (58.1 ps), which this line takes to 332.8 to 395.6 ps routed (62.8 ps), so that route would most likely have missed the 60 ps target. ``flow/grt_pre.tcl`` therefore reads the tree on this estimate while it balances (the kit's values come back before the repairs), with a window of 46 ps (about 50 ps routed) ending at 375 ps (about 388 ps routed), and ``flow/grt_post.tcl`` reads it the same way. ``make grt`` was started again with this at 14:43 UTC (``6d185ed``, 12 threads) and took 2,608 s. The global route had no overflow. The balance took six rounds (79 flavour swaps, 21 delay buffers, 28 cells moved above their buffer)::
+
+  [INFO FLW-0903] clock balance, before: 17964 clk sinks at 309.5 to 410.1 ps (mean 362.9), spread 100.6 ps
+  [INFO FLW-0903] clock balance, round 5: 17964 clk sinks at 330.2 to 373.2 ps (mean 352.8), spread 43.1 ps
+
+Setup repair began at -101.5 ps and ended at +1.8 ps, and hold repair found 669 endpoints and ended at +10.0 ps with 857 buffers. At the stage's end ``flow/grt_post.tcl`` read 330.2 to 374.9 ps (44.7 ps) and made no edit. ``flow/clock_arrivals.tcl`` (``global_route_rule``) reads the same on the written database, which the fit above takes to 339.5 to 387.8 ps routed (48.3 ps) before its residual. ``make hold-buffers`` counts 4,526 hold buffers (3,669 from the tree stage and 857), under 5,400, and ``make clock-rule`` finds all 1,138 tree nets on the rule::
+
+  hold buffers 4526
+  feeding: scan_input 281, data_input 524, logic_input 3416, memory_input 315, output_port 0
+  behind: input_port 924, register 1766, memory 0, logic 1836, none 0
+
+This global route database and its content sums are kept in the build folder for the detailed route.
 
 Not done
 --------
 
-The detailed route (3 h 29 min), the ECO round (about 2 h 10 min), the final report and the sign-off (about 1 h 25 min) need about 7 h and were not started in the working time left. ``5_1_grt.odb`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the detailed route.
+The detailed route of the last global route (about 3 h 30 min), the ECO round (about 2 h 10 min), the final report and the sign-off (about 1 h 25 min) need about 7 h and were not started in the working time left. ``5_1_grt.odb`` of ``6d185ed`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the detailed route.

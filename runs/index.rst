@@ -66,6 +66,7 @@ mended_layout              5b37396     sign-off                +15.8        --  
 fixed_outline              b1c439f     global route            +0.7         --             10.0      0         --        fixed outline from synthesis: 2 h 30 min to here; 3,669 + 1,012 hold buffers; clk 394.4 to 447.2 ps at the balance, 392.0 to 522.7 ps on the route written
 fixed_outline              b3d5459     detailed route          +16.6        --             -2.9      --        0         3 h 29 min, peak 39,650 MB; clk 332.0 to 443.0 ps routed (111.0 ps), so the ECO round was stopped
 fixed_outline              c81a31f     global route            +0.7         --             10.0      0         --        balanced route kept: stage 36 min; 3,669 + 263 hold buffers; clk 394.4 to 443.8 ps (estimate, route written)
+fixed_outline              6d185ed     global route            +1.8         --             10.0      0         --        balance on the clock rule's capacitance: 3,669 + 857 hold buffers; clk 330.2 to 374.9 ps (estimate), 339.5 to 387.8 ps foretold routed
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
 Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst, fixed_outline.rst.

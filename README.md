@@ -10,7 +10,7 @@ The final database of release 1.0 (runs/closure_eco2.rst, flow `f377a00`) as the
 
 Release 1.0 (commit `3c69835`, RTL of `0732cec`) is the signed-off block that chip integration has: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing (runs/closure_eco2.rst). Its figures are in the first table below.
 
-The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet.** Its first layout was routed, went through the ECO round and was judged by `make signoff RECORD=1` at `5b37396`: `SIGNOFF FAIL` on the die alone, 46,880 um2 against at most 46,800, with every other check and every own check passing (setup +15.8 ps at SS, hold +10.0 ps at FF, `clk` skew 56.5 ps at SS; runs/mended_layout.rst). Its floorplan had sized the outline for 52% of the mended RTL's slightly larger synthesis. The outline is now fixed at 305.892 by 152.946 um, which the mended RTL fills to 52.0%. The layout built again on it was routed with no marker, but its `clk` tree spread over 111.0 ps at SS, up to 443.0 ps, because the global route stage had routed the design again after the tree's balance and the detailed route followed that second route; its ECO round was stopped. The stage now keeps the balanced route, and the global route built with it reads the tree at 394.4 to 443.8 ps (49.3 ps) on its estimate, with setup met, hold +10.0 ps and 3,932 hold buffers (runs/fixed_outline.rst). Its detailed route, ECO round and sign-off are still to run. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
+The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet.** Its first layout was routed, went through the ECO round and was judged by `make signoff RECORD=1` at `5b37396`: `SIGNOFF FAIL` on the die alone, 46,880 um2 against at most 46,800, with every other check and every own check passing (setup +15.8 ps at SS, hold +10.0 ps at FF, `clk` skew 56.5 ps at SS; runs/mended_layout.rst). Its floorplan had sized the outline for 52% of the mended RTL's slightly larger synthesis. The outline is now fixed at 305.892 by 152.946 um, which the mended RTL fills to 52.0%. The layout built again on it was routed with no marker, but its `clk` tree spread over 111.0 ps at SS, up to 443.0 ps, because the global route stage had routed the design again after the tree's balance and the detailed route followed that second route; its ECO round was stopped. The stage now keeps the balanced route and reads the tree with the clock rule's capacitance on M5 to M7, an estimate that foretold the stopped route at a correlation of 0.992. The global route built so reads the tree at 330.2 to 374.9 ps (44.7 ps), about 339.5 to 387.8 ps routed by that fit, with setup met, hold +10.0 ps and 4,526 hold buffers (runs/fixed_outline.rst). Its detailed route, ECO round and sign-off are still to run. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
 
 ## Targets and results of release 1.0
 
@@ -117,7 +117,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 
 ## Open items
 
-- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its first layout failed the sign-off on the die area alone (runs/mended_layout.rst). The layout on the fixed outline was routed once, with its `clk` tree spread over 111.0 ps at SS, since the detailed route followed a second global route made after the balance (runs/fixed_outline.rst). With the balanced route kept it is at the global route again and needs its detailed route, ECO round and sign-off, about 7 h of runs on this machine. How closely the routed tree will follow the balanced estimate is not known. On the stopped route the estimate overstated the delay of the two clock nets that the global route took round by the north edge, and the root's net still runs that way on the kept route. A fit that allows for it foretells 338.9 to 396.6 ps (57.8 ps) at SS before a residual of about 3 ps, so the ECO round's flavour balance has little margin for the 60 ps of `make clock-report`. The flow's steps ran 2 to 2.5 times slower than in the run at `40eef4f` (synthesis 344 s against 138 s, the clock tree 1,791 s against 803 s, on nearly the same RTL), about the factor of the route's 3 h 29 min against 1 h 47 min. What slowed the machine was not read.
+- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its first layout failed the sign-off on the die area alone (runs/mended_layout.rst). The layout on the fixed outline was routed once, with its `clk` tree spread over 111.0 ps at SS, since the detailed route followed a second global route made after the balance (runs/fixed_outline.rst). With the balanced route kept it is at the global route again and needs its detailed route, ECO round and sign-off, about 7 h of runs on this machine. The estimate now used foretells 339.5 to 387.8 ps (48.3 ps) routed at SS, with a residual of 3.5 ps (standard deviation, up to 10 ps) on the stopped route, which it was fitted to; whether it holds on the next route is not known. The root's clock net still runs by the die's north edge, and why the global router takes that path was not read. The flow's steps ran 2 to 2.5 times slower than in the run at `40eef4f` (synthesis 344 s against 138 s, the clock tree 1,791 s against 803 s, on nearly the same RTL), about the factor of the route's 3 h 29 min against 1 h 47 min. What slowed the machine was not read.
 - `make clock-report`: `clk` skew 60.9 ps at SS at `af29274` against 60 ps, and 62.6 ps at FF by the ECO round's reading (the check holds 60 ps at both corners). Three attempts were made: the balance at the global route, the ECO round's flavour balance at SS and its fast-corner balance (runs/release_run_11.rst). The latest sink moved 5.2 ps in the ECO reroute, and why was not read. The check is an own check, so it has no row in signoff/pending. On the mended RTL's first layout it passed (56.5 ps at SS, 43.1 ps at FF, runs/mended_layout.rst).
 - The ECO route stops on DRT-1231 (no access point) at the same two scan-enable pins in every run on that route, and each stop costs a first pass of about 20 minutes (runs/eco_route.rst, runs/release_run_11.rst). The cause was not found. The ECO route of the mended RTL's first layout did not stop.
 - A clean `make signoff RECORD=1` takes about 6 h 20 min on this machine (3 h 21 min to the route, 2 h 9 min in the ECO round, about 50 min to the verdict), more than one working session.
