@@ -17,7 +17,7 @@ bench:
 # leaves them out, since they bind into the design.
 .PHONY: bench-checks
 bench-checks:
-	BENCH_BUILD=build/bench_checks BENCH_VERILATOR_FLAGS=+define+SANOK_RTL_CHECKS scripts/run_bench.sh
+	BENCH_BUILD=build/bench_checks BENCH_VERILATOR_FLAGS=+define+SANOK_RTL_CHECKS BENCH_LARGE_O0=1 scripts/run_bench.sh
 
 # the test command of the README
 test:
@@ -33,7 +33,8 @@ CI_FLOW = BUILD_DIR=$(CI_BUILD_DIR) ORFS_SETTINGS="GPL_TIMING_DRIVEN=0 GPL_ROUTA
 ci:
 	$(MAKE) --no-print-directory -j3 ci-test ci-flow ci-bench
 
-# Each side runs its own steps one at a time.
+# Each side runs its own steps one at a time. The bench side builds the
+# testbench's largest generated file at -O0 (scripts/build_bench.sh).
 ci-bench:
 	$(MAKE) -j1 --no-print-directory bench-checks
 	$(MAKE) -j1 --no-print-directory frozen-bench
@@ -50,7 +51,7 @@ ci-flow:
 # each fail on that RTL, and the same steps on the current RTL must not.
 .PHONY: frozen-bench frozen-bench-fails
 frozen-bench:
-	scripts/frozen_bench.sh 0732cec
+	BENCH_LARGE_O0=1 scripts/frozen_bench.sh 0732cec
 
 frozen-bench-fails:
 	$(MAKE) --no-print-directory bench

@@ -57,9 +57,7 @@ open(build + "/top.txt", "w").write(design["bench"]["top"] + "\n")
 EOF
 
 sim=${FROZEN_SIM:-$build/obj/sim}
-[ -n "${FROZEN_SIM:-}" ] || verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique \
-    --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module "$(cat "$build/top.txt")" \
-    --Mdir "$build/obj" -o sim $(cat "$build/files.txt") > "$build/build.log" 2>&1
+[ -n "${FROZEN_SIM:-}" ] || scripts/build_bench.sh "$build/obj" "$(cat "$build/top.txt")" "$build/files.txt"
 if [ ! -x "$sim" ]; then
     grep -m 20 '%Error' "$build/build.log"
     echo "frozen bench: build failed, see $build/build.log"

@@ -27,11 +27,10 @@ with open(build + "/runs.txt", "w") as out:
         out.write("%s +period_ns=%s\n" % (run, period))
 EOF
 
-# the sign-off's bench check builds with these options and sums the runs' CPU seconds
+# built with the sign-off's bench options but for the testbench's largest file
+# (scripts/build_bench.sh); the runs' CPU seconds are summed as the sign-off does
 top=$(cat "$build/top.txt")
-verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique \
-    --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" ${BENCH_VERILATOR_FLAGS:-} --top-module "$top" \
-    --Mdir "$build/obj" -o sim $(cat "$build/files.txt") > "$build/build.log" 2>&1
+scripts/build_bench.sh "$build/obj" "$top" "$build/files.txt" ${BENCH_VERILATOR_FLAGS:-}
 if [ ! -x "$build/obj/sim" ]; then
     grep -m 20 '%Error' "$build/build.log"
     echo "bench build failed, see $build/build.log"
