@@ -195,7 +195,13 @@ if {$::eco_new_cells} {
     lappend changed $name
   }
   utl::info FLW 942 "[llength $changed] nets rerouted: [join $changed {, }]"
-  global_route -end_incremental
+  # On the route of 6d185ed, this route of the hold buffers' 44 nets
+  # (scan_en among them) stopped on GRT-0116, congestion, with the wires of
+  # every other net kept. The detailed router below resolves what the
+  # guides leave over and the round fails on any marker that it leaves, so
+  # the congestion is allowed here and written to its report.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
   # The router keeps every net that has wires as it is in its first three
   # iterations and routes the others. With the tree builder's own rules,
@@ -261,7 +267,7 @@ if {$::eco_new_cells} {
     global_route -start_incremental
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
   # The route process has written 6_1_fill and timed it.
   return
