@@ -397,7 +397,10 @@ decides. These swaps keep footprint and pins, and the stage stops (FLW-0965) if 
 nets with wires changes under them. New cells follow: the fill is removed,
 every placed cell is locked while the new ones are legalized inside the global
 router's incremental mode, and only the nets whose pins changed lose their
-wires. The placed database is then written (``6_1_eco_placed.odb``) and
+wires. Their incremental global route allows congestion (on the route of
+``6d185ed`` it stopped on GRT-0116 without it): the detailed router resolves
+what their guides leave over, and the round fails on any marker that it
+leaves. The placed database is then written (``6_1_eco_placed.odb``) and
 routed in an openroad process of its own, which runs ``flow/eco.tcl`` again
 with ``ECO_ROUTE_DB`` set: it loads that database as the route stage loads its
 own, routes, checks the markers, puts the fill back, writes ``6_1_fill.odb``

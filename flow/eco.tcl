@@ -195,13 +195,12 @@ if {$::eco_new_cells} {
     lappend changed $name
   }
   utl::info FLW 942 "[llength $changed] nets rerouted: [join $changed {, }]"
-  # On the route of 6d185ed, this route of the hold buffers' 44 nets
-  # (scan_en among them) stopped on GRT-0116, congestion, with the wires of
-  # every other net kept. The detailed router below resolves what the
-  # guides leave over and the round fails on any marker that it leaves, so
-  # the congestion is allowed here and written to its report.
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  # The guides of these nets may overflow, and GRT-0116 would stop the round
+  # with every other net's wires kept. The congestion is allowed: the detailed
+  # router below resolves what the guides leave over, and the round fails on
+  # any marker that it leaves. The incremental route writes no congestion
+  # report, so where an overflow lies is not known here.
+  global_route -end_incremental -allow_congestion
 
   # The router keeps every net that has wires as it is in its first three
   # iterations and routes the others. With the tree builder's own rules,

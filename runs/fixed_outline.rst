@@ -120,7 +120,29 @@ Setup repair began at -101.5 ps and ended at +1.8 ps, and hold repair found 669 
 
 This global route database and its content sums are kept in the build folder for the detailed route.
 
+Detailed route of the kept route
+--------------------------------
+
+``make eco`` was started at ``fcc5b71`` at 18:20 UTC on the kept build folder, 12 threads, ``ROUTE_CORES`` = 12, jemalloc for the router. Every stage's content sum up to the global route was unchanged and ``5_1_grt.odb`` was byte for byte the database of ``6d185ed``, so it began at the detailed route. From 19:03 to 20:33 a bench build of two threads ran beside it (``scripts/build_bench.sh``). The route stage took 9,553 s (2 h 39 min) and ended with no marker: 34,702 markers after the first iteration (36 min), then 3,824, 2,230, 62, 7, 6, 6 and 0, at 39,553 MB at its peak by the router's own count (40.5 GB resident).
+
+The ECO round's first reading of the routed database, on its own extraction (``6_1_fill.log``)::
+
+  [INFO FLW-0940] routed: worst setup slack 25.3 ps, worst hold slack 7.0 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0903] clock balance, before: 17964 clk sinks at 339.1 to 390.9 ps (mean 363.8), spread 51.8 ps
+  [INFO FLW-0909] fast corner before its balance: clk sinks at 208.8 to 268.8 ps (59.9 ps); slow corner 339.1 to 390.9 ps (51.8 ps)
+  [INFO FLW-0914] fast corner after its balance: clk sinks at 210.5 to 265.4 ps (54.9 ps); slow corner 339.1 to 389.8 ps (50.6 ps)
+
+The routed tree came out where the estimate with the clock rule's capacitance had put it: 339.1 to 390.9 ps against the 339.5 to 387.8 ps foretold. ``flow/clock_arrivals.tcl`` on the routed database with the round's extraction, against the global route's ``global_route_rule`` list (``scripts/clock_fidelity.py``)::
+
+  estimate 330.2 to 374.9 ps (spread 44.7)
+  routed   339.1 to 390.9 ps (spread 51.8)
+  routed = 1.058 x estimate + -9.9 ps; residual sd 1.86 ps, -5.0 to 7.9 ps; correlation 0.985
+
+The round's flavour balance at SS found the tree inside its window (0 swaps), and its fast-corner pass took FF from 59.9 to 54.9 ps with five swaps. It made no setup swap (25.3 ps), kept 25,593 slack-rich cells at the low threshold (setup 16.3 ps after them), and its hold repair began at 3.6 ps with 24 endpoints and ended at the 10.0 ps margin. The incremental global route of the hold buffers' 44 nets, ``scan_en`` among them, then stopped the round on ``GRT-0116`` (congestion), with every other net's wires kept, at 21:09. Where the congestion lay was not read: the error names no place. ``flow/eco.tcl`` now allows congestion in that route (the detailed router that follows resolves what the guides leave over, and the round fails on any marker that it leaves), and ``make eco`` went on at 21:11 from the routed database (``7c7aff2``).
+
+The round's first route attempt stopped after about 32 minutes on DRT-1231, with no access point at ``u_chest/g_accumulate[3].g_slot[11].value[9]$_DFF_P_/SE`` (a scan-enable pin); the round routed that net again (FLW-0971) and began its second attempt, whose first iteration left 35 markers (38 after the next). It was still routing at 23:01 when the machine was shut down, and the build folder was lost with it. The incremental global route had written no congestion report, so ``flow/eco.tcl`` no longer names one.
+
 Not done
 --------
 
-The detailed route of the last global route (about 3 h 30 min), the ECO round (about 2 h 10 min), the final report and the sign-off (about 1 h 25 min) need about 7 h and were not started in the working time left. ``5_1_grt.odb`` of ``6d185ed`` and its content sums are kept in the build folder, so ``make signoff RECORD=1`` with no committed input changed goes on from the detailed route.
+The ECO round, the final report and the sign-off of this route were not reached: the build folder was lost with the machine. The next layout is built from an empty folder (``make route``, then ``make signoff RECORD=1``), with its own record.

@@ -67,6 +67,8 @@ fixed_outline              b1c439f     global route            +0.7         --  
 fixed_outline              b3d5459     detailed route          +16.6        --             -2.9      --        0         3 h 29 min, peak 39,650 MB; clk 332.0 to 443.0 ps routed (111.0 ps), so the ECO round was stopped
 fixed_outline              c81a31f     global route            +0.7         --             10.0      0         --        balanced route kept: stage 36 min; 3,669 + 263 hold buffers; clk 394.4 to 443.8 ps (estimate, route written)
 fixed_outline              6d185ed     global route            +1.8         --             10.0      0         --        balance on the clock rule's capacitance: 3,669 + 857 hold buffers; clk 330.2 to 374.9 ps (estimate), 339.5 to 387.8 ps foretold routed
+fixed_outline              fcc5b71     detailed route          +25.3        --             +7.0      --        0         from the kept global route of 6d185ed: 2 h 39 min at 12 threads, peak 39,553 MB; clk 339.1 to 390.9 ps routed
+fixed_outline              7c7aff2     ECO round (stopped)     +25.3        --             +10.0     --        --        24 hold endpoints repaired; GRT-0116 once, then DRT-1231 on attempt 1; attempt 2 lost with the machine
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
 Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst, fixed_outline.rst.
