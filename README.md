@@ -67,7 +67,7 @@ Release 1.1 gives the block a clock tree and route by plan (doc/flow.rst, Clock 
 
     signoff run signoff/sanok_csi.toml --only lock,design,bench,mutants,coverage
 
-`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst), then the bench steps that must fail on the RTL of `0732cec` (`make frozen-bench`, which reads that commit from the repository's history). These two bench builds compile the testbench's largest generated file at -O0 (`scripts/build_bench.sh`): at -O1 that one file took 42 minutes, and the two steps took most of CI's 93 minutes. With it, `make bench-checks` took 6 min 7 s and `make frozen-bench` 6 min 19 s beside the detailed route, with the same results; a clean clone's `.ci/run` has not been timed since. `.ci/run` passed on a clean clone of commit `86bd2a7` with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, all steps passing, in 93 min, with the flow's detailed route at 12 threads beside it; CI passed in 13 min 22 s at `e597090`, with nothing beside it. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
+`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst), then the bench steps that must fail on the RTL of `0732cec` (`make frozen-bench`, which reads that commit from the repository's history). These two bench builds compile the testbench's largest generated file at -O0 (`scripts/build_bench.sh`): at -O1 that one file took 42 minutes, and the two steps took most of CI's time. With it, `make bench-checks` took 6 min 7 s and `make frozen-bench` 6 min 19 s beside the detailed route, with the same results. `.ci/run` passed on a clean clone of commit `88dc8c5` with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, all steps passing, in 600 s (10 min), with the flow's synthesis and floorplan of a new layout (12 threads) beside it; before the -O0 build it took 93 min beside the detailed route. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Tools
 
