@@ -355,9 +355,12 @@ The ECO round (``flow/eco.tcl``) runs in the flow's density-fill step on the
 routed database. It writes ``6_1_fill.odb``, times it from ``6_1_fill.spef``
 (FLW-0940) and, unless ``ECO_REPAIR`` is 0, makes only the edits that
 ``flow/eco_edits.tcl`` lists, each with its reason and the sign-off item that
-it serves. An edit names cells of one route, so the lists are empty until a
-route shows what it still needs. When the routed hold slack is below 10 ps
-(FLW-0946), the round adds hold buffers with the resizer's hold repair to
+it serves. An edit names cells of one route, so a list holds only what a
+route showed that it still needs: the one edit now listed buffers seven
+registers of ``u_cov_acc/g_word[1]`` whose clock slew at TT the sign-off read
+at 75.7 ps (runs/mended_release.rst), and has not run in a route yet. The
+round places new cells when the routed hold slack is below 10 ps or a clock
+buffer is listed (FLW-0946); with them it adds hold buffers with the resizer's hold repair to
 that margin, on the routed parasitics and with every placed cell locked. A
 top that times the block flat reads hold inside it 4 to 6 ps worse than the
 block alone, and release 1.1's hold target of +6 ps at FF covers that. The

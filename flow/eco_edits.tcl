@@ -39,7 +39,8 @@ proc eco_loads {driver {cells {}}} {
 # Release 1.0's edits (81 threshold-flavour swaps and three clock buffers,
 # runs/closure_eco.rst and runs/closure_eco2.rst) named cells of its route and
 # served its tree's skew, clock slew and hold. The planned tree and the trim
-# of flow/clock_trim.tcl take their place, so no list names cells.
+# of flow/clock_trim.tcl take their place; the one edit of the current
+# route is the clock buffer below (eco_clock_splits).
 #
 # The clk tree's last balance, on the routed parasitics, by threshold flavour
 # alone (flow/clock_balance.tcl with its wiring edits off), so no wire
@@ -358,13 +359,37 @@ set ::eco_hold_margin 10.0
 # the crossing is bounded to 900 ps.
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Clock slew at TT, which the sign-off holds to 60 ps at every register clock
+# pin and this round does not time. On the final database of
+# runs/mended_release.rst the sign-off read 75.7 ps at seven registers of
+# u_cov_acc/g_word[1] (value[0] to value[6]), the only pins over 60 ps: they
+# lie 33 to 49 um west of their leaf buffer, clkbuf_3_2__f_u_cov_acc/
+# g_word[1].word_clk at (139.3, 94.8) um, behind one wire, and arrive at
+# 377.8 ps at SS (79.8 ps slew there), 21.4 ps before the latest arrival that
+# the clock report's 60 ps skew allows (the earliest sink is at 339.2 ps). A
+# buffer halfway drives them. With placement estimates for every net, which
+# put their slew before the edit at 42.6 ps at TT, a low-threshold BUFx12
+# there leaves 22.1 ps and makes them 21.7 ps later at SS, and a
+# super-low-threshold one 17.5 ps later; on the routed wires the buffer also
+# cuts the long wire's delay. This edit has not run in a route yet.
+# eco_clock_split_count gives the number of such buffers, so that the round
+# places new cells when there is one.
+set ::eco_clock_split_count 1
+proc eco_clock_splits {} {
+  lassign [eco_loads {clkbuf_3_2__f_u_cov_acc/g_word[1].word_clk/Y}] net loads
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $net -load_pins $loads -location {115 89} \
+    -buffer_name eco_clk_split_word1 -net_name eco_clk_split_word1
+}
+
 proc eco_hold_decision {} {
   set ::eco_hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-  set ::eco_new_cells [expr {$::eco_hold_slack < $::eco_hold_margin}]
-  utl::info FLW 946 [format "routed hold slack %.1f ps against a margin of %.1f ps: %s" \
-    $::eco_hold_slack $::eco_hold_margin [expr {$::eco_new_cells ? "hold repair" : "no new cells"}]]
+  set ::eco_new_cells [expr {$::eco_hold_slack < $::eco_hold_margin || $::eco_clock_split_count > 0}]
+  utl::info FLW 946 [format "routed hold slack %.1f ps against a margin of %.1f ps, %d clock buffers: %s" \
+    $::eco_hold_slack $::eco_hold_margin $::eco_clock_split_count \
+    [expr {$::eco_new_cells ? "new cells" : "no new cells"}]]
 }
 
 proc eco_insertions {} {
+  eco_clock_splits
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 }

@@ -69,6 +69,9 @@ fixed_outline              c81a31f     global route            +0.7         --  
 fixed_outline              6d185ed     global route            +1.8         --             10.0      0         --        balance on the clock rule's capacitance: 3,669 + 857 hold buffers; clk 330.2 to 374.9 ps (estimate), 339.5 to 387.8 ps foretold routed
 fixed_outline              fcc5b71     detailed route          +25.3        --             +7.0      --        0         from the kept global route of 6d185ed: 2 h 39 min at 12 threads, peak 39,553 MB; clk 339.1 to 390.9 ps routed
 fixed_outline              7c7aff2     ECO round (stopped)     +25.3        --             +10.0     --        --        24 hold endpoints repaired; GRT-0116 once, then DRT-1231 on attempt 1; attempt 2 lost with the machine
+mended_release             88dc8c5     detailed route          +25.3        --             +7.0      --        0         from an empty folder: 2 h 48 min to here at 12 threads, peak 39,606 MB; figures as at fcc5b71
+mended_release             88dc8c5     ECO round               +16.3        --             +10.0     --        0         24 hold endpoints, 44 nets; DRT-1231 once, attempt 2 routed (38, 0 markers); 1 h 34 min
+mended_release             f7184ac     sign-off                +16.3        --             +10.0     --        0         SIGNOFF FAIL on clock slew at TT alone (75.7 ps, 7 pins of one leaf); every own check passes; 5 h 25 min from empty
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst, fixed_outline.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst, fixed_outline.rst, mended_release.rst.

@@ -10,7 +10,7 @@ The final database of release 1.0 (runs/closure_eco2.rst, flow `f377a00`) as the
 
 Release 1.0 (commit `3c69835`, RTL of `0732cec`) is the signed-off block that chip integration has: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing (runs/closure_eco2.rst). Its figures are in the first table below.
 
-The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet.** Its first layout was routed, went through the ECO round and was judged by `make signoff RECORD=1` at `5b37396`: `SIGNOFF FAIL` on the die alone, 46,880 um2 against at most 46,800, with every other check and every own check passing (setup +15.8 ps at SS, hold +10.0 ps at FF, `clk` skew 56.5 ps at SS; runs/mended_layout.rst). Its floorplan had sized the outline for 52% of the mended RTL's slightly larger synthesis. The outline is now fixed at 305.892 by 152.946 um, which the mended RTL fills to 52.0%. The layout built again on it was routed with no marker, but its `clk` tree spread over 111.0 ps at SS, up to 443.0 ps, because the global route stage had routed the design again after the tree's balance and the detailed route followed that second route; its ECO round was stopped. The stage now keeps the balanced route and reads the tree with the clock rule's capacitance on M5 to M7, an estimate that foretold the stopped route at a correlation of 0.992. The global route built so reads the tree at 330.2 to 374.9 ps (44.7 ps), about 339.5 to 387.8 ps routed by that fit, with setup met, hold +10.0 ps and 4,526 hold buffers (runs/fixed_outline.rst). Its detailed route, ECO round and sign-off are still to run. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
+The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet.** Its latest layout was built by `make signoff RECORD=1` from an empty build folder, flow `88dc8c5`, in 5 h 25 min (runs/mended_release.rst): routed with no marker, the ECO round routed to no marker, setup +16.3 ps at SS and hold +10.0 ps at FF by the flow, `clk` 339.2 to 389.7 ps (skew 50.5 ps) at SS and 210.5 to 265.4 ps (54.9 ps) at FF, 4,548 hold buffers, and every own check passed. The sign-off command gave `SIGNOFF FAIL` on one item group, `clocks`: the clock slew at TT is 75.7 ps against at most 60 ps at seven registers of `u_cov_acc/g_word[1]`, in both modes, the only pins over 60 ps. Those registers lie 33 to 49 um west of their leaf buffer, behind one wire. `flow/eco_edits.tcl` now gives them a buffer halfway in the ECO round; that edit has not run in a route, and the next `make signoff RECORD=1` redoes the ECO round with it. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
 
 ## Targets and results of release 1.0
 
@@ -117,11 +117,11 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 
 ## Open items
 
-- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its first layout failed the sign-off on the die area alone (runs/mended_layout.rst). The layout on the fixed outline was routed once, with its `clk` tree spread over 111.0 ps at SS, since the detailed route followed a second global route made after the balance (runs/fixed_outline.rst). With the balanced route kept it is at the global route again and needs its detailed route, ECO round and sign-off, about 7 h of runs on this machine. The estimate now used foretells 339.5 to 387.8 ps (48.3 ps) routed at SS, with a residual of 3.5 ps (standard deviation, up to 10 ps) on the stopped route, which it was fitted to; whether it holds on the next route is not known. The root's clock net still runs by the die's north edge, and why the global router takes that path was not read. The flow's steps ran 2 to 2.5 times slower than in the run at `40eef4f` (synthesis 344 s against 138 s, the clock tree 1,791 s against 803 s, on nearly the same RTL), about the factor of the route's 3 h 29 min against 1 h 47 min. What slowed the machine was not read.
+- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its latest layout (runs/mended_release.rst, flow `88dc8c5`) failed the sign-off on the clock slew at TT alone: 75.7 ps against 60 ps at seven registers of `u_cov_acc/g_word[1]`, which lie 33 to 49 um west of their leaf buffer. The flow checks no clock slew at TT before the sign-off, and the clock tree stage splits a leaf only for registers over 70 um from their buffer. The ECO edit in `flow/eco_edits.tcl` that buffers them has not run in a route; with placement estimates its super-low-threshold buffer makes those registers 17.5 ps later at SS, where the 60 ps skew leaves them 21.4 ps, and on the routed wire, whose delay it also cuts, the figure is not known. The estimate of the tree at the global route held on this route: 339.1 to 390.9 ps routed against 339.5 to 387.8 ps foretold (runs/fixed_outline.rst). The root's clock net still runs by the die's north edge, and why the global router takes that path was not read.
 - `make clock-report`: `clk` skew 60.9 ps at SS at `af29274` against 60 ps, and 62.6 ps at FF by the ECO round's reading (the check holds 60 ps at both corners). Three attempts were made: the balance at the global route, the ECO round's flavour balance at SS and its fast-corner balance (runs/release_run_11.rst). The latest sink moved 5.2 ps in the ECO reroute, and why was not read. The check is an own check, so it has no row in signoff/pending. On the mended RTL's first layout it passed (56.5 ps at SS, 43.1 ps at FF, runs/mended_layout.rst).
-- The ECO route stops on DRT-1231 (no access point) at the same two scan-enable pins in every run on that route, and each stop costs a first pass of about 20 minutes (runs/eco_route.rst, runs/release_run_11.rst). The cause was not found. The ECO route of the mended RTL's first layout did not stop.
-- A clean `make signoff RECORD=1` takes about 6 h 20 min on this machine (3 h 21 min to the route, 2 h 9 min in the ECO round, about 50 min to the verdict), more than one working session.
-- Not read on the last layout: hold buffers by pin kind, clock pin slew at TT, port windows, the clock network's power share. `make views` has not been run on it, and doc/integration.rst gives release 1.0's figures.
+- The ECO route stops on DRT-1231 (no access point) at a scan-enable pin in every run on a route except the mended RTL's first layout, and each stop costs a first iteration of 20 to 30 minutes (runs/eco_route.rst, runs/release_run_11.rst, runs/mended_release.rst). On the latest route the pin's flop has no new cell within 2 um and its net kept its wires until the retry took them off. The cause was not found.
+- A clean `make signoff RECORD=1` took 5 h 25 min on the machine of runs/mended_release.rst (2 h 48 min to the route, 1 h 34 min in the ECO round, 1 h 3 min from there to the verdict), and about twice that on the slower machine of runs/fixed_outline.rst, more than one working session.
+- `make views` and its checks ran on the latest final database (runs/mended_release.rst), which is not signed off; doc/integration.rst gives release 1.0's figures and the release 1.1 run on the RTL of `0732cec`.
 - Weaknesses of the mended RTL that no bench step covers are listed in runs/function_fixes.rst.
 - The detailed router needs about 39 GB at its peak whatever its thread count (runs/route_memory.rst), so only light work can run beside it.
 - The block had 134,369 cells after synthesis at `0732cec`, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). The sign-off bound is 150,000.
