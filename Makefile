@@ -54,7 +54,7 @@ $(SUMS)/route.sum: FORCE
 $(SUMS)/drt.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk,$(ROUTE_CORES) $(JEMALLOC))
 $(SUMS)/eco.sum: FORCE
-	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/eco_edits.tcl flow/clock_balance.tcl flow/extract.tcl flow/repair.sdc,$(ROUTE_CORES) $(JEMALLOC))
+	$(call stage_sum,flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/eco_edits.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/libraries.tcl flow/timed_database.tcl constraints/sanok_csi_func.sdc flow/extract.tcl flow/repair.sdc,$(ROUTE_CORES) $(JEMALLOC))
 $(SUMS)/finish.sum: FORCE
 	$(call stage_sum,flow/config.mk flow/backend.mk flow/final_pre.tcl flow/extract.tcl)
 

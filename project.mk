@@ -107,6 +107,20 @@ clock-report-fails:
 	! LIBRARY_CORNER=SS CLOCK_LIMITS="clk {450 1} ring_clk {450 1}" CLOCK_ODB=$(PLACED) \
 		$(OPENROAD) -log $(BUILD_DIR)/clock_report_fails.log flow/clock_report.tcl
 
+# clock slew at the register and memory clock pins at TT, in both modes,
+# against the sign-off's 60 ps, on the routed database and its SPEF
+.PHONY: clock-slew clock-slew-fails
+clock-slew:
+	for mode in func shift; do \
+		LIBRARY_CORNER=TT CLOCK_SLEW_SDC=constraints/sanok_csi_$$mode.sdc CLOCK_ODB=$(PLACED) \
+			$(OPENROAD) -log $(BUILD_DIR)/clock_slew_$$mode.log flow/clock_slew.tcl || exit 1; \
+	done
+
+# The check must fail with a limit of 20 ps.
+clock-slew-fails:
+	! LIBRARY_CORNER=TT CLOCK_SLEW_LIMIT=20 CLOCK_ODB=$(PLACED) \
+		$(OPENROAD) -log $(BUILD_DIR)/clock_slew_fails.log flow/clock_slew.tcl
+
 # every net of the clock tree above its leaves keeps the clock_tree rule
 .PHONY: clock-rule clock-rule-fails
 clock-rule:
@@ -155,7 +169,7 @@ include scan.mk
 # command on SIGNOFF_CORES cores and, beside it, the project's own checks on
 # the final database. Fails when either fails. RECORD=1 renews
 # runs/signoff.csv.
-OWN_CHECKS = scan-chains scan-shift fourstate vt-share check-floorplan clock-report clock-rule clock-rule-fails report-paths
+OWN_CHECKS = scan-chains scan-shift fourstate vt-share check-floorplan clock-report clock-slew clock-slew-fails clock-rule clock-rule-fails report-paths
 SIGNOFF_CORES ?= 12
 .PHONY: signoff own-checks
 signoff:

@@ -31,7 +31,7 @@ Target                           Result
 ``make eco``                     ECO round on the routed database (``6_1_fill.odb``)
 ``make finish``                  final report and ``6_final.odb``
 ``make gds``                     ``6_final.gds``
-``make signoff``                 the flow to GDS, then ``signoff run signoff/sanok_csi.toml`` on ``SIGNOFF_CORES`` cores (12) with the own checks on the final database beside it (scan chains and shift, four-state, SLVT share, floorplan, clock report, clock rule and its failing case, stall and broadcast report)
+``make signoff``                 the flow to GDS, then ``signoff run signoff/sanok_csi.toml`` on ``SIGNOFF_CORES`` cores (12) with the own checks on the final database beside it (scan chains and shift, four-state, SLVT share, floorplan, clock report, clock slew and its failing case, clock rule and its failing case, stall and broadcast report)
 ``make views``                   hand-off views for the modem top
 ``make flow-ci``                 through global placement, then the flow checks, the floorplan check and ``signoff run --early``
 ``make early``                   ``signoff run signoff/sanok_csi.toml --early`` on ``PLACED``
@@ -43,6 +43,8 @@ Target                           Result
 ``make route-probe``             global route of ``PLACED`` ahead of the clock tree, with the LLR middle leg's layers
 ``make vt-share``                SLVT share of ``PLACED``, at most 28%
 ``make clock-report``            ``clk`` and ``ring_clk`` insertion and skew of ``PLACED`` at SS and FF, at most 400 and 60 ps
+``make clock-slew``              clock slew at TT at the register and memory clock pins of a routed ``PLACED``, in both modes, at most 60 ps
+``make clock-slew-fails``        the same check with a limit of 20 ps, which must fail
 ``make clock-rule``              the clock tree nets of ``PLACED`` without the ``clock_tree`` rule, none allowed
 ``make clock-rule-fails``        the same check on a copy with the rule taken off one net, which must fail
 ``make hold-buffers``            hold buffers of ``PLACED`` by the kind of pin that they feed and what drives them
@@ -355,12 +357,20 @@ The ECO round (``flow/eco.tcl``) runs in the flow's density-fill step on the
 routed database. It writes ``6_1_fill.odb``, times it from ``6_1_fill.spef``
 (FLW-0940) and, unless ``ECO_REPAIR`` is 0, makes only the edits that
 ``flow/eco_edits.tcl`` lists, each with its reason and the sign-off item that
-it serves. An edit names cells of one route, so a list holds only what a
-route showed that it still needs: the one edit now listed buffers seven
-registers of ``u_cov_acc/g_word[1]`` whose clock slew at TT the sign-off read
-at 75.7 ps (runs/mended_release.rst), and has not run in a route yet. The
-round places new cells when the routed hold slack is below 10 ps or a clock
-buffer is listed (FLW-0946); with them it adds hold buffers with the resizer's hold repair to
+it serves. An edit that names cells of one route holds only what that route
+showed that it still needs; none is listed now. The round also measures the
+clock slew at TT, which the sign-off holds to 60 ps and the round's own timing
+at SS and FF does not show: after the threshold-flavour swaps below,
+``flow/clock_slew.tcl`` reads the swapped database with the round's SPEF at
+TT in a process of its own (FLW-0977), and every leaf net with a register or
+memory clock pin over 58 ps gets a super-low-threshold BUFx12 halfway between
+its driver and those pins, which it then drives (FLW-0978). The leaf net then
+drives a buffer and takes the ``clock_tree`` rule. This follows the final
+database of runs/mended_release.rst, where the sign-off read 75.7 ps at seven
+registers of ``u_cov_acc/g_word[1]``, 33 to 49 um from their leaf buffer
+behind one wire, and this flow's extraction read the same. The round places
+new cells when the routed hold slack is below 10 ps or a leaf is split
+(FLW-0946); with them it adds hold buffers with the resizer's hold repair to
 that margin, on the routed parasitics and with every placed cell locked. A
 top that times the block flat reads hold inside it 4 to 6 ps worse than the
 block alone, and release 1.1's hold target of +6 ps at FF covers that. The

@@ -39,8 +39,8 @@ proc eco_loads {driver {cells {}}} {
 # Release 1.0's edits (81 threshold-flavour swaps and three clock buffers,
 # runs/closure_eco.rst and runs/closure_eco2.rst) named cells of its route and
 # served its tree's skew, clock slew and hold. The planned tree and the trim
-# of flow/clock_trim.tcl take their place; the one edit of the current
-# route is the clock buffer below (eco_clock_splits).
+# of flow/clock_trim.tcl take their place; the clock splits below
+# (eco_clock_splits) follow what the round measures, not a list of names.
 #
 # The clk tree's last balance, on the routed parasitics, by threshold flavour
 # alone (flow/clock_balance.tcl with its wiring edits off), so no wire
@@ -327,6 +327,7 @@ proc eco_swaps {} {
   eco_balance_fast
   eco_setup_swaps
   eco_power_swaps
+  eco_clock_slew_probe
   eco_hold_decision
 }
 
@@ -360,25 +361,128 @@ set ::eco_hold_margin 10.0
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Clock slew at TT, which the sign-off holds to 60 ps at every register clock
-# pin and this round does not time. On the final database of
-# runs/mended_release.rst the sign-off read 75.7 ps at seven registers of
-# u_cov_acc/g_word[1] (value[0] to value[6]), the only pins over 60 ps: they
-# lie 33 to 49 um west of their leaf buffer, clkbuf_3_2__f_u_cov_acc/
-# g_word[1].word_clk at (139.3, 94.8) um, behind one wire, and arrive at
-# 377.8 ps at SS (79.8 ps slew there), 21.4 ps before the latest arrival that
-# the clock report's 60 ps skew allows (the earliest sink is at 339.2 ps). A
-# buffer halfway drives them. With placement estimates for every net, which
-# put their slew before the edit at 42.6 ps at TT, a low-threshold BUFx12
-# there leaves 22.1 ps and makes them 21.7 ps later at SS, and a
-# super-low-threshold one 17.5 ps later; on the routed wires the buffer also
-# cuts the long wire's delay. This edit has not run in a route yet.
-# eco_clock_split_count gives the number of such buffers, so that the round
-# places new cells when there is one.
-set ::eco_clock_split_count 1
+# pin in each mode. The clock tree stage splits a leaf only for registers more
+# than 70 um from their buffer (flow/leaf_split.tcl), and this round times SS
+# and FF alone. On the final database of runs/mended_release.rst the sign-off
+# read 75.7 ps at seven registers of u_cov_acc/g_word[1] (value[0] to
+# value[6]), the whole load of one leaf net, 33 to 49 um west of its buffer
+# behind one wire; this flow's extraction read the same 75.7 ps there, and
+# 57.2 ps at the next worst leaf, as the sign-off did. So the round measures
+# the clock slew at TT on its own extraction, after the swaps above (which
+# change clock buffers' flavours), in a process of its own (flow/clock_slew.tcl),
+# and splits every leaf net that has a register or memory clock pin over the
+# threshold below, 2 ps under the limit: a super-low-threshold BUFx12 halfway
+# between the leaf's driver and the centre of those pins drives them, and the
+# leaf net, which then drives a buffer, takes the clock_tree rule as every
+# tree net above the leaves has it (make clock-rule). On the placement
+# estimate, a buffer at (115, 89) um made those seven registers 17.5 ps later
+# at SS, 21.4 ps inside the latest arrival that the clock report's 60 ps skew
+# allows there. The spans of the clk sinks at SS and FF after the splits are
+# logged (FLW-0979), with the new nets still without wires.
+set ::eco_clock_slew_threshold 58.0
+set ::eco_clock_split_master BUFx12_ASAP7_75t_SL
+set ::eco_clock_split_count 0
+set ::eco_clock_split_pins {}
+proc eco_clock_slew_probe {} {
+  set odb $::env(RESULTS_DIR)/6_1_eco_swapped.odb
+  set list $::env(RESULTS_DIR)/6_1_eco_clock_slew.txt
+  write_db $odb
+  file delete $list
+  set failed [catch {exec env LIBRARY_CORNER=TT CLOCK_ODB=$odb CLOCK_SLEW_SPEF=$::env(RESULTS_DIR)/6_1_fill.spef \
+    CLOCK_SLEW_LIMIT=$::eco_clock_slew_threshold CLOCK_SLEW_LIST=$list \
+    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+    -exit [file join $::flow_dir clock_slew.tcl] >@ stdout 2>@ stderr} message]
+  file delete $odb
+  if {$failed || ![file exists $list]} {
+    utl::error FLW 976 "the clock slew probe at TT failed: $message"
+  }
+  set fh [open $list]
+  set ::eco_clock_split_pins [split [string trim [read $fh]] "\n"]
+  close $fh
+  set nets {}
+  foreach line $::eco_clock_split_pins {
+    if {[lindex $line 3] ni $nets} { lappend nets [lindex $line 3] }
+  }
+  set ::eco_clock_split_count [llength $nets]
+  utl::info FLW 977 [format "clock slew at TT: %d register or memory clock pins over %.1f ps on %d leaf nets" \
+    [llength $::eco_clock_split_pins] $::eco_clock_slew_threshold $::eco_clock_split_count]
+}
+proc eco_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 961 "ECO edit: no place for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list $x $y]
+}
 proc eco_clock_splits {} {
-  lassign [eco_loads {clkbuf_3_2__f_u_cov_acc/g_word[1].word_clk/Y}] net loads
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $net -load_pins $loads -location {115 89} \
-    -buffer_name eco_clk_split_word1 -net_name eco_clk_split_word1
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_clock_split_master]
+  set rule [$block findNonDefaultRule clock_tree]
+  if {$master eq "NULL" || $rule eq "NULL"} {
+    utl::error FLW 928 "ECO edit: no $::eco_clock_split_master or no clock_tree rule"
+  }
+  set groups [dict create]
+  foreach line $::eco_clock_split_pins {
+    lassign $line slew inst_name mterm net_name driver_name driver_mterm
+    dict lappend groups $net_name [list $slew $inst_name $mterm $driver_name $driver_mterm]
+  }
+  set count 0
+  dict for {net_name pins} $groups {
+    set net [$block findNet $net_name]
+    lassign [lindex $pins 0] -> -> -> driver_name driver_mterm
+    set driver_inst [$block findInst $driver_name]
+    if {$net eq "NULL" || $driver_inst eq "NULL" || [[$driver_inst findITerm $driver_mterm] getNet] ne $net} {
+      utl::error FLW 929 "ECO edit: the leaf net $net_name is not driven by $driver_name/$driver_mterm"
+    }
+    lassign [eco_xy [$driver_inst findITerm $driver_mterm]] dx dy
+    set iterms {}
+    set cx 0.0
+    set cy 0.0
+    foreach pin $pins {
+      lassign $pin slew inst_name mterm
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst findITerm $mterm] getNet] ne $net} {
+        utl::error FLW 929 "ECO edit: $inst_name/$mterm is not on the leaf net $net_name"
+      }
+      set iterm [$inst findITerm $mterm]
+      lappend iterms $iterm
+      lassign [eco_xy $iterm] x y
+      set cx [expr {$cx + double($x) / [llength $pins]}]
+      set cy [expr {$cy + double($y) / [llength $pins]}]
+    }
+    set name eco_clk_split_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set split_net [odb::dbNet_create $block ${name}_y]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    set rule_before [$net getNonDefaultRule]
+    $net setNonDefaultRule $rule
+    # halfway between the driver and the pins' centre, its origin there; the
+    # legaliser below moves it to the nearest free site
+    set x [expr {round(($dx + $cx) / 2.0)}]
+    set y [expr {round(($dy + $cy) / 2.0)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 978 [format "leaf %s split: %d of %d pins (%.1f to %.1f ps at TT) on %s at (%.1f, %.1f) um, halfway from %s at (%.1f, %.1f) um; the leaf net's rule was %s" \
+      $net_name [llength $pins] [expr {[llength $iterms] + [llength [$net getITerms]] - 2}] \
+      [lindex [lindex $pins end] 0] [lindex [lindex $pins 0] 0] $name \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $driver_name \
+      [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] \
+      [expr {$rule_before eq "NULL" ? "none" : [$rule_before getName]}]]
+    incr count
+  }
+  if {$count} {
+    lassign [eco_spans] slow_low slow_high fast_low fast_high
+    utl::info FLW 979 [format "after %d clock splits, new nets without wires: clk sinks at %.1f to %.1f ps (%.1f ps) at SS, %.1f to %.1f ps (%.1f ps) at FF; worst setup slack %.1f ps" \
+      $count $slow_low $slow_high [expr {$slow_high - $slow_low}] $fast_low $fast_high [expr {$fast_high - $fast_low}] \
+      [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
 }
 
 proc eco_hold_decision {} {

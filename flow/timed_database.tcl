@@ -1,13 +1,14 @@
 # Reads the database TIMED_ODB with its hierarchy, the functional constraints
-# with the built tree's clocks, and its parasitics: the SPEF that the final
-# report writes beside a routed database, or placement estimates with clock
-# wires on M5 before routing. Sets timed_source to what it read. The library
-# views come first (flow/libraries.tcl).
-proc read_timed_database {odb} {
+# (or the constraints file sdc) with the built tree's clocks, and its
+# parasitics: the SPEF that the final report writes beside a routed database
+# (or the SPEF file spef), or placement estimates with clock wires on M5
+# before routing. Returns what it read. The library views come first
+# (flow/libraries.tcl).
+proc read_timed_database {odb {sdc constraints/sanok_csi_func.sdc} {spef ""}} {
   global platform
   read_db -hier $odb
   set ::clock_tree_built 1
-  read_sdc constraints/sanok_csi_func.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -19,7 +20,7 @@ proc read_timed_database {odb} {
   if {$routed} {
     # The timer never reads what extract_parasitics keeps in the database,
     # so the routed layout is timed with the SPEF that the final report wrote.
-    set spef [file rootname $odb].spef
+    if {$spef eq ""} { set spef [file rootname $odb].spef }
     if {![file exists $spef]} {
       puts "no parasitics: $spef is missing"
       exit 1

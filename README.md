@@ -106,6 +106,7 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 | `make views` | hand-off views: GDS, LEF, Liberty of the `func` and `shift` modes at SS and FF (each in a session of its own), the `func` Liberty timed in a wrapper against flat timing port by port, netlists, SPEF, SDC, pin and scan definitions (doc/integration.rst) |
 | `make scan-chains`, `make scan-shift`, `make scan-def` | chain check, shift simulation through every chain, scan definition |
 | `make clock-report` | clock insertion delay and skew at SS and FF, at most 400 ps and 60 ps |
+| `make clock-slew`, `make clock-slew-fails` | clock slew at TT at the register and memory clock pins of a routed database, in both modes, at most 60 ps as the sign-off holds it; and the same check at 20 ps, which must fail |
 | `make clock-rule`, `make clock-rule-fails` | the tree nets without the `clock_tree` rule, none allowed, and the same check on a database with the rule taken off one net, which must fail |
 | `make hold-buffers` | hold buffers by the kind of pin that they feed and what drives them |
 | `make clock-power` | power at TT by group on a database, with the clock network's share, every clock gate open and the timer's default data activity: a comparison of clock trees by one method, not a workload figure |
