@@ -116,10 +116,12 @@ clock-slew:
 			$(OPENROAD) -log $(BUILD_DIR)/clock_slew_$$mode.log flow/clock_slew.tcl || exit 1; \
 	done
 
-# The check must fail with a limit of 20 ps.
+# The check must fail with a limit of 20 ps, by its verdict and not by an
+# error of another kind.
 clock-slew-fails:
 	! LIBRARY_CORNER=TT CLOCK_SLEW_LIMIT=20 CLOCK_ODB=$(PLACED) \
 		$(OPENROAD) -log $(BUILD_DIR)/clock_slew_fails.log flow/clock_slew.tcl
+	grep -q " over 20.0 ps FAIL" $(BUILD_DIR)/clock_slew_fails.log
 
 # every net of the clock tree above its leaves keeps the clock_tree rule
 .PHONY: clock-rule clock-rule-fails
