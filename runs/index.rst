@@ -72,6 +72,9 @@ fixed_outline              7c7aff2     ECO round (stopped)     +25.3        --  
 mended_release             88dc8c5     detailed route          +25.3        --             +7.0      --        0         from an empty folder: 2 h 48 min to here at 12 threads, peak 39,606 MB; figures as at fcc5b71
 mended_release             88dc8c5     ECO round               +16.3        --             +10.0     --        0         24 hold endpoints, 44 nets; DRT-1231 once, attempt 2 routed (38, 0 markers); 1 h 34 min
 mended_release             f7184ac     sign-off                +16.3        --             +10.0     --        0         SIGNOFF FAIL on clock slew at TT alone (75.7 ps, 7 pins of one leaf); every own check passes; 5 h 25 min from empty
+slew_split_release         88dc8c5     detailed route          +25.3        --             +7.0      --        0         from an empty folder at ce05cce: 2 h 53 min at 12 threads, peak 39,626 MB; figures as at 88dc8c5 before
+slew_split_release         67b64e9     ECO round               +16.3        --             +10.0     --        0         clock slew probe at TT: 1 leaf split (7 pins, 75.7 ps); 24 hold endpoints, 48 nets; DRT-1231 once, attempt 2 routed (58, 0 markers); 1 h 37 min
+slew_split_release         c750b81     sign-off                +16.3        --             +10.0     --        0         SIGNOFF PASS (28 checks), every own check passes; clock slew at TT 57.2 ps; 5 h 47 min from empty
 =========================  ==========  ======================  ===========  =============  ========  ========  ========  ===========
 
-Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst, fixed_outline.rst, mended_release.rst.
+Records: flow_bringup.rst, cell_count.rst, place_lanes4_first.rst, place_lanes4_second.rst, cts_first.rst, route_first.rst, signoff_first.rst, timer_agreement.rst, grid_stacks.rst, place_routability.rst, scan_clocks.rst, closure_route.rst, signoff_closure.rst, closure_eco.rst, closure_eco2.rst, rebuild_clean.rst, route_memory.rst, tree_plan.rst, route_markers.rst, route_tree.rst, bench_time.rst, mutants.rst, release_trial.rst, release_run.rst, clock_balance.rst, eco_route.rst, release_run_11.rst, function_fixes.rst, mended_layout.rst, fixed_outline.rst, mended_release.rst, slew_split_release.rst.
