@@ -3,14 +3,14 @@ Sanok-CSI integration
 
 ``sanok_csi`` is the CSI process manager and estimator of the LTE-Advanced handset modem, handed to the modem top as one flat ASAP7 macro with its five SRAM macros inside. It runs ``clk`` at 1105.92 MHz and ``ring_clk`` at 122.88 MHz and meets the modem at the resource-element input, the LLR bus, the report stream, the configuration ring and the scan port, which the Sanok-CSI interface manual specifies. The top works from the views that ``make views`` writes from the routed database (Implementation flow, section Hand-off views).
 
-The block is signed off: the release run of release 1.0 (commit ``3c69835``, runs/closure_eco2.rst) gave ``SIGNOFF PASS``, with the block's own checks passing. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
+The block is signed off: the release run of release 1.1 (RTL of ``451a0dd``, recorded at ``e67d306``, runs/slew_split_release.rst) gave ``SIGNOFF PASS``, with the block's own checks passing. Release 1.0 (commit ``3c69835``, runs/closure_eco2.rst) was signed off before it, and section Release 1.1 against release 1.0 gives what changed for the top. The measured figures of this manual stand in one table, in section Figures, each with the run that made it.
 
 Views
 -----
 
 The top places and routes against the LEF abstract, times against the Liberty models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one library for each mode (``sanok_csi_func_ss.lib``, ``sanok_csi_func_ff.lib``, ``sanok_csi_shift_ss.lib``, ``sanok_csi_shift_ff.lib``, each written in a session of its own), and merges the GDS. The logical netlist with the SPEF serves flat timing of the block inside the top. The physical netlist keeps every cell with its supply connections and serves LVS at the top. The pin definition and the pin table give the pin shapes and centres, and the scan definition gives the chains. One SPEF serves both models, because the ASAP7 extraction rules hold a single process corner. No TT model is written.
 
-The views were written by ``make views`` from the signed-off final database (the ECO round of runs/closure_eco2.rst, flow ``f377a00``). Every read-back check passed on them, and ``make views-check-fails`` caught every planted fault.
+The views were written by ``make views`` from the signed-off final database of release 1.1 (runs/slew_split_release.rst, flow ``67b64e9``). Every read-back check passed on them, and ``make views-check-fails`` caught every planted fault.
 
 Outline, pins and blockages
 ---------------------------
@@ -65,7 +65,7 @@ VSS    M9     14      7.52 to 9.12 um    21.6 um          2.151 to 150.669 um
 VDD    M9     14      10.72 to 12.32 um  21.6 um          2.151 to 150.669 um
 =====  =====  ======  =================  ===============  ================
 
-M1 to M7 and the threshold-voltage implant layers are closed over the whole outline, and no signal of the top crosses the block below M8. On M8 and M9 the abstract obstructs only the supply straps, and the top may route over the block between them, east to west on M8 and north to south on M9. The first full pass had seven M8 straps of 1.6 um for each net. The grid of the signed-off database has M8 straps of 0.6 um at a 7.2 um pitch, three of each net where there was one (Implementation flow, section Power grid), and its abstract obstructs M8 accordingly: routing over the block is planned on the LEF of release 1.0.
+M1 to M7 and the threshold-voltage implant layers are closed over the whole outline, and no signal of the top crosses the block below M8. On M8 and M9 the abstract obstructs only the supply straps, and the top may route over the block between them, east to west on M8 and north to south on M9. The first full pass had seven M8 straps of 1.6 um for each net. The grid of the signed-off database has M8 straps of 0.6 um at a 7.2 um pitch, three of each net where there was one (Implementation flow, section Power grid), and its abstract obstructs M8 accordingly: routing over the block is planned on the LEF of the signed-off release; the grid is the same in releases 1.0 and 1.1.
 
 Supplies and static IR drop
 ---------------------------
@@ -79,13 +79,13 @@ Only the static drop has been analysed; the figures of the signed-off database a
 Clocks
 ------
 
-In mission mode ``clk`` and ``ring_clk`` are asynchronous, and the crossings between them are bounded inside the block. Each clock pin drives the root buffer of a tree of LVT ``BUFx12`` buffers on M5 to M7. The ``clk`` tree reaches the registers, the clock gates of the stalled units and the six memory clock pins, which hang on the leaf nets of nearby registers. The targets of the block are an insertion delay of at most 450 ps and a skew of at most 120 ps at SS (Sanok-CSI plan, section Clock tree).
+In mission mode ``clk`` and ``ring_clk`` are asynchronous, and the crossings between them are bounded inside the block. Each clock pin drives the root buffer of a tree of ``BUFx12`` buffers on M5 to M7. The ``clk`` tree reaches the registers, the clock gates of the stalled units and the six memory clock pins, which hang on the leaf nets of nearby registers. The targets of the block are an insertion delay of at most 450 ps and a skew of at most 120 ps at SS (Sanok-CSI plan, section Clock tree); release 1.1 holds them to 400 ps and 60 ps at SS and at FF (``make clock-report``).
 
 The port budgets count from the mean clock arrival at the registers of the block. That mean is the insertion delay against which the top balances each clock pin. The budgets hold as given when a top register at the interface is clocked at the arrival of the clock at the block pin plus the mean arrival inside. An offset moves time from one side of the interface to the other. A top register clocked earlier than that must delay its data into the block by the difference to keep the hold of the block, and one clocked later needs the difference as extra delay on paths from the block. The sign-off holds each port register within 5% of the period of the mean arrival, which is 45.2 ps for ``clk`` and 406.9 ps for ``ring_clk``.
 
-The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the views of the signed-off database, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 25.6 ps better than flat timing at SS and up to 15.6 ps better at FF, and setup at the outputs up to 74.6 ps worse at SS and 40.4 ps worse at FF (figures table). The top should therefore keep 26 ps of hold margin at SS and 16 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
+The figures table gives the insertion delay, skew and mean arrival of each clock at SS, TT and FF as far as they have been measured. The Liberty models carry the tree as minimum and maximum clock tree path arcs on each clock pin. ``make views-wrapper`` times the ``func`` model of each corner in a wrapper netlist at the port budgets and the extracted block flat, port by port (``sanok_csi_wrapper_vs_flat_ss.csv`` and ``_ff.csv`` among the views). The models leave the on-chip derates out of every arc: a hold arc of the first full pass's model equals the underated clock and data delays. At the top, the derates then apply to the model's clock-to-output arcs but not to its setup and hold arcs. On the views of the signed-off database, with the block's derates kept on the model, the wrapper reads hold at the inputs up to 26.2 ps better than flat timing at SS and up to 16.4 ps better at FF, and setup at the outputs up to 72.2 ps worse at SS and 43.0 ps worse at FF (figures table). The top should therefore keep 27 ps of hold margin at SS and 17 ps at FF on paths into the block when it times with the models, or time the block flat with the netlist and the SPEF.
 
-The ``ring_clk`` tree is only a few levels deep. In the first full pass the ring node was therefore clocked well ahead of the register bank, which matters only in test, where one tester clock drives both. Since commit ``2afb093`` the flow adds ``BUFx12`` delay buffers at the ``ring_clk`` root until the ring node's mean arrival reaches that of the register bank on ``clk`` (runs/scan_clocks.rst). In the signed-off database the ``ring_clk`` insertion delay is 372.0 to 378.5 ps at SS, close to the mean ``clk`` arrival of 365.4 ps, and the top balances the neighbouring ring nodes against that figure (section Figures).
+The ``ring_clk`` tree is only a few levels deep. In the first full pass the ring node was therefore clocked well ahead of the register bank, which matters only in test, where one tester clock drives both. Since commit ``2afb093`` the flow adds ``BUFx12`` delay buffers at the ``ring_clk`` root until the ring node's mean arrival reaches that of the register bank on ``clk`` (runs/scan_clocks.rst). In the signed-off database the ``ring_clk`` insertion delay is 373.0 to 379.0 ps at SS, close to the mean ``clk`` arrival of 365.7 ps, and the top balances the neighbouring ring nodes against that figure (section Figures).
 
 In test both clock pins carry the tester clock, and capture cycles launch in the ring node and capture in the register bank, and the reverse. The block balances the two trees on the assumption that the tester clock reaches both pins together. The top must therefore deliver it to ``clk`` and ``ring_clk`` with matched delay. The skew that the top may leave between the two pins is bounded by the hold slack of those paths in both directions, which was small in the placement trials.
 
@@ -184,7 +184,7 @@ No path from or to a port passes through a memory, because each port meets a reg
 Figures
 -------
 
-Rows that name closure_eco2 come from the release run of release 1.0 (runs/closure_eco2.rst, flow ``f377a00``, commit ``3c69835``) and its views; they describe the signed-off block. Rows that name signoff_closure come from the closure build's sign-off run (runs/signoff_closure.rst, flow ``bcf5068``) and its views; the others come from the first full pass (runs/signoff_first.rst, flow ``66dfb69``) or the run that they name, and are kept for the history of the block. Its clock and slack reports from the flow were corrected in runs/timer_agreement.rst (commit ``e5939ab``), which read the same routed database with the final report's SPEF. The Run column names the record in runs/ with the flow commit of the first full pass or the commit of a later record. Rows marked "sign-off report" are read from the report of the sign-off run of the first full pass, which its record summarizes. Timing is in the ``func`` mode unless stated.
+Rows that name slew_split_release come from the release run of release 1.1 (runs/slew_split_release.rst, flow ``67b64e9``, recorded at ``e67d306``) and its views; they describe the signed-off block. Rows that name closure_eco2 come from the release run of release 1.0 (runs/closure_eco2.rst, flow ``f377a00``, commit ``3c69835``) and its views. Rows that name signoff_closure come from the closure build's sign-off run (runs/signoff_closure.rst, flow ``bcf5068``) and its views; the others come from the first full pass (runs/signoff_first.rst, flow ``66dfb69``) or the run that they name, and are kept for the history of the block. Its clock and slack reports from the flow were corrected in runs/timer_agreement.rst (commit ``e5939ab``), which read the same routed database with the final report's SPEF. The Run column names the record in runs/ with the flow commit of the first full pass or the commit of a later record. Rows marked "sign-off report" are read from the report of the sign-off run of the first full pass, which its record summarizes. Timing is in the ``func`` mode unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -194,32 +194,32 @@ Rows that name closure_eco2 come from the release run of release 1.0 (runs/closu
      - Value
      - Run
    * - ``clk`` insertion delay and skew, registers and memory clock pins, signed off
-     - SS 313.3 to 425.4 ps, mean 365.4 ps, skew 112.1 ps; FF 190.0 to 262.3 ps, mean 221.7 ps, skew 72.4 ps
-     - closure_eco2, ``f377a00``, ``make clock-report`` in the release run
+     - SS 339.2 to 389.7 ps, mean 365.7 ps, skew 50.5 ps; FF 210.5 to 265.4 ps, mean 240.0 ps, skew 54.9 ps
+     - slew_split_release, ``67b64e9``, ``make clock-report`` in the release run
    * - ``ring_clk`` insertion delay and skew, signed off
-     - SS 372.0 to 378.5 ps, skew 6.5 ps; FF 222.1 to 228.7 ps, skew 6.6 ps
-     - closure_eco2, ``f377a00``, ``make clock-report`` in the release run
+     - SS 373.0 to 379.0 ps, skew 5.9 ps; FF 219.7 to 224.6 ps, skew 4.9 ps
+     - slew_split_release, ``67b64e9``, ``make clock-report`` in the release run
    * - ``clk`` mean arrival at the port registers and farthest port register from it, SS, TT, FF
-     - mean 341.1, 255.8, 207.4 ps; farthest 30.5, 24.3, 21.2 ps (window 45.2 ps), 0 of 802 outside
-     - closure_eco2, ``f377a00``, release run
+     - mean 341.5, 266.3, 224.8 ps; farthest 15.8, 21.5, 26.0 ps (window 45.2 ps), 0 of 802 outside
+     - slew_split_release, ``67b64e9``, release run
    * - ``ring_clk`` mean arrival at the port registers, SS, TT, FF
-     - 353.5, 264.0, 213.6 ps; farthest of 222 port registers 3.6, 3.7, 4.0 ps from it (window 406.9 ps)
-     - closure_eco2, ``f377a00``, release run
+     - 353.5, 262.4, 210.0 ps; farthest of 222 port registers 2.9, 2.9, 3.0 ps from it (window 406.9 ps)
+     - slew_split_release, ``67b64e9``, release run
    * - Clock slew at the register clock pins, TT
-     - at most 57.5 ps (limit 60), ``u_extract/g_gold[1].product_low[9]``
-     - closure_eco2, ``f377a00``, release run
+     - at most 57.2 ps (limit 60), ``u_cov_acc/g_word[0].value[33]``, in both modes
+     - slew_split_release, ``67b64e9``, release run and ``make clock-slew``
    * - Worst setup and hold slack, signed off
-     - setup +14.3 ps at SS; hold +1.5 ps at FF in both modes, a scan path into ``u_lane[1].u_lane/complex_rank2``
-     - closure_eco2, ``f377a00``, release run
+     - setup +16.3 ps at SS; hold +10.0 ps at FF in both modes, a scan path inside ``u_chest``
+     - slew_split_release, ``67b64e9``, release run
    * - Static IR drop and power, signed off
-     - VDD 9.27 mV (1.32%), VSS 10.4 mV (1.48%), which leaves the top 11.7 mV (1.68%) and 10.6 mV (1.52%) of the 21 mV limit; 77.5 mW at TT on the workload test
-     - closure_eco2, ``f377a00``, release run
+     - VDD 9.24 mV (1.32%), VSS 10.3 mV (1.48%), which leaves the top 11.8 mV (1.68%) and 10.7 mV (1.52%) of the 21 mV limit; 76.9 mW at TT on the workload test
+     - slew_split_release, ``67b64e9``, release run
    * - Clock tree path in the Liberty models, minimum to maximum over rise and fall, signed off
-     - ``clk`` 263.6 to 418.3 ps at SS, 165.5 to 253.7 ps at FF. ``ring_clk`` 339.8 to 410.9 ps at SS, 204.9 to 223.1 ps at FF.
-     - closure_eco2 views, ``f377a00``
+     - ``clk`` 291.3 to 383.3 ps at SS, 186.1 to 263.4 ps at FF. ``ring_clk`` 340.0 to 407.2 ps at SS, 202.0 to 218.6 ps at FF.
+     - slew_split_release views, ``67b64e9``
    * - Liberty models against flat timing, wrapper less flat, worst port of any group, signed off
-     - SS: hold at the inputs up to +25.6 ps (``scan_in[0]``), setup at the outputs down to -74.6 ps (``rpt_tdata[28]``). FF: hold at the inputs up to +15.6 ps (``scan_in[0]``), setup at the outputs down to -40.4 ps (``rpt_tdata[60]``). The resets' maximum-delay paths differ by about 300 ps at SS and 190 ps at FF and are not comparable.
-     - closure_eco2 views, ``f377a00``, ``make views-wrapper``
+     - SS: hold at the inputs up to +26.2 ps (``llr_in_data[37]``), setup at the outputs down to -72.2 ps (``ring_out_data[12]``). FF: hold at the inputs up to +16.4 ps (``scan_in[7]``), setup at the outputs down to -43.0 ps (``rpt_tdata[17]``). The resets' maximum-delay paths are left out, as not comparable.
+     - slew_split_release views, ``67b64e9``, ``make views-wrapper``
    * - M8 and M9 obstruction in the abstract
      - 14.0% and 14.2% of the die area
      - signoff_first, ``66dfb69``, views read-back
@@ -311,52 +311,47 @@ Rows that name closure_eco2 come from the release run of release 1.0 (runs/closu
      - 225.1 ps against a limit of 60 ps
      - signoff_first, ``66dfb69``
 
-Release 1.1 in progress
------------------------
+Release 1.1 against release 1.0
+-------------------------------
 
-The block handed over is release 1.0, and every figure above is release 1.0's unless a row says otherwise. Release 1.1 rebuilds the back end from the clock tree on with the same RTL, outline, pins, port budgets and constraints; it is not released yet, because its routed ``clk`` skew misses the project's own target (Implementation flow, section Clock tree; runs/release_run.rst). What a top planned on release 1.0 should expect to change, as the release run of release 1.1 read it on its final database (``make views`` rebuilt every view from it, and their checks passed):
-
-The tree is since balanced again at the global route (Implementation flow, section Clock tree; runs/clock_balance.rst). On the first route of the balanced tree the ``clk`` registers arrive at SS from 303.1 to 365.5 ps (skew 62.4 ps), so a top should expect the block's ``clk`` latency to come down by about 65 ps at its late end and its spread to halve in the next release; no view has been written from that route, and the table below is the release run's.
+Release 1.1 keeps the outline, the pins, the port budgets and the constraints of release 1.0. Its RTL mends six defects at the ports (Sanok-CSI interface manual and plan), and its back end builds the clock tree and the route by plan (Implementation flow, section Clock tree). For a top planned on release 1.0, these figures move (release 1.1 from runs/slew_split_release.rst and its views, release 1.0 from runs/closure_eco2.rst and its views):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Figure
-     - Release 1.0, signed off
-     - Release 1.1 release run
+     - Release 1.0
+     - Release 1.1
    * - ``clk`` insertion delay and skew at SS, registers and memory clock pins, ``make clock-report``
      - 313.3 to 425.4 ps, mean 365.4 ps, skew 112.1 ps
-     - 313.6 to 431.0 ps, mean 359.0 ps, skew 117.4 ps (the sign-off's own skew figure 108.8 ps)
+     - 339.2 to 389.7 ps, mean 365.7 ps, skew 50.5 ps
    * - ``clk`` mean arrival at the port registers, SS, TT, FF, sign-off
      - 341.1, 255.8, 207.4 ps
-     - 335.1, 257.3, 214.2 ps
+     - 341.5, 266.3, 224.8 ps
    * - farthest ``clk`` port register from that mean, SS, TT, FF (window 45.2 ps)
      - 30.5, 24.3, 21.2 ps
-     - 34.5, 28.4, 25.8 ps, ``u_report/head_valid`` early at each corner
+     - 15.8, 21.5, 26.0 ps
    * - ``ring_clk`` mean arrival at the port registers, SS, TT, FF, sign-off
      - 353.5, 264.0, 213.6 ps
-     - 329.2, 244.3, 195.4 ps
+     - 353.5, 262.4, 210.0 ps
    * - Clock slew at the register clock pins, TT
      - 57.5 ps
-     - 39.6 ps
-   * - Worst setup and hold slack
+     - 57.2 ps
+   * - Worst setup and hold slack, sign-off
      - setup +14.3 ps at SS; hold +1.5 ps at FF
-     - setup +9.2 ps at SS; hold +6.3 ps at FF in both modes (sign-off, runs/release_run.rst, ``5728b87``)
-   * - Hold at the boundary, flat block at the port budgets, worst input port
-     - not recorded
-     - +12.6 ps at SS (``elem_tuser[0]``), +4.5 ps at FF (``ring_in_data[13]``)
+     - setup +16.3 ps at SS; hold +10.0 ps at FF
    * - Liberty models against flat timing, wrapper less flat, worst port of any group
      - SS: hold at the inputs up to +25.6 ps, setup at the outputs down to -74.6 ps; FF: +15.6 ps and -40.4 ps
-     - SS: hold at the inputs up to +24.2 ps (``scan_in[7]``), setup at the outputs down to -74.6 ps (``rpt_tdata[22]``); FF: +16.5 ps (``scan_in[7]``) and -42.1 ps (``rpt_tdata[58]``)
+     - SS: hold at the inputs up to +26.2 ps, setup at the outputs down to -72.2 ps; FF: +16.4 ps and -43.0 ps
 
-The mean ``clk`` arrival at the port registers, against which the top balances the ``clk`` pin, moves by -6.0 ps at SS, +1.5 ps at TT and +6.8 ps at FF, and the ``ring_clk`` mean by -24.3, -19.7 and -18.2 ps. The port budgets are unchanged.
+The mean ``clk`` arrival at the port registers, against which the top balances the ``clk`` pin, moves by +0.4 ps at SS, +10.5 ps at TT and +17.4 ps at FF, and the ``ring_clk`` mean by 0.0, -1.6 and -3.6 ps. The port budgets are unchanged.
 
 Status
 ------
 
-The release run passed every check of the sign-off and the block's own checks; signoff/pending is empty. What the top should still know:
+The release run of release 1.1 passed every check of the sign-off and the block's own checks; signoff/pending is empty. What the top should still know:
 
-- Hold at FF has 1.5 ps of margin inside the block, on a scan path, and the clock slew at TT 2.5 ps. Flat timing of the block inside the top can read hold a few ps worse than the block alone.
+- Hold at FF has 10.0 ps of margin inside the block, on a scan path, and the clock slew at TT 2.8 ps. Flat timing of the block inside the top can read hold 4 to 6 ps worse than the block alone.
 - The Liberty models leave the on-chip derates out of their arcs (section Clocks): keep the hold margins given there, or time the block flat with the netlist and the SPEF.
-- Release 1.1 (section Release 1.1 in progress) keeps the port budgets; its flat hold at the inputs at FF, with the budgets' minimum input delay of 0, is +4.5 ps at the worst port (``ring_in_data[13]``).
+- The block of release 1.0, which the top may still hold, carries the six defects that release 1.1 mends.

@@ -2,72 +2,55 @@
 
 Sanok-CSI is the CSI process manager and estimator of an LTE-Advanced handset modem. It takes post-FFT resource elements for four receive antennas, measures the channel and the interference of up to four CSI processes, searches the eight-port dual codebook in parallel lanes, and reports rank, PMI and CQI on a 64-bit stream, lending its search core to the process whose report is due first. A 256-bit LLR bus of the modem passes through it in exactly two cycles. The block is hardened in ASAP7 as one flat macro, `sanok_csi`, at 1105.92 MHz, with five SRAM macros.
 
-![Routed layout of release 1.0](runs/final_routed.png)
+![Routed layout of release 1.1](runs/slew_split_release_routed.png)
 
-The final database of release 1.0 (runs/closure_eco2.rst, flow `f377a00`) as the flow's final report draws it: the closure route with the ECO round's 81 threshold flavour swaps and three clock buffers, the router at zero violations. runs/signoff_first_units.png shows the first full pass's database, whose placement the closure build repeats closely, coloured by unit: extractor orange, estimator vermilion, covariance accumulator pink, former blue, broadcast light blue, lanes green, selector yellow, arbiter and report unit brown, register bank and ring node purple, LLR stages red in their two fences, memories dark grey.
+The final database of release 1.1 (runs/slew_split_release.rst, flow `67b64e9`) as the flow's final report draws it: the route of the clock tree by plan, and the ECO round's threshold-flavour balance, power swaps, one clock leaf split and 23 hold buffers, the router at zero violations. runs/signoff_first_units.png shows the first full pass's database coloured by unit: extractor orange, estimator vermilion, covariance accumulator pink, former blue, broadcast light blue, lanes green, selector yellow, arbiter and report unit brown, register bank and ring node purple, LLR stages red in their two fences, memories dark grey.
 
 ## Status
 
-Release 1.0 (commit `3c69835`, RTL of `0732cec`) is the signed-off block that chip integration has: its `make signoff RECORD=1` gave `SIGNOFF PASS` with every own check passing (runs/closure_eco2.rst). Its figures are in the first table below.
+Release 1.1 is signed off: the RTL frozen at `451a0dd`, laid out by the flow of `67b64e9` (its stages up to the route unchanged since `88dc8c5`), gave `SIGNOFF PASS` (28 checks) with every own check passing in `make signoff RECORD=1` from an empty build folder, recorded at `e67d306` (runs/slew_split_release.rst). Its figures are in the table below. It mends six defects of release 1.0's RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules.
 
-The head mends six defects of that RTL, each shown at the block's ports with legal input and each with a bench step that fails on `0732cec` and passes now (runs/function_fixes.rst, `make frozen-bench`): the ring node's first cycle after a ring reset, short symbols before a pilot symbol at full input rate, held occasions that cannot complete or outlive a reconfiguration, geometry writes while a disabled process owes a search, wrapping rank-2 wideband sums, and a ring reset during a waiting window read. The interface manual and the plan give the new rules. The RTL is frozen at `451a0dd`. **No layout of the mended RTL has been signed off yet.** Its latest layout was built by `make signoff RECORD=1` from an empty build folder, flow `88dc8c5`, in 5 h 25 min (runs/mended_release.rst): routed with no marker, the ECO round routed to no marker, setup +16.3 ps at SS and hold +10.0 ps at FF by the flow, `clk` 339.2 to 389.7 ps (skew 50.5 ps) at SS and 210.5 to 265.4 ps (54.9 ps) at FF, 4,548 hold buffers, and every own check passed. The sign-off command gave `SIGNOFF FAIL` on one item group, `clocks`: the clock slew at TT is 75.7 ps against at most 60 ps at seven registers of `u_cov_acc/g_word[1]`, in both modes, the only pins over 60 ps. Those registers lie 33 to 49 um west of their leaf buffer, behind one wire. `flow/eco_edits.tcl` now gives them a buffer halfway in the ECO round; that edit has not run in a route, and the next `make signoff RECORD=1` redoes the ECO round with it. The clock tree and route by plan of release 1.1 (doc/flow.rst, Clock tree) was last signed off on the RTL of `0732cec`, at `af29274` (second table).
+Release 1.0 (commit `3c69835`, RTL of `0732cec`), the block that chip integration has had, was signed off too (runs/closure_eco2.rst) and still carries those six defects.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
-Figures from the flow at the RTL of `0732cec`, release run `make signoff RECORD=1` at `3c69835` (runs/closure_eco2.rst). It ran from the kept build folder: the route of `46632aa`, then the ECO stage of `f377a00`, the final report, the GDS and the whole sign-off run.
+Figures from the release run at `e67d306` (runs/slew_split_release.rst): `make route` from an empty build folder, then `make signoff RECORD=1` with the ECO round of `67b64e9`; the sign-off command and the own checks judged the final database. The last column gives release 1.0 (`3c69835`, runs/closure_eco2.rst) for comparison.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1, measured | Release 1.0 |
 |---|---|---|---|
-| Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty | met at every corner in both modes by the sign-off (+14.3 ps at SS); the flow's own report reads the same | runs/closure_eco2.rst, flow `f377a00` |
-| Hold | met at FF | met: +1.5 ps at FF in both modes, on a scan path into `u_lane[1]` (+3.5 ps before the round's clock buffers, -2.5 ps before its swaps) | runs/closure_eco2.rst, flow `f377a00` |
-| Stall paths | reported in each run | +113.9 ps on the final database (SS, own extraction) | `make report-paths` in the release run, runs/closure_eco2.rst, flow `f377a00` |
-| Broadcast registers | reported in each run | +63.1 ps from them and +352.2 ps to them on the final database (SS, own extraction) | `make report-paths` in the release run, runs/closure_eco2.rst, flow `f377a00` |
-| Clock tree | the block's own: insertion at most 450 ps, skew at most 120 ps at SS; the sign-off's port window (5% of the period) and clock slew (60 ps at TT) | met: `clk` 313.3 to 425.4 ps, skew 112.1 ps at SS, 190.0 to 262.3 ps at FF; `ring_clk` 372.0 to 378.5 ps at SS; every `clk` port register within 30.5 ps of the mean at SS (window 45.2 ps), clock slew at most 57.5 ps at TT | `make clock-report` and the sign-off, release run, runs/closure_eco2.rst, flow `f377a00` |
-| Search time | at most 1,920 / lanes + 30 cycles a subband | 480 cycles at four lanes | bench run `test=workload` |
-| Lanes | 4 to 8 | 4, read from the `ID` register | bench run `test=workload` |
-| Size | about 50,000 cells; sign-off bound 150,000 | 134,369 cells after synthesis by the flow's count (134,364 by the sign-off's size check, which passes), 143,699 in the final database as `make vt-share` counts them | runs/cell_count.rst, runs/closure_eco2.rst |
-| Outline | 2:1, 52% at the floorplan; die at most 46,800 um2 | die 305.9 x 152.9 um (46,785 um2), 52% set, 58.7% in the final database | `make check-floorplan` on `6_final.odb`, flow `f377a00` |
-| Signal layers | M1 to M7 | M2 to M7; the closure route converged to 0 violations in 3 h 7 min (seven iterations, peak 43.8 GB), the ECO round's reroute to 0 in 30 min; the sign-off's routing, DRC and LVS checks pass on the final database, DRC on the run's own draw of 100 of 496 windows and on two more draws (`--seed 21` and `22`) | runs/closure_route.rst, runs/closure_eco2.rst, flow `46632aa` and `f377a00` |
-| SLVT share | at most 28% of cells | 19.6% (28,103 of 143,699 cells) in the final database | `make vt-share` on `6_final.odb`, flow `f377a00` |
-| Scan | eight chains balanced within one flop | 2,272 to 2,273 flops a chain, the ring_clk flops behind two lockup latches; the shift simulation passes through all eight chains of the final netlist | `make scan-chains`, `make scan-shift` in the release run, flow `f377a00` |
-| Static IR drop | at most 3% per rail | VDD 1.32% (9.27 mV), VSS 1.48% (10.4 mV); static, fed over the 14 M9 pin shapes of each rail (2.61% and 2.23% in the first full pass, before the M8 straps were narrowed to a 7.2 um pitch) | release run, runs/closure_eco2.rst, flow `f377a00` |
-| Power | reported; the IR analysis assumes 3.0 mW per 256x128 memory and 1.5 mW per other memory | 77.5 mW at TT on the workload test (sign-off power check) | release run, runs/closure_eco2.rst, flow `f377a00` |
-| Bench | at most twelve runs, under 40 s together | ten runs pass, 30.4 to 36.2 s of CPU together on the shared machine; at the head twelve runs pass in 36.9 s | runs/bench_time.rst, commit `14c6f8e`; runs/function_fixes.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | runs/mutants.rst |
-| Coverage | 90% of lines and of branches | 99.5% of lines, 98.4% of branches, in CI since commit `ae26a9c` | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS | **`SIGNOFF PASS`**, with every own check passing | release run at `3c69835`, runs/closure_eco2.rst, runs/signoff.csv |
+| Main clock | 904.22 ps at SS, 5% OCV, 27 ps setup uncertainty; release 1.1's target: at least +10 ps at SS | met at every corner in both modes by the sign-off: +16.3 ps at SS, +186.7 ps at TT, +250.8 ps at FF | +14.3 ps at SS |
+| Hold | met at FF; release 1.1's target: at least +6 ps at FF | +10.0 ps at FF in both modes, on a scan path in `u_chest` (sign-off) | +1.5 ps at FF |
+| Stall paths | reported in each run | +185.8 ps (`make report-paths`, SS, own extraction) | +113.9 ps |
+| Broadcast registers | reported in each run | +60.2 ps from them and +225.1 ps to them | +63.1 ps and +352.2 ps |
+| `clk` tree, `make clock-report` | insertion at most 400 ps, skew at most 60 ps, at SS and at FF (release 1.1's targets; the plan's own are 450 ps and 120 ps at SS) | SS 339.2 to 389.7 ps, skew 50.5 ps; FF 210.5 to 265.4 ps, skew 54.9 ps | SS 313.3 to 425.4 ps, skew 112.1 ps |
+| `ring_clk` tree | the same | SS 373.0 to 379.0 ps, FF 219.7 to 224.6 ps | SS 372.0 to 378.5 ps |
+| Port registers | inside the sign-off's window (5% of the period, 45.2 ps for `clk`); release 1.1's target: 10 ps to spare | farthest `clk` port register 15.8, 21.5 and 26.0 ps from the mean at SS, TT and FF (19.2 ps to spare at worst) | 30.5 ps at SS |
+| Clock slew at the register clock pins | at most 60 ps at TT (sign-off); release 1.1's target: at most 54 ps | 57.2 ps in both modes (`make clock-slew` and the sign-off): the sign-off's limit met, release 1.1's 54 ps missed by 3.2 ps | 57.5 ps |
+| Hold buffers | release 1.1's target: at most 5,400 | 4,549 (`make hold-buffers`: scan inputs 297, data 524, logic 3,423, memory 315) | 7,266 |
+| Clock tree routing rule | every tree net keeps it, ECO included; a check that fails once | `make clock-rule`: 1,139 tree nets, none without it; its failing case fails | taken off 719 nets |
+| Search time | at most 1,920 / lanes + 30 cycles a subband | 480 cycles at four lanes | the same |
+| Lanes | 4 to 8 | 4, read from the `ID` register | the same |
+| Size | about 50,000 cells; sign-off bound 150,000 | 134,907 cells after synthesis by the flow's count (127,160 by the sign-off's size check, buffers and ties aside, which passes), 141,813 in the final database as `make vt-share` counts them; cell area 20,458.1 um2 | 134,369 after synthesis, 143,699 final |
+| Outline | 2:1, 52% at the floorplan; die at most 46,800 um2 | die 305.9 x 152.9 um (46,785 um2) | the same |
+| Signal layers | M1 to M7 | M2 to M7; the route converged to 0 markers in 1 h 45 min, the ECO round's reroute to 0 on its second attempt; the sign-off's routing, DRC and LVS checks pass | the same |
+| SLVT share | at most 28% of cells | 2.0% (2,836 of 141,813) | 19.6% |
+| Scan | eight chains balanced within one flop | 2,274 to 2,275 flops a chain, 18,194 scan flops; the shift simulation passes through all eight chains of the final netlist | 2,272 to 2,273 |
+| Static IR drop | at most 3% per rail | VDD 1.32% (9.24 mV), VSS 1.48% (10.3 mV) | 1.32% and 1.48% |
+| Power | reported; release 1.1's target: at most 77.5 mW at TT on the workload test | 76.90 mW; the clock network 6.8% of the total by `make clock-power` (every clock gate open, default activity) | 77.52 mW |
+| Router's peak memory | release 1.1's target: at most 40 GB | route 39,626 MB, ECO reroute 39,172 MB | 43.8 GB and 47.2 GB |
+| Clean build | release 1.1's target: `make signoff` within one working session | 5 h 47 min from the empty folder to the verdict on this machine (2 h 53 min to the route, 1 h 37 min in the ECO round); about twice that to the route on the slower machine of runs/fixed_outline.rst | never built clean |
+| Bench | at most twelve runs, under 40 s together | twelve runs pass in 36.9 s (runs/function_fixes.rst) | ten runs, 30.4 to 36.2 s |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% (sign-off, this run) | the same |
+| Coverage | 90% of lines and of branches | 99.6% of lines, 98.5% of branches (sign-off, this run) | 99.5%, 98.4% |
+| Sign-off | SIGNOFF PASS | **`SIGNOFF PASS`**, every own check passing | `SIGNOFF PASS` |
 
-Figures that rest on the memories' typical-only timing views are estimates. What is signed off: the block as the release run judged it, every check of the sign-off command passing, with the own checks (scan chains and shift simulation, four-state, floorplan, SLVT share, clock report, stall and broadcast report). What is open: the weaknesses listed under Open items; none of them fails a check.
-
-
-## Release 1.1 layout work, on the RTL of 0732cec
-
-Release 1.1 gives the block a clock tree and route by plan (doc/flow.rst, Clock tree): gate clusters and trims, the tree balanced again at the global route, scan chains ordered by clock branch, the `clock_tree` routing rule kept through the ECO round, and an ECO round that balances threshold flavours at both corners, swaps setup-critical cells to SLVT and slack-rich SLVT cells back to LVT, and repairs hold on the routed parasitics. Its last run, `make signoff RECORD=1` from an empty build folder at `40eef4f` with the ECO round at `af29274` (the round's files changed before it began), gave `SIGNOFF PASS` (28 checks), and every own check passed but `make clock-report`. The runs before it are listed in runs/index.rst with their records.
-
-| Target of release 1.1 | Release 1.0 (`3c69835`) | Run at `40eef4f` and `af29274` (runs/release_run_11.rst) | Status |
-|---|---|---|---|
-| Setup at SS at least +10 ps, both modes | +14.3 ps | +13.0 ps (sign-off) | met |
-| Hold at FF at least +6 ps, both modes | +1.5 ps | +7.4 ps in both modes (sign-off) | met |
-| `clk` skew at most 60 ps at SS, by `make clock-report` | 112.1 ps (134.8 ps before its ECO round's hand edits) | 60.9 ps (303.8 to 364.6 ps); the ECO round read 62.6 ps at FF | missed by 0.9 ps (`make clock-report` fails) |
-| `clk` insertion at most 400 ps at SS | 313.3 to 425.4 ps | 303.8 to 364.6 ps | met |
-| Every port register inside the sign-off's window with 10 ps to spare | 30.5 ps of 45.2 ps at SS | not read; 10.7 ps to spare at SS in the run at `7554f2c` | not read |
-| Clock pin slew at most 54 ps at TT | 57.5 ps | not read; 39.6 ps in the run at `7554f2c` | not read |
-| At most 5,400 hold buffers, tree, global route and ECO | 7,266 (7,518 by `make hold-buffers` on a rebuild) | not counted by kind; the ECO round added 16 | not read |
-| Clock tree nets all on their routing rule, ECO included; a check that fails once | rule taken off 719 nets | `make clock-rule` passes, its failing case fails | met |
-| Power at TT on the workload test at most 77.5 mW, clock share before and after | 77.518 mW; clock share not reported then | 76.428 mW; clock share not read | met |
-| Cells and cell area before and after | 143,699 cells, 20,584 um2 | 141,100 cells, 20,401.7 um2 | reported |
-| SLVT share at most 28% | 19.6% | 2.1% | met |
-| IR drop at most 3% a rail | 1.48% | passes the sign-off | met |
-| Die unchanged at 305.9 x 152.9 um | 305.9 x 152.9 um | 305.9 x 152.9 um | met |
-| Stall and broadcast lines in every run record | -- | stall +117.5 ps, broadcast +70.6 ps from and +364.4 ps to | reported |
-| Router's peak memory at most 40 GB | 43.8 GB (route), 47.2 GB (ECO reroute) | route 39,490 MB, ECO reroute 39,079 MB by the router's count | met |
-| Clean `make signoff` within one working session, wall time by stage | never built clean | route 3 h 21 min from the empty folder at `40eef4f`; ECO round 2 h 9 min at `af29274` from the same folder | missed: about 6 h 20 min in all, more than one session |
+Figures that rest on the memories' typical-only timing views are estimates. What is signed off: the block as the release run judged it, every check of the sign-off command passing, with the own checks (scan chains and shift simulation, four-state, floorplan, SLVT share, clock report, clock slew and its failing case, clock rule and its failing case, stall and broadcast report). What is open: the weaknesses listed under Open items; of release 1.1's own targets, the clock slew of 54 ps is missed, and no check holds it.
 
 ## Test command
 
     signoff run signoff/sanok_csi.toml --only lock,design,bench,mutants,coverage
 
-`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst), then the bench steps that must fail on the RTL of `0732cec` (`make frozen-bench`, which reads that commit from the repository's history). These two bench builds compile the testbench's largest generated file at -O0 (`scripts/build_bench.sh`): at -O1 that one file took 42 minutes, and the two steps took most of CI's time. With it, `make bench-checks` took 6 min 7 s and `make frozen-bench` 6 min 19 s beside the detailed route, with the same results. `.ci/run` passed on a clean clone of commit `88dc8c5` with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, all steps passing, in 600 s (10 min), with the flow's synthesis and floorplan of a new layout (12 threads) beside it; before the -O0 build it took 93 min beside the detailed route. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
+`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst), then the bench steps that must fail on the RTL of `0732cec` (`make frozen-bench`, which reads that commit from the repository's history). These two bench builds compile the testbench's largest generated file at -O0 (`scripts/build_bench.sh`): at -O1 that one file took 42 minutes, and the two steps took most of CI's time. With it, `make bench-checks` took 6 min 7 s and `make frozen-bench` 6 min 19 s beside the detailed route, with the same results. `.ci/run` passed on a clean clone of commit `88dc8c5` with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, all steps passing, in 600 s (10 min), with the flow's synthesis and floorplan of a new layout (12 threads) beside it, and on a clean clone of `c750b81` in the same way in 2,695 s, at nice 10 beside the whole sign-off run and the views; before the -O0 build it took 93 min beside the detailed route. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Tools
 
@@ -118,20 +101,19 @@ The project needs the installed `signoff` command, OpenROAD and OpenROAD-flow-sc
 
 ## Open items
 
-- No layout of the mended RTL (`451a0dd`) has been signed off; the figures in the tables are of the RTL of `0732cec`. Its latest layout (runs/mended_release.rst, flow `88dc8c5`) failed the sign-off on the clock slew at TT alone: 75.7 ps against 60 ps at seven registers of `u_cov_acc/g_word[1]`, which lie 33 to 49 um west of their leaf buffer. The flow checks no clock slew at TT before the sign-off, and the clock tree stage splits a leaf only for registers over 70 um from their buffer. The ECO edit in `flow/eco_edits.tcl` that buffers them has not run in a route; with placement estimates its super-low-threshold buffer makes those registers 17.5 ps later at SS, where the 60 ps skew leaves them 21.4 ps, and on the routed wire, whose delay it also cuts, the figure is not known. The estimate of the tree at the global route held on this route: 339.1 to 390.9 ps routed against 339.5 to 387.8 ps foretold (runs/fixed_outline.rst). The root's clock net still runs by the die's north edge, and why the global router takes that path was not read.
-- `make clock-report`: `clk` skew 60.9 ps at SS at `af29274` against 60 ps, and 62.6 ps at FF by the ECO round's reading (the check holds 60 ps at both corners). Three attempts were made: the balance at the global route, the ECO round's flavour balance at SS and its fast-corner balance (runs/release_run_11.rst). The latest sink moved 5.2 ps in the ECO reroute, and why was not read. The check is an own check, so it has no row in signoff/pending. On the mended RTL's first layout it passed (56.5 ps at SS, 43.1 ps at FF, runs/mended_layout.rst).
-- The ECO route stops on DRT-1231 (no access point) at a scan-enable pin in every run on a route except the mended RTL's first layout, and each stop costs a first iteration of 20 to 30 minutes (runs/eco_route.rst, runs/release_run_11.rst, runs/mended_release.rst). On the latest route the pin's flop has no new cell within 2 um and its net kept its wires until the retry took them off. The cause was not found.
-- A clean `make signoff RECORD=1` took 5 h 25 min on the machine of runs/mended_release.rst (2 h 48 min to the route, 1 h 34 min in the ECO round, 1 h 3 min from there to the verdict), and about twice that on the slower machine of runs/fixed_outline.rst, more than one working session.
-- `make views` and its checks ran on the latest final database (runs/mended_release.rst), which is not signed off; doc/integration.rst gives release 1.0's figures and the release 1.1 run on the RTL of `0732cec`.
+- Release 1.1's own target for the clock slew at TT, 54 ps, is missed: 57.2 ps at `u_cov_acc/g_word[0]`, under the sign-off's 60 ps. The ECO round splits a leaf only for a pin over 58 ps at TT (`flow/eco_edits.tcl`), and no check holds 54 ps.
+- The ECO route stops on DRT-1231 (no access point) at the scan-enable pin of `u_chest/g_accumulate[3].g_slot[11].value[9]` in every run on this route except the mended RTL's first layout, and each stop costs a first iteration of 20 to 30 minutes (runs/eco_route.rst, runs/mended_release.rst, runs/slew_split_release.rst). The pin's flop has no new cell within 2 um and its net keeps its wires until the retry takes them off. The cause was not found.
+- A clean `make signoff RECORD=1` took 5 h 47 min on the machine of runs/slew_split_release.rst and about twice that on the slower machine of runs/fixed_outline.rst, more than one working session there.
+- The root's clock net runs by the die's north edge, and why the global router takes that path was not read.
 - Weaknesses of the mended RTL that no bench step covers are listed in runs/function_fixes.rst.
 - The detailed router needs about 39 GB at its peak whatever its thread count (runs/route_memory.rst), so only light work can run beside it.
-- The block had 134,369 cells after synthesis at `0732cec`, 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). The sign-off bound is 150,000.
-- The mutation check passed at `0732cec` with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable by a bench check inside the design (runs/mutants.rst).
-- The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 25.6 ps better than flat timing at SS (doc/integration.rst, section Clocks).
+- The block has 134,907 cells after synthesis at `451a0dd` (134,369 at `0732cec`), 2.7 times the planned 50,000, at the smallest lane count. Most of it is the specified per-process storage and arithmetic of the front end (runs/cell_count.rst). The sign-off bound is 150,000.
+- The mutation check passed in the release run with 26 of 30 mutants caught over all modules and 17 of 20 in control logic, with no mutant to spare. Every survivor's state is shown unreachable by a bench check inside the design (runs/mutants.rst).
+- The Liberty models leave the on-chip derates out of their arcs, so a top that times with them reads hold into the block up to 26.2 ps better than flat timing at SS on release 1.1's views (doc/integration.rst, section Clocks).
 - Release 1.0's ECO round took the clock tree's non-default rule off the tree's 719 nets before its reroute. Wires that the router reworked on those nets follow the kit's spacing only, and how many were reworked was not counted. The flow of release 1.1 keeps the rule (`make clock-rule`).
 
 ## Release notes
 
-Release 1.0 is commit `3c69835`: `SIGNOFF PASS` with every own check passing (runs/closure_eco2.rst), and the sign-off command with its release bars (`signoff run signoff/sanok_csi.toml --release`) passed on the same database, 29 checks with the record check. Delivered: the RTL (frozen at `0732cec`), the constraints of both modes, the flow that rebuilds every result from the committed files with the installed tools, the sign-off configuration, and the hand-off views that `make views` wrote from the signed-off database (GDS, LEF, Liberty of both modes at SS and FF, each in a session of its own, logical and physical netlists, SPEF, SDC, pin and scan definitions), each read back by its own check, with the integration notes (doc/integration.rst).
+Release 1.1 is the head's layout of the RTL of `451a0dd`, recorded at `e67d306`: `SIGNOFF PASS` with every own check passing (runs/slew_split_release.rst). Since release 1.0 it brings the six function mends above with their bench steps, the clock tree and route by plan (doc/flow.rst, Clock tree: gate clusters and trims, the tree balanced again at the global route, scan chains ordered by clock branch, the `clock_tree` routing rule kept through the ECO round), and an ECO round that balances threshold flavours at both corners, swaps setup-critical cells to SLVT and slack-rich SLVT cells back to LVT, splits clock leaves whose slew at TT it measures over 58 ps, and repairs hold on the routed parasitics. `make views` wrote the hand-off views from its final database, each read back by its own check (`make views-check`), and `make views-check-fails` caught every planted fault. doc/integration.rst gives the top what changed.
 
-Not yet released since then: the six function mends above with their bench steps, and the clock tree and route by plan of release 1.1.
+Release 1.0 is commit `3c69835`: `SIGNOFF PASS` with every own check passing (runs/closure_eco2.rst), and the sign-off command with its release bars (`signoff run signoff/sanok_csi.toml --release`) passed on the same database, 29 checks with the record check. Its ECO edits stay in `eco/release_1.0/` with the commit at which they run. The sign-off command's release bars (`--release`) have not been run on release 1.1's database.
