@@ -50,7 +50,7 @@ Figures that rest on the memories' typical-only timing views are estimates. What
 
     signoff run signoff/sanok_csi.toml --only lock,design,bench,mutants,coverage
 
-`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst), then the bench steps that must fail on the RTL of `0732cec` (`make frozen-bench`, which reads that commit from the repository's history). These two bench builds compile the testbench's largest generated file at -O0 (`scripts/build_bench.sh`): at -O1 that one file took 42 minutes, and the two steps took most of CI's time. With it, `make bench-checks` took 6 min 7 s and `make frozen-bench` 6 min 19 s beside the detailed route, with the same results. `.ci/run` passed on a clean clone of commit `88dc8c5` with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, all steps passing, in 600 s (10 min), with the flow's synthesis and floorplan of a new layout (12 threads) beside it, and on a clean clone of `c750b81` in the same way in 2,695 s, at nice 10 beside the whole sign-off run and the views; before the -O0 build it took 93 min beside the detailed route. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
+`make test` runs it, and `.ci/run` runs it in CI beside the flow through global placement (`make flow-ci` in a build folder of its own, with a global placement that skips the timing- and routability-driven passes), `signoff run --early` on the placed database, the floorplan check and that check's failing case, the four-state check with its failing case, and the bench again with the checks inside the design that show the surviving mutants' states never occur (`make bench-checks`, runs/mutants.rst), then the bench steps that must fail on the RTL of `0732cec` (`make frozen-bench`, which reads that commit from the repository's history). These two bench builds compile the testbench's largest generated file at -O0 (`scripts/build_bench.sh`): at -O1 that one file took 42 minutes, and the two steps took most of CI's time. With it, `make bench-checks` took 6 min 7 s and `make frozen-bench` 6 min 19 s beside the detailed route, with the same results. `.ci/run` passed on a clean clone of commit `88dc8c5` with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, all steps passing, in 600 s (10 min), with the flow's synthesis and floorplan of a new layout (12 threads) beside it, on a clean clone of `c750b81` in the same way in 2,695 s, at nice 10 beside the whole sign-off run and the views, and on a clean clone of `260bd4a` alone in 754 s; before the -O0 build it took 93 min beside the detailed route. `signoff` is the project's sign-off command and is needed to test or sign off the block. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Tools
 
